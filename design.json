@@ -1,0 +1,42 @@
+{
+  "top": "castle_elp",
+  "files": [
+    "rtl/castle_elp_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/async_fifo.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/clock_reset.sv",
+    "rtl/castle_elp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "link_clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "mac_clk", "period_ns": 12.8, "target_ns": 12.8},
+    {"port": "rev_clk", "period_ns": 80.0, "target_ns": 80.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "mac_rst_n", "active": "low", "sync": false},
+    {"port": "rev_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "castle_elp_tb",
+    "files": ["tb/castle_elp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/castle_elp_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/castle_elp_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

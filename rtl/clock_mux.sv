@@ -1,0 +1,16 @@
+// Clock root mux that selects the scan clock in test mode.
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule
