@@ -252,12 +252,13 @@ module castle_elp #(
     .wake_sched                  (wake_sched)
   );
 
-  reverse u_reverse (
+  reverse #(.NUM_CLASSES(NC)) u_reverse (
     .clk_rev                     (clk_rev),
     .clk_aon                     (clk_aon),
     .clk_reverse                 (clk_reverse),
     .clk_mac                     (clk_mac),
     .rev_rst_q_n                 (rev_rst_q_n),
+    .mac_rst_q_n                 (mac_rst_q_n),
     .revpath_clr_rev_n           (revpath_clr_rev_n),
     .revpath_clr_link_n          (revpath_clr_link_n),
     .link_rst_n_q                (link_rst_n_q),

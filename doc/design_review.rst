@@ -1,0 +1,176 @@
+Castle-ELP design review
+========================
+
+The architecture plan was reviewed against the requirements before design work, by working concrete cases
+through it. A second review covered the changes that followed. Each fault below was shown with a failing
+case and fixed in the plan, and the fixes are part of the Castle-ELP implementation plan and the interface
+specification. A run marked "not run yet" exists in the test plan but has not been run on the RTL.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Video ranked above the first container of a new frame. With video always valid no new frame starts,
+       the 4 KB ingress buffer fills in 13.1 us and mac_rx_tready stays low.
+     - serious
+     - Priority is replay, then any Ethernet container (started frame, else first of an eligible frame),
+       then video, then idle. Ethernet needs at most 62% of the slots.
+     - +test=workload with video always valid and 113-byte frames, FIGURE ingress_cycles_per_word and
+       link_cycles_per_container (not run yet)
+   * - 2
+     - Admission counted only a configured replay allowance and the container time. Four NACKs 160 ns apart
+       push a 14-container frame 57 ns past its gate close, and the lead to word 0 and a full replay window
+       also make a frame end late.
+     - serious
+     - A frame is eligible only if need(n) fits before the close, with r(n) replays at the minimum NACK
+       spacing, and unacked + n is at most 64.
+     - +test=gates with NACK bursts at the minimum spacing (not run yet), make model (slot pipeline model)
+   * - 3
+     - A new container written into the single-port replay SRAM as it is sent still writes words 14 and 15
+       when the next slot's replay of a container in the same macro reads words 0 and 1.
+     - serious
+     - New containers are written in the same pipeline position as replay reads, so each SRAM makes one
+       access per cycle.
+     - +test=replay, a replay in the same SRAM as the container before it (not run yet), make model (slot
+       pipeline model)
+   * - 4
+     - A request and acknowledge handshake delays a back-to-back NACK by 2 rev_clk, 48 ns over the target.
+       A toggle alone gives a phantom NACK after a link reset and loses a NACK when rev_rst_n asserts
+       between toggle and capture.
+     - serious
+     - Four-entry Gray-pointer FIFO with no acknowledge, cleared on both sides while either reset is
+       asserted. NACKs outside the window are dropped and counted.
+     - +test=replay with back-to-back NACKs and a NACK during link reset, +test=resets (not run yet), make
+       model (message model)
+   * - 5
+     - The NACK latency budget had no margin. Counted from the edge that launches the first word, the old
+       steps reached exactly 331.4 ns before the output path, and a stopped build region added two wake
+       cycles.
+     - serious
+     - Address loaded with the grant, replay queue always on, build region on while any container is
+       unacknowledged. The budget is 321.1 ns.
+     - +test=workload, FIGURE nack_replay_ns, with NACKs during video-only traffic and back to back (not run
+       yet)
+   * - 6
+     - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
+       entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
+     - serious
+     - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
+     - +test=gates with a video-only period across gate-list entries (not run yet), clock report for the
+       always-on share (not run yet)
+   * - 7
+     - A frame that never fits its class window (1,522 bytes in a 1.0 us window) stays at the head of its
+       queue. Small frames of the same class take the other pages, the free-page FIFO empties and every
+       class stops.
+     - serious
+     - Per-class page quota. A frame arriving while its class holds its quota, or too long for its class's
+       longest window, is dropped and counted.
+     - +test=gates with a short window and a class the list never opens, +test=ingress with quotas (not run
+       yet)
+   * - 8
+     - Enable registers on an undelayed ungated branch sit 0.7 to 0.9 ns ahead of their region's flops,
+       which breaks the 0.6 ns skew target.
+     - serious
+     - Enable registers are clocked from an ungated branch delayed to the region's flop arrival, leaving
+       about 4.4 ns of slack on the enable.
+     - clock report and sign-off gating checks at both corners (not run yet)
+   * - 9
+     - The centre column of 780 um was narrower than the 784.48 um replay SRAM, and the stated core gave
+       51.6% utilization, not 53%.
+     - minor
+     - Centre column from 820 to 1,605 um, core about 2,122 by 1,326 um, recomputed from the first
+       synthesis.
+     - floorplan check in CI (not run yet)
+   * - 10
+     - The always-on group was placed both at the trunk root and at the taps.
+     - minor
+     - Enable registers beside their gates at the taps, the rest of the always-on group near the root.
+     - placement picture and floorplan check (not run yet)
+
+The link_clk insertion to the far end of the ingress channels, estimated at 2.5 ns against the 2.7 ns
+target, was noted as a risk without a fault. The trunk is planned by hand and measured at the first clock
+tree.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A gap in vid_tvalid during a video slot leaves the container short of words.
+     - serious
+     - The video buffer holds two whole containers, and a video slot starts only with 14 words held.
+     - +test=video with random vid_tvalid gaps (not run yet)
+   * - S2
+     - When the ingress pages run out, a frame in reception can be neither finished nor dropped.
+     - serious
+     - mac_rx discards the frame through tlast and frees the pages it took. The quota is checked when the
+       descriptor arrives.
+     - +test=ingress with page exhaustion and closed classes (not run yet)
+   * - S3
+     - A frame that passes the window drop test can stay ineligible forever, because decisions come only
+       every 16 cycles.
+     - serious
+     - The drop test adds 48 cycles to need(n), commits happen in any cycle, and the test is repeated at the
+       queue head after every gate-list change.
+     - +test=gates with a frame that just fits its window (not run yet), make model (slot pipeline model)
+   * - S4
+     - Without a replay timer one lost NACK stops Ethernet.
+     - serious
+     - An always-on replay timer replays the oldest unacknowledged container after 1024 cycles without
+       progress, and r(n) counts one such replay.
+     - +test=replay with a lost NACK (not run yet), make model (message model)
+   * - S5
+     - A reset of one domain alone corrupts the page pool or leaks pages.
+     - serious
+     - Either reset clears the whole ingress path on both sides, and likewise the egress and reverse input
+       paths.
+     - +test=resets, each reset alone and together at 320 ns in mid-traffic, free pages back to 64 (not run
+       yet)
+   * - S6
+     - New containers reach the replay SRAM write register too late for their write cycle.
+     - serious
+     - The builder reads the ingress SRAMs speculatively from two cycles before the decision and discards
+       the words if another source wins.
+     - +test=workload and +test=replay (not run yet), make model (slot pipeline model)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - rev_nack was set only when the slot at expected was empty. With the first container of a frame at
+       expected and a later container of it lost, no NACK is sent, rev_ack does not move and the far end's
+       timer replays only the container we already hold, so the reorder window stops.
+     - serious
+     - rev_nack_seq is the lowest empty slot in the window below a valid one.
+     - +test=reverse with a lost container inside a frame (not run yet)
+   * - P2
+     - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
+     - minor
+     - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
+     - +test=replay with NACKs faster than the minimum spacing (not run yet)

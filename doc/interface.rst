@@ -1,0 +1,886 @@
+Castle-ELP interface specification
+==================================
+
+Castle-ELP is the Ethernet link packetizer of the camera serializer. It takes Ethernet frames from the MAC,
+sorts them into traffic classes, cuts them into 128-byte containers and sends them on the serializer link
+together with video containers, one container every 16 link_clk cycles. The last 64 Ethernet containers are
+kept for replay when the far end reports a loss. In the other direction the block reads the reverse channel,
+which carries acknowledgments, configuration writes and 32-byte downstream containers, and returns the
+downstream frames to the MAC in order.
+
+We describe the block here as it is seen at its ports and in its configuration registers. It is built
+with NUM_CLASSES = 8 traffic classes, and the rules are written for that value.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop, and every input goes into a flip-flop in the first stage it
+meets. The exceptions are the handshake inputs mac_rx_tvalid and mac_tx_tready, which feed a little logic,
+and the second word of a NACK, which is decoded from rc_data before it is registered. scan_out is driven by
+the last flop of each scan chain.
+
+.. list-table:: Interfaces
+   :header-rows: 1
+   :widths: 14 7 9 26 22 22
+
+   * - Interface
+     - Edge
+     - Clock
+     - Inputs
+     - Outputs
+     - Budget in func mode
+   * - MAC receive
+     - west
+     - mac_clk
+     - mac_rx_tdata, mac_rx_tkeep, mac_rx_tlast, mac_rx_tuser, mac_rx_tvalid
+     - mac_rx_tready
+     - 8.32 ns in and out, taken at the clock pin
+   * - MAC transmit
+     - west
+     - mac_clk
+     - mac_tx_tready
+     - mac_tx_tdata, mac_tx_tkeep, mac_tx_tlast, mac_tx_tvalid
+     - 8.32 ns in and out, taken at the clock pin
+   * - PHY
+     - east
+     - link_clk
+     - phy_link_up
+     - phy_tx_data, phy_tx_start
+     - 2.9 ns in, 3.2 ns out
+   * - Reverse channel
+     - east
+     - rev_clk
+     - rc_data, rc_valid
+     -
+     - 36 ns in
+   * - Video
+     - north
+     - link_clk
+     - vid_tdata, vid_tvalid
+     - vid_tready
+     - 2.5 ns in and out
+   * - Test
+     - south
+     - scan_clk
+     - test_mode, scan_en, scan_in
+     - scan_out
+     - 25% of the scan_clk period in and out
+
+Budgets other than the MAC ones count from the mean clock arrival at the port registers. Every minimum
+delay is 0. In shift mode every port has 25% of the scan_clk period each way. Inputs are driven by
+sg13g2_buf_4 and every output drives 20 fF.
+
+.. list-table:: Port list
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - link_clk
+     - in
+     - 1
+     - link clock, east edge (middle)
+   * - link_rst_n
+     - in
+     - 1
+     - link reset, active low, east
+   * - mac_clk
+     - in
+     - 1
+     - MAC clock, west
+   * - mac_rst_n
+     - in
+     - 1
+     - MAC reset, active low, west
+   * - rev_clk
+     - in
+     - 1
+     - reverse channel clock, east
+   * - rev_rst_n
+     - in
+     - 1
+     - reverse channel reset, active low, east
+   * - scan_clk
+     - in
+     - 1
+     - scan shift clock, south
+   * - test_mode
+     - in
+     - 1
+     - static, 1 in shift mode
+   * - scan_en
+     - in
+     - 1
+     - scan enable
+   * - scan_in, scan_out
+     - in, out
+     - 8
+     - one bit per scan chain
+   * - mac_rx_tdata
+     - in
+     - 32
+     - receive data, byte 0 in bits 7:0
+   * - mac_rx_tkeep
+     - in
+     - 4
+     - byte enables
+   * - mac_rx_tlast
+     - in
+     - 1
+     - last word of a frame
+   * - mac_rx_tuser
+     - in
+     - 1
+     - frame error, read with tlast
+   * - mac_rx_tvalid, mac_rx_tready
+     - in, out
+     - 1
+     - receive handshake
+   * - mac_tx_tdata
+     - out
+     - 32
+     - transmit data, byte 0 in bits 7:0
+   * - mac_tx_tkeep
+     - out
+     - 4
+     - byte enables
+   * - mac_tx_tlast
+     - out
+     - 1
+     - last word of a frame
+   * - mac_tx_tvalid, mac_tx_tready
+     - out, in
+     - 1
+     - transmit handshake
+   * - phy_tx_data
+     - out
+     - 64
+     - link word, byte i in bits 8i+7:8i
+   * - phy_tx_start
+     - out
+     - 1
+     - 1 with word 0 of every container
+   * - phy_link_up
+     - in
+     - 1
+     - the serializer link is up
+   * - rc_data
+     - in
+     - 16
+     - reverse channel word
+   * - rc_valid
+     - in
+     - 1
+     - rc_data holds a word in this cycle
+   * - vid_tdata
+     - in
+     - 64
+     - video word
+   * - vid_tvalid, vid_tready
+     - in, out
+     - 1
+     - video handshake
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Source
+   * - link_clk
+     - 7.142 ns (140 MHz)
+     - 0.215 ns
+     - serializer PHY PLL divider
+   * - mac_clk
+     - 12.8 ns (78.125 MHz)
+     - 0.384 ns
+     - Ethernet MAC, asynchronous to link_clk
+   * - rev_clk
+     - 80 ns (12.5 MHz)
+     - 2.4 ns
+     - reverse channel receiver, asynchronous to both
+   * - scan_clk
+     - 40 ns (25 MHz)
+     - 1.2 ns
+     - test controller, shift mode only
+
+Hold uncertainty is 0.05 ns for every clock. In func mode test_mode and scan_en are 0. In shift mode both
+are 1, every domain is clocked by scan_clk and every clock gate is open. Capture is not a timed mode.
+
+Resets
+------
+
+The three resets are active low and asynchronous at assertion. Each is released through a two-stage
+synchronizer in its own domain, so the logic leaves reset two or three cycles of its clock after the pin
+rises. Every reset must be held low for at least 320 ns (four rev_clk cycles), which covers the slowest
+clock and the two pointer synchronizer stages of every FIFO that the reset clears. Resets may be asserted
+and released in any order and may overlap.
+
+A path that crosses between two domains is cleared on both sides while either of its resets is low, so a
+reset of one domain never leaves half a transfer in a crossing.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Logic
+     - link_rst_n
+     - mac_rst_n
+     - rev_rst_n
+   * - replay window, sequence numbers, replay queue and timer, scheduler, video buffer, reorder window,
+       configuration registers, time counter and gate list, status counters
+     - cleared
+     - kept
+     - kept
+   * - ingress path: mac_rx, descriptor and free-page FIFOs, page pool, class queues
+     - cleared
+     - cleared
+     - kept
+   * - egress path: egress FIFO, mac_tx
+     - cleared
+     - cleared
+     - kept
+   * - reverse input path: rev_rx, NACK/ACK FIFO, reverse data FIFO
+     - cleared
+     - kept
+     - cleared
+
+The in-frame flag of mac_rx is cleared by mac_rst_n only (see below).
+
+No port accepts a transfer while the logic behind it is cleared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - While cleared
+   * - mac_rx_tready
+     - 0 while the ingress path is cleared
+   * - mac_tx_tvalid
+     - 0 while the egress path is cleared
+   * - vid_tready
+     - 0 during link reset
+   * - phy_tx_start, phy_tx_data
+     - 0 during link reset
+   * - rc_data, rc_valid
+     - ignored while the reverse input path is cleared (the channel has no ready, so these words are lost)
+
+Transfers cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame or message cut by a reset or a path clear is counted in no status counter.
+
+* link_rst_n alone. Every link-side state returns to its reset value, and sequence numbers restart at 0.
+  Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of that
+  frame after the clear ends (tready stays 1) and discards it through tlast. If mac_tx was inside a frame,
+  it offers one null word (tlast = 1, tkeep = 4'b0000, tdata = 0) in the first mac_clk cycle after the
+  clear ends, which closes the truncated frame. A reverse message in progress is lost.
+* mac_rst_n alone. Frames being received or queued are lost and their pages return to the pool. An
+  Ethernet frame whose first container has already been sent keeps its remaining containers, with their
+  header fields, sequence numbers and byte counts, but their payload bytes are undefined (the far MAC
+  drops the frame on its FCS). mac_tx sends nothing more of a frame it was sending. A downstream frame
+  whose release into the egress FIFO has begun is discarded to its end, and other releases wait until the
+  clear ends. The replay window, the reorder
+  window, the configuration and the counters are kept.
+* rev_rst_n alone. A message in progress, ACKs and NACKs in the NACK/ACK FIFO and a downstream container
+  in the reverse data FIFO are lost. A lost ACK or NACK is recovered by the replay timer and a lost
+  downstream container by our NACK. The reorder window, the configuration and the link-side state are
+  kept.
+
+No page is lost or duplicated by any reset. Once traffic has stopped, the free page count in the idle
+status word returns to 64.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* mac_rx_tready rises when the ingress path leaves its clear and the page pool has filled the free-page
+  FIFO. The first word accepted is the first word of a frame, except in the discard case above.
+* The first word mac_tx offers after a clear is either the null word or the first word of a frame.
+* vid_tready rises after the link reset, and the first word accepted is word 1 of a video container.
+* An rc word is taken if it is sampled at the fourth or a later rev_clk rising edge after both rev_rst_n
+  and link_rst_n are high. Earlier words may be lost. The first word taken is parsed as the start of a
+  message, so the far end must restart at a message boundary.
+* The first phy_tx_start comes within 32 link_clk cycles after link_rst_n is released.
+* A CONFIG write takes effect, that is the register holds the new value, within 32 link_clk cycles of the
+  rev_clk edge that samples its last word. This holds for the first message after a reset too.
+
+Forward link
+------------
+
+Containers
+~~~~~~~~~~
+
+A container is 16 link words of 64 bits, word 0 first, and phy_tx_start is 1 with word 0. Containers follow
+back to back from the first one after reset, so phy_tx_start is 1 in exactly every sixteenth cycle and the
+port never idles. We number the cycles of a slot 0 to 15 at the port, and word k leaves in slot cycle k.
+
+.. list-table:: Word 0, header
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:60
+     - type
+     - 0 idle, 1 Ethernet, 2 video
+   * - 59
+     - replay
+     - 1 in an Ethernet container sent again
+   * - 58
+     - first
+     - the container holds the first byte of its frame
+   * - 57
+     - last
+     - the container holds the last byte of its frame
+   * - 56:54
+     - class
+     - traffic class of an Ethernet frame
+   * - 53:47
+     - count
+     - valid payload bytes, 1 to 112 for Ethernet, 112 for video, 0 for idle
+   * - 46:39
+     - rev_ack
+     - sequence number of the next downstream container expected in order
+   * - 38
+     - rev_nack
+     - a downstream container is missing
+   * - 37:30
+     - rev_nack_seq
+     - the missing downstream sequence number, 0 when rev_nack = 0
+   * - 29:0
+     - 0
+     -
+
+Video and idle containers have replay, first, last and class at 0. Every container carries the current
+rev_ack, rev_nack and rev_nack_seq, replays included.
+
+Words 1 to 14 are the payload:
+
+* Ethernet. The j-th container of a frame (j from 0) holds frame bytes 112j to 112j+111, with byte 0 of
+  word 1 first. Every container but the last holds 112 bytes. Bytes past the count are 0.
+* Video. Fourteen words from vid_tdata, in the order they were accepted.
+* Idle. Status words 1 to 4 (below), and words 5 to 14 are 0.
+
+Word 15 holds the sequence number in bits 63:56 (Ethernet only, else 0), zeros in bits 55:32 and the
+CRC-32 in bits 31:0.
+
+CRC-32
+~~~~~~
+
+The CRC is the IEEE 802.3 CRC-32 as computed by zlib.crc32 (reflected polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF). It covers 124 bytes: bytes 0 to 7 of words 0 to 14 in order, then bytes
+4 to 7 of word 15. The integer result is stored in word 15 bits 31:0, so CRC byte 0 is bits 7:0.
+
+As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class 5, sent as sequence number
+0x21 while rev_ack = 0x07 and rev_nack = 0. The container is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Word
+     - Value
+     - Note
+   * - 0
+     - 0x175E038000000000
+     - type 1, first, last, class 5, count 60, rev_ack 0x07
+   * - 1
+     - 0x0706050403020100
+     - frame bytes 0 to 7
+   * - 2 to 7
+     - 0x0F0E0D0C0B0A0908 ... 0x3736353433323130
+     - frame bytes 8 to 55
+   * - 8
+     - 0x000000003B3A3938
+     - frame bytes 56 to 59, then zeros
+   * - 9 to 14
+     - 0
+     -
+   * - 15
+     - 0x2100000007C7CF4C
+     - sequence number 0x21, CRC 0x07C7CF4C
+
+Status words
+~~~~~~~~~~~~
+
+Every counter is 16 bits wide, saturates at 0xFFFF and is reset by link_rst_n only. Fields are sampled in
+some cycle between the slot's decision and the word leaving, except the time counter, which is the value
+of the time counter in the cycle in which word 4 is on phy_tx_data. The testbench uses it to map every PHY
+cycle to a time counter value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 24 56
+
+   * - Word
+     - Bits
+     - Field
+     - Counts
+   * - 1
+     - 15:0
+     - frames_sent
+     - Ethernet frames whose last container was granted for the first time
+   * - 1
+     - 31:16
+     - frames_dropped_mac
+     - frames with tuser set, longer than 1536 bytes, or without a free page
+   * - 1
+     - 47:32
+     - frames_dropped_quota
+     - frames that did not fit their class's quota at descriptor arrival
+   * - 1
+     - 63:48
+     - frames_dropped_window
+     - head frames dropped by the window test
+   * - 2
+     - 15:0
+     - nack_replays
+     - replay slots granted for a NACK
+   * - 2
+     - 31:16
+     - timer_replays
+     - replay slots granted for the replay timer
+   * - 2
+     - 47:32
+     - nacks_dropped
+     - NACKs outside the window or with the replay queue full
+   * - 2
+     - 63:48
+     - acks_ignored
+     - ACKs outside (ack_seq, next_seq]
+   * - 3
+     - 15:0
+     - rev_crc_errors
+     - downstream containers with a bad CRC
+   * - 3
+     - 31:16
+     - rev_containers_dropped
+     - downstream containers dropped for any other reason
+   * - 3
+     - 47:32
+     - rev_frames_delivered
+     - downstream frames whose last word was written to the egress FIFO
+   * - 3
+     - 63:48
+     - config_writes
+     - CONFIG messages, including those to unused addresses
+   * - 4
+     - 7:0
+     - unacked
+     - containers in the replay window, 0 to 64
+   * - 4
+     - 15:8
+     - next_seq
+     - sequence number of the next new Ethernet container
+   * - 4
+     - 23:16
+     - ack_seq
+     - oldest unacknowledged sequence number
+   * - 4
+     - 31:24
+     - free pages
+     - ingress pages in the pool, 0 to 64
+   * - 4
+     - 63:32
+     - time
+     - time counter bits 31:0
+
+Slot sources and timeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source of the next slot is decided at the link_clk edge at the end of slot cycle 11 (edge D), from
+registered state only. Word k of the chosen container is on phy_tx_data from edge D+4+k, so word 0 leaves
+in slot cycle 0 of the next slot. The sources are taken in this order:
+
+#. Replay, the head of the replay queue, if phy_link_up is 1.
+#. Ethernet, the next container of a started frame, else the first container of a committed frame, if
+   phy_link_up is 1 and fewer than 64 containers are unacknowledged.
+#. Video, if phy_link_up is 1 and the video buffer holds a whole container (14 words).
+#. Idle.
+
+The containers of one frame go out in consecutive slots, and only replays can sit between them. If
+phy_link_up falls during a frame, its remaining containers follow when it rises again.
+
+Sequence numbers are 8 bits. Every new Ethernet container takes next_seq, which then increments, and the
+first one after link reset is 0. The replay window holds the containers in [ack_seq, next_seq), at most 64,
+and a container is in the window from the decision that grants it.
+
+Ethernet ingress
+----------------
+
+Frames arrive on a 32-bit AXI4-Stream, byte 0 in tdata[7:0]. tkeep is all ones except on the tlast word,
+where it is contiguous from bit 0 (4'h1, 4'h3, 4'h7 or 4'hF). Frames are 1 to 1536 bytes, and mac_rx accepts
+one word per mac_clk cycle sustained, page boundaries and frame boundaries included.
+
+The priority code point is byte 14 bits 7:5 (tdata[23:21] of word 3) when bytes 12 and 13 are 0x81, 0x00.
+For any other frame, and for a frame shorter than 15 bytes, it is UNTAGGED_PCP. The class is CLASS_MAP
+field PCP, fixed when the frame's descriptor reaches the link side.
+
+The ingress buffer holds 64 pages of 64 bytes. A frame takes ceil(length / 64) pages, and its class holds
+them from the descriptor's arrival until the link side has read each page for the last time. mac_rx_tready
+is 1 whenever the ingress path is out of reset and mac_rx has a page with room, a free page to take, or is
+discarding. A frame is dropped in these cases, and its pages go back to the pool:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Case
+     - Where
+     - Counter
+   * - tuser = 1 on the tlast word
+     - mac_rx
+     - frames_dropped_mac
+   * - more than 1536 bytes (tready stays 1 through tlast)
+     - mac_rx
+     - frames_dropped_mac
+   * - no free page at a page boundary (tready stays 1 through tlast)
+     - mac_rx
+     - frames_dropped_mac
+   * - held pages of its class plus its own pages exceed QUOTA at descriptor arrival
+     - class queues
+     - frames_dropped_quota
+   * - window test at the head of its queue (below)
+     - class queues
+     - frames_dropped_window
+
+Frames of one class leave in the order they arrived.
+
+Gates and admission
+-------------------
+
+Gate control list
+~~~~~~~~~~~~~~~~~
+
+The time counter is 32 bits wide, 0 in the first cycle after link reset, and counts every link_clk cycle.
+With GATE_ENABLE = 0 every gate is open and never closes. With GATE_ENABLE = 1 every gate is closed until the
+time counter equals BASE_TIME. From that cycle entry 0 is in force for its duration, then entry 1, and after
+entry GCL_LENGTH-1 the list starts again at entry 0. Each entry gives the gate bits (bit c opens class c)
+and a duration in link cycles. Note that a BASE_TIME in the past starts the list only after the counter
+wraps, 2^32 cycles (30.7 s) later.
+
+For a class c and the list in force we define:
+
+* ttc[c], the number of cycles until gate c closes, 0 while it is closed and saturating at 2^24-1. It can
+  read low for a while after a gate-list change, never high.
+* longest_window[c], the longest run of consecutive entries (taken cyclically over the list) in which gate
+  c is open, in link cycles. It is 0 for a class that the list never opens and has no limit for a class
+  open in every entry.
+
+Admission test
+~~~~~~~~~~~~~~
+
+A frame of n containers (n = ceil(length / 112), 1 to 14) is given time for the worst number of replays
+that can land inside it, r(n) = (5n + 10) >> 1. This counts NACKs at the minimum spacing of 160 ns and one
+timer replay. With LEAD = 32 link cycles for the wait for the next decision and the pipeline,
+
+   need(n) = (n + r(n)) x 16 + LEAD
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 66
+
+   * - n
+     - r(n)
+     - need(n)
+     - need(n) + 48
+   * - 1
+     - 7
+     - 160
+     - 208
+   * - 2
+     - 10
+     - 224
+     - 272
+   * - 4
+     - 15
+     - 336
+     - 384
+   * - 7
+     - 22
+     - 496
+     - 544
+   * - 10
+     - 30
+     - 672
+     - 720
+   * - 14
+     - 40
+     - 896
+     - 944
+
+The head frame of class c is eligible when gate c is open, need(n) <= ttc[c] and unacked + n <= 64, and the
+builder commits a frame in any cycle in which one is eligible, its previous frame is done and ETH_ENABLE is
+1. When several classes are eligible, the highest class number is committed. A committed frame is sent to
+its end.
+
+With GATE_ENABLE = 1, a head frame is dropped when need(n) + 48 > longest_window[c]. The test is repeated
+at the head after every gate-list change. From a gate-list write until longest_window has been recomputed,
+at most 256 link cycles after the write takes effect, no frame is dropped by it. Frames that are neither
+eligible nor dropped wait at the head of their queue.
+
+The block guarantees that every word of a class-c Ethernet frame leaves the PHY port while gate c is open,
+taking the gate state at the time counter value of that cycle. This holds for frames committed after the
+last gate-list write took effect, while phy_link_up stays 1 and NACKs arrive at least 160 ns apart.
+
+Gate-list writes
+~~~~~~~~~~~~~~~~
+
+A write to a GCL entry, GCL_LENGTH or BASE_TIME while GATE_ENABLE = 1 takes effect at once, and the list
+keeps running from the entry in force:
+
+* The gates of the running entry are read again at once, and its new duration applies from its next
+  start.
+* If GCL_LENGTH is lowered to or below the running entry's index, the list goes to entry 0 when that entry
+  ends.
+* BASE_TIME is used only when the list starts, so a write while it runs is kept for the next start.
+
+Replay
+------
+
+ACKs and NACKs from the reverse channel reach the link side through a four-entry FIFO in the order they
+were received. The FIFO is read in every cycle in which it is not empty, one message per cycle:
+
+* An ACK with sequence number a sets ack_seq to a if a is in (ack_seq, next_seq] modulo 256. Otherwise it
+  is counted in acks_ignored, an ACK equal to ack_seq included.
+* A NACK with sequence number q is put into the replay queue if q is in [ack_seq, next_seq) and the queue
+  holds fewer than four entries. Otherwise it is counted in nacks_dropped.
+
+Each accepted NACK gives one replay, even when the same number is already queued. A replay of container q
+sends its stored header fields and payload again with replay = 1, the same sequence number, the current
+rev_ack fields and a new CRC.
+
+The replay timer counts link cycles while the window is not empty. It restarts at 0 when ack_seq moves,
+when the window is empty and when it fires. After REPLAY_TIMEOUT = 1024 cycles it queues a timer replay of
+container ack_seq, which waits while the replay queue holds a NACK. At most one timer replay is pending, so
+an expiry while one is pending is merged with it. The timer also runs while phy_link_up = 0.
+
+A replay of a container that has been acknowledged after it was queued may be sent or may be cancelled.
+Either is correct.
+
+Reverse channel
+---------------
+
+The reverse channel carries one 16-bit word in every rev_clk cycle with rc_valid = 1. Gaps with
+rc_valid = 0 may fall between and inside messages. The type is in bits 15:12 of a message's first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Type
+     - Words
+     - Format
+   * - 1 ACK
+     - 1
+     - w0 = {4'h1, 4'h0, seq[7:0]}. Every forward container before seq has been received.
+   * - 2 NACK
+     - 2
+     - w0 = {4'h2, 4'h0, seq[7:0]}, w1 = ~w0. Container seq is to be sent again.
+   * - 3 CONFIG
+     - 3
+     - w0 = {4'h3, addr[11:0]}, w1 = data[31:16], w2 = data[15:0].
+   * - 4 CONTAINER
+     - 20
+     - w0 = {4'h4, first, last, 2'b00, seq[7:0]}, w1 = {10'b0, count[5:0]}, w2 to w17 = 32 payload
+       bytes (byte 2i in bits 7:0 and byte 2i+1 in bits 15:8 of w(i+2)), w18 = crc[15:0],
+       w19 = crc[31:16].
+   * - other
+     - 1
+     - ignored and counted nowhere. The next word is parsed as a message start.
+
+The CONTAINER CRC is the same CRC-32 over the 36 bytes of w0 to w17, each word low byte first. A container
+with a bad CRC is dropped and counted in rev_crc_errors only. A NACK whose w1 is not ~w0 is dropped and
+counted nowhere, and its w1 is consumed. The count field gives the valid bytes, 1 to 32.
+
+Configuration registers
+-----------------------
+
+CONFIG messages write the registers below in the link domain. The registers are write-only and are reset by
+link_rst_n. Writes to other addresses are ignored, and every CONFIG message is counted in config_writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+   * - 0x000
+     - CTRL
+     - [0] GATE_ENABLE, [1] ETH_ENABLE (0 stops new Ethernet frames from being committed)
+     - 0x0000_0002
+   * - 0x001
+     - CLASS_MAP
+     - [3p+2:3p] class for PCP p
+     - 0x00FA_C688 (class p for PCP p)
+   * - 0x002
+     - UNTAGGED_PCP
+     - [2:0] PCP for frames without a VLAN tag
+     - 0
+   * - 0x003
+     - GCL_LENGTH
+     - [5:0] entries in use, 1 to 32 (0 acts as 1, above 32 as 32)
+     - 1
+   * - 0x004
+     - BASE_TIME
+     - [31:0] time counter value at which the list starts
+     - 0
+   * - 0x010 + c
+     - QUOTA[c]
+     - [6:0] pages that class c may hold, 0 to 64 (above 64 acts as 64)
+     - 24
+   * - 0x100 + e
+     - GCL[e]
+     - [7:0] gate bits (bit c opens class c), [31:8] duration in link cycles (below 64 acts as 64)
+     - 0x0004_00FF (all open, 1024 cycles)
+
+A QUOTA lowered below the
+pages that a class already holds keeps the frames queued, and new frames of that class are dropped until
+they fit again. A change of CLASS_MAP or UNTAGGED_PCP does not move frames that are already queued.
+
+Downstream frames
+-----------------
+
+Reorder window
+~~~~~~~~~~~~~~
+
+Downstream containers carry their own sequence numbers, and expected is the next one wanted in order (0
+after link reset). The window covers [expected, expected+63]. A container with a good CRC is stored if its
+sequence number is in the window and its slot is free. It is dropped and counted in rev_containers_dropped
+if it is outside the window, a duplicate of a stored container, has count 0 or above 32, or is not last and
+has a count other than 32.
+
+The header of every forward container reports the window:
+
+* rev_ack is expected.
+* rev_nack is 1 and rev_nack_seq is the lowest sequence number in the window whose slot is empty while a
+  later slot in the window is valid. Otherwise both are 0.
+
+Release
+~~~~~~~
+
+A frame is released when its containers are all stored in order, with first at expected, last at
+expected+k and no first in between. Its bytes are written to the egress FIFO, the slots are freed and
+expected advances by k+1. Containers at the head that can never form a frame are dropped, each counted in
+rev_containers_dropped, freeing its slot and advancing expected:
+
+* a container at expected that is not first,
+* the containers from expected up to a later first that comes before any last,
+* 48 containers from expected with first at expected and no last among them, since a frame has at most 48
+  containers (1536 bytes).
+
+MAC transmit
+~~~~~~~~~~~~
+
+A frame's bytes are those of its containers in order, 32 bytes from every container but the last. Once
+mac_tx_tvalid rises for the first word of a frame it stays 1 up to and including the tlast word. tkeep is
+all ones except on the tlast word, where it is contiguous from bit 0. mac_tx_tready may be low in any cycle,
+and the word offered then waits. Frames leave in sequence order.
+
+Video
+-----
+
+Video words are accepted on vid_tdata when vid_tvalid and vid_tready are both 1. The video buffer holds 28
+words (two containers). vid_tready is 1 while the buffer has a free word and the link is out of reset, and
+vid_tvalid may fall in any cycle. A video slot starts only when 14 words are held, so a gap in vid_tvalid
+never splits a container. Video words leave in the order they were accepted.
+
+Throughput and latency
+----------------------
+
+The PHY port carries one container every 16 link_clk cycles in every slot. An Ethernet slot carries up to
+112 payload bytes, which is 7.84 Gb/s against the 2.5 Gb/s that the MAC port can deliver at one word per
+mac_clk cycle. Ethernet therefore needs at most 62% of the slots (113-byte frames), and video takes the
+rest.
+
+The NACK latency is measured from the rev_clk edge that launches a NACK's first word on rc_data to the
+link_clk edge after which phy_tx_data carries word 0 of the replay. It is at most the specification's
+2 rev_clk plus 24 link_clk, 331.4 ns, with phy_link_up = 1, the two NACK words in consecutive rev_clk
+cycles and NACKs at least 160 ns apart.
+
+.. list-table:: NACK-to-replay budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - ns
+   * - two reverse words, the second decoded from the port into the FIFO
+     - 2 rev_clk
+     - 160.0
+   * - FIFO pointer synchronizer and queue head visible
+     - 3 link_clk
+     - 21.4
+   * - wait for the next decision, worst case
+     - 15 link_clk
+     - 107.1
+   * - decision to the PHY output register
+     - 4 link_clk
+     - 28.6
+   * - PHY output path
+     -
+     - 3.94
+   * - total
+     - 2 rev_clk + 22 link_clk
+     - 321.1
+
+In RTL simulation the output path does not appear, so the testbench reads at most 317.1 ns. Because NACKs
+come at least 160 ns apart, more than one slot, a NACK never waits behind another replay.
+
+Concurrent requests
+-------------------
+
+Wherever two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - ACK and NACK in one cycle
+     - cannot happen at the link side, because both come through one FIFO, one message per cycle. They act
+       in the order in which they were received on rc_data.
+   * - NACK of a container that an earlier ACK covers
+     - dropped and counted in nacks_dropped
+   * - ACK covering a container whose NACK is already queued
+     - the replay may be sent or cancelled
+   * - timer replay and NACK pending together
+     - the NACK goes first, and the timer replay follows when the queue is empty, even if it names the
+       same container
+   * - replay queue full
+     - the new NACK is dropped and counted, and ACKs behind it are not delayed
+   * - replay and new container in one replay SRAM
+     - no conflict, because both use the SRAM only in the cycles of their own slot. A replay in the slot
+       after a new container of the same SRAM reads complete data.
+   * - NACK of the container granted in the current slot
+     - replayed from the next decision on, after all its words are stored
+   * - two frees of one page
+     - cannot happen, because each page has one owner. Frees of two different pages in one cycle both act.
+   * - builder frees after mac_rst_n alone
+     - ignored for the frame that was being sent at the clear, so no page enters the pool twice
+   * - config write to the gate list while it runs
+     - as in Gate-list writes, and frames already committed are finished as they are
+   * - config write to QUOTA or CLASS_MAP while a descriptor arrives
+     - the old or the new value applies (the order is free)
+   * - frame arriving while its class is at its quota
+     - dropped at the descriptor, counted in frames_dropped_quota, pages returned
+   * - several classes eligible in one cycle
+     - the highest class number is committed
+   * - downstream duplicate, stored or already released
+     - dropped and counted in rev_containers_dropped
+   * - downstream container during a release that reads the reorder SRAM
+     - the write goes first and the release waits a cycle, without a gap on mac_tx
+   * - ETH_ENABLE cleared during a frame
+     - the frame is finished, and no new frame is committed

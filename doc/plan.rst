@@ -1,0 +1,458 @@
+Castle-ELP implementation plan
+==============================
+
+Castle-ELP packs Ethernet frames from the MAC into 128-byte containers of 64-bit link words and merges them
+with video containers onto the serializer link, one container per 16-cycle slot of link_clk. It keeps the
+last 64 Ethernet containers for replay on a NACK, and it returns downstream frames from the reverse channel
+to the MAC in order. What is seen at the ports and registers is fixed in the Castle-ELP interface
+specification, and this plan gives how the block is built.
+
+The block is implemented flat, as one level named castle_elp, on IHP SG13G2 with OpenROAD-flow-scripts and
+our own hook scripts. We keep one level because the clock targets apply across all regional taps, the
+replay and ingress SRAMs share one link_clk tree, and about 32,000 cells with nine SRAMs fit one flat run.
+With no hardened partitions, flat timing across a hierarchy does not apply, and the whole IR-drop limit
+belongs to this level.
+
+Units and regions
+-----------------
+
+The RTL has three subsystems below the top (ingress, transmit and reverse), a clock and reset unit, and the
+wrapper library through which every SRAM, clock gate, clock mux and synchronizer is instantiated.
+NUM_CLASSES is the sizing parameter. It is 8 in the plan, and 4 to 8 are accepted after trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 36 12
+
+   * - Unit
+     - Subsystem
+     - Clock, region
+     - Function
+     - Planned cells
+   * - mac_rx
+     - ingress
+     - mac_clk
+     - AXI4-Stream ingress, PCP extraction, page writes to SRAM port A, page links, descriptor FIFO write
+     - 1,500
+   * - page_manager
+     - ingress
+     - link, ingress
+     - free-page bitmap, free-page FIFO, frees from the builder and the drop walker
+     - 2,500
+   * - class_queues
+     - ingress
+     - link, ingress
+     - class map, quota test, per-class frame lists, head outputs
+     - 4,500
+   * - gate_control
+     - ingress
+     - link, always-on and ingress
+     - time counter, gate list cursor, gate state and time to close, window walker, eligibility, head drop
+       test
+     - 4,000
+   * - container_builder
+     - transmit
+     - link, build
+     - frame commit, page reads with prefetch, static header, byte masking, page frees
+     - 3,500
+   * - replay_buffer
+     - transmit
+     - link, build and always-on
+     - replay window, replay SRAM writes and reads, replay queue, replay timer
+     - 2,500
+   * - scheduler
+     - transmit
+     - link, sched
+     - slot counter, decision, video buffer, live header fields, CRC-32, PHY output register
+     - 5,000
+   * - rev_rx
+     - reverse
+     - rev_clk
+     - message framing, NACK decode from the port, CONTAINER CRC, FIFO writes
+     - 1,000
+   * - reverse_path
+     - reverse
+     - link, reverse
+     - configuration registers, reorder window, release, counters
+     - 3,500
+   * - mac_tx
+     - reverse
+     - mac_clk
+     - egress FIFO read, AXI4-Stream egress with no gap inside a frame
+     - 1,000
+   * - FIFOs and clock_reset
+     - top
+     - all
+     - five Gray-pointer FIFOs, reset synchronizers, clock muxes, regional gates, enable registers
+     - 4,500
+
+The planned total is about 33,500 cells. It is recomputed from the first synthesis, and NUM_CLASSES is set
+to come nearest the 32,000 cells of the requirements.
+
+Clocks, modes and regional clock gating
+---------------------------------------
+
+The clocks, their periods and the two modes are given in the interface specification. Each domain root has
+a clock mux (clock_mux) that selects scan_clk when test_mode is 1. The reset synchronizers pass the raw pin
+in test_mode, so that scan controls every reset.
+
+The link_clk flops are split into an always-on group and four regions, each behind one regional clock gate
+(sg13g2_slgcp_1, with SCE driven by scan_en).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Region
+     - Contents
+     - Enable
+   * - always-on
+     - enable registers, time counter, gate list cursor, per-class gate state and time to close, eligibility
+       flags, window walker, replay timer and replay queue, NACK/ACK FIFO read side, link-side synchronizer
+       stages of every FIFO, reset synchronizers
+     - none
+   * - ingress
+     - page_manager, class_queues, the quota and drop logic of gate_control, link side of the descriptor and
+       free-page FIFOs, ingress SRAM port B
+     - ingress busy, descriptor FIFO not empty, free-page FIFO wants a page, or build enabled
+   * - build
+     - container_builder, replay_buffer with the replay SRAMs
+     - build busy, window not empty, replay pending, or an eligible class
+   * - sched
+     - scheduler, video buffer, CRC, PHY output register
+     - phy_link_up, sched busy, or build enabled
+   * - reverse
+     - reverse_path with the reorder SRAM, link side of the reverse data FIFO and the egress FIFO
+     - reverse data FIFO not empty, or reverse busy
+
+Every enable is computed from registered requests, and each region is woken at least two cycles before it
+has work. A signal from one region into a gated region is a level that stays until the receiver has acted
+on it, or a pulse sent only while the receiver is known to run. A stopped region holds its flops, and other
+regions may read them. The FIFOs take the ungated clock of each side for their pointer synchronizers, so
+their empty and full flags stay true while a region is stopped.
+
+In video-only operation the ingress, build and reverse regions stop and only sched runs. The build region
+stays on while any container is unacknowledged, so a NACK never waits for a wake-up.
+
+The target is at least 85% of link_clk flops behind a regional gate. We estimate about 700 always-on flops
+(time to close and window length per class take 384 of them) out of about 6,500 link_clk flops, which is
+11%. The figure is taken again from the first synthesis and reported by the clock report script.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 18 38
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - I0 to I3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - ingress buffer, 64 pages of 64 bytes, port A written on mac_clk and port B read on link_clk
+   * - RP0 to RP3
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - replay buffer, container q in RP q[1:0] at rows {q[5:2], k}
+   * - RO
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - reorder window, slot q at rows {q[5:0], i[1:0]}
+
+The nine macros take 0.851 mm2. The ingress SRAMs form two 64-bit pairs. Page p lives in pair p[5] at rows
+{p[4:0], w[2:0]}, the MAC side writes its 32-bit words alternately into the even and odd SRAM of the pair,
+and the link side reads both at one row. Page links are flops written on mac_clk and read on link_clk only
+after the frame's descriptor has crossed. Word 15 of a container is not stored, because its sequence number
+is known and the CRC is computed again.
+
+The kit's datasheet and slow Liberty set these facts, which drive the pipeline:
+
+* Clock to output is about 5.25 ns of the 7.142 ns period, so every SRAM output goes straight into a
+  register placed under its pins, with no logic in that cycle.
+* Input hold reaches 1.05 ns at the slow corner and 0.41 ns at the fast corner, so the hold plan is part of
+  the clock design.
+* Every signal pin is on Metal2 along the bottom edge, with the control pins at its middle. Metal1 to Metal4
+  are obstructed over the macro, and the supply pins (VDD!, VDDARRAY!, VSS!) are on Metal4.
+* Bit masks are tied to ones, the BIST inputs to 0 and the delay inputs to 1.
+
+Pipelines and budgets
+---------------------
+
+Slot pipeline
+~~~~~~~~~~~~~
+
+The slot counter counts at the PHY port, word k of a container leaving in slot cycle k. The decision is
+taken at the edge D at the end of slot cycle 11, from registered flags only (replay queue head, registered
+video flag, eligible flags and the builder's eth_ready). At D the grant and the address registers beside
+each SRAM are loaded together. The table gives the register that holds word k after each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Edge
+     - Replay
+     - New Ethernet
+     - Video
+   * - D-2
+     - 
+     - speculative ingress reads start
+     - 
+   * - D+k
+     - replay SRAM address register
+     - replay SRAM write register (word 0 holds the static header)
+     - 
+   * - D+1+k
+     - replay SRAM reads row {q[5:2], k}
+     - replay SRAM next_seq[1:0] writes row {next_seq[5:2], k}, first delay register
+     - 
+   * - D+2+k
+     - SRAM output register
+     - second delay register
+     - video buffer output
+   * - D+3+k
+     - scheduler mux register
+     - scheduler mux register
+     - scheduler mux register
+   * - D+4+k
+     - PHY output register
+     - PHY output register
+     - PHY output register
+
+Between the mux register and the PHY register the scheduler inserts the live header fields (rev_ack,
+rev_nack, rev_nack_seq, replay flag and type) and advances the CRC by 64 bits. Word 15 is formed from the
+sequence number and the final CRC step in the PHY register's input cycle. Each replay SRAM makes at most one
+access per cycle, because new containers are written in the same positions as replay reads, and a replay in
+the slot after a new container of the same SRAM starts after its last write.
+
+Speculative ingress prefetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new container's payload word p must be in the write register at edge D+p+1. An ingress read sampled at
+edge E has its data in the output register at E+2, so the first reads have to start before the decision.
+The builder therefore issues them from D-2 whenever eth_ready is 1. eth_ready is stable from slot cycle 8 to
+the decision, so the reads cannot be disturbed. If the decision picks another source, the builder discards
+the prefetched words and repeats the reads in the next slot. Containers start on 8-byte boundaries
+(112 = 14 x 8), so the reads need no byte shifting, only masking of the bytes past the count.
+
+NACK path
+~~~~~~~~~
+
+The specification's bound and the budget totals are in the interface specification. The stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Edge
+     - Unit
+     - Action
+   * - rev_clk R0
+     - far end
+     - NACK word w0 launched on rc_data
+   * - rev_clk R1
+     - rev_rx
+     - w0 sampled
+   * - rev_clk R2
+     - rev_rx
+     - w1 compared with ~w0 straight from the port and the NACK written into the NACK/ACK FIFO (the 36 ns
+       input delay leaves 44 ns for this)
+   * - link L1 to L3
+     - replay_buffer
+     - two pointer synchronizer stages, then the queue head register
+   * - link D, at most 15 later
+     - scheduler
+     - decision and replay SRAM address register
+   * - link D+1 to D+4
+     - replay_buffer, scheduler
+     - SRAM read, SRAM output register, mux register, PHY output register
+   * - after D+4
+     - pad
+     - output path, 7.142 ns less the 3.2 ns output delay, 3.94 ns
+
+The replay queue and the NACK/ACK FIFO read side are always on, and the build region stays enabled while the
+window is not empty, so no wake-up enters this path.
+
+Admission
+~~~~~~~~~
+
+need(n) and the window test are computed from a small table indexed by n (1 to 14), and the time to close of
+each class is compared in a pipelined step. LEAD = 32 covers the wait for the next decision (up to 16
+cycles), the four-cycle pipeline, the eligibility register and the commit. The window test adds 48 cycles to
+need(n), so that a frame which passes it stays eligible for at least 48 cycles of its window. That covers the
+16-cycle decision period and the delays of the pipelined compare. A frame is committed in any cycle in which
+its class is eligible, not only at slot boundaries, and the test is repeated at the queue head after every
+gate-list change.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, at 53% utilization, counting cells and SRAMs against
+the core. With 0.851 mm2 of SRAM and an estimated 0.64 mm2 of cells the core is
+
+   A = (0.851 + 0.64) / 0.53 = 2.813 mm2, W = sqrt(1.6 A) = 2,122 um, H = W / 1.6 = 1,326 um.
+
+The core is recomputed from the first synthesis. SRAMs are placed R0 or MX only, with their pin edge
+facing the logic they serve, and stacked as face-to-face pairs around a 110 um logic channel. Only Metal5 is
+free over an SRAM and it runs east-west, so no signal crosses an SRAM north to south, and columns are
+separated by vertical channels of at least 40 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Area
+     - Position (um)
+     - Contents
+   * - west column
+     - x 0 to 703
+     - I0 MX and I1 R0 around channel A at the south edge, I2 MX and I3 R0 around channel B above them,
+       with the port A and port B registers in the channels under the pins
+   * - north-west band
+     - above the ingress stack
+     - MAC logic with the mac_clk root beside the west pins, RO on the north edge (R0, pins facing south)
+       with its link-side logic
+   * - centre column
+     - x 820 to 1,605
+     - RP0 MX and RP1 R0 around channel C at the south edge, RP2 MX and RP3 R0 around channel D, with the
+       builder, class queues, page manager and gate list above them
+   * - east band
+     - x 1,605 to 2,122
+     - scheduler, PHY output registers at the east edge, video input at the north-east, rev_rx at the east
+       edge, always-on group near the trunk root
+
+The sizes follow from the macros:
+
+* The ingress stack is 4 x 136.97 + 2 x 110 = 768 um high, which leaves 558 um above it for the north-west
+  band. RO is 784.48 um wide and overhangs the west column by 82 um into the gap between the columns, which
+  is free there because the replay stack ends lower.
+* The replay stack is 4 x 118.78 + 2 x 110 = 695 um high, which leaves 631 um above it for the centre
+  logic. The centre column is 785 um wide for 784.48 um macros, 0.5 um to spare.
+* The gap between the west and centre columns is 117 um, and the east band is 517 um wide.
+
+Pins are placed by interface:
+
+* west edge, the MAC ports with mac_clk and mac_rst_n,
+* east edge, the PHY and reverse channel ports with link_clk (at the middle), link_rst_n, rev_clk and
+  rev_rst_n,
+* north edge, the video ports,
+* south edge, the test ports and scan_clk.
+
+Signals are routed on Metal2 to Metal5. TopMetal2 belongs to the chip and is never used.
+
+Clock plan
+----------
+
+link_clk enters at the middle of the east edge and runs west as a buffered trunk in the band above the SRAM
+stacks, on Metal4 and Metal5 with double width. Each region's clock gate sits at its own tap along the
+trunk (sched near the root, then build, ingress and reverse). The targets are 2.7 ns insertion and 0.6 ns
+skew across all taps. The far end of the ingress channels is about 2.8 mm of clock route from the pin, which
+we estimate at 2.5 ns of insertion, so the trunk's repeaters and wire are planned by hand and measured at the
+first clock tree.
+
+The enable register of each gate is placed beside it and clocked from an ungated branch of the same tap,
+delayed to the arrival of the region's own flops, so that it stays inside the skew window. The enable path
+then has the period less the gate's subtree latency and setup, about 4.4 ns of slack, instead of losing the
+whole trunk insertion. Every enable meets setup and hold at both corners with no exception.
+
+SRAM clock pins take the clock from a higher level of their region's tree, so that they see it up to 0.5 ns
+before the registers at their pins. This offset absorbs most of the SRAM input hold. It is planned and
+reported, and skew is stated over flip-flop clock pins with the SRAM offsets listed apart.
+
+mac_clk has a compact tree from the west edge over the MAC band and the ingress channels, aimed at 1.5 ns of
+insertion (target 2.7 ns, skew 0.5 ns). The MAC outputs must be valid 12.8 - 8.32 = 4.48 ns after the clock
+at the pin, so 1.5 ns of insertion leaves about 3 ns for the flop and the route to the pins. rev_clk has a
+small tree at the east edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails under the standard cell rows, Metal5 straps that also cross every SRAM's Metal4
+supply pins, and TopMetal1 straps, which are the block's supply pins. Static IR drop must stay within 2% of
+the 1.2 V supply (24 mV) on VDD and on VSS. Because the block is flat, the whole limit belongs to this level.
+
+Scan
+----
+
+Full scan uses 8 chains: 6 on link_clk, 1 on mac_clk and 1 on rev_clk, so that no chain crosses a clock
+domain. Chains are stitched by placement, and no chain ends on a synchronizer's first stage. A lockup latch
+(sg13g2_dllrq_1) is added where a chain crosses regions of different clock arrival. The clock gates are open
+in shift mode through their test enable.
+
+Verification and sign-off
+-------------------------
+
+The interface specification and a Python reference model come before the RTL. The replay and reorder rules
+are model-checked with two small Murphi models (one of the messages, one of the slot pipeline) before their
+RTL is written, and make model runs them outside CI.
+
+The self-checking SystemVerilog testbench is written from the specification by an author other than the
+RTL's. It has at most 12 runs under 40 s in all, and its sustained workload (+test=workload) offers
+back-to-back Ethernet at one word per mac_clk cycle, 113-byte frames included, with video always valid and
+NACKs injected. It prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Meaning
+     - Bound
+   * - FIGURE link_cycles_per_container
+     - link cycles per container with data in the measured window
+     - at most 16
+   * - FIGURE ingress_cycles_per_word
+     - mac_clk cycles with mac_rx_tvalid high per word accepted
+     - at most 1.0
+   * - FIGURE nack_replay_ns
+     - worst NACK-to-replay time, as defined in Castle-ELP interface specification, Throughput and latency
+     - at most 331.4 ns
+
+Sign-off is the installed signoff command with signoff/castle_elp.toml, which includes the locked
+signoff/castle_elp.limits.toml. Our own scripts cover what the command does not measure:
+
+* the clock report, with tap latency, skew and gated-flop share by region for link_clk and mac_clk,
+* a scan shift simulation through every chain,
+* a short four-state simulation (Icarus) in which no control output is unknown after reset,
+* the floorplan check (utilization, macro positions and orientation, keep-outs, pin sides, routing layers
+  and chain count), run in CI after global placement,
+* the TopMetal2 check on the final layout.
+
+CI runs signoff run --only lock,design,bench, the flow through global placement and signoff run --early on
+the placed design. make signoff rebuilds the block from a clean checkout to GDS and runs the command and
+these scripts.
+
+Changes from the original plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Change
+     - Reason
+   * - five Gray-pointer FIFOs instead of four
+     - The egress FIFO from the link side to mac_tx is separate from the reverse data FIFO, so that a
+       downstream frame can leave the reorder window at link rate while mac_tx drains it at its own rate.
+   * - CRC computed in the scheduler, not in the builder
+     - A replay carries the current rev_ack, rev_nack and rev_nack_seq, which change the header, so the CRC
+       must be computed after those fields are inserted. Word 15 is then not stored.
+   * - video buffered by whole containers
+     - A gap in vid_tvalid during a video slot would otherwise leave a container short. A video slot starts
+       only with 14 words held, and the buffer holds two containers.
+   * - replay timer
+     - With NACKs alone one lost NACK or ACK stops Ethernet for good. The always-on timer replays the oldest
+       unacknowledged container after 1024 cycles without progress, and r(n) counts one such replay.
+   * - ingress path cleared by either reset
+     - A reset of the MAC or the link domain alone left pages allocated on one side and free on the other.
+       The ingress path, the egress path and the reverse input path are each cleared on both sides while
+       either of their resets is asserted.
+   * - speculative ingress prefetch
+     - A new container's first words must be in the replay SRAM write register one cycle after the decision,
+       which is sooner than an ingress read issued at the decision can deliver.
+   * - admission lead of 32 cycles and window test with 48 more
+     - The plan's lead of 6 cycles left out the wait for the next decision, and a frame that passed the
+       window test could stay ineligible forever.
