@@ -14,29 +14,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "link_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "mac_clk", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "rev_clk", "period_ns": 80.0, "target_ns": 80.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "link_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "mac_clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "rev_clk",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "link_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "link_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mac_rst_n", "active": "low", "sync": false},
-    {"port": "rev_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mac_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rev_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "castle_elp_tb",
-    "files": ["tb/castle_elp_tb.sv"],
+    "files": [
+      "tb/castle_elp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=video +seed=2",
+      "+test=reverse +seed=3",
+      "+test=replay +seed=4",
+      "+test=gates +seed=5",
+      "+test=ingress +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/castle_elp_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/castle_elp_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/castle_elp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

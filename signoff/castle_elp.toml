@@ -1,0 +1,65 @@
+include = "signoff/castle_elp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/castle_elp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/castle_elp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/castle_elp/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/castle_elp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/castle_elp_shift.sdc"]
+
+# SHIFT CLOCKS
+# The shift SDC gives each domain root its own copy of scan_clk, held to the scan clock's limits.
+[[timing.clock]]
+name = ["scan_link", "scan_mac", "scan_rev"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is inserted after floorplan, and the stitch after global placement drives scan_out from the last flop of each chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit for half a cycle where a chain passes between regions of different clock arrival"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "mac_rst_n", "rev_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through a two-stage reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_gray*", "*_binary*"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers. Synthesis shares the top Gray bit with the equal top bit of the binary count."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*storage*"]
+reason = "FIFO words written on the source clock and read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*link_store*"]
+reason = "page links are written on mac_clk while a frame arrives and read on link_clk only after that frame's descriptor has come through the descriptor FIFO"
