@@ -1,0 +1,199 @@
+Own checks
+==========
+
+The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
+its reach, so we check them with four short scripts in scripts/. Each prints a table, ends with a line
+``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
+database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
+mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Script
+     - Checks
+     - Reads
+   * - four_state_reset.py
+     - no control output is X or Z after reset
+     - design.json, the RTL, the PDK's cell and SRAM models
+   * - clock_report.py
+     - link_clk and mac_clk insertion, skew and gated-flop share
+     - 4_cts.odb or 6_final.odb of the flow, the functional SDC
+   * - scan_shift.py
+     - a pattern shifts through every scan chain
+     - a scan-stitched database and the chain report of the stitch
+   * - check_topmetal2.py
+     - no TopMetal2 on the block, and TM2.bR wherever TopMetal2 exists
+     - the final GDS
+
+Four-state reset simulation
+---------------------------
+
+``python3 scripts/four_state_reset.py`` compiles the RTL of design.json with Icarus (``-g2012``) under the
+testbench scripts/four_state_reset_tb.sv. The PDK's own models are used for sg13g2_slgcp_1 and
+sg13g2_mux2_1 (sg13g2_stdcell.v), and its functional SRAM models with ``-DFUNCTIONAL``. Every flop
+starts at X, as Icarus leaves it.
+
+All four clocks run from time 0 with every input at 0, so phy_link_up is low and the block sends idle
+containers. The three resets are asserted together from time 0 for 320 ns, the specification's minimum
+length, and released together. From that release to 2 us after it, the testbench samples each output at
+the falling edge of its own clock:
+
+* mac_rx_tready, mac_tx_tvalid, mac_tx_tlast and mac_tx_tkeep on mac_clk,
+* phy_tx_start and vid_tready on link_clk,
+* scan_out on both,
+* phy_tx_data on link_clk from the first cycle with phy_tx_start high.
+
+The check fails if any of these is X or Z in any sample, and also if phy_tx_start never rises, because
+phy_tx_data would then go unchecked. The report gives each unknown output with its number of samples and
+its first time.
+
+The self-test compiles the same design with ``OPEN_LINK_RESET`` defined, which leaves the link_rst_n pin
+floating. The link domain then never leaves X, and the self-test passes only if the check fails.
+
+Note that Icarus takes the else branch of an if whose condition is X, so an unknown can be lost inside
+the logic. The check judges only what reaches the ports.
+
+Icarus declines the edge-sensitive specify paths of the kit's cell models and warns about constant
+selects inside always_comb. Both notes are kept in compile.log and left out of the summary, since neither
+changes the function.
+
+Clock report
+------------
+
+``python3 scripts/clock_report.py`` reads the database after clock tree synthesis
+(build/flow/results/ihp-sg13g2/castle_elp/base/4_cts.odb). With ``--routed`` it reads 6_final.odb, with
+6_final.spef where the flow wrote one. Without a SPEF the parasitics are estimated from placement, and
+the report says which was used. It runs scripts/clock_report.tcl in OpenROAD once per corner, with only
+that corner's Liberty loaded (slow 1.08 V 125 C and fast 1.32 V -40 C, the SRAMs' fast view at -55 C),
+and reads constraints/castle_elp_func.sdc with propagated clocks.
+
+Each clock pin of an edge-triggered link_clk register (flops and SRAMs, so no lockup latch) is placed
+in a region by walking its clock net back through the tree's buffers and inverters. The walk stops at
+the first clock gate (the region is named after u_clock_reset/u_gate_*) or at the root mux, which makes
+the sink always-on. Arrivals are the late rising arrivals that timing uses, derates included.
+
+.. list-table:: Figures and targets, at each corner
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Measured as
+     - Target
+   * - link_insertion_ns
+     - latest arrival at any link_clk flop
+     - at most 2.7 ns
+   * - link_skew_ns
+     - latest less earliest arrival over the flops of every region, always-on included
+     - at most 0.6 ns
+   * - link_gated_share_pct
+     - link_clk flops behind a regional gate, over all link_clk flops
+     - at least 85%
+   * - mac_insertion_ns
+     - latest arrival at any mac_clk flop
+     - at most 2.7 ns
+   * - mac_skew_ns
+     - latest less earliest arrival over the mac_clk flops
+     - at most 0.5 ns
+
+Per region the report gives the gate instance, the arrival at its CLK pin (the tap latency), and the
+count, earliest, latest and mean arrival of its flops. SRAM clock pins are not counted in skew. They are
+listed apart, each with its offset from the mean arrival of its region's flops (from the mac_clk flops
+for port A of the ingress SRAMs). A negative offset means that the SRAM is clocked ahead of its
+registers, which the Castle-ELP implementation plan (Clock plan) asks for. The check fails if any target
+is missed at either corner, or if one of the four regional gates (ingress, build, sched, reverse) is not
+found.
+
+The self-test first asks for a database that does not exist and expects a failure. It then measures a
+database at the slow corner (4_cts.odb, else 3_place.odb, so that it can run before the tree is built)
+and judges it again against targets set just past its own figures (limits at 90% of each measured
+value, the share target 0.1 points above the measured share). Every figure must then be reported as a
+miss.
+
+Scan shift simulation
+---------------------
+
+``python3 scripts/scan_shift.py`` writes a Verilog netlist from the scan-stitched database with
+OpenROAD (6_final.odb, else 3_place.odb) and reads the chain report that the stitch writes
+(scan_chains.txt in the flow's reports). Each line of that report is one element in shift order from
+scan_in to scan_out, as chain, kind (flop or lockup), instance and region. Eight chains must be listed.
+
+The cell models are written from the kit's slow Liberty for the cells in the netlist. Combinational
+outputs follow their Liberty function, and flops and latches their ff and latch groups. The clock gates
+have a state table instead, so sg13g2_slgcp_1 and sg13g2_lgcp_1 get a hand-written latch-and-AND model.
+Every flop and latch output changes 0.1 ns after its clock edge. Without that delay a flop deep in the
+zero-delay clock tree would sample its neighbour's new value and drop a bit. The SRAMs take the PDK's
+functional models.
+
+The testbench holds the shift mode (test_mode and scan_en high, every reset pin high, other inputs at
+0) and clocks scan_clk at 40 ns. Each cycle a new random bit goes into every scan_in. A chain of n flops
+must return at scan_out, from its n-th cycle on, the bit that went in n-1 edges before. Lockup latches
+add no cycle. The run lasts 32 cycles past the longest chain, so every chain is compared for at least 33
+cycles. A chain fails on any wrong or unknown bit.
+
+The self-test runs the small netlist in tests/cases/scan_shift (two chains with a root mux, a regional
+gate, a lockup latch and buffers on the scan outputs) once as written, where both chains must pass, and
+once with the scan input of the middle flop of chain 0 tied low, where exactly chain 0 must fail.
+
+TopMetal2
+---------
+
+``python3 scripts/check_topmetal2.py [GDS]`` reads the final GDS (6_final.gds by default) with the
+KLayout Python module. The layer numbers come from the PDK's KLayout layer map: TopMetal2 is layer 134,
+drawn on datatype 0, and inductor areas (27/0) are left out of the spacing rule, as in the kit's deck.
+
+TopMetal2 belongs to the chip, so the check fails on any shape of layer 134 under the top cell, at any
+datatype. Where shapes exist it also measures TM2.bR on the drawn layer. A line is wide where it remains
+after an undersize by 2.5 um and the same oversize, that is where it is wider than 5 um. Every TopMetal2
+edge closer than 5 um to a wide line, with a projected run of over 50 um, is a break. The report lists
+the first 20 breaks with their boxes.
+
+The self-test writes two layouts into build/scripts/topmetal2. The clean one has Metal5 and TopMetal1
+only and must pass. The other adds five TopMetal2 groups, and only the first may be flagged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - TopMetal2 group
+     - Expected
+   * - two 10 um lines, 3 um apart over 100 um
+     - one TM2.bR break
+   * - two 10 um lines, 6 um apart over 100 um
+     - none
+   * - two 10 um lines, 3 um apart over 40 um
+     - none
+   * - two 4 um lines, 3 um apart over 100 um
+     - none
+   * - one 30 um strap alone
+     - none
+
+What has been run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Script
+     - Input
+     - Result
+   * - four_state_reset.py
+     - every RTL unit in rtl/, compiled in one list
+     - PASS, first phy_tx_start 51.4 ns after the release, self-test PASS
+   * - scan_shift.py
+     - a scan-stitched placement of a trial flow run (six link_clk chains of 1,253 or 1,254 flops, a
+       mac_clk chain of 896 and a rev_clk chain of 428, four lockup latches)
+     - PASS, self-test PASS
+   * - clock_report.py
+     - a trial placement with a tree from the stock tree builder in a scratch session, not from our
+       flow
+     - runs at both corners and reports every region, self-test PASS
+   * - check_topmetal2.py
+     - the two self-test layouts only
+     - self-test PASS
+
+The clock report has not yet seen 4_cts.odb or 6_final.odb of our flow, nor a SPEF, and the TopMetal2
+check has not yet seen a GDS of the block. Their verdicts on the block are open until the flow reaches
+those stages.

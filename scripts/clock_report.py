@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/castle_elp/base"
+SESSION = ROOT / "scripts" / "clock_report.tcl"
+REGIONS = ("ingress", "build", "sched", "reverse")
+TIMEOUT_S = 1800
+
+# TARGETS
+TARGETS = {
+    "link_insertion_ns": 2.7,
+    "link_skew_ns": 0.6,
+    "link_gated_share_pct": 85.0,
+    "mac_insertion_ns": 2.7,
+    "mac_skew_ns": 0.5,
+}
+AT_LEAST = {"link_gated_share_pct"}
+
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
+}
+
+
+def corner_libraries(corner, macros):
+    cells, sram = CORNERS[corner]
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+    sram_lib = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
+    libraries = [platform / "lib" / cells] + [sram_lib / f"{macro}_{sram}.lib" for macro in macros]
+    missing = [str(path) for path in libraries if not path.is_file()]
+    if missing:
+        raise RuntimeError("missing Liberty: " + ", ".join(missing))
+    return libraries, platform / "setRC.tcl"
+
+
+def measure(corner, odb, sdc, spef, work, threads):
+    design = json.loads((ROOT / "design.json").read_text())
+    libraries, rc = corner_libraries(corner, design.get("macros") or [])
+    environment = dict(os.environ,
+                       CLOCK_REPORT_LIBS=" ".join(str(path) for path in libraries),
+                       CLOCK_REPORT_ODB=str(odb), CLOCK_REPORT_SDC=str(sdc),
+                       CLOCK_REPORT_SPEF=str(spef) if spef else "", CLOCK_REPORT_RC=str(rc))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SESSION)]
+    session = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True,
+                             timeout=TIMEOUT_S)
+    log = work / f"{corner}.log"
+    log.write_text(session.stdout + session.stderr)
+    lines = [line.split() for line in session.stdout.splitlines() if line.startswith("CLOCK_REPORT ")]
+    if session.returncode != 0 or not lines or lines[-1][1] != "end":
+        raise RuntimeError(f"the {corner} session did not finish (exit {session.returncode}), see {log}")
+    return lines
+
+
+def region_name(key):
+    if key == "aon":
+        return "always-on"
+    match = re.search(r"u_gate_([A-Za-z0-9]+)", key)
+    return match.group(1) if match else key.split(":", 1)[1]
+
+
+def spread(values):
+    return {"count": len(values), "min": min(values), "max": max(values),
+            "mean": sum(values) / len(values)}
+
+
+def summarize(lines):
+    taps = {}
+    flops = {}
+    srams = []
+    mac = []
+    parasitics = "unknown"
+    for fields in lines:
+        if fields[1] == "parasitics":
+            parasitics = " ".join(fields[2:])
+        elif fields[1] == "tap":
+            taps[fields[2]] = float(fields[3])
+        elif fields[1] == "sink":
+            clock, kind, key, arrival, pin = fields[2], fields[3], fields[4], float(fields[5]), fields[6]
+            if kind == "sram":
+                srams.append((clock, key, arrival, pin))
+            elif clock == "mac_clk":
+                mac.append(arrival)
+            else:
+                flops.setdefault(key, []).append(arrival)
+
+    regions = {key: spread(values) for key, values in flops.items()}
+    link = [arrival for values in flops.values() for arrival in values]
+    figures = {}
+    if link:
+        figures["link_insertion_ns"] = max(link)
+        figures["link_skew_ns"] = max(link) - min(link)
+        figures["link_gated_share_pct"] = 100.0 * (len(link) - len(flops.get("aon", []))) / len(link)
+    if mac:
+        figures["mac_insertion_ns"] = max(mac)
+        figures["mac_skew_ns"] = max(mac) - min(mac)
+    return {"taps": taps, "regions": regions, "srams": srams, "mac": spread(mac) if mac else None,
+            "figures": figures, "parasitics": parasitics}
+
+
+def judge(corner, summary, targets):
+    misses = []
+    found = {region_name(key) for key in summary["taps"]}
+    for region in REGIONS:
+        if region not in found:
+            misses.append(f"{corner}: no clock gate u_clock_reset/u_gate_{region}")
+    for name, target in targets.items():
+        value = summary["figures"].get(name)
+        if value is None:
+            misses.append(f"{corner}: {name} not measured (no sinks)")
+        elif (value < target) if name in AT_LEAST else (value > target):
+            misses.append(f"{corner}: {name} {value:.3f} against {target:.3f}")
+    return misses
+
+
+def show(corner, summary):
+    print(f"\n{corner} corner, parasitics from {summary['parasitics']}")
+    print(f"{'region':<10} {'tap':<40} {'tap ns':>7} {'flops':>6} {'min ns':>7} {'max ns':>7} "
+          f"{'mean ns':>7} {'skew ns':>7}")
+    regions = summary["regions"]
+    for key in sorted(set(regions) | set(summary["taps"]), key=region_name):
+        tap = summary["taps"].get(key)
+        stats = regions.get(key)
+        tap_name = key.split(":", 1)[1] if key.startswith("gate:") else "-"
+        tap_text = f"{tap:7.3f}" if tap is not None else f"{'-':>7}"
+        if stats:
+            print(f"{region_name(key):<10} {tap_name:<40} {tap_text} {stats['count']:6d} "
+                  f"{stats['min']:7.3f} {stats['max']:7.3f} {stats['mean']:7.3f} "
+                  f"{stats['max'] - stats['min']:7.3f}")
+        else:
+            print(f"{region_name(key):<10} {tap_name:<40} {tap_text} {0:6d}")
+    if summary["mac"]:
+        stats = summary["mac"]
+        print(f"{'mac_clk':<10} {'-':<40} {'-':>7} {stats['count']:6d} {stats['min']:7.3f} "
+              f"{stats['max']:7.3f} {stats['mean']:7.3f} {stats['max'] - stats['min']:7.3f}")
+
+    if summary["srams"]:
+        print(f"\n{'SRAM clock pin':<58} {'region':<10} {'arrival ns':>10} {'offset ns':>10}")
+    for clock, key, arrival, pin in sorted(summary["srams"], key=lambda item: item[3]):
+        if clock == "mac_clk":
+            reference, region = summary["mac"], "mac_clk"
+        else:
+            reference, region = summary["regions"].get(key), region_name(key)
+        offset = f"{arrival - reference['mean']:10.3f}" if reference else f"{'-':>10}"
+        print(f"{pin:<58} {region:<10} {arrival:10.3f} {offset}")
+
+    print()
+    for name, value in summary["figures"].items():
+        print(f"{name:<22} {value:8.3f}   target {'>=' if name in AT_LEAST else '<='} {TARGETS[name]}")
+
+
+def report(odb, sdc, spef, corners, work, threads, targets):
+    work.mkdir(parents=True, exist_ok=True)
+    misses = []
+    summaries = {}
+    if not odb.is_file():
+        return [f"no database at {odb}"], summaries
+    for corner in corners:
+        try:
+            summaries[corner] = summarize(measure(corner, odb, sdc, spef, work, threads))
+        except (RuntimeError, KeyError, OSError, subprocess.TimeoutExpired) as error:
+            misses.append(f"{corner}: {error}")
+            continue
+        show(corner, summaries[corner])
+        misses += judge(corner, summaries[corner], targets)
+    return misses, summaries
+
+
+# SELF-TEST
+# The database is judged once more against targets set just beyond each measured figure, and every
+# one of them must then be reported as missed. A missing database must fail as well.
+def self_test(args, work):
+    failures = []
+    misses, _ = report(work / "no_such.odb", args.sdc, None, ["slow"], work, args.threads, TARGETS)
+    if not misses:
+        failures.append("a missing database did not fail")
+
+    misses, summaries = report(args.odb, args.sdc, args.spef, ["slow"], work, args.threads, TARGETS)
+    summary = summaries.get("slow")
+    if summary is None:
+        failures.append("the database could not be measured: " + "; ".join(misses))
+    else:
+        tightened = {}
+        for name, value in summary["figures"].items():
+            tightened[name] = value + 0.1 if name in AT_LEAST else value * 0.9
+        caught = judge("slow", summary, tightened)
+        for name in tightened:
+            if not any(f" {name} " in miss for miss in caught):
+                failures.append(f"a tightened {name} target was not reported")
+        print("\ntightened targets: " + ", ".join(f"{name} {value:.3f}" for name, value in tightened.items()))
+        print("reported: " + "; ".join(caught))
+
+    for failure in failures:
+        print(failure)
+    print("clock_report self-test: " + ("FAIL" if failures else "PASS (every tightened target was caught)"))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock tree report for link_clk and mac_clk")
+    parser.add_argument("--odb", type=Path, default=RESULTS / "4_cts.odb")
+    parser.add_argument("--routed", action="store_true",
+                        help="report 6_final.odb, with 6_final.spef when the flow wrote one")
+    parser.add_argument("--spef", type=Path)
+    parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "castle_elp_func.sdc")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "scripts" / "clock_report")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge the database against targets tightened past its own figures")
+    args = parser.parse_args()
+
+    if args.routed:
+        args.odb = RESULTS / "6_final.odb"
+        if args.spef is None and (RESULTS / "6_final.spef").is_file():
+            args.spef = RESULTS / "6_final.spef"
+
+    # Any placed database serves the self-test, so it can run before the tree is built.
+    if args.self_test:
+        if not args.odb.is_file() and args.odb == RESULTS / "4_cts.odb":
+            args.odb = RESULTS / "3_place.odb"
+        return self_test(args, args.work / "self_test")
+
+    print(f"database {args.odb}")
+    misses, _ = report(args.odb, args.sdc, args.spef, args.corners, args.work, args.threads, TARGETS)
+    for miss in misses:
+        print(f"MISS {miss}")
+    print("clock_report: " + ("FAIL" if misses else "PASS"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
