@@ -4,7 +4,8 @@ Castle-ELP design review
 The architecture plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second review covered the changes that followed. Each fault below was shown with a failing
 case and fixed in the plan, and the fixes are part of the Castle-ELP implementation plan and the interface
-specification. A run marked "not run yet" exists in the test plan but has not been run on the RTL.
+specification. A run marked "not run yet" has not been run on the RTL, and for the protocol model rows the
+scenario named is still to be added to that run.
 
 First review
 ------------
@@ -127,8 +128,8 @@ Second review
      - A frame that passes the window drop test can stay ineligible forever, because decisions come only
        every 16 cycles.
      - serious
-     - The drop test adds 48 cycles to need(n), commits happen in any cycle, and the test is repeated at the
-       queue head after every gate-list change.
+     - The drop test adds 48 cycles to need(n), which leaves at least one commit point in the window with
+       one commit per slot, and the test is repeated at the queue head after every gate-list change.
      - +test=gates with a frame that just fits its window (not run yet), make model (slot pipeline model)
    * - S4
      - Without a replay timer one lost NACK stops Ethernet.
@@ -167,10 +168,69 @@ Found while writing the specification
        expected and a later container of it lost, no NACK is sent, rev_ack does not move and the far end's
        timer replays only the container we already hold, so the reorder window stops.
      - serious
-     - rev_nack_seq is the lowest empty slot in the window below a valid one.
+     - rev_nack_seq is the lowest empty slot in the window below a valid one, extended by M1.
      - +test=reverse with a lost container inside a frame (not run yet)
    * - P2
      - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
      - minor
      - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
-     - +test=replay with NACKs faster than the minimum spacing (not run yet)
+     - +test=replay with NACKs faster than the minimum spacing (not run yet). link_messages.m (make model)
+       recovers a lost NACK through the replay timer.
+
+Protocol models
+---------------
+
+The two Murphi models described in the Castle-ELP protocol models found these cases. Each was shown as a
+counterexample, of a model or of a one-rule change to it, and both models pass with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - rev_ack named the release point. Downstream frame {4 first, 5 last} with 5 lost and nothing more to
+       send: slot 4 is held, so rev_nack stays 0 and rev_ack stays 4, and the far end's timer resends 4 for
+       ever.
+     - serious
+     - rev_ack is the first sequence number at or after expected whose slot is not held, and rev_nack_seq
+       names it when a later slot is held. A container beyond expected+63 is dropped and sent again later.
+     - link_messages.m, liveness (make model). +test=reverse, the second container of a two-container
+       frame lost and no later traffic (not run yet)
+   * - M2
+     - The release was tried only when a container arrived. Lose 5, hold 6 (both one-container frames),
+       then the replay of 5: releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
+       traffic.
+     - serious
+     - The head of the reorder window is examined again after every release or drop.
+     - link_messages.m, liveness (make model). +test=reverse, lose 5, deliver 6 and the replay of 5, then
+       no traffic (not run yet)
+   * - M3
+     - A replay acknowledged after it was queued could be cancelled. Full window at ack_seq q, a timer
+       replay and a NACK of q queued, then an ACK of q+1: cancelling the head grants new container q+64
+       over the rows of q, and the second entry sends q+64's payload under sequence number q.
+     - serious
+     - Every queued replay is sent. While the queue holds q no new container is granted.
+     - slot_pipeline.m and link_messages.m (make model). +test=replay, full window, timer expiry, NACK of
+       ack_seq, ACK of ack_seq+1 with a one-container frame eligible (not run yet)
+   * - M4
+     - The ACK has no check word. With rev_rst_n released inside a CONTAINER message whose next payload
+       word is 0x1001, rev_rx takes that word as ACK 1 while container 0 is still missing at the far end,
+       and container 0 leaves the replay buffer unreceived.
+     - serious
+     - rev_rx takes an ACK only with bits 11:8 at 0, and rev_rst_n must be released only between reverse
+       messages, a stated restriction on the far end. A check word would change the message format.
+     - link_messages.m with RESYNC_GARBAGE, ownership (make model). +test=resets, rev_rst_n inside a
+       CONTAINER message with ACK-like payload words (not run yet)
+   * - M5
+     - An ACK queued in the NACK/ACK FIFO before a link reset pops after it and lands outside, or with more
+       traffic inside, the new window.
+     - serious
+     - The link reset clears both sides of the FIFO. The far end restarts its sequence numbers while
+       link_rst_n is asserted, and no reverse word sent before its restart arrives after the release.
+     - link_messages.m, ACK outside the window (make model). +test=resets, an ACK and a NACK in the FIFO
+       at a link reset of 320 ns, then no replay and ack_seq = 0 (not run yet)

@@ -278,22 +278,25 @@ Transfers cut by a reset
 
 A frame or message cut by a reset or a path clear is counted in no status counter.
 
-* link_rst_n alone. Every link-side state returns to its reset value, and sequence numbers restart at 0.
-  Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of that
-  frame after the clear ends (tready stays 1) and discards it through tlast. If mac_tx was inside a frame,
-  it offers one null word (tlast = 1, tkeep = 4'b0000, tdata = 0) in the first mac_clk cycle after the
-  clear ends, which closes the truncated frame. A reverse message in progress is lost.
-* mac_rst_n alone. Frames being received or queued are lost and their pages return to the pool. An
-  Ethernet frame whose first container has already been sent keeps its remaining containers, with their
-  header fields, sequence numbers and byte counts, but their payload bytes are undefined (the far MAC
-  drops the frame on its FCS). mac_tx sends nothing more of a frame it was sending. A downstream frame
-  whose release into the egress FIFO has begun is discarded to its end, and other releases wait until the
-  clear ends. The replay window, the reorder
-  window, the configuration and the counters are kept.
+* link_rst_n alone. Every link-side state returns to its reset value. Our sequence numbers and the
+  reorder window restart at 0, so the far end must restart its own while link_rst_n is asserted (see Far
+  end). Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of
+  that frame after the clear ends (tready stays 1) and discards it through tlast. If mac_tx was inside a
+  frame, that is the MAC had accepted at least one of its words but not its tlast word, the first word it
+  offers after the clear ends is one null word (tlast = 1, tkeep = 4'b0000, tdata = 0), which closes the
+  truncated frame. A reverse message in progress is lost.
+* mac_rst_n alone. Frames being received or queued are lost and their pages return to the pool. A frame
+  that the builder has already committed keeps its pages and is sent whole, payload included, and its
+  pages return to the pool as the builder reads them. The clear resets the page count of every class, so
+  until those pages are freed a class can hold up to that many pages beyond its quota. mac_tx sends
+  nothing more of a frame it was sending, not even the null word. A downstream frame whose release into
+  the egress FIFO has begun is discarded to its end, and other releases wait until the clear ends. The
+  replay window, the reorder window, the configuration and the counters are kept.
 * rev_rst_n alone. A message in progress, ACKs and NACKs in the NACK/ACK FIFO and a downstream container
   in the reverse data FIFO are lost. A lost ACK or NACK is recovered by the replay timer and a lost
-  downstream container by our NACK. The reorder window, the configuration and the link-side state are
-  kept.
+  downstream container by our NACK. Every stored slot of the reorder window is kept, because the far end
+  does not restart its sequence numbers for our receiver's reset. The configuration and the link-side
+  state are kept too. rev_rst_n must be released only between reverse messages (see Far end).
 
 No page is lost or duplicated by any reset. Once traffic has stopped, the free page count in the idle
 status word returns to 64.
@@ -349,13 +352,13 @@ port never idles. We number the cycles of a slot 0 to 15 at the port, and word k
      - valid payload bytes, 1 to 112 for Ethernet, 112 for video, 0 for idle
    * - 46:39
      - rev_ack
-     - sequence number of the next downstream container expected in order
+     - first downstream sequence number not held (see Reorder window)
    * - 38
      - rev_nack
-     - a downstream container is missing
+     - downstream container rev_ack is missing and a later one is held
    * - 37:30
      - rev_nack_seq
-     - the missing downstream sequence number, 0 when rev_nack = 0
+     - equal to rev_ack when rev_nack = 1, else 0
    * - 29:0
      - 0
      -
@@ -488,7 +491,8 @@ cycle to a time counter value.
    * - 4
      - 31:24
      - free pages
-     - ingress pages in the pool, 0 to 64
+     - 64 less the pages of frames whose descriptor has reached the link side and that are not freed
+       yet, so 64 whenever traffic has stopped
    * - 4
      - 63:32
      - time
@@ -518,8 +522,10 @@ Ethernet ingress
 ----------------
 
 Frames arrive on a 32-bit AXI4-Stream, byte 0 in tdata[7:0]. tkeep is all ones except on the tlast word,
-where it is contiguous from bit 0 (4'h1, 4'h3, 4'h7 or 4'hF). Frames are 1 to 1536 bytes, and mac_rx accepts
-one word per mac_clk cycle sustained, page boundaries and frame boundaries included.
+where it is contiguous from bit 0 (4'h1, 4'h3, 4'h7 or 4'hF). Frames are 1 to 1536 bytes. For frames of 32
+bytes and longer, mac_rx accepts one word per mac_clk cycle sustained, page boundaries and frame boundaries
+included. A flood of shorter frames can fill the descriptor FIFO, and mac_rx_tready then falls, inside a
+frame too, until a descriptor has crossed to the link side.
 
 The priority code point is byte 14 bits 7:5 (tdata[23:21] of word 3) when bytes 12 and 13 are 0x81, 0x00.
 For any other frame, and for a frame shorter than 15 bytes, it is UNTAGGED_PCP. The class is CLASS_MAP
@@ -570,8 +576,9 @@ wraps, 2^32 cycles (30.7 s) later.
 
 For a class c and the list in force we define:
 
-* ttc[c], the number of cycles until gate c closes, 0 while it is closed and saturating at 2^24-1. It can
-  read low for a while after a gate-list change, never high.
+* ttc[c], the number of cycles until gate c closes, 0 while it is closed and saturating at 2^24-1. It never
+  reads high. It can read low for up to 16 cycles after every change of the running entry, and after a
+  gate-list write until it has been recomputed.
 * longest_window[c], the longest run of consecutive entries (taken cyclically over the list) in which gate
   c is open, in link cycles. It is 0 for a class that the list never opens and has no limit for a class
   open in every entry.
@@ -618,13 +625,17 @@ timer replay. With LEAD = 32 link cycles for the wait for the next decision and 
      - 896
      - 944
 
-The head frame of class c is eligible when gate c is open, need(n) <= ttc[c] and unacked + n <= 64, and the
-builder commits a frame in any cycle in which one is eligible, its previous frame is done and ETH_ENABLE is
-1. When several classes are eligible, the highest class number is committed. A committed frame is sent to
-its end.
+The head frame of class c is eligible when gate c is open, need(n) <= ttc[c] and unacked + n <= 64. The
+builder reads the eligible flags once per slot, ahead of the decision, and commits a frame if one is
+eligible, its previous frame is done and ETH_ENABLE is 1. When several classes are eligible, the highest
+class number is committed. A committed frame is sent to its end. The eligible flags lag ttc by about two
+cycles and the commit comes once per 16 cycles, so a frame with less than about 18 cycles to spare, or 34
+within 16 cycles of an entry change, may wait for a later run of its gate.
 
-With GATE_ENABLE = 1, a head frame is dropped when need(n) + 48 > longest_window[c]. The test is repeated
-at the head after every gate-list change. From a gate-list write until longest_window has been recomputed,
+With GATE_ENABLE = 1, a head frame is dropped when need(n) + 48 > longest_window[c]. The 48 cycles cover
+the once-per-slot commit and the lag of ttc, so a frame that passes the test finds at least one commit
+point in its longest window while the builder is free. The test is repeated at the head after every
+gate-list change. From a gate-list write until longest_window has been recomputed,
 at most 256 link cycles after the write takes effect, no frame is dropped by it. Frames that are neither
 eligible nor dropped wait at the head of their queue.
 
@@ -655,17 +666,24 @@ were received. The FIFO is read in every cycle in which it is not empty, one mes
 * A NACK with sequence number q is put into the replay queue if q is in [ack_seq, next_seq) and the queue
   holds fewer than four entries. Otherwise it is counted in nacks_dropped.
 
+The FIFO never waits for the replay queue, so an ACK is never held behind a NACK. A NACK dropped on a full
+queue is recovered by the replay timer. With phy_link_up = 1 and NACKs at least 160 ns apart the queue
+holds at most two entries, so a NACK is dropped this way only when NACKs come faster or the link is down.
+
 Each accepted NACK gives one replay, even when the same number is already queued. A replay of container q
 sends its stored header fields and payload again with replay = 1, the same sequence number, the current
-rev_ack fields and a new CRC.
+rev_ack fields and a new CRC. Every queued replay is sent, even if an ACK has covered its container since
+it was queued. A replay wins every decision, so while the queue holds q no new container is granted and
+the rows of q stay intact. Cancelling a stale entry would let a new container q+64 take those rows, and a
+second entry for q would then send the new container's header fields and payload under sequence number q.
 
 The replay timer counts link cycles while the window is not empty. It restarts at 0 when ack_seq moves,
-when the window is empty and when it fires. After REPLAY_TIMEOUT = 1024 cycles it queues a timer replay of
-container ack_seq, which waits while the replay queue holds a NACK. At most one timer replay is pending, so
-an expiry while one is pending is merged with it. The timer also runs while phy_link_up = 0.
+when the window is empty and when it fires. After REPLAY_TIMEOUT = 1024 cycles it requests a timer replay,
+which waits while the replay queue holds a NACK. At most one timer replay is pending, so an expiry while
+one is pending is merged with it. The timer also runs while phy_link_up = 0.
 
-A replay of a container that has been acknowledged after it was queued may be sent or may be cancelled.
-Either is correct.
+A timer replay names no fixed container. It sends container ack_seq as it stands at the decision that
+grants it, which is always in the window. A pending timer replay is withdrawn when the window empties.
 
 Reverse channel
 ---------------
@@ -682,7 +700,8 @@ rc_valid = 0 may fall between and inside messages. The type is in bits 15:12 of 
      - Format
    * - 1 ACK
      - 1
-     - w0 = {4'h1, 4'h0, seq[7:0]}. Every forward container before seq has been received.
+     - w0 = {4'h1, 4'h0, seq[7:0]}. Every forward container before seq has been received in order. A
+       word of type 1 with bits 11:8 not 0 is ignored like an unknown type.
    * - 2 NACK
      - 2
      - w0 = {4'h2, 4'h0, seq[7:0]}, w1 = ~w0. Container seq is to be sent again.
@@ -701,6 +720,35 @@ rc_valid = 0 may fall between and inside messages. The type is in bits 15:12 of 
 The CONTAINER CRC is the same CRC-32 over the 36 bytes of w0 to w17, each word low byte first. A container
 with a bad CRC is dropped and counted in rev_crc_errors only. A NACK whose w1 is not ~w0 is dropped and
 counted nowhere, and its w1 is consumed. The count field gives the valid bytes, 1 to 32.
+
+The ACK has no check word. Its reserved bits 11:8 catch most stray words, but a payload word that is taken
+as a message start can still acknowledge containers that the far end never received. The block therefore
+relies on every message start being a real one, which is why rev_rst_n and link_rst_n may be released only
+between messages.
+
+Far end
+~~~~~~~
+
+The protocol is safe only if the far end keeps these rules.
+
+* An ACK of a means that every forward container before a has been received in order, not that it has
+  been released as a frame. Our timer resends only ack_seq, so an ACK that waited for a frame to be
+  released could stop the link.
+* A lost ACK is recovered only when the far end sends its ACK again. It must do so at least whenever it
+  receives a forward container that it already holds, such as our timer replay.
+* Downstream, rev_ack and rev_nack_seq are levels. rev_nack is repeated in every forward header, every 16
+  link cycles, while the gap lasts, and a downstream container takes 20 rev_clk cycles (1.6 us), so the far
+  end sees about 14 copies while it resends one container. It must treat repeats of one number as one
+  request. Duplicates that still arrive are dropped and counted in rev_containers_dropped.
+* The far end must resend its oldest downstream container not covered by rev_ack when rev_ack has not
+  moved for a while. This is the only recovery when the last container of a frame is lost and nothing
+  follows it. A container sent beyond expected+63 (see Reorder window) is dropped and counted, and must be
+  kept until rev_ack covers it.
+* The far end restarts its sequence numbers in both directions, to 0, while link_rst_n is asserted, and no
+  reverse word that it sent before its restart may arrive after link_rst_n is released. Otherwise an old
+  ACK could free a new container.
+* rev_rst_n is released only between reverse messages, and after either reset the first word the far end
+  presents is the first word of a message.
 
 Configuration registers
 -----------------------
@@ -745,9 +793,13 @@ link_rst_n. Writes to other addresses are ignored, and every CONFIG message is c
      - [7:0] gate bits (bit c opens class c), [31:8] duration in link cycles (below 64 acts as 64)
      - 0x0004_00FF (all open, 1024 cycles)
 
-A QUOTA lowered below the
-pages that a class already holds keeps the frames queued, and new frames of that class are dropped until
-they fit again. A change of CLASS_MAP or UNTAGGED_PCP does not move frames that are already queued.
+A value out of range is stored limited (GCL_LENGTH 0 as 1 and above 32 as 32, QUOTA above 64 as 64, a
+duration below 64 as 64, and a CLASS_MAP field masked to NUM_CLASSES-1). The registers are write-only, so
+this is seen only in the behaviour.
+
+A QUOTA lowered below the pages that a class already holds keeps the frames queued, and new frames of that
+class are dropped until they fit again. A change of CLASS_MAP or UNTAGGED_PCP does not move frames that
+are already queued.
 
 Downstream frames
 -----------------
@@ -755,17 +807,25 @@ Downstream frames
 Reorder window
 ~~~~~~~~~~~~~~
 
-Downstream containers carry their own sequence numbers, and expected is the next one wanted in order (0
-after link reset). The window covers [expected, expected+63]. A container with a good CRC is stored if its
-sequence number is in the window and its slot is free. It is dropped and counted in rev_containers_dropped
-if it is outside the window, a duplicate of a stored container, has count 0 or above 32, or is not last and
-has a count other than 32.
+Downstream containers carry their own sequence numbers, and expected is the first one not yet released
+or dropped (0 after link reset). The window and expected are reset by link_rst_n only. The window covers
+[expected, expected+63]. A container with a good CRC is stored if its sequence number is in the window and
+its slot is free. It is dropped and counted in rev_containers_dropped if it is outside the window, a
+duplicate of a stored container, has count 0 or above 32, or is not last and has a count other than 32.
 
-The header of every forward container reports the window:
+The header of every forward container reports the window through the hole, the first sequence number at
+or after expected whose slot is not held (expected+64 when every slot is held):
 
-* rev_ack is expected.
-* rev_nack is 1 and rev_nack_seq is the lowest sequence number in the window whose slot is empty while a
-  later slot in the window is valid. Otherwise both are 0.
+* rev_ack is the hole. Every container before it has been received, and is either released or waiting for
+  the rest of its frame.
+* rev_nack is 1 and rev_nack_seq is the hole when some slot after the hole in the window is held.
+  Otherwise both are 0.
+
+rev_ack does not wait for a frame to be released, because a frame whose last container is lost with no
+traffic behind it would otherwise never be named, and the far end would resend only containers we hold.
+The far end's window then runs from the hole, so it can send containers beyond expected+63, which are
+dropped and counted. The three fields follow a change of the window within three link_clk cycles, and a
+header carries their values of some cycle between its slot's decision and its word 0 leaving.
 
 Release
 ~~~~~~~
@@ -779,6 +839,9 @@ rev_containers_dropped, freeing its slot and advancing expected:
 * the containers from expected up to a later first that comes before any last,
 * 48 containers from expected with first at expected and no last among them, since a frame has at most 48
   containers (1536 bytes).
+
+The head is examined again after every release or drop, not only when a container arrives. A frame that
+the release before it leaves whole at the head is released without waiting for more traffic.
 
 MAC transmit
 ~~~~~~~~~~~~
@@ -855,7 +918,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - NACK of a container that an earlier ACK covers
      - dropped and counted in nacks_dropped
    * - ACK covering a container whose NACK is already queued
-     - the replay may be sent or cancelled
+     - the replay is sent
+   * - window empties while a timer replay is pending
+     - the timer replay is withdrawn
    * - timer replay and NACK pending together
      - the NACK goes first, and the timer replay follows when the queue is empty, even if it names the
        same container
@@ -869,7 +934,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - two frees of one page
      - cannot happen, because each page has one owner. Frees of two different pages in one cycle both act.
    * - builder frees after mac_rst_n alone
-     - ignored for the frame that was being sent at the clear, so no page enters the pool twice
+     - the pages of a frame committed before the clear stay out of the pool until the builder frees them,
+       so no page enters the pool twice
    * - config write to the gate list while it runs
      - as in Gate-list writes, and frames already committed are finished as they are
    * - config write to QUOTA or CLASS_MAP while a descriptor arrives
@@ -880,6 +946,10 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - the highest class number is committed
    * - downstream duplicate, stored or already released
      - dropped and counted in rev_containers_dropped
+   * - downstream container beyond expected+63
+     - dropped and counted in rev_containers_dropped, and sent again later by the far end
+   * - rev_nack repeated in many headers
+     - one request at the far end
    * - downstream container during a release that reads the reorder SRAM
      - the write goes first and the release waits a cycle, without a gap on mac_tx
    * - ETH_ENABLE cleared during a frame

@@ -282,10 +282,11 @@ Admission
 need(n) and the window test are computed from a small table indexed by n (1 to 14), and the time to close of
 each class is compared in a pipelined step. LEAD = 32 covers the wait for the next decision (up to 16
 cycles), the four-cycle pipeline, the eligibility register and the commit. The window test adds 48 cycles to
-need(n), so that a frame which passes it stays eligible for at least 48 cycles of its window. That covers the
-16-cycle decision period and the delays of the pipelined compare. A frame is committed in any cycle in which
-its class is eligible, not only at slot boundaries, and the test is repeated at the queue head after every
-gate-list change.
+need(n), so that a frame which passes it stays eligible for at least 48 cycles of its window. The builder
+samples the eligible flags once per slot, ahead of the decision, and the time to close reads low for up to
+16 cycles after an entry change. Those two cost at most 32 cycles, so a frame that passes the test always
+meets at least one commit point in its window. The test is repeated at the queue head after every gate-list
+change.
 
 Floorplan
 ---------
@@ -387,7 +388,9 @@ Verification and sign-off
 
 The interface specification and a Python reference model come before the RTL. The replay and reorder rules
 are model-checked with two small Murphi models (one of the messages, one of the slot pipeline) before their
-RTL is written, and make model runs them outside CI.
+RTL is written, and make model runs them outside CI. Their findings are rules of the interface
+specification (Replay, Reverse channel and Downstream frames), and the Castle-ELP design review lists the
+testbench run that replays each counterexample.
 
 The self-checking SystemVerilog testbench is written from the specification by an author other than the
 RTL's. It has at most 12 runs under 40 s in all, and its sustained workload (+test=workload) offers
@@ -456,3 +459,16 @@ Changes from the original plan
    * - admission lead of 32 cycles and window test with 48 more
      - The plan's lead of 6 cycles left out the wait for the next decision, and a frame that passed the
        window test could stay ineligible forever.
+   * - downstream ACK at the first container not held
+     - With rev_ack at the release point, a frame whose last container is lost with nothing behind it was
+       never named, and the far end resent only containers already held. rev_ack and rev_nack_seq now name
+       the first slot not held, and the release is tried again after every frame.
+   * - queued replays always sent
+     - Cancelling a replay acknowledged after it was queued let a new container overwrite its rows while a
+       second entry for the same number was still queued.
+   * - ACK reserved bits checked, resets released between messages
+     - The ACK has no check word, so rev_rx takes an ACK only with bits 11:8 at 0, and the far end must
+       release rev_rst_n only between messages and restart its numbers during link_rst_n.
+   * - one commit point per slot
+     - The builder commits at one fixed cycle of each slot, which the slot-pipeline model checks against the
+       gate deadline. The 48 cycles added by the window test cover the 16-cycle period.

@@ -1,0 +1,156 @@
+Castle-ELP verification
+=======================
+
+The top-level testbench (``tb/castle_elp_tb.sv``, module ``castle_elp_tb``) drives every port of
+``castle_elp`` from the interface specification and checks every output with a scoreboard. It was written
+from the specification and the port list only. A Python reference model (``model/castle_elp_model.py``)
+writes the vectors that the testbench reads from ``tests/cases/``.
+
+The testbench runs in Verilator with ``--binary --timing``. The design is instantiated once as ``dut`` with
+its default parameters, and nothing inside it is read. Clocks are link_clk 7.142 ns (or the value of
+``+period_ns``), mac_clk 12.8 ns, rev_clk 80 ns and scan_clk 40 ns, with test_mode and scan_en at 0. Inputs
+change just after the rising edge of their clock and outputs are sampled at the rising edge, so the bench
+behaves like a set of flip-flops in each domain.
+
+Reference model
+---------------
+
+The model implements the container format and CRC-32 (checked against the worked example of the
+specification), class selection, r(n) and need(n), the four reverse-channel messages and the reorder window
+with its release rules. ``python3 model/castle_elp_model.py --cases tests/cases`` writes these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - forward_containers.hex
+     - 13 sealed containers (Ethernet, video, idle), used to check the bench's own CRC and framing
+   * - reverse_stream.hex
+     - reverse-channel words with message starts and the model's expected sequence number after each word
+   * - reverse_beats.hex
+     - the mac_tx words that the stream must produce, {tlast, tkeep, tdata}
+   * - reverse_counts.hex
+     - the model's final rev_crc_errors, rev_containers_dropped, rev_frames_delivered, config_writes and
+       expected, and the two file lengths
+
+The stream holds 12 downstream frames of 1 to 1536 bytes in 85 containers. Containers arrive out of order
+within groups of up to five, about one in twelve is held back until after the next group, one in ten comes
+first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, config
+writes go to an unused address and to UNTAGGED_PCP, unknown message types are mixed in, and the last
+container is sent again after its frame has been released.
+
+Checks
+------
+
+Every run applies all of the checks below. A run passes only when none fails and the run moved traffic.
+
+PHY port:
+
+* phy_tx_start comes within 32 cycles of the link reset release and then in exactly every sixteenth
+  cycle; phy_tx_start and phy_tx_data are 0 during link reset.
+* Every container has a correct CRC, a legal type, zero reserved bits and header fields as the type
+  requires. Idle containers have words 5 to 14 at 0, and their status words are kept for the checks below.
+* rev_ack never moves backwards and never passes the model's expected value for the downstream words sent so
+  far. rev_nack_seq is 0 with rev_nack = 0, and lies in the window otherwise. rev_nack is an error in runs
+  that send downstream containers in order.
+
+Ethernet:
+
+* New containers carry next_seq in order and never more than 64 past the last ACK sent.
+* The containers of a frame match the frame sent at the MAC port in bytes, count, first and last, in arrival
+  order per class, and only replays sit between them.
+* A replay repeats the stored header fields and payload with replay = 1. Each must answer a NACK that the
+  bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK.
+* With the gate list on, every word of a frame of class c leaves while gate c is open. The time counter of
+  each PHY cycle is found from word 4 of the last idle container.
+* The ingress handshake and mac_tx_tvalid stay low while their path is cleared.
+
+Reverse channel and MAC transmit:
+
+* Downstream frames leave on mac_tx in sequence order and match the expected words exactly.
+* tvalid has no gap inside a frame, an offered word holds while tready is low, and tkeep is all ones
+  before tlast and contiguous on it.
+* After a link reset that cuts a frame, the first word is the null word (tlast = 1, tkeep = 0).
+
+Video:
+
+* The payload of every video container is the next 14 words accepted on vid_tdata, and at most 28 words are
+  held in the block.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusargs
+     - What the run does
+   * - +test=workload +seed=1
+     - Back-to-back Ethernet at one word per mac_clk cycle (45% of frames 113 bytes, up to 700 bytes), video
+       always valid, downstream frames, NACKs in the window one or two at a time. Prints the figures.
+   * - +test=video +seed=2
+     - Video with random vid_tvalid gaps, a period with phy_link_up = 0 in which only idle containers may
+       leave and the buffer must fill to 28 words, then video under Ethernet.
+   * - +test=reverse +seed=3
+     - The model's reverse stream with gaps inside messages and mac_tx_tready low 40% of the time. The
+       status counters and rev_ack must equal the model's at the end.
+   * - +test=replay +seed=4
+     - Back-to-back NACK pairs, NACKs of the container sent in the same replay SRAM just before, NACKs
+       outside the window or already acknowledged, a NACK with a wrong second word, ACKs outside the window,
+       unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, and a NACK
+       presented during a link reset, which must not be replayed.
+   * - +test=gates +seed=5
+     - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (500 cycles)
+       is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
+       end of the list. Frames that fail need(n) + 48 against the longest window must be dropped and all
+       others delivered within their gates.
+   * - +test=ingress +seed=6
+     - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
+       1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
+       quota) and class 1 filling the pool (three to five frames dropped without a page), and every held
+       frame delivered once ETH_ENABLE is set again.
+   * - +test=resets +seed=7, +test=resets +seed=8
+     - Each reset alone at a random time in mid-traffic, all three together, and link with reverse, each
+       for exactly 320 ns, then resets in each link cycle after a NACK's second word and in each mac_clk
+       cycle after a frame's tlast. Sources stay active through every reset, so the first cycle after each
+       release carries a transfer. After each scenario the traffic must recover and the free page count must
+       return to 64.
+
+The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
+timer_replays, nacks_dropped, acks_ignored, the reverse counters, and next_seq, ack_seq, unacked and the
+free page count against the bench's own view.
+
+Figures
+-------
+
+The workload run prints three figures over a window of 40 us after a warm-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Measured as
+     - Bound
+   * - link_cycles_per_container
+     - 16 times the containers in the window over those that carry data
+     - at most 16
+   * - ingress_cycles_per_word
+     - mac_clk cycles with mac_rx_tvalid high over words accepted
+     - at most 1.0
+   * - nack_replay_ns
+     - worst time from the rev_clk edge that launches a NACK's first word to the link_clk edge that launches
+       word 0 of its replay
+     - at most 331.4 ns
+
+Limits of the bench
+-------------------
+
+* Frames in flight when a reset hits may be lost, as the specification allows, so they are not required
+  after a reset. The payload of a frame cut by mac_rst_n alone is not compared.
+* The replay queue cannot be filled from the reverse port at the minimum NACK spacing, so the full-queue
+  drop is not reached.
+* Gate-list writes while the list runs are not exercised.
