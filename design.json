@@ -10,6 +10,23 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/clock_reset.sv",
+    "rtl/mac_rx.sv",
+    "rtl/page_manager.sv",
+    "rtl/class_queues.sv",
+    "rtl/gate_control.sv",
+    "rtl/ingress.sv",
+    "rtl/scheduler_crc.sv",
+    "rtl/scheduler_video_buffer.sv",
+    "rtl/container_builder.sv",
+    "rtl/replay_buffer.sv",
+    "rtl/scheduler.sv",
+    "rtl/transmit.sv",
+    "rtl/rev_rx.sv",
+    "rtl/mac_tx.sv",
+    "rtl/reverse_path_config.sv",
+    "rtl/reverse_path_nack_scan.sv",
+    "rtl/reverse_path.sv",
+    "rtl/reverse.sv",
     "rtl/castle_elp.sv"
   ],
   "inc": [],

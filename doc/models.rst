@@ -244,7 +244,7 @@ The models fix these points, which the interface specification must state:
    * - admission reference
      - ttc of slot cycle 6, which loads the eligible register sampled at the commit
    * - NACK/ACK FIFO pop
-     - one entry per link cycle, held while the replay queue is full
+     - one entry per link cycle, held while the replay queue is full (the RTL drops and counts such a NACK instead, which the message model covers as a lost NACK recovered by the timer)
    * - replay of an acknowledged container
      - always sent
    * - rev_ack and rev_nack_seq

@@ -231,7 +231,9 @@ class ReorderWindow:
             self.crc_errors += 1
             return
         offset = (seq - self.expected) & 0xFF
-        if offset >= WINDOW or seq in self.slots:
+        count = len(payload)
+        bad_count = count == 0 or count > DOWN_BYTES or (not last and count != DOWN_BYTES)
+        if offset >= WINDOW or seq in self.slots or bad_count:
             self.dropped += 1
             return
         self.slots[seq] = (first, last, list(payload))
@@ -263,12 +265,18 @@ class ReorderWindow:
             self.frames += 1
             self.expected = (self.expected + len(span)) & 0xFF
 
+    def hole(self):
+        """First sequence number at or after expected whose slot is not held (rev_ack)."""
+        for k in range(WINDOW):
+            if (self.expected + k) & 0xFF not in self.slots:
+                return (self.expected + k) & 0xFF
+        return (self.expected + WINDOW) & 0xFF
+
     def nack(self):
-        if self.expected in self.slots:
-            return 0, 0
-        for k in range(1, WINDOW):
+        hole = self.hole()
+        for k in range((hole - self.expected) & 0xFF, WINDOW):
             if (self.expected + k) & 0xFF in self.slots:
-                return 1, self.expected
+                return 1, hole
         return 0, 0
 
 
@@ -294,7 +302,7 @@ def write_lines(path, generator, lines):
 
 def forward_cases(rng):
     """Sealed containers that the bench's own CRC and framing must reproduce."""
-    lines = []
+    lines = ["%016x" % word for word in ethernet_containers(list(range(60)), 5, 0x21, 0x07)[0]]
     cases = [(1, None), (15, 3), (112, 7), (113, 1), (224, 5), (300, None)]
     seq = 250
     for length, pcp in cases:
@@ -318,19 +326,20 @@ def reverse_stream(rng):
     """Downstream containers out of order, lost and sent again, duplicated and corrupted, with
     config writes, and the frames the MAC must see.
 
-    Stream entries are {expected_after[7:0], word[15:0]} with the model's expected sequence number
-    once the word has been taken."""
+    Stream entries are {message_start, ack_after[7:0], word[15:0]}, ack_after being the model's
+    rev_ack once the word has been taken."""
     window = ReorderWindow()
-    lengths = [1, 32, 33, 64, 100, 200, 31, 512, 65, 4, 1536, 96, 7]
+    lengths = [1, 32, 33, 64, 100, 200, 31, 65, 4, 1536, 96, 7]
     frames = [random_frame(rng, length) for length in lengths]
+    orphan = (0, 0, 1, random_frame(rng, 20))
     pieces = []
-    seq = 0
+    seq = 1
     for frame in frames:
         for first, last, payload in downstream_pieces(frame):
             pieces.append((seq, first, last, payload))
             seq = (seq + 1) & 0xFF
 
-    order = []
+    order = [("good", orphan)]
     lost = []
     index = 0
     while index < len(pieces):
@@ -340,13 +349,13 @@ def reverse_stream(rng):
         held = []
         for piece in group:
             action = rng.random()
-            if action < 0.08:
+            if action < 0.1:
                 order.append(("corrupt", piece))
                 order.append(("good", piece))
-            elif action < 0.16:
+            elif action < 0.2:
                 order.append(("good", piece))
                 order.append(("good", piece))
-            elif action < 0.24:
+            elif action < 0.28:
                 held.append(piece)
             else:
                 order.append(("good", piece))
@@ -361,6 +370,10 @@ def reverse_stream(rng):
             messages.append(("config", (0x7F0, rng.getrandbits(32))))
         if number % 11 == 5:
             messages.append(("junk", None))
+        if number in (20, 40):
+            ahead = pieces[min(len(pieces) - 1, number + 6)]
+            short = ahead[3][:20] if number == 20 else []
+            messages.append(("good", (ahead[0], ahead[1], int(number == 40), short)))
     messages.append(("config", (0x002, 0)))
     old = pieces[-1]
     messages.append(("good", old))
@@ -376,15 +389,15 @@ def reverse_stream(rng):
             seq, first, last, payload = item
             words = container_message(seq, first, last, payload, corrupt=(action == "corrupt"))
             window.container(seq, first, last, payload, crc_ok=(action != "corrupt"))
-        for word in words:
-            stream.append("%06x" % ((window.expected << 16) | word))
+        for index, word in enumerate(words):
+            stream.append("%07x" % ((int(index == 0) << 24) | (window.hole() << 16) | word))
 
     assert window.delivered == frames
     beats = []
     for frame in window.delivered:
         beats += ["%010x" % ((last << 36) | (keep << 32) | data) for last, keep, data in frame_axi_words(frame)]
     counts = ["%04x" % value for value in (window.crc_errors, window.dropped, window.frames, window.config_writes,
-                                           window.expected)]
+                                           window.expected, len(stream), len(beats))]
     return stream, beats, counts
 
 
@@ -401,6 +414,8 @@ def write_cases(directory, seed):
 
 def self_test():
     assert crc32(b"123456789") == 0xCBF43926
+    example = ethernet_containers(list(range(60)), 5, 0x21, 0x07)[0]
+    assert example[0] == 0x175E038000000000 and example[15] == 0x2100000007C7CF4C
     assert [need(n) for n in (1, 2, 14)] == [(1 + 7) * 16 + 32, (2 + 10) * 16 + 32, (14 + 40) * 16 + 32]
     frame = random_frame(random.Random(1), 113, 5)
     assert frame_class(frame) == 5
@@ -410,9 +425,11 @@ def self_test():
     assert check_container(replay_of(containers[0], 3, 1, 3))
     window = ReorderWindow()
     window.container(1, 0, 1, [2], True)
-    assert window.nack() == (1, 0)
-    window.container(0, 1, 0, [1], True)
-    assert window.delivered == [[1, 2]] and window.expected == 2
+    assert window.nack() == (1, 0) and window.hole() == 0
+    window.container(3, 1, 1, [4], True)
+    assert window.hole() == 0
+    window.container(0, 1, 0, [1] * 32, True)
+    assert window.delivered == [[1] * 32 + [2]] and window.expected == 2
 
 
 if __name__ == "__main__":
