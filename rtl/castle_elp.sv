@@ -1,6 +1,6 @@
 // Ethernet link packetizer of the camera serializer: ingress, transmit and reverse paths.
 module castle_elp #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   input  logic        link_clk,
   input  logic        link_rst_n,
