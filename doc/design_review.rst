@@ -4,8 +4,9 @@ Castle-ELP design review
 The architecture plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second review covered the changes that followed. Each fault below was shown with a failing
 case and fixed in the plan, and the fixes are part of the Castle-ELP implementation plan and the interface
-specification. A run marked "not run yet" has not been run on the RTL, and for the protocol model rows the
-scenario named is still to be added to that run.
+specification. No testbench run passes on the RTL at 4 classes yet, because the testbench still expects
+the 8-class CLASS_MAP reset value, so the testbench entries are marked "open". A check marked "not run yet"
+has not been run at all, and for the protocol model rows the testbench scenario named is still to be added.
 
 First review
 ------------
@@ -26,7 +27,7 @@ First review
      - Priority is replay, then any Ethernet container (started frame, else first of an eligible frame),
        then video, then idle. Ethernet needs at most 62% of the slots.
      - +test=workload with video always valid and 113-byte frames, FIGURE ingress_cycles_per_word and
-       link_cycles_per_container (not run yet)
+       link_cycles_per_container (open)
    * - 2
      - Admission counted only a configured replay allowance and the container time. Four NACKs 160 ns apart
        push a 14-container frame 57 ns past its gate close, and the lead to word 0 and a full replay window
@@ -34,14 +35,14 @@ First review
      - serious
      - A frame is eligible only if need(n) fits before the close, with r(n) replays at the minimum NACK
        spacing, and unacked + n is at most 64.
-     - +test=gates with NACK bursts at the minimum spacing (not run yet), make model (slot pipeline model)
+     - +test=gates with NACK bursts at the minimum spacing (open), make model (slot pipeline model)
    * - 3
      - A new container written into the single-port replay SRAM as it is sent still writes words 14 and 15
        when the next slot's replay of a container in the same macro reads words 0 and 1.
      - serious
      - New containers are written in the same pipeline position as replay reads, so each SRAM makes one
        access per cycle.
-     - +test=replay, a replay in the same SRAM as the container before it (not run yet), make model (slot
+     - +test=replay, a replay in the same SRAM as the container before it (open), make model (slot
        pipeline model)
    * - 4
      - A request and acknowledge handshake delays a back-to-back NACK by 2 rev_clk, 48 ns over the target.
@@ -50,7 +51,7 @@ First review
      - serious
      - Four-entry Gray-pointer FIFO with no acknowledge, cleared on both sides while either reset is
        asserted. NACKs outside the window are dropped and counted.
-     - +test=replay with back-to-back NACKs and a NACK during link reset, +test=resets (not run yet), make
+     - +test=replay with back-to-back NACKs and a NACK during link reset, +test=resets (open), make
        model (message model)
    * - 5
      - The NACK latency budget had no margin. Counted from the edge that launches the first word, the old
@@ -58,15 +59,15 @@ First review
        cycles.
      - serious
      - Address loaded with the grant, replay queue always on, build region on while any container is
-       unacknowledged. The budget is 321.1 ns.
-     - +test=workload, FIGURE nack_replay_ns, with NACKs during video-only traffic and back to back (not run
-       yet)
+       unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
+       latency).
+     - +test=workload, FIGURE nack_replay_ns, with NACKs during video-only traffic and back to back (open)
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
      - serious
      - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
-     - +test=gates with a video-only period across gate-list entries (not run yet), clock report for the
+     - +test=gates with a video-only period across gate-list entries (open), clock report for the
        always-on share (not run yet)
    * - 7
      - A frame that never fits its class window (1,522 bytes in a 1.0 us window) stays at the head of its
@@ -75,8 +76,7 @@ First review
      - serious
      - Per-class page quota. A frame arriving while its class holds its quota, or too long for its class's
        longest window, is dropped and counted.
-     - +test=gates with a short window and a class the list never opens, +test=ingress with quotas (not run
-       yet)
+     - +test=gates with a short window and a class the list never opens, +test=ingress with quotas (open)
    * - 8
      - Enable registers on an undelayed ungated branch sit 0.7 to 0.9 ns ahead of their region's flops,
        which breaks the 0.6 ns skew target.
@@ -117,39 +117,38 @@ Second review
      - A gap in vid_tvalid during a video slot leaves the container short of words.
      - serious
      - The video buffer holds two whole containers, and a video slot starts only with 14 words held.
-     - +test=video with random vid_tvalid gaps (not run yet)
+     - +test=video with random vid_tvalid gaps (open)
    * - S2
      - When the ingress pages run out, a frame in reception can be neither finished nor dropped.
      - serious
      - mac_rx discards the frame through tlast and frees the pages it took. The quota is checked when the
        descriptor arrives.
-     - +test=ingress with page exhaustion and closed classes (not run yet)
+     - +test=ingress with page exhaustion and closed classes (open)
    * - S3
      - A frame that passes the window drop test can stay ineligible forever, because decisions come only
        every 16 cycles.
      - serious
      - The drop test adds 48 cycles to need(n), which leaves at least one commit point in the window with
        one commit per slot, and the test is repeated at the queue head after every gate-list change.
-     - +test=gates with a frame that just fits its window (not run yet), make model (slot pipeline model)
+     - +test=gates with a frame that just fits its window (open), make model (slot pipeline model)
    * - S4
      - Without a replay timer one lost NACK stops Ethernet.
      - serious
      - An always-on replay timer replays the oldest unacknowledged container after 1024 cycles without
        progress, and r(n) counts one such replay.
-     - +test=replay with a lost NACK (not run yet), make model (message model)
+     - +test=replay with a lost NACK (open), make model (message model)
    * - S5
      - A reset of one domain alone corrupts the page pool or leaks pages.
      - serious
      - Either reset clears the whole ingress path on both sides, and likewise the egress and reverse input
        paths.
-     - +test=resets, each reset alone and together at 320 ns in mid-traffic, free pages back to 64 (not run
-       yet)
+     - +test=resets, each reset alone and together at 320 ns in mid-traffic, free pages back to 64 (open)
    * - S6
      - New containers reach the replay SRAM write register too late for their write cycle.
      - serious
      - The builder reads the ingress SRAMs speculatively from two cycles before the decision and discards
        the words if another source wins.
-     - +test=workload and +test=replay (not run yet), make model (slot pipeline model)
+     - +test=workload and +test=replay (open), make model (slot pipeline model)
 
 Found while writing the specification
 -------------------------------------
@@ -169,12 +168,12 @@ Found while writing the specification
        timer replays only the container we already hold, so the reorder window stops.
      - serious
      - rev_nack_seq is the lowest empty slot in the window below a valid one, extended by M1.
-     - +test=reverse with a lost container inside a frame (not run yet)
+     - +test=reverse with a lost container inside a frame (open)
    * - P2
      - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
      - minor
      - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
-     - +test=replay with NACKs faster than the minimum spacing (not run yet). link_messages.m (make model)
+     - +test=replay with NACKs faster than the minimum spacing (open). link_messages.m (make model)
        recovers a lost NACK through the replay timer.
 
 Protocol models
@@ -234,3 +233,44 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
        link_rst_n is asserted, and no reverse word sent before its restart arrives after the release.
      - link_messages.m, ACK outside the window (make model). +test=resets, an ACK and a NACK in the FIFO
        at a link reset of 320 ns, then no replay and ack_seq = 0 (not run yet)
+
+Found at integration
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The plan's sched enable (phy_link_up, sched busy or build enabled) stops the sched region with the
+       link down and no Ethernet. phy_tx_start then misses its 16-cycle period, and vid_tready stays at 1
+       while the buffer is stopped, so the video words offered then are lost.
+     - serious
+     - wake_sched is tied to 1, so the sched region never stops in func mode. Only ingress, build and
+       reverse stop in video-only operation.
+     - +test=video, link-down phase with the buffer filling to 28 words (open)
+   * - I2
+     - The decision reads registered flags only. A NACK whose replay queue entry appears at the decision
+       edge itself waits 16 cycles for the next decision, one more than the budget table counted.
+     - minor
+     - The budget counts a 16-cycle wait, 2 rev_clk plus 23 link_clk in all, still inside the
+       specification's bound.
+     - +test=workload, FIGURE nack_replay_ns (open)
+   * - I3
+     - eligible is registered one cycle behind the class queues. mac_rst_n alone empties the queues at once,
+       and a commit on eligible alone took the cleared head and sent a bogus frame of 16 containers.
+     - serious
+     - The builder commits class c only while eligible[c] and head_valid[c] are both 1.
+     - +test=resets +seed=8 and +test=crossings +seed=9 (open)
+   * - I4
+     - The sizing parameter at 8 classes gave 37,758 cells in the first synthesis, against about 32,000 in
+       the requirements.
+     - minor
+     - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
+       exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
+     - every testbench run at 4 classes (open)

@@ -9,7 +9,7 @@ which carries acknowledgments, configuration writes and 32-byte downstream conta
 downstream frames to the MAC in order.
 
 We describe the block here as it is seen at its ports and in its configuration registers. It is built
-with NUM_CLASSES = 8 traffic classes, and the rules are written for that value.
+with NUM_CLASSES = 4 traffic classes, numbered 0 to 3, and the rules are written for that value.
 
 Ports
 -----
@@ -346,7 +346,7 @@ port never idles. We number the cycles of a slot 0 to 15 at the port, and word k
      - the container holds the last byte of its frame
    * - 56:54
      - class
-     - traffic class of an Ethernet frame
+     - traffic class of an Ethernet frame, 0 to 3
    * - 53:47
      - count
      - valid payload bytes, 1 to 112 for Ethernet, 112 for video, 0 for idle
@@ -383,7 +383,7 @@ The CRC is the IEEE 802.3 CRC-32 as computed by zlib.crc32 (reflected polynomial
 0xFFFFFFFF, final XOR 0xFFFFFFFF). It covers 124 bytes: bytes 0 to 7 of words 0 to 14 in order, then bytes
 4 to 7 of word 15. The integer result is stored in word 15 bits 31:0, so CRC byte 0 is bits 7:0.
 
-As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class 5, sent as sequence number
+As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class 3, sent as sequence number
 0x21 while rev_ack = 0x07 and rev_nack = 0. The container is:
 
 .. list-table::
@@ -394,8 +394,8 @@ As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class
      - Value
      - Note
    * - 0
-     - 0x175E038000000000
-     - type 1, first, last, class 5, count 60, rev_ack 0x07
+     - 0x16DE038000000000
+     - type 1, first, last, class 3, count 60, rev_ack 0x07
    * - 1
      - 0x0706050403020100
      - frame bytes 0 to 7
@@ -409,8 +409,8 @@ As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class
      - 0
      -
    * - 15
-     - 0x2100000007C7CF4C
-     - sequence number 0x21, CRC 0x07C7CF4C
+     - 0x21000000FE7F4476
+     - sequence number 0x21, CRC 0xFE7F4476
 
 Status words
 ~~~~~~~~~~~~
@@ -514,9 +514,9 @@ in slot cycle 0 of the next slot. The sources are taken in this order:
 The containers of one frame go out in consecutive slots, and only replays can sit between them. If
 phy_link_up falls during a frame, its remaining containers follow when it rises again.
 
-Sequence numbers are 8 bits. Every new Ethernet container takes next_seq, which then increments, and the
-first one after link reset is 0. The replay window holds the containers in [ack_seq, next_seq), at most 64,
-and a container is in the window from the decision that grants it.
+Sequence numbers are 8 bits. Every new Ethernet container takes next_seq, and the first one after link
+reset is 0. next_seq increments at the decision edge D that grants the container, so the replay window,
+which holds the containers in [ack_seq, next_seq) and at most 64, contains it from that edge.
 
 Ethernet ingress
 ----------------
@@ -570,9 +570,9 @@ Gate control list
 The time counter is 32 bits wide, 0 in the first cycle after link reset, and counts every link_clk cycle.
 With GATE_ENABLE = 0 every gate is open and never closes. With GATE_ENABLE = 1 every gate is closed until the
 time counter equals BASE_TIME. From that cycle entry 0 is in force for its duration, then entry 1, and after
-entry GCL_LENGTH-1 the list starts again at entry 0. Each entry gives the gate bits (bit c opens class c)
-and a duration in link cycles. Note that a BASE_TIME in the past starts the list only after the counter
-wraps, 2^32 cycles (30.7 s) later.
+entry GCL_LENGTH-1 the list starts again at entry 0. Each entry gives the gate bits (bit c opens class c,
+and bits 7:4 are ignored) and a duration in link cycles. Note that a BASE_TIME in the past starts the list
+only after the counter wraps, 2^32 cycles (30.7 s) later.
 
 For a class c and the list in force we define:
 
@@ -626,11 +626,17 @@ timer replay. With LEAD = 32 link cycles for the wait for the next decision and 
      - 944
 
 The head frame of class c is eligible when gate c is open, need(n) <= ttc[c] and unacked + n <= 64. The
-builder reads the eligible flags once per slot, ahead of the decision, and commits a frame if one is
-eligible, its previous frame is done and ETH_ENABLE is 1. When several classes are eligible, the highest
-class number is committed. A committed frame is sent to its end. The eligible flags lag ttc by about two
-cycles and the commit comes once per 16 cycles, so a frame with less than about 18 cycles to spare, or 34
-within 16 cycles of an entry change, may wait for a later run of its gate.
+builder commits at one edge of each slot, the edge at the end of slot cycle 6, five cycles before the
+decision edge D. It commits a head there if its previous frame is done, ETH_ENABLE is 1, the class is
+eligible and its queue still holds that head. A head that a path clear has removed is therefore never
+committed, even while its registered eligible flag is still 1. The classes are in strict priority, so
+when several are eligible the highest class number is committed (class 3 first). A committed frame is sent
+to its end.
+
+When no replay takes the slot, word 0 of a frame's first container leaves at most 25 cycles after its
+eligible flag rose (16 to the commit edge, 5 to D and 4 to the port), inside LEAD. The eligible flags lag
+ttc by about two cycles and the commit comes once per 16 cycles, so a frame with less than about 18 cycles
+to spare, or 34 within 16 cycles of an entry change, may wait for a later run of its gate.
 
 With GATE_ENABLE = 1, a head frame is dropped when need(n) + 48 > longest_window[c]. The 48 cycles cover
 the once-per-slot commit and the lag of ttc, so a frame that passes the test finds at least one commit
@@ -771,7 +777,7 @@ link_rst_n. Writes to other addresses are ignored, and every CONFIG message is c
    * - 0x001
      - CLASS_MAP
      - [3p+2:3p] class for PCP p
-     - 0x00FA_C688 (class p for PCP p)
+     - 0x006D_2240 (class p/2 for PCP p)
    * - 0x002
      - UNTAGGED_PCP
      - [2:0] PCP for frames without a VLAN tag
@@ -784,18 +790,21 @@ link_rst_n. Writes to other addresses are ignored, and every CONFIG message is c
      - BASE_TIME
      - [31:0] time counter value at which the list starts
      - 0
-   * - 0x010 + c
+   * - 0x010 + c, c = 0 to 3
      - QUOTA[c]
      - [6:0] pages that class c may hold, 0 to 64 (above 64 acts as 64)
      - 24
    * - 0x100 + e
      - GCL[e]
-     - [7:0] gate bits (bit c opens class c), [31:8] duration in link cycles (below 64 acts as 64)
+     - [3:0] gate bits (bit c opens class c), [7:4] ignored, [31:8] duration in link cycles (below 64 acts
+       as 64)
      - 0x0004_00FF (all open, 1024 cycles)
 
 A value out of range is stored limited (GCL_LENGTH 0 as 1 and above 32 as 32, QUOTA above 64 as 64, a
-duration below 64 as 64, and a CLASS_MAP field masked to NUM_CLASSES-1). The registers are write-only, so
-this is seen only in the behaviour.
+duration below 64 as 64, and a CLASS_MAP field masked to its two low bits, so that a field of 5 selects
+class 1). The registers are write-only, so this is seen only in the behaviour. Writes to 0x014 to 0x017,
+the QUOTA addresses of classes that this build does not have, are counted in config_writes and have no
+effect.
 
 A QUOTA lowered below the pages that a class already holds keeps the frames queued, and new frames of that
 class are dropped until they fit again. A change of CLASS_MAP or UNTAGGED_PCP does not move frames that
@@ -886,8 +895,8 @@ cycles and NACKs at least 160 ns apart.
      - 3 link_clk
      - 21.4
    * - wait for the next decision, worst case
-     - 15 link_clk
-     - 107.1
+     - 16 link_clk
+     - 114.3
    * - decision to the PHY output register
      - 4 link_clk
      - 28.6
@@ -895,11 +904,13 @@ cycles and NACKs at least 160 ns apart.
      -
      - 3.94
    * - total
-     - 2 rev_clk + 22 link_clk
-     - 321.1
+     - 2 rev_clk + 23 link_clk
+     - 328.2
 
-In RTL simulation the output path does not appear, so the testbench reads at most 317.1 ns. Because NACKs
-come at least 160 ns apart, more than one slot, a NACK never waits behind another replay.
+The decision reads registered flags only, so a NACK that reaches the head of the replay queue at the
+decision edge itself is not seen by that decision and waits a whole slot of 16 cycles. In RTL simulation
+the output path does not appear, so the testbench reads at most 324.3 ns. Because NACKs come at least
+160 ns apart, more than one slot, a NACK never waits behind another replay.
 
 Concurrent requests
 -------------------
@@ -942,8 +953,10 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - the old or the new value applies (the order is free)
    * - frame arriving while its class is at its quota
      - dropped at the descriptor, counted in frames_dropped_quota, pages returned
-   * - several classes eligible in one cycle
-     - the highest class number is committed
+   * - several classes eligible at the commit edge
+     - the highest class number is committed (strict priority, class 3 first)
+   * - path clear removing a head while its eligible flag is still 1
+     - the head is not committed
    * - downstream duplicate, stored or already released
      - dropped and counted in rev_containers_dropped
    * - downstream container beyond expected+63

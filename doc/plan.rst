@@ -10,84 +10,131 @@ specification, and this plan gives how the block is built.
 The block is implemented flat, as one level named castle_elp, on IHP SG13G2 with OpenROAD-flow-scripts and
 our own hook scripts. We keep one level because the clock targets apply across all regional taps, the
 replay and ingress SRAMs share one link_clk tree, and about 32,000 cells with nine SRAMs fit one flat run.
-With no hardened partitions, flat timing across a hierarchy does not apply, and the whole IR-drop limit
-belongs to this level.
+With no hardened partitions, flat timing across a hierarchy does not apply, and inside the block the IR-drop
+limit is not divided further. At the chip the block's drop adds to that of the chip grid, so the two share
+the limit (Castle-ELP integration notes, Power).
 
 Units and regions
 -----------------
 
 The RTL has three subsystems below the top (ingress, transmit and reverse), a clock and reset unit, and the
 wrapper library through which every SRAM, clock gate, clock mux and synchronizer is instantiated.
-NUM_CLASSES is the sizing parameter. It is 8 in the plan, and 4 to 8 are accepted after trial synthesis.
+NUM_CLASSES is the sizing parameter. The plan was made for 8, with 4 to 8 accepted after trial synthesis,
+and the first synthesis set it to 4 (see Sizing).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 22 36 12
+   :widths: 17 11 20 32 10 10
 
    * - Unit
      - Subsystem
      - Clock, region
      - Function
      - Planned cells
+     - Synthesized
    * - mac_rx
      - ingress
      - mac_clk
      - AXI4-Stream ingress, PCP extraction, page writes to SRAM port A, page links, descriptor FIFO write
      - 1,500
+     - 1,379
    * - page_manager
      - ingress
      - link, ingress
      - free-page bitmap, free-page FIFO, frees from the builder and the drop walker
      - 2,500
+     - 2,137
    * - class_queues
      - ingress
      - link, ingress
      - class map, quota test, per-class frame lists, head outputs
      - 4,500
+     - 5,171
    * - gate_control
      - ingress
      - link, always-on and ingress
      - time counter, gate list cursor, gate state and time to close, window walker, eligibility, head drop
        test
      - 4,000
+     - 2,938
    * - container_builder
      - transmit
      - link, build
      - frame commit, page reads with prefetch, static header, byte masking, page frees
      - 3,500
+     - 602
    * - replay_buffer
      - transmit
      - link, build and always-on
      - replay window, replay SRAM writes and reads, replay queue, replay timer
      - 2,500
+     - 1,041
    * - scheduler
      - transmit
      - link, sched
      - slot counter, decision, video buffer, live header fields, CRC-32, PHY output register
      - 5,000
+     - 8,412
    * - rev_rx
      - reverse
      - rev_clk
      - message framing, NACK decode from the port, CONTAINER CRC, FIFO writes
      - 1,000
+     - 1,052
    * - reverse_path
      - reverse
      - link, reverse
      - configuration registers, reorder window, release, counters
      - 3,500
+     - 7,046
    * - mac_tx
      - reverse
      - mac_clk
      - egress FIFO read, AXI4-Stream egress with no gap inside a frame
      - 1,000
+     - 353
    * - FIFOs and clock_reset
      - top
      - all
      - five Gray-pointer FIFOs, reset synchronizers, clock muxes, regional gates, enable registers
      - 4,500
+     - 3,753
 
-The planned total is about 33,500 cells. It is recomputed from the first synthesis, and NUM_CLASSES is set
-to come nearest the 32,000 cells of the requirements.
+The planned total was about 33,500 cells for 8 classes. The synthesized column is for 4 classes, from the
+script of the first synthesis run with the hierarchy kept, and adds up to 33,884 cells without the SRAMs.
+The video buffer (28 words of 64 bits in flops, 6,066 cells) puts the scheduler well above its plan, and
+the 32 gate-list entries of 32 bits in the configuration registers do the same for reverse_path, while
+the builder needs far fewer cells than planned.
+
+Sizing
+~~~~~~
+
+NUM_CLASSES was set from the first synthesis, a flat yosys run mapped to the slow library. The cell counts
+include the nine SRAM instances.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - NUM_CLASSES
+     - Cells
+     - Flops
+   * - 8
+     - 37,758
+     - 9,661
+   * - 6
+     - 35,593
+     - 9,450
+   * - 4
+     - 34,696
+     - 9,201
+
+Four classes come nearest the 32,000 cells of the requirements, so the top level sets NUM_CLASSES = 4. The
+subsystems keep 8 as their own default and take 4 from the top. With 4 classes the class field and the
+CLASS_MAP fields keep their 3-bit width, gate bits 7:4 of every GCL entry are ignored, and QUOTA exists
+for classes 0 to 3 only (Castle-ELP interface specification, Configuration registers). Each class fewer
+removes its queue pointers and page count in class_queues and its gate state, time to close and window
+length in gate_control.
 
 Clocks, modes and regional clock gating
 ---------------------------------------
@@ -120,7 +167,7 @@ The link_clk flops are split into an always-on group and four regions, each behi
      - build busy, window not empty, replay pending, or an eligible class
    * - sched
      - scheduler, video buffer, CRC, PHY output register
-     - phy_link_up, sched busy, or build enabled
+     - always (wake_sched tied to 1)
    * - reverse
      - reverse_path with the reorder SRAM, link side of the reverse data FIFO and the egress FIFO
      - reverse data FIFO not empty, or reverse busy
@@ -131,12 +178,47 @@ on it, or a pulse sent only while the receiver is known to run. A stopped region
 regions may read them. The FIFOs take the ungated clock of each side for their pointer synchronizers, so
 their empty and full flags stay true while a region is stopped.
 
-In video-only operation the ingress, build and reverse regions stop and only sched runs. The build region
-stays on while any container is unacknowledged, so a NACK never waits for a wake-up.
+The sched enable is tied to 1 (wake_sched), so the sched gate never stops its region in func mode. The PHY
+port needs a container in every slot, idle ones included while phy_link_up is 0, and a stopped sched region
+would also hold vid_tready at 1 and lose the video words offered. Its flops stay behind their regional gate,
+which keeps the tree and the shift mode alike for every region. In video-only operation the ingress, build
+and reverse regions stop, and only sched and the always-on group run. The build region stays on while any
+container is unacknowledged, so a NACK never waits for a wake-up.
 
-The target is at least 85% of link_clk flops behind a regional gate. We estimate about 700 always-on flops
-(time to close and window length per class take 384 of them) out of about 6,500 link_clk flops, which is
-11%. The figure is taken again from the first synthesis and reported by the clock report script.
+The target is at least 85% of link_clk flops behind a regional gate. For 8 classes we estimated about 700
+always-on flops out of about 6,500 link_clk flops (11%). A flat synthesis of the 4-class RTL with the script
+of the first synthesis gives the split below, before scan insertion. The clock report script measures the
+share again on the layout.
+
+.. list-table:: link_clk flops by region, first synthesis script, 4 classes
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Region
+     - Flops
+     - Share
+   * - always-on
+     - 457
+     - 5.8%
+   * - ingress
+     - 1,801
+     - 23.0%
+   * - build
+     - 533
+     - 6.8%
+   * - sched
+     - 2,291
+     - 29.3%
+   * - reverse
+     - 2,744
+     - 35.1%
+   * - total
+     - 7,826
+     - 100%
+
+That puts 94.2% of the link_clk flops behind a regional gate. The sched gate never closes in func mode, so
+the flops that can actually stop are the 64.9% in ingress, build and reverse. The netlist has 896 mac_clk
+and 479 rev_clk flops besides.
 
 Memories
 --------
@@ -263,9 +345,10 @@ The specification's bound and the budget totals are in the interface specificati
    * - link L1 to L3
      - replay_buffer
      - two pointer synchronizer stages, then the queue head register
-   * - link D, at most 15 later
+   * - link D, at most 16 later
      - scheduler
-     - decision and replay SRAM address register
+     - decision and replay SRAM address register. A head that appears at a decision edge is first seen by
+       the next one.
    * - link D+1 to D+4
      - replay_buffer, scheduler
      - SRAM read, SRAM output register, mux register, PHY output register
@@ -283,10 +366,10 @@ need(n) and the window test are computed from a small table indexed by n (1 to 1
 each class is compared in a pipelined step. LEAD = 32 covers the wait for the next decision (up to 16
 cycles), the four-cycle pipeline, the eligibility register and the commit. The window test adds 48 cycles to
 need(n), so that a frame which passes it stays eligible for at least 48 cycles of its window. The builder
-samples the eligible flags once per slot, ahead of the decision, and the time to close reads low for up to
-16 cycles after an entry change. Those two cost at most 32 cycles, so a frame that passes the test always
-meets at least one commit point in its window. The test is repeated at the queue head after every gate-list
-change.
+commits only at the edge at the end of slot cycle 6, and only a head that is both eligible and still valid
+in its queue, and the time to close reads low for up to 16 cycles after an entry change. Those two cost
+at most 32 cycles, so a frame that passes the test always meets at least one commit point in its window.
+The test is repeated at the queue head after every gate-list change.
 
 Floorplan
 ---------
@@ -296,7 +379,11 @@ the core. With 0.851 mm2 of SRAM and an estimated 0.64 mm2 of cells the core is
 
    A = (0.851 + 0.64) / 0.53 = 2.813 mm2, W = sqrt(1.6 A) = 2,122 um, H = W / 1.6 = 1,326 um.
 
-The core is recomputed from the first synthesis. SRAMs are placed R0 or MX only, with their pin edge
+The first synthesis maps the 4-class RTL to 0.753 mm2 of standard cells, before buffering and scan, which
+would give a core of about 3.03 mm2 (2,200 by 1,375 um). The sizes below are those of the estimate. The west and
+centre columns are set by the macros, so a larger core widens the east band and the bands above the SRAM
+stacks. The flow sizes the core from its own synthesis at 53%. SRAMs are
+placed R0 or MX only, with their pin edge
 facing the logic they serve, and stacked as face-to-face pairs around a 110 um logic channel. Only Metal5 is
 free over an SRAM and it runs east-west, so no signal crosses an SRAM north to south, and columns are
 separated by vertical channels of at least 40 um.
@@ -373,7 +460,10 @@ Power grid
 
 The grid uses Metal1 rails under the standard cell rows, Metal5 straps that also cross every SRAM's Metal4
 supply pins, and TopMetal1 straps, which are the block's supply pins. Static IR drop must stay within 2% of
-the 1.2 V supply (24 mV) on VDD and on VSS. Because the block is flat, the whole limit belongs to this level.
+the 1.2 V supply (24 mV) on VDD and on VSS, counted at the chip from its supply to every cell. The block
+has no hardened partitions, so its own share is not divided further inside it. The chip grid's drop to the
+block's TopMetal1 pins adds to the block's, and the Castle-ELP integration notes (Power) say how the two
+share the limit.
 
 Scan
 ----
@@ -470,5 +560,20 @@ Changes from the original plan
      - The ACK has no check word, so rev_rx takes an ACK only with bits 11:8 at 0, and the far end must
        release rev_rst_n only between messages and restart its numbers during link_rst_n.
    * - one commit point per slot
-     - The builder commits at one fixed cycle of each slot, which the slot-pipeline model checks against the
-       gate deadline. The 48 cycles added by the window test cover the 16-cycle period.
+     - The builder commits at one fixed cycle of each slot (the end of slot cycle 6), which the
+       slot-pipeline model checks against the gate deadline. The 48 cycles added by the window test cover
+       the 16-cycle period.
+   * - commit needs head_valid as well as eligible
+     - eligible is registered one cycle behind the class queues, and a path clear by mac_rst_n alone empties
+       the queues at once. A commit on eligible alone took a cleared head and sent a frame of 16 bogus
+       containers.
+   * - 4 traffic classes
+     - The first synthesis gave 37,758 cells with 8 classes, and 4 classes come nearest the 32,000 cells of
+       the requirements (see Sizing).
+   * - sched region always enabled
+     - The PHY port needs a container every 16 cycles, also with the link down, so the sched enable is tied
+       to 1. Only ingress, build and reverse stop in video-only operation.
+   * - one more cycle in the NACK budget
+     - A NACK that reaches the queue head at a decision edge waits for the next decision, 16 cycles. The
+       budget in the interface specification (Throughput and latency) counts that wait and stays inside
+       the specification's bound.

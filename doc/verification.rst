@@ -28,18 +28,20 @@ with its release rules. ``python3 model/castle_elp_model.py --cases tests/cases`
    * - forward_containers.hex
      - 13 sealed containers (Ethernet, video, idle), used to check the bench's own CRC and framing
    * - reverse_stream.hex
-     - reverse-channel words with message starts and the model's expected sequence number after each word
+     - reverse-channel words with message starts and the model's rev_ack after each word
    * - reverse_beats.hex
      - the mac_tx words that the stream must produce, {tlast, tkeep, tdata}
    * - reverse_counts.hex
      - the model's final rev_crc_errors, rev_containers_dropped, rev_frames_delivered, config_writes and
-       expected, and the two file lengths
+       rev_ack, and the two file lengths
 
 The stream holds 12 downstream frames of 1 to 1536 bytes in 85 containers. Containers arrive out of order
 within groups of up to five, about one in twelve is held back until after the next group, one in ten comes
-first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, config
-writes go to an unused address and to UNTAGGED_PCP, unknown message types are mixed in, and the last
-container is sent again after its frame has been released.
+first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, two
+containers with an illegal count (0, and 20 in a container that is not last) take the sequence numbers of
+containers still to come, config writes go to an unused address and to UNTAGGED_PCP, unknown message types
+are mixed in, and the last container is sent again after its frame has been released. The outcome does not
+depend on the design's latency, because no container is sent near the edge of the window.
 
 Checks
 ------
@@ -52,9 +54,10 @@ PHY port:
   cycle; phy_tx_start and phy_tx_data are 0 during link reset.
 * Every container has a correct CRC, a legal type, zero reserved bits and header fields as the type
   requires. Idle containers have words 5 to 14 at 0, and their status words are kept for the checks below.
-* rev_ack never moves backwards and never passes the model's expected value for the downstream words sent so
-  far. rev_nack_seq is 0 with rev_nack = 0, and lies in the window otherwise. rev_nack is an error in runs
-  that send downstream containers in order.
+* rev_ack never moves backwards and never passes the first sequence number that the downstream words sent
+  so far leave unheld (the model's value in the reverse run, the next container in the others).
+  rev_nack_seq equals rev_ack with rev_nack = 1 and is 0 otherwise. rev_nack is an error in runs that send
+  downstream containers in order.
 
 Ethernet:
 
@@ -62,17 +65,21 @@ Ethernet:
 * The containers of a frame match the frame sent at the MAC port in bytes, count, first and last, in arrival
   order per class, and only replays sit between them.
 * A replay repeats the stored header fields and payload with replay = 1. Each must answer a NACK that the
-  bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK.
+  bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK. Every NACK
+  inside the window must give exactly one replay. As the far end must, the bench sends its ACK again after
+  each timer replay.
 * With the gate list on, every word of a frame of class c leaves while gate c is open. The time counter of
   each PHY cycle is found from word 4 of the last idle container.
-* The ingress handshake and mac_tx_tvalid stay low while their path is cleared.
+* The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready never
+  holds a frame back for 4000 cycles.
 
 Reverse channel and MAC transmit:
 
 * Downstream frames leave on mac_tx in sequence order and match the expected words exactly.
 * tvalid has no gap inside a frame, an offered word holds while tready is low, and tkeep is all ones
   before tlast and contiguous on it.
-* After a link reset that cuts a frame, the first word is the null word (tlast = 1, tkeep = 0).
+* After a link reset that cuts a frame, the first word is the null word (tlast = 1, tkeep = 0), and no
+  null word comes otherwise.
 
 Video:
 
@@ -89,7 +96,7 @@ Runs
    * - Plusargs
      - What the run does
    * - +test=workload +seed=1
-     - Back-to-back Ethernet at one word per mac_clk cycle (45% of frames 113 bytes, up to 700 bytes), video
+     - Back-to-back Ethernet at one word per mac_clk cycle (45% of frames 113 bytes, 32 to 700 bytes), video
        always valid, downstream frames, NACKs in the window one or two at a time. Prints the figures.
    * - +test=video +seed=2
      - Video with random vid_tvalid gaps, a period with phy_link_up = 0 in which only idle containers may
@@ -103,21 +110,26 @@ Runs
        unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, and a NACK
        presented during a link reset, which must not be replayed.
    * - +test=gates +seed=5
-     - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (500 cycles)
+     - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
-       end of the list. Frames that fail need(n) + 48 against the longest window must be dropped and all
-       others delivered within their gates.
+       end of the list. NACKs arrive back to back, 160 ns apart, while any frame is on the port, so replays
+       use up the margin that admission reserves. Halfway through, a write to the running list closes three
+       classes in one entry. Frames that fail need(n) + 48 against the longest window must be dropped and
+       all others delivered within their gates.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
        1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
        quota) and class 1 filling the pool (three to five frames dropped without a page), and every held
        frame delivered once ETH_ENABLE is set again.
-   * - +test=resets +seed=7, +test=resets +seed=8
+   * - +test=resets +seed=7
      - Each reset alone at a random time in mid-traffic, all three together, and link with reverse, each
-       for exactly 320 ns, then resets in each link cycle after a NACK's second word and in each mac_clk
-       cycle after a frame's tlast. Sources stay active through every reset, so the first cycle after each
-       release carries a transfer. After each scenario the traffic must recover and the free page count must
-       return to 64.
+       for exactly 320 ns. Sources stay active through every reset, so the first cycle after each release
+       carries a transfer. After each scenario the traffic must recover and the free page count must return
+       to 64.
+   * - +test=crossings +seed=8
+     - Resets of 320 ns in each link cycle after a NACK's second word is sampled, after a downstream
+       container's last word is sampled, in each mac_clk cycle after a frame's tlast and in each mac_clk
+       cycle after a downstream frame's first word, alternating the reset that hits.
 
 The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
 timer_replays, nacks_dropped, acks_ignored, the reverse counters, and next_seq, ack_seq, unacked and the
@@ -149,8 +161,9 @@ The workload run prints three figures over a window of 40 us after a warm-up.
 Limits of the bench
 -------------------
 
-* Frames in flight when a reset hits may be lost, as the specification allows, so they are not required
-  after a reset. The payload of a frame cut by mac_rst_n alone is not compared.
+* Frames queued when a reset hits may be lost, as the specification allows, so they are not required
+  after a reset. A frame that has started on the PHY port when mac_rst_n alone hits must still be whole.
 * The replay queue cannot be filled from the reverse port at the minimum NACK spacing, so the full-queue
   drop is not reached.
-* Gate-list writes while the list runs are not exercised.
+* Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
+  writes while the list runs are not.
