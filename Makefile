@@ -1,22 +1,39 @@
-SHELL       := /bin/bash
-CONFIG      := signoff/castle_elp.toml
-BUILD       := build
-THREADS     ?= 8
+SHELL   := /bin/bash
+CONFIG  := signoff/castle_elp.toml
+BUILD   := build
+THREADS ?= 8
+export FLOW_CORES ?= $(THREADS)
 
-.PHONY: test ci lock bench function model early check-floorplan
+.PHONY: test ci lock function early own-checks four-state model
 
 test: ci
 
--include flow/flow.mk
+include flow/flow.mk
+
+PLACED := $(FLOW_RESULTS)/3_place.odb
 
 # CI
-ci: lock function place early check-floorplan
+# The bench, the flow through placement and the constraints' early check, then the own scripts.
+ci: lock function place early check-floorplan own-checks
 
 lock:
 	signoff lock
 
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
+
+early: place
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED) --out $(BUILD)/signoff/early
+
+# OWN CHECKS
+own-checks: four-state
+	python3 scripts/four_state_reset.py --self-test
+	python3 scripts/check_topmetal2.py --self-test
+	python3 scripts/scan_shift.py --self-test
+	python3 scripts/clock_report.py --self-test
+
+four-state:
+	python3 scripts/four_state_reset.py
 
 # PROTOCOL MODELS
 model:

@@ -295,7 +295,7 @@ def check_layout(facts, settings, report, scan_scripts):
             south, north = column[pair], column[pair + 1]
             gap = north["box"][1] - south["box"][3]
             faces = PIN_EDGE.get(south["orient"]) == "north" and PIN_EDGE.get(north["orient"]) == "south"
-            report.check("sram:%s_channel_%d" % (key, pair // 2), faces and abs(gap - channel) <= POSITION_TOLERANCE,
+            report.check("sram:%s_channel_%d" % (key, pair // 2), faces and channel - 0.01 <= gap <= channel + POSITION_TOLERANCE,
                          "%s pins %s, %s pins %s, channel %.1f um" % (
                              short(south["name"]), PIN_EDGE.get(south["orient"], "none"),
                              short(north["name"]), PIN_EDGE.get(north["orient"], "none"), gap))
@@ -372,7 +372,7 @@ def natural_key(name):
 
 
 def short(name):
-    return name.split("/")[0] + "/" + name.split("/")[-1].split(".")[0]
+    return name.replace("\\", "").rsplit(".u_macro", 1)[0]
 
 
 # SELF-TEST

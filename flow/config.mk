@@ -1,0 +1,89 @@
+export DESIGN_NAME     = castle_elp
+export DESIGN_NICKNAME = castle_elp
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# SOURCES
+# The RTL list is the one in design.json, so the flow and the bench compile the same files.
+RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(EXTRA_VERILOG_FILES)
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/castle_elp_func.sdc
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef \
+                         $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_2P).gds \
+                         $(SRAM_DIR)/gds/$(SRAM_1P).gds
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+# Synthesis maps against the sign-off corner.
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+# The speed script gave fewer cells and better placed slack than the area script on this design.
+export ABC_AREA              = 0
+export REMOVE_ABC_BUFFERS    = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# FLOORPLAN
+export CORE_UTILIZATION  ?= 53
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 10
+export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/route_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# MACROS
+# Distances in um, measured in the core. The orientations put each pin edge towards its channel.
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 20 20
+export SRAM_CHANNEL        = 110
+export SRAM_BACK_GAP       = 20
+export SRAM_COLUMN_GAP     = 117
+export SRAM_ORIENT_LOWER   = MX
+export SRAM_ORIENT_UPPER   = R0
+export SRAM_ORIENT_NORTH   = R0
+export EAST_BAND_MIN       = 300
+export CHANNEL_DENSITY     = 40
+
+# TAPS AND POWER GRID
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export HOLD_SLACK_MARGIN    = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING AND FILL
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
