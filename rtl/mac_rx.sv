@@ -48,6 +48,7 @@ module mac_rx (
   logic                  page_valid;
   logic [5:0]            page;
   logic                  page_valid_next;
+  logic                  pool_started;
   logic                  frame_start;
   logic                  frame_continue;
   logic [8:0]            word_index;
@@ -168,10 +169,12 @@ module mac_rx (
 
   always_ff @(posedge clk_mac or negedge clear_n) begin
     if (!clear_n) begin
-      page_valid <= 1'b0;
-      page       <= 6'd0;
+      page_valid   <= 1'b0;
+      page         <= 6'd0;
+      pool_started <= 1'b0;
     end else begin
-      page_valid <= page_valid_next;
+      page_valid   <= page_valid_next;
+      pool_started <= pool_started | page_valid;
       if (page_pop) begin
         page <= page_head;
       end
@@ -281,12 +284,13 @@ module mac_rx (
                                         : (!desc_push | desc_accepted);
 
   // READY
-  // Inside a frame every word is taken, stored or discarded. A new frame needs a page in hand.
+  // A frame that starts without a page is discarded, not held back. After a clear the port waits for the
+  // pool's first page, to avoid dropping frames while the pool starts up.
   always_ff @(posedge clk_mac or negedge clear_n) begin
     if (!clear_n) begin
       mac_rx_tready <= 1'b0;
     end else begin
-      mac_rx_tready <= queue_empty_next & (in_frame_next | page_valid_next);
+      mac_rx_tready <= queue_empty_next & (in_frame_next | page_valid_next | pool_started);
     end
   end
 
