@@ -534,7 +534,9 @@ field PCP, fixed when the frame's descriptor reaches the link side.
 The ingress buffer holds 64 pages of 64 bytes. A frame takes ceil(length / 64) pages, and its class holds
 them from the descriptor's arrival until the link side has read each page for the last time. mac_rx_tready
 is 1 whenever the ingress path is out of reset and mac_rx has a page with room, a free page to take, or is
-discarding. A frame is dropped in these cases, and its pages go back to the pool:
+discarding. Right after the ingress path leaves a clear, tready stays 0 until the pool has delivered its first
+page, so that frames offered while the pool starts are not dropped. A frame is dropped in these cases, and its
+pages go back to the pool:
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +551,7 @@ discarding. A frame is dropped in these cases, and its pages go back to the pool
    * - more than 1536 bytes (tready stays 1 through tlast)
      - mac_rx
      - frames_dropped_mac
-   * - no free page at a page boundary (tready stays 1 through tlast)
+   * - no free page at a page boundary, the first word included (tready stays 1 through tlast)
      - mac_rx
      - frames_dropped_mac
    * - held pages of its class plus its own pages exceed QUOTA at descriptor arrival

@@ -8,9 +8,9 @@ writes the vectors that the testbench reads from ``tests/cases/``.
 
 The testbench runs in Verilator with ``--binary --timing``. The design is instantiated once as ``dut`` with
 its default parameters, and nothing inside it is read. Clocks are link_clk 7.142 ns (or the value of
-``+period_ns``), mac_clk 12.8 ns, rev_clk 80 ns and scan_clk 40 ns, with test_mode and scan_en at 0. Inputs
-change just after the rising edge of their clock and outputs are sampled at the rising edge, so the bench
-behaves like a set of flip-flops in each domain.
+``+period_ns``), mac_clk 12.8 ns and rev_clk 80 ns. scan_clk, test_mode and scan_en stay at 0. Inputs change
+just after the rising edge of their clock and outputs are sampled at the rising edge, so the bench behaves
+like a set of flip-flops in each domain.
 
 Reference model
 ---------------
@@ -35,7 +35,7 @@ with its release rules. ``python3 model/castle_elp_model.py --cases tests/cases`
      - the model's final rev_crc_errors, rev_containers_dropped, rev_frames_delivered, config_writes and
        rev_ack, and the two file lengths
 
-The stream holds 12 downstream frames of 1 to 1536 bytes in 85 containers. Containers arrive out of order
+The stream holds 12 downstream frames of 1 to 1536 bytes in 74 containers. Containers arrive out of order
 within groups of up to five, about one in twelve is held back until after the next group, one in ten comes
 first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, two
 containers with an illegal count (0, and 20 in a container that is not last) take the sequence numbers of
@@ -51,7 +51,7 @@ Every run applies all of the checks below. A run passes only when none fails and
 PHY port:
 
 * phy_tx_start comes within 32 cycles of the link reset release and then in exactly every sixteenth
-  cycle; phy_tx_start and phy_tx_data are 0 during link reset.
+  cycle. phy_tx_start and phy_tx_data are 0 during link reset.
 * Every container has a correct CRC, a legal type, zero reserved bits and header fields as the type
   requires. Idle containers have words 5 to 14 at 0, and their status words are kept for the checks below.
 * rev_ack never moves backwards and never passes the first sequence number that the downstream words sent
@@ -109,13 +109,14 @@ Runs
        outside the window or already acknowledged, a NACK with a wrong second word, ACKs outside the window,
        unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, and a NACK
        presented during a link reset, which must not be replayed.
-   * - +test=gates +seed=5
+   * - +test=gates +seed=5, +test=gates +seed=3
      - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
        end of the list. NACKs arrive back to back, 160 ns apart, while any frame is on the port, so replays
        use up the margin that admission reserves. Halfway through, a write to the running list closes three
        classes in one entry. Frames that fail need(n) + 48 against the longest window must be dropped and
-       all others delivered within their gates.
+       all others delivered within their gates. Word 0 of each frame must leave with at least need(n) less
+       48 cycles to the gate's close, plus 16 for each replay granted just before it.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
        1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
@@ -131,7 +132,8 @@ Runs
        container's last word is sampled, in each mac_clk cycle after a frame's tlast and in each mac_clk
        cycle after a downstream frame's first word, alternating the reset that hits.
 
-The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
+The block is built with four traffic classes, and the testbench follows that number (PCP p goes to class
+p / 2 after reset). The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
 timer_replays, nacks_dropped, acks_ignored, the reverse counters, and next_seq, ack_seq, unacked and the
 free page count against the bench's own view.
 
@@ -157,6 +159,52 @@ The workload run prints three figures over a window of 40 us after a warm-up.
      - worst time from the rev_clk edge that launches a NACK's first word to the link_clk edge that launches
        word 0 of its replay
      - at most 331.4 ns
+
+Results
+-------
+
+The testbench was run with Verilator 5.046 on the RTL as it stood when this note was written. The nine runs
+take about 1 s of wall time together, without the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Run
+     - Result
+     - Note
+   * - +test=workload +seed=1
+     - pass
+     - link_cycles_per_container 16.000, ingress_cycles_per_word 1.0000, nack_replay_ns about 310 to 324
+   * - +test=video +seed=2
+     - pass
+     -
+   * - +test=reverse +seed=3
+     - pass
+     - counters and rev_ack equal the model's
+   * - +test=replay +seed=4
+     - pass
+     -
+   * - +test=gates +seed=5
+     - pass
+     - smallest time to close at word 0 less need(n) is -2 cycles over seeds 1 to 16
+   * - +test=gates +seed=3
+     - fail
+     - a frame committed right after another of its class leaves with a zero payload, and its two pages
+       never return to the pool
+   * - +test=ingress +seed=6
+     - pass
+     -
+   * - +test=resets +seed=7
+     - pass
+     -
+   * - +test=crossings +seed=8
+     - pass
+     -
+
+The workload, video, reverse, replay, ingress, resets and crossings runs also pass with seeds 1 to 8, and the
+gates run with every seed from 1 to 16 except 3. Coverage and mutants have not been run, because they need
+every run to pass first.
 
 Limits of the bench
 -------------------

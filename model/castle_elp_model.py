@@ -4,11 +4,10 @@ import os
 import random
 import zlib
 
-NUM_CLASSES = 8
+NUM_CLASSES = 4
 PAYLOAD_BYTES = 112
 PAYLOAD_WORDS = 14
 DOWN_BYTES = 32
-MAX_FRAME = 1536
 WINDOW = 64
 LEAD = 32
 
@@ -20,8 +19,6 @@ MSG_ACK = 1
 MSG_NACK = 2
 MSG_CONFIG = 3
 MSG_CONTAINER = 4
-
-MASK64 = (1 << 64) - 1
 
 
 # CONTAINER FORMAT
@@ -109,10 +106,6 @@ def frame_class(frame, class_map=None, untagged_pcp=0):
         class_map = reset_class_map()
     pcp = frame_pcp(frame, untagged_pcp)
     return ((class_map >> (3 * pcp)) & 7) & (NUM_CLASSES - 1)
-
-
-def frame_pages(length):
-    return (length + 63) // 64
 
 
 def frame_containers(length):
@@ -302,7 +295,7 @@ def write_lines(path, generator, lines):
 
 def forward_cases(rng):
     """Sealed containers that the bench's own CRC and framing must reproduce."""
-    lines = ["%016x" % word for word in ethernet_containers(list(range(60)), 5, 0x21, 0x07)[0]]
+    lines = ["%016x" % word for word in ethernet_containers(list(range(60)), 3, 0x21, 0x07)[0]]
     cases = [(1, None), (15, 3), (112, 7), (113, 1), (224, 5), (300, None)]
     seq = 250
     for length, pcp in cases:
@@ -414,15 +407,18 @@ def write_cases(directory, seed):
 
 def self_test():
     assert crc32(b"123456789") == 0xCBF43926
-    example = ethernet_containers(list(range(60)), 5, 0x21, 0x07)[0]
-    assert example[0] == 0x175E038000000000 and example[15] == 0x2100000007C7CF4C
+    assert reset_class_map() == 0x006D2240
+    example = ethernet_containers(list(range(60)), 3, 0x21, 0x07)[0]
+    assert example[0] == 0x16DE038000000000 and example[15] == 0x21000000FE7F4476
     assert [need(n) for n in (1, 2, 14)] == [(1 + 7) * 16 + 32, (2 + 10) * 16 + 32, (14 + 40) * 16 + 32]
     frame = random_frame(random.Random(1), 113, 5)
-    assert frame_class(frame) == 5
+    assert frame_class(frame) == 5 * NUM_CLASSES // 8
     containers = ethernet_containers(frame, 5, 255)
     assert len(containers) == 2 and (containers[1][15] >> 56) == 0
     assert decode_header(containers[1][0])["count"] == 1
     assert check_container(replay_of(containers[0], 3, 1, 3))
+    assert ack_message(7) == [0x1007] and nack_message(5) == [0x2005, 0xDFFA]
+    assert len(container_message(3, 1, 1, [9] * 32)) == 20
     window = ReorderWindow()
     window.container(1, 0, 1, [2], True)
     assert window.nack() == (1, 0) and window.hole() == 0

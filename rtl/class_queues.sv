@@ -76,6 +76,8 @@ module class_queues #(
   // Entries are indexed by a frame's first page and are read only for frames that are linked.
   logic [10:0]           frame_length [64];
   logic [5:0]            next_frame [64];
+  logic [63:0]           length_write;       // one-hot entry enables, decoded in stage 2
+  logic [63:0]           link_write;
 
   // QUEUE STATE
   logic [5:0]            head_page [NC];
@@ -139,6 +141,7 @@ module class_queues #(
   // HEAD FETCH
   logic                  fetch_busy;
   logic [CLASS_BITS-1:0] fetch_index;
+  logic [5:0]            fetch_page;
   logic                  load_valid;
   logic [10:0]           load_length;
 
@@ -255,36 +258,58 @@ module class_queues #(
   assign arrive_pages = stage3_pages;
 
   // FRAME POOL WRITES
-  always_ff @(posedge clk_ingress) begin
-    if (append) begin
-      frame_length[stage3_first] <= stage3_length;
+  // Both entries are written in the first stage 3 cycle, before the descriptor is taken, from enables
+  // decoded in stage 2. This keeps pop and the page decode out of the 64 write enables. It is safe because
+  // a new frame's own entry is read only once the frame is queued, and the link entry of a queue's tail is
+  // read only after the next append has written it again, even when a quota drop wrote it first. A tail
+  // popped during stage 2 is held by transmit or the drop walk and cannot be queued again a cycle later.
+  always_ff @(posedge clk_ingress or negedge clear_n) begin
+    if (!clear_n) begin
+      length_write <= 64'd0;
+      link_write   <= 64'd0;
+    end else begin
+      for (int p = 0; p < 64; p++) begin
+        length_write[p] <= stage2_valid & !stage2_drop_mac & (stage2_first == 6'(p));
+        link_write[p]   <= stage2_valid & !stage2_drop_mac & nonempty[stage2_class]
+                         & (tail_page[stage2_class] == 6'(p));
+      end
     end
+  end
 
-    if (append && nonempty[stage3_class]) begin
-      next_frame[tail_page[stage3_class]] <= stage3_first;
+  always_ff @(posedge clk_ingress) begin
+    for (int p = 0; p < 64; p++) begin
+      if (length_write[p]) begin
+        frame_length[p] <= stage3_length;
+      end
+
+      if (link_write[p]) begin
+        next_frame[p] <= stage3_first;
+      end
     end
   end
 
   // HEAD FETCH
   // After a pop the next frame's first page is known at once, and its length is read from the pool in the
-  // following two cycles.
+  // following two cycles. The page is registered with the class, so the 64:1 read mux has a flop select.
   always_ff @(posedge clk_ingress or negedge clear_n) begin
     if (!clear_n) begin
       fetch_busy  <= 1'b0;
       fetch_index <= '0;
+      fetch_page  <= 6'd0;
       load_valid  <= 1'b0;
       load_length <= 11'd0;
     end else begin
       if (!fetch_busy && !load_valid && |fetch_needed) begin
         fetch_busy  <= 1'b1;
         fetch_index <= lowest_class(fetch_needed);
+        fetch_page  <= head_page[lowest_class(fetch_needed)];
       end else if (fetch_busy) begin
         fetch_busy <= 1'b0;
       end
 
       load_valid <= fetch_busy;
       if (fetch_busy) begin
-        load_length <= frame_length[head_page[fetch_index]];
+        load_length <= frame_length[fetch_page];
       end
     end
   end

@@ -263,6 +263,8 @@ module container_builder #(
 
   assign bus_word = (slot == SLOT_HEADER) ? header_word : (ing_rd_data & byte_mask);
 
-  assign busy = have_frame || request_active || (pipe_done != 3'd0) || free_valid || commit_valid;
+  // The decision cycle counts as busy. The wake request reaches the regional gate two edges later,
+  // and the eligible flag that held the clock on can fall at the decision edge itself.
+  assign busy = commit_now || have_frame || request_active || (pipe_done != 3'd0) || free_valid || commit_valid;
 
 endmodule
