@@ -117,6 +117,19 @@ Results
 traced from ``scan_in`` to ``scan_out``). Its self-test fails the same database against a copy of
 the settings with the lower SRAMs at R180, as it should.
 
-Not checked at this stage: hold repair, the clock tree and its latency, detailed routing and DRC,
-antennas and IR drop. Setup slack is read with ideal clocks, so the SRAM clock offsets planned for
-the tree are not in these figures.
+Clock tree and global route
+---------------------------
+
+A first ``make grt`` on the same placement built the tree and repaired timing after it
+(``flow/post_cts.tcl``): worst setup -0.058 ns, TNS -0.2 ns, and 976 hold buffers to a hold margin of
+0.1 ns. Global routing then did not converge. After 20 iterations the overflow was 12,412, almost all
+of it vertical, in the band y = 600 to 800 um from x = 0 to 1,300 um, which is the row of the north
+SRAM of each pair and the channels under them. The only way north from the ingress channels is the
+117 um channel between the columns, because the west column sits on the core's west edge. The run
+was stopped and is listed as a miss in ``runs.csv``. The candidate fixes are a vertical channel
+between the west column and the core edge, a wider column channel, and less Metal2 derating inside
+those channels.
+
+Not checked at this stage: clock latency and skew, detailed routing and DRC, antennas and IR drop.
+The placed slack is read with ideal clocks, so the SRAM clock offsets planned for the tree are not in
+those figures.
