@@ -20,7 +20,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED) --out $(BUILD)/signoff/early
