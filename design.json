@@ -85,9 +85,10 @@
       "+test=reverse +seed=3",
       "+test=replay +seed=4",
       "+test=gates +seed=5",
+      "+test=gates +seed=3",
       "+test=ingress +seed=6",
       "+test=resets +seed=7",
-      "+test=resets +seed=8"
+      "+test=crossings +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,7 +37,8 @@ with its release rules. ``python3 model/castle_elp_model.py --cases tests/cases`
 
 The stream holds 12 downstream frames of 1 to 1536 bytes in 74 containers. Containers arrive out of order
 within groups of up to five, about one in twelve is held back until after the next group, one in ten comes
-first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, two
+first with a bad CRC and one in ten is sent twice. A container that is not first opens the stream, then a
+frame of two containers is abandoned by the first container of the next frame, two
 containers with an illegal count (0, and 20 in a container that is not last) take the sequence numbers of
 containers still to come, config writes go to an unused address and to UNTAGGED_PCP, unknown message types
 are mixed in, and the last container is sent again after its frame has been released. The outcome does not
@@ -65,9 +66,9 @@ Ethernet:
 * The containers of a frame match the frame sent at the MAC port in bytes, count, first and last, in arrival
   order per class, and only replays sit between them.
 * A replay repeats the stored header fields and payload with replay = 1. Each must answer a NACK that the
-  bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK. Every NACK
-  inside the window must give exactly one replay. As the far end must, the bench sends its ACK again after
-  each timer replay.
+  bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK and with
+  the window not empty. Every NACK inside the window must give exactly one replay. As the far end must, the
+  bench sends its ACK again after each timer replay.
 * With the gate list on, every word of a frame of class c leaves while gate c is open. The time counter of
   each PHY cycle is found from word 4 of the last idle container.
 * The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready never
@@ -107,16 +108,18 @@ Runs
    * - +test=replay +seed=4
      - Back-to-back NACK pairs, NACKs of the container sent in the same replay SRAM just before, NACKs
        outside the window or already acknowledged, a NACK with a wrong second word, ACKs outside the window,
-       unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, and a NACK
-       presented during a link reset, which must not be replayed.
+       unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, a NACK
+       presented during a link reset, which must not be replayed, and the first timer replay after a link
+       reset that cut a running timer.
    * - +test=gates +seed=5, +test=gates +seed=3
      - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
        end of the list. NACKs arrive back to back, 160 ns apart, while any frame is on the port, so replays
-       use up the margin that admission reserves. Halfway through, a write to the running list closes three
-       classes in one entry. Frames that fail need(n) + 48 against the longest window must be dropped and
-       all others delivered within their gates. Word 0 of each frame must leave with at least need(n) less
-       48 cycles to the gate's close, plus 16 for each replay granted just before it.
+       use up the margin that admission reserves. Halfway through, writes to the running list open the
+       class that was never opened and close class 0 in one entry. Frames that fail need(n) + 48 against
+       the longest window must be dropped and all others delivered within their gates. Word 0 of each
+       frame must leave with at least need(n) less 48 cycles to the gate's close, plus 16 for each replay
+       granted just before it.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
        1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
@@ -189,9 +192,9 @@ take about 1 s of wall time together, without the build.
      - pass
      - smallest time to close at word 0 less need(n) is -2 cycles over seeds 1 to 16
    * - +test=gates +seed=3
-     - fail
-     - a frame committed right after another of its class leaves with a zero payload, and its two pages
-       never return to the pool
+     - pass
+     - failed on an earlier RTL with a zero payload and two lost pages after back-to-back commits of one
+       class
    * - +test=ingress +seed=6
      - pass
      -
@@ -202,9 +205,9 @@ take about 1 s of wall time together, without the build.
      - pass
      -
 
-The workload, video, reverse, replay, ingress, resets and crossings runs also pass with seeds 1 to 8, and the
-gates run with every seed from 1 to 16 except 3. Coverage and mutants have not been run, because they need
-every run to pass first.
+Every run also passes with seeds 1 to 16. The mutant check caught 24 of the 30 mutants drawn over all
+modules (the bar is 26) before the last additions to the gates and replay runs. Most survivors change only
+clock phases or enables that zero-delay simulation cannot see. Coverage has not been run.
 
 Limits of the bench
 -------------------

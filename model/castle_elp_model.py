@@ -232,25 +232,40 @@ class ReorderWindow:
         self.slots[seq] = (first, last, list(payload))
         self.release()
 
+    def drop_head(self, count):
+        for _ in range(count):
+            del self.slots[self.expected]
+            self.expected = (self.expected + 1) & 0xFF
+            self.dropped += 1
+
     def release(self):
         while True:
             head = self.slots.get(self.expected)
             if head is None:
                 return
             if not head[0]:
-                del self.slots[self.expected]
-                self.expected = (self.expected + 1) & 0xFF
-                self.dropped += 1
+                self.drop_head(1)
                 continue
-            span = []
-            seq = self.expected
-            while seq in self.slots:
-                span.append(seq)
-                if self.slots[seq][1]:
+            span = [self.expected]
+            outcome = "wait"
+            while not self.slots[span[-1]][1]:
+                if len(span) == 48:
+                    outcome = "too long"
                     break
-                seq = (seq + 1) & 0xFF
-            if not span or not self.slots[span[-1]][1]:
+                seq = (span[-1] + 1) & 0xFF
+                if seq not in self.slots:
+                    break
+                if self.slots[seq][0]:
+                    outcome = "abandoned"
+                    break
+                span.append(seq)
+            else:
+                outcome = "whole"
+            if outcome == "wait":
                 return
+            if outcome != "whole":
+                self.drop_head(len(span))
+                continue
             frame = []
             for seq in span:
                 frame += self.slots.pop(seq)[2]
@@ -325,14 +340,15 @@ def reverse_stream(rng):
     lengths = [1, 32, 33, 64, 100, 200, 31, 65, 4, 1536, 96, 7]
     frames = [random_frame(rng, length) for length in lengths]
     orphan = (0, 0, 1, random_frame(rng, 20))
+    abandoned = [(1, 1, 0, random_frame(rng, 32)), (2, 0, 0, random_frame(rng, 32))]
     pieces = []
-    seq = 1
+    seq = 3
     for frame in frames:
         for first, last, payload in downstream_pieces(frame):
             pieces.append((seq, first, last, payload))
             seq = (seq + 1) & 0xFF
 
-    order = [("good", orphan)]
+    order = [("good", orphan)] + [("good", piece) for piece in abandoned]
     lost = []
     index = 0
     while index < len(pieces):
@@ -422,11 +438,15 @@ def self_test():
     window = ReorderWindow()
     window.container(1, 0, 1, [2], True)
     assert window.nack() == (1, 0) and window.hole() == 0
-    window.container(3, 1, 1, [4], True)
-    assert window.hole() == 0
     window.container(0, 1, 0, [1] * 32, True)
     assert window.delivered == [[1] * 32 + [2]] and window.expected == 2
-
+    window.container(4, 1, 0, [5] * 32, True)
+    window.container(5, 0, 0, [6] * 32, True)
+    window.container(6, 1, 1, [7], True)
+    assert window.hole() == 2 and window.nack() == (1, 2)
+    window.container(2, 1, 1, [3], True)
+    window.container(3, 1, 1, [4], True)
+    assert window.delivered[-1] == [7] and window.dropped == 2 and window.expected == 7
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()

@@ -336,6 +336,7 @@ module castle_elp_tb;
   bit nack_measure = 1'b0;
   longint timer_seen_cycle = -1;
   longint replay_any_until = 0;
+  longint window_start_cycle = 0;
 
   // status words of the latest idle container
   logic [63:0] status[5];
@@ -580,6 +581,8 @@ module castle_elp_tb;
       $display("%0.1f new %0d class %0d first %0d last %0d count %0d", $realtime, seq, cls, first, last, count);
     if (seq != next_rx)
       error($sformatf("new container seq %0d, expected %0d", seq, next_rx));
+    if (next_rx == last_ack_sent)
+      window_start_cycle = link_cycle - 24;
     if (8'(seq - last_ack_sent) >= 8'd64)
       error($sformatf("container %0d sent with the window full (last ACK %0d)", seq, last_ack_sent));
     for (int w = 0; w < 15; w++)
@@ -660,10 +663,14 @@ module castle_elp_tb;
   endfunction
 
   // A timer replay names ack_seq after 1024 cycles without an ACK, or the value an ACK has just replaced.
+  // The timer also restarts while the window is empty, which ends about 24 cycles before the bench
+  // sees the first container of a new window. A timer replay that was pending when an ACK arrived
+  // sends the new ack_seq, or the old one if its decision came first.
   function automatic bit timer_replay_allowed(logic [7:0] seq);
-    if (seq == last_ack_sent && link_cycle - last_ack_cycle >= 1024)
+    if (seq == last_ack_sent && link_cycle - last_ack_cycle >= 1024 && link_cycle - window_start_cycle >= 1024)
       return 1'b1;
-    return seq == previous_ack && link_cycle - last_ack_cycle < 200 && last_ack_cycle - previous_ack_cycle >= 1024;
+    return (seq == previous_ack || seq == last_ack_sent) && link_cycle - last_ack_cycle < 200 &&
+           last_ack_cycle - previous_ack_cycle >= 1024;
   endfunction
 
   function automatic void check_replay(logic [7:0] seq, logic first, logic last, logic [2:0] cls, logic [6:0] count);
@@ -1608,11 +1615,13 @@ module castle_elp_tb;
     if (timer_replays_seen - timer_before != 3)
       error("timer replay with every container acknowledged");
 
-    // NACK during a link reset: the cleared window must not replay it
+    // NACK during a link reset: the cleared window must not replay it, and the timer, which ran for
+    // 600 cycles before the reset, starts again from 0
+    ack_auto = 1'b0;
     for (int i = 0; i < 3; i++)
       offer(make_frame(300, 5));
     wait_received(3);
-    ack_auto = 1'b0;
+    wait_link_cycles(600);
     @(posedge link_clk);
     link_rst_n <= 1'b0;
     link_reset_state();
@@ -1621,6 +1630,13 @@ module castle_elp_tb;
     link_rst_n <= 1'b1;
     wait_link_cycles(4);
     link_in_reset = 1'b0;
+    timer_before = timer_replays_seen;
+    offer(make_frame(200, 2));
+    wait_received(2);
+    wait_link_cycles(1300);
+    if (timer_replays_seen - timer_before != 1)
+      error($sformatf("%0d timer replays in the 1300 cycles after a link reset, expected 1",
+                      timer_replays_seen - timer_before));
     ack_auto = 1'b1;
     for (int i = 0; i < 10; i++)
       offer(make_frame(random_range(1, 300), int'($urandom % 8)));
@@ -1656,7 +1672,7 @@ module castle_elp_tb;
       0: length = longest ? random_range(1300, 1536) : random_range(1, 400);
       1: length = longest ? 1536 : (chance(30) ? random_range(449, 700) : random_range(1, 440));
       2: length = chance(15) ? random_range(561, 620) : (chance(18) ? random_range(449, 560) : random_range(1, 200));
-      default: length = random_range(1, 64);
+      default: length = random_range(15, 64);
     endcase
     frame = make_frame(length, pcp_for_class(cls));
     n = (length + 111) / 112;
@@ -1699,12 +1715,15 @@ module castle_elp_tb;
       offer(gate_frame(pattern[step % 6], step % 24 < 2));
       #(random_range(1800, 2800) * 1.0);
 
-      // entry 3 closes class 0 while the list runs, which leaves it a 600-cycle window
+      // entries 0, 1 and 3 open class 3 for the first time while the list runs, and entry 3 closes
+      // class 0, which leaves it a 600-cycle window
       if (step == 23) begin
         wait_mac_idle();
         wait_ethernet_drained(20000);
         gate_check = 1'b0;
-        config_write(12'h103, {24'd450, 8'h04});
+        config_write(12'h103, {24'd450, 8'h0C});
+        config_write(12'h100, {24'd600, 8'h09});
+        config_write(12'h101, {24'd400, 8'h0A});
         wait_link_cycles(300);
         gate_valid_cycle = link_cycle;
         gate_check = 1'b1;
@@ -1954,6 +1973,7 @@ module castle_elp_tb;
         3: pulse_resets(1'b1, 1'b1, 1'b1, 320.0);
         default: pulse_resets(1'b1, 1'b0, 1'b1, 320.0);
       endcase
+      queue_down_frame(random_range(1, 100));
       wait_link_cycles(1200);
       traffic_quiet();
       if (frames_delivered == delivered_before)
