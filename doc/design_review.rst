@@ -4,9 +4,8 @@ Castle-ELP design review
 The architecture plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second review covered the changes that followed. Each fault below was shown with a failing
 case and fixed in the plan, and the fixes are part of the Castle-ELP implementation plan and the interface
-specification. No testbench run passes on the RTL at 4 classes yet, because the testbench still expects
-the 8-class CLASS_MAP reset value, so the testbench entries are marked "open". A check marked "not run yet"
-has not been run at all, and for the protocol model rows the testbench scenario named is still to be added.
+specification. Every testbench run of the sign-off list passes on the RTL at 4 classes, and a case is
+marked "not in the bench yet" where no run contains it. A check marked "not run yet" has not been run at all.
 
 First review
 ------------
@@ -26,8 +25,8 @@ First review
      - serious
      - Priority is replay, then any Ethernet container (started frame, else first of an eligible frame),
        then video, then idle. Ethernet needs at most 62% of the slots.
-     - +test=workload with video always valid and 113-byte frames, FIGURE ingress_cycles_per_word and
-       link_cycles_per_container (open)
+     - +test=workload +seed=1 with video always valid and 113-byte frames passes, FIGURE
+       ingress_cycles_per_word 1.0 and link_cycles_per_container 16.0
    * - 2
      - Admission counted only a configured replay allowance and the container time. Four NACKs 160 ns apart
        push a 14-container frame 57 ns past its gate close, and the lead to word 0 and a full replay window
@@ -35,15 +34,16 @@ First review
      - serious
      - A frame is eligible only if need(n) fits before the close, with r(n) replays at the minimum NACK
        spacing, and unacked + n is at most 64.
-     - +test=gates with NACK bursts at the minimum spacing (open), make model (slot pipeline model)
+     - +test=gates +seed=5 and +test=gates +seed=3 with NACK bursts at the minimum spacing pass, make
+       model (slot pipeline model) passes
    * - 3
      - A new container written into the single-port replay SRAM as it is sent still writes words 14 and 15
        when the next slot's replay of a container in the same macro reads words 0 and 1.
      - serious
      - New containers are written in the same pipeline position as replay reads, so each SRAM makes one
        access per cycle.
-     - +test=replay, a replay in the same SRAM as the container before it (open), make model (slot
-       pipeline model)
+     - +test=replay +seed=4, a replay in the same SRAM as the container before it, passes, make model
+       (slot pipeline model) passes
    * - 4
      - A request and acknowledge handshake delays a back-to-back NACK by 2 rev_clk, 48 ns over the target.
        A toggle alone gives a phantom NACK after a link reset and loses a NACK when rev_rst_n asserts
@@ -51,8 +51,9 @@ First review
      - serious
      - Four-entry Gray-pointer FIFO with no acknowledge, cleared on both sides while either reset is
        asserted. NACKs outside the window are dropped and counted.
-     - +test=replay with back-to-back NACKs and a NACK during link reset, +test=resets (open), make
-       model (message model)
+     - +test=replay +seed=4 with back-to-back NACKs and a NACK during link reset passes, as do
+       +test=resets +seed=7 and +test=crossings +seed=8 (a reverse reset in each link cycle after a
+       NACK), make model (message model) passes
    * - 5
      - The NACK latency budget had no margin. Counted from the edge that launches the first word, the old
        steps reached exactly 331.4 ns before the output path, and a stopped build region added two wake
@@ -61,14 +62,15 @@ First review
      - Address loaded with the grant, replay queue always on, build region on while any container is
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
-     - +test=workload, FIGURE nack_replay_ns, with NACKs during video-only traffic and back to back (open)
+     - +test=workload +seed=1 with NACKs back to back passes, FIGURE nack_replay_ns 323.1 ns. NACKs
+       during video-only traffic are not in the bench yet.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
      - serious
      - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
-     - +test=gates with a video-only period across gate-list entries (open), clock report for the
-       always-on share (not run yet)
+     - +test=gates +seed=5 and +test=gates +seed=3 with a video-only gate-list entry pass. The clock
+       report on run base puts 94.2% of link_clk flops behind a regional gate (5.8% always-on).
    * - 7
      - A frame that never fits its class window (1,522 bytes in a 1.0 us window) stays at the head of its
        queue. Small frames of the same class take the other pages, the free-page FIFO empties and every
@@ -76,26 +78,28 @@ First review
      - serious
      - Per-class page quota. A frame arriving while its class holds its quota, or too long for its class's
        longest window, is dropped and counted.
-     - +test=gates with a short window and a class the list never opens, +test=ingress with quotas (open)
+     - +test=gates +seed=5 and +test=gates +seed=3 with a short window and a class the list never opens
+       pass, +test=ingress +seed=6 with quotas passes
    * - 8
      - Enable registers on an undelayed ungated branch sit 0.7 to 0.9 ns ahead of their region's flops,
        which breaks the 0.6 ns skew target.
      - serious
      - Enable registers are clocked from an ungated branch delayed to the region's flop arrival, leaving
        about 4.4 ns of slack on the enable.
-     - clock report and sign-off gating checks at both corners (not run yet)
+     - clock report on a clock tree and sign-off gating checks at both corners (not run yet)
    * - 9
      - The centre column of 780 um was narrower than the 784.48 um replay SRAM, and the stated core gave
        51.6% utilization, not 53%.
      - minor
      - Centre column from 820 to 1,605 um, core about 2,122 by 1,326 um, recomputed from the first
        synthesis.
-     - floorplan check in CI (not run yet)
+     - scripts/check_floorplan.py in CI passes on run base
    * - 10
      - The always-on group was placed both at the trunk root and at the taps.
      - minor
      - Enable registers beside their gates at the taps, the rest of the always-on group near the root.
-     - placement picture and floorplan check (not run yet)
+     - placement picture and scripts/check_floorplan.py of run base. The check passes but has no item
+       for the always-on group, and the picture does not mark it, so this fix is not checked yet.
 
 The link_clk insertion to the far end of the ingress channels, estimated at 2.5 ns against the 2.7 ns
 target, was noted as a risk without a fault. The trunk is planned by hand and measured at the first clock
@@ -117,38 +121,41 @@ Second review
      - A gap in vid_tvalid during a video slot leaves the container short of words.
      - serious
      - The video buffer holds two whole containers, and a video slot starts only with 14 words held.
-     - +test=video with random vid_tvalid gaps (open)
+     - +test=video +seed=2 with random vid_tvalid gaps passes
    * - S2
      - When the ingress pages run out, a frame in reception can be neither finished nor dropped.
      - serious
      - mac_rx discards the frame through tlast and frees the pages it took. The quota is checked when the
        descriptor arrives.
-     - +test=ingress with page exhaustion and closed classes (open)
+     - +test=ingress +seed=6 with page exhaustion and Ethernet closed passes
    * - S3
      - A frame that passes the window drop test can stay ineligible forever, because decisions come only
        every 16 cycles.
      - serious
      - The drop test adds 48 cycles to need(n), which leaves at least one commit point in the window with
        one commit per slot, and the test is repeated at the queue head after every gate-list change.
-     - +test=gates with a frame that just fits its window (open), make model (slot pipeline model)
+     - +test=gates +seed=5 and +test=gates +seed=3 with frames that just fit their window pass, make
+       model (slot pipeline model) passes
    * - S4
      - Without a replay timer one lost NACK stops Ethernet.
      - serious
      - An always-on replay timer replays the oldest unacknowledged container after 1024 cycles without
        progress, and r(n) counts one such replay.
-     - +test=replay with a lost NACK (open), make model (message model)
+     - +test=replay +seed=4 with a NACK lost in a reverse reset passes, make model (message model)
+       passes
    * - S5
      - A reset of one domain alone corrupts the page pool or leaks pages.
      - serious
      - Either reset clears the whole ingress path on both sides, and likewise the egress and reverse input
        paths.
-     - +test=resets, each reset alone and together at 320 ns in mid-traffic, free pages back to 64 (open)
+     - +test=resets +seed=7, each reset alone and together at 320 ns in mid-traffic, free pages back to
+       64, passes
    * - S6
      - New containers reach the replay SRAM write register too late for their write cycle.
      - serious
      - The builder reads the ingress SRAMs speculatively from two cycles before the decision and discards
        the words if another source wins.
-     - +test=workload and +test=replay (open), make model (slot pipeline model)
+     - +test=workload +seed=1 and +test=replay +seed=4 pass, make model (slot pipeline model) passes
 
 Found while writing the specification
 -------------------------------------
@@ -168,13 +175,14 @@ Found while writing the specification
        timer replays only the container we already hold, so the reorder window stops.
      - serious
      - rev_nack_seq is the lowest empty slot in the window below a valid one, extended by M1.
-     - +test=reverse with a lost container inside a frame (open)
+     - +test=reverse +seed=3 with a lost container inside a frame passes
    * - P2
      - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
      - minor
      - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
-     - +test=replay with NACKs faster than the minimum spacing (open). link_messages.m (make model)
-       recovers a lost NACK through the replay timer.
+     - NACKs faster than the minimum spacing are not in the bench yet, because the reverse port cannot
+       fill the replay queue. link_messages.m (make model) recovers a lost NACK through the replay timer
+       and passes.
 
 Protocol models
 ---------------
@@ -198,24 +206,24 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_ack is the first sequence number at or after expected whose slot is not held, and rev_nack_seq
        names it when a later slot is held. A container beyond expected+63 is dropped and sent again later.
-     - link_messages.m, liveness (make model). +test=reverse, the second container of a two-container
-       frame lost and no later traffic (not run yet)
+     - link_messages.m, liveness (make model) passes. The second container of a two-container frame
+       lost with no later traffic is not in the bench yet.
    * - M2
      - The release was tried only when a container arrived. Lose 5, hold 6 (both one-container frames),
        then the replay of 5: releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
        traffic.
      - serious
      - The head of the reorder window is examined again after every release or drop.
-     - link_messages.m, liveness (make model). +test=reverse, lose 5, deliver 6 and the replay of 5, then
-       no traffic (not run yet)
+     - link_messages.m, liveness (make model) passes. Lose 5, deliver 6 and the replay of 5, then no
+       traffic, is not in the bench yet.
    * - M3
      - A replay acknowledged after it was queued could be cancelled. Full window at ack_seq q, a timer
        replay and a NACK of q queued, then an ACK of q+1: cancelling the head grants new container q+64
        over the rows of q, and the second entry sends q+64's payload under sequence number q.
      - serious
      - Every queued replay is sent. While the queue holds q no new container is granted.
-     - slot_pipeline.m and link_messages.m (make model). +test=replay, full window, timer expiry, NACK of
-       ack_seq, ACK of ack_seq+1 with a one-container frame eligible (not run yet)
+     - slot_pipeline.m and link_messages.m (make model) pass. Full window, timer expiry, NACK of
+       ack_seq, ACK of ack_seq+1 with a one-container frame eligible is not in the bench yet.
    * - M4
      - The ACK has no check word. With rev_rst_n released inside a CONTAINER message whose next payload
        word is 0x1001, rev_rx takes that word as ACK 1 while container 0 is still missing at the far end,
@@ -223,16 +231,17 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_rx takes an ACK only with bits 11:8 at 0, and rev_rst_n must be released only between reverse
        messages, a stated restriction on the far end. A check word would change the message format.
-     - link_messages.m with RESYNC_GARBAGE, ownership (make model). +test=resets, rev_rst_n inside a
-       CONTAINER message with ACK-like payload words (not run yet)
+     - link_messages.m with RESYNC_GARBAGE, ownership (make model) passes. rev_rst_n inside a
+       CONTAINER message with ACK-like payload words is not in the bench yet.
    * - M5
      - An ACK queued in the NACK/ACK FIFO before a link reset pops after it and lands outside, or with more
        traffic inside, the new window.
      - serious
      - The link reset clears both sides of the FIFO. The far end restarts its sequence numbers while
        link_rst_n is asserted, and no reverse word sent before its restart arrives after the release.
-     - link_messages.m, ACK outside the window (make model). +test=resets, an ACK and a NACK in the FIFO
-       at a link reset of 320 ns, then no replay and ack_seq = 0 (not run yet)
+     - link_messages.m, ACK outside the window (make model) passes. +test=crossings +seed=8 passes with
+       a NACK in the FIFO at a link reset taken together with a reverse reset. An ACK and a NACK in the
+       FIFO at a link reset alone are not in the bench yet.
 
 Found at integration
 --------------------
@@ -253,24 +262,24 @@ Found at integration
      - serious
      - wake_sched is tied to 1, so the sched region never stops in func mode. Only ingress, build and
        reverse stop in video-only operation.
-     - +test=video, link-down phase with the buffer filling to 28 words (open)
+     - +test=video +seed=2, link-down phase with the buffer filling to 28 words, passes
    * - I2
      - The decision reads registered flags only. A NACK whose replay queue entry appears at the decision
        edge itself waits 16 cycles for the next decision, one more than the budget table counted.
      - minor
      - The budget counts a 16-cycle wait, 2 rev_clk plus 23 link_clk in all, still inside the
        specification's bound.
-     - +test=workload, FIGURE nack_replay_ns (open)
+     - +test=workload +seed=1 passes, FIGURE nack_replay_ns 323.1 ns
    * - I3
      - eligible is registered one cycle behind the class queues. mac_rst_n alone empties the queues at once,
        and a commit on eligible alone took the cleared head and sent a bogus frame of 16 containers.
      - serious
      - The builder commits class c only while eligible[c] and head_valid[c] are both 1.
-     - +test=resets +seed=8 and +test=crossings +seed=9 (open)
+     - +test=resets +seed=7 (mac_rst_n alone in mid-traffic) and +test=crossings +seed=8 pass
    * - I4
      - The sizing parameter at 8 classes gave 37,758 cells in the first synthesis, against about 32,000 in
        the requirements.
      - minor
      - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
        exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
-     - every testbench run at 4 classes (open)
+     - all nine testbench runs of the sign-off list pass at 4 classes
