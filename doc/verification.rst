@@ -69,8 +69,15 @@ Ethernet:
   bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK and with
   the window not empty. Every NACK inside the window must give exactly one replay. As the far end must, the
   bench sends its ACK again after each timer replay.
+* A NACK replay must not leave before the NACK could have reached the link side. The second word is sampled
+  at the second rising rev_clk edge after the launch, and the NACK-to-replay budget of the specification
+  puts at least seven link_clk cycles after that edge. The bench allows two of them for the phase of the
+  clocks, so word 0 of the replay must leave at least 2 rev_clk plus 5 link_clk (195.7 ns) after the NACK's
+  launch edge. This is checked in the workload run and in the first part of the replay run. A replay that
+  comes earlier while a timer replay of the same container is due is taken as the timer replay.
 * With the gate list on, every word of a frame of class c leaves while gate c is open. The time counter of
-  each PHY cycle is found from word 4 of the last idle container.
+  each PHY cycle is found from word 4 of the last idle container. Class 3 frames must leave once a list
+  write has opened class 3.
 * The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready never
   holds a frame back for 4000 cycles.
 
@@ -106,11 +113,13 @@ Runs
      - The model's reverse stream with gaps inside messages and mac_tx_tready low 40% of the time. The
        status counters and rev_ack must equal the model's at the end.
    * - +test=replay +seed=4
-     - Back-to-back NACK pairs, NACKs of the container sent in the same replay SRAM just before, NACKs
-       outside the window or already acknowledged, a NACK with a wrong second word, ACKs outside the window,
-       unknown messages. Then the replay timer with no ACKs and a NACK lost in a reverse reset, a NACK
-       presented during a link reset, which must not be replayed, and the first timer replay after a link
-       reset that cut a running timer.
+     - Back-to-back NACK pairs, and NACKs of the container sent in the same replay SRAM just before. Then four
+       containers q to q+3 (q a multiple of 4) fill one row block across the four replay SRAMs, q and q+2
+       are NACKed once the block is complete, and q+1 and q+4 three blocks later. Then NACKs outside the
+       window or already acknowledged, a NACK with a wrong second word, ACKs outside the window, unknown
+       messages, the replay timer with no ACKs and a NACK lost in a reverse reset, a NACK presented during
+       a link reset, which must not be replayed, and the first timer replay after a link reset that cut a
+       running timer.
    * - +test=gates +seed=5, +test=gates +seed=3
      - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
@@ -119,7 +128,9 @@ Runs
        class that was never opened and close class 0 in one entry. Frames that fail need(n) + 48 against
        the longest window must be dropped and all others delivered within their gates. Word 0 of each
        frame must leave with at least need(n) less 48 cycles to the gate's close, plus 16 for each replay
-       granted just before it.
+       granted just before it. Last, the list is stopped and started again from a new BASE_TIME with twelve
+       entries, in which only entry 11 (300 cycles) opens class 3, and six short class 3 frames must all
+       leave in that entry.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
        1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
@@ -178,7 +189,8 @@ take about 1 s of wall time together, without the build.
      - Note
    * - +test=workload +seed=1
      - pass
-     - link_cycles_per_container 16.000, ingress_cycles_per_word 1.0000, nack_replay_ns about 310 to 324
+     - link_cycles_per_container 16.000, ingress_cycles_per_word 1.0000, nack_replay_ns about 310 to 324,
+       shortest NACK to replay 218.2 ns against the floor of 195.7 ns
    * - +test=video +seed=2
      - pass
      -
@@ -187,7 +199,7 @@ take about 1 s of wall time together, without the build.
      - counters and rev_ack equal the model's
    * - +test=replay +seed=4
      - pass
-     -
+     - every replay of the row block case repeats its own container
    * - +test=gates +seed=5
      - pass
      - smallest time to close at word 0 less need(n) is -2 cycles over seeds 1 to 16
@@ -205,9 +217,30 @@ take about 1 s of wall time together, without the build.
      - pass
      -
 
-Every run also passes with seeds 1 to 16. The mutant check caught 24 of the 30 mutants drawn over all
-modules (the bar is 26) before the last additions to the gates and replay runs. Most survivors change only
-clock phases or enables that zero-delay simulation cannot see. Coverage has not been run.
+Every run also passes with seeds 1 to 24, and the shortest NACK-to-replay time over those seeds is
+218.2 ns. The mutant check catches 26 of the 30 mutants drawn over all modules (the bar is 26) and 19 of
+the 20 control mutants (the bar is 14). The two added catches are a rev_clk inverted at its root mux, which
+the NACK latency floor finds in the workload and replay runs, and gate bit 3 stuck at 0 in GCL entry 11,
+which the twelve-entry list of the gates runs finds.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - wake term of the ingress clock gate stuck at 1
+     - the gate stays open longer, which costs power only
+   * - replay SRAM enable stuck at 1
+     - write and read enables stay per macro, so an enabled macro with both at 0 does nothing
+   * - link-side clear of the reverse path one link cycle late
+     - a NACK read in that cycle may be kept or lost under the specification
+   * - ingress SRAM 3 write clock inverted
+     - not visible in zero-delay simulation
+   * - replay timer count not reset (control)
+     - the timer restarts at 0 while the window is empty, and the window is empty after a link reset
+
+Coverage has not been run.
 
 Limits of the bench
 -------------------
@@ -217,4 +250,4 @@ Limits of the bench
 * The replay queue cannot be filled from the reverse port at the minimum NACK spacing, so the full-queue
   drop is not reached.
 * Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
-  writes while the list runs are not.
+  writes are made only while GATE_ENABLE is 0, before the list is started again.

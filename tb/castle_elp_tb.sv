@@ -333,7 +333,9 @@ module castle_elp_tb;
   int timer_replays_seen = 0;
   int nacks_expected_replayed = 0;
   real nack_latency_worst = 0.0;
+  real nack_latency_best = 1.0e9;
   bit nack_measure = 1'b0;
+  bit nack_floor = 1'b0;
   longint timer_seen_cycle = -1;
   longint replay_any_until = 0;
   longint window_start_cycle = 0;
@@ -344,6 +346,7 @@ module castle_elp_tb;
   longint time_offset = 0;
   bit gate_check = 1'b0;
   int gate_checked_frames = 0;
+  int gate_checked_class[NUM_CLASSES];
 
   // reverse header tracking
   logic [7:0] rev_ack_seen = 8'd0;
@@ -639,8 +642,10 @@ module castle_elp_tb;
     end
 
     if (last || open_frame == null) begin
-      if (open_frame != null && open_gate_checked)
+      if (open_frame != null && open_gate_checked) begin
         gate_checked_frames++;
+        gate_checked_class[open_cls]++;
+      end
       open_frame = null;
       frames_delivered++;
     end
@@ -674,6 +679,7 @@ module castle_elp_tb;
   endfunction
 
   function automatic void check_replay(logic [7:0] seq, logic first, logic last, logic [2:0] cls, logic [6:0] count);
+    bit nack_too_early;
     eth_containers_replay++;
     if (verbose)
       $display("%0.1f replay %0d, %0d NACKs pending, last ACK %0d at cycle %0d", $realtime, seq, nack_pending[seq],
@@ -687,7 +693,9 @@ module castle_elp_tb;
     for (int w = 1; w < 15; w++)
       if (container[w] != sent_words[seq][w])
         error($sformatf("replay of %0d word %0d differs", seq, w));
-    if (nack_pending[seq] > 0) begin
+    // A replay that leaves before a pending NACK could have crossed is the timer's.
+    nack_too_early = nack_launch[seq].size() == 0 || container_launch - nack_launch[seq][0] < nack_latency_floor();
+    if (nack_pending[seq] > 0 && !(nack_floor && nack_too_early && timer_replay_allowed(seq))) begin
       realtime launch;
       real latency;
       nack_pending[seq]--;
@@ -698,6 +706,11 @@ module castle_elp_tb;
         nack_latency_worst = latency;
       if (nack_measure && latency > 331.4)
         error($sformatf("replay of %0d came %0.1f ns after its NACK", seq, latency));
+      if (nack_floor && latency < nack_latency_floor())
+        error($sformatf("replay of %0d came %0.1f ns after its NACK, before the NACK could have crossed", seq,
+                        latency));
+      if (nack_floor && latency < nack_latency_best)
+        nack_latency_best = latency;
     end else if (link_cycle < replay_any_until) begin
       // a reverse clear may have lost or kept any NACK in flight
     end else if (timer_replay_allowed(seq)) begin
@@ -709,6 +722,13 @@ module castle_elp_tb;
     end else begin
       error($sformatf("replay of %0d that no NACK or timer asked for", seq));
     end
+  endfunction
+
+  // The second NACK word is sampled at the second rising rev_clk edge after the launch. The budget then has
+  // three link cycles to the queue head and four from the decision to the PHY register, less two for the
+  // phase of the clocks.
+  function automatic real nack_latency_floor();
+    return 2.0 * rev_period + 5.0 * link_period;
   endfunction
 
   // VIDEO SOURCE
@@ -1341,6 +1361,7 @@ module castle_elp_tb;
     wait_link_cycles(600);
     measuring = 1'b1;
     nack_measure = 1'b1;
+    nack_floor = 1'b1;
     traffic_end = $realtime + 40000.0;
     while ($realtime < traffic_end) begin
       while (mac_pending.size() < 8)
@@ -1370,6 +1391,7 @@ module castle_elp_tb;
              16.0 * real'(measure_containers) / real'(measure_data_containers));
     $display("FIGURE ingress_cycles_per_word %0.4f", real'(measure_mac_valid_cycles) / real'(measure_mac_words));
     $display("FIGURE nack_replay_ns %0.1f", nack_latency_worst);
+    $display("workload: shortest NACK to replay %0.1f ns, floor %0.1f ns", nack_latency_best, nack_latency_floor());
     $display("workload: %0d frames, %0d new and %0d replayed containers, %0d video, %0d downstream frames",
              frames_delivered, eth_containers_new, eth_containers_replay, video_containers, egress_frames_seen);
   endtask
@@ -1541,6 +1563,7 @@ module castle_elp_tb;
 
   task automatic test_replay();
     int timer_before;
+    logic [7:0] block_start;
     rev_message message;
     start_up();
     ack_auto = 1'b1;
@@ -1552,6 +1575,7 @@ module castle_elp_tb;
     wait_received(6);
 
     // back-to-back pairs, the second often in the SRAM of the container sent just before its replay
+    nack_floor = 1'b1;
     for (int round = 0; round < 12; round++) begin
       logic [7:0] room;
       wait_link_cycles(random_range(150, 400));
@@ -1562,6 +1586,27 @@ module castle_elp_tb;
       nack_now((room >= 4) ? next_rx - 8'd4 : next_rx - 8'd1, 1'b1);
     end
     wait_link_cycles(300);
+
+    // containers q to q+3 fill one row block across the four replay SRAMs, and the older ones are
+    // replayed after the block is complete and again after three more blocks
+    ack_hold++;
+    for (int i = 0; i < 12; i++)
+      offer(make_frame(200, int'($urandom % 8)));
+    while (next_rx[1:0] != 2'd0)
+      wait_received(1);
+    block_start = next_rx;
+    wait_received(4);
+    if (next_rx != block_start + 8'd4)
+      error("no new containers for the row block case");
+    nack_now(block_start, 1'b1);
+    nack_now(block_start + 8'd2, 1'b1);
+    wait_received(12);
+    if (next_rx != block_start + 8'd16)
+      error("no new containers after the row block case");
+    nack_now(block_start + 8'd1, 1'b1);
+    nack_now(block_start + 8'd4, 1'b1);
+    wait_link_cycles(300);
+    ack_hold--;
 
     // NACKs outside the window, a bad NACK, ACKs outside the window and a repeated ACK
     wait_reverse_idle();
@@ -1592,6 +1637,7 @@ module castle_elp_tb;
       error($sformatf("%0d NACKs in the window gave %0d replays", nacks_expected_replayed, nack_replays_seen));
 
     // lost ACKs: the timer replays ack_seq every 1024 cycles; a NACK lost in a reverse reset changes nothing
+    nack_floor = 1'b0;
     ack_auto = 1'b0;
     timer_before = timer_replays_seen;
     for (int i = 0; i < 3; i++)
@@ -1686,6 +1732,7 @@ module castle_elp_tb;
 
   task automatic test_gates();
     longint start_time;
+    int class_three_before;
     start_up();
     ack_auto = 1'b1;
     ack_interval = 200;
@@ -1733,6 +1780,36 @@ module castle_elp_tb;
     wait_ethernet_drained(20000);
     nack_storm = 1'b0;
     video_valid_percent = 0;
+    wait_link_cycles(200);
+    if (gate_checked_class[3] == 0)
+      error("no class 3 frame sent after the list opened class 3");
+
+    // a new list of twelve entries with class 3 open in entry 11 alone, started again from BASE_TIME
+    gate_check = 1'b0;
+    config_write(12'h000, 32'h2);
+    for (int e = 0; e < 11; e++)
+      config_write(12'h100 + 12'(e), {24'd64, 8'h07});
+    config_write(12'h10B, {24'd300, 8'h08});
+    config_write(12'h003, 32'd12);
+    wait_status();
+    start_time = link_cycle + time_offset + 700;
+    config_write(12'h004, 32'(start_time));
+    config_write(12'h000, 32'h3);
+    if (link_cycle + time_offset >= start_time)
+      error("gate list programmed too late for its start");
+    wait_link_cycles(300);
+    gate_valid_cycle = link_cycle;
+    gate_check = 1'b1;
+    class_three_before = gate_checked_class[3];
+    for (int i = 0; i < 6; i++) begin
+      offer(gate_frame(3, 1'b0));
+      #(random_range(600, 1600) * 1.0);
+    end
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    if (gate_checked_class[3] - class_three_before != 6)
+      error($sformatf("%0d of 6 class 3 frames sent in entry 11 of the list",
+                      gate_checked_class[3] - class_three_before));
     wait_link_cycles(200);
     ack_everything();
     check_quiet_status();
