@@ -37,11 +37,12 @@ Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst), review table (doc/design_review.rst) and
   integration notes (doc/integration.rst).
 - Two Murphi models of the replay, reorder and slot protocol, which pass (`make model`, outside CI).
-- Full RTL with four traffic classes, and a self-checking testbench whose eight runs pass.
+- Full RTL with four traffic classes, and a self-checking testbench whose nine runs pass.
+- Mutants: 26 of 30 caught over all modules and 19 of 20 in control logic (`signoff` mutants check).
 - Constraints for both modes, scan insertion (eight chains), and placement within the placement target.
 
 Open (each stands in signoff/pending or below):
-- Mutants: the first draw caught 24 of 30, under the 85% bar.
+- The protocol models' counterexamples are not all replayed by the bench yet (signoff/pending).
 - Global routing after the clock tree did not converge in the first attempt (runs/first_placement.rst).
 - Clock tree targets, hold, routing, GDS, DRC and LVS, power and IR drop, and the whole `signoff run`.
 - Coverage is not in CI yet, because RTL freeze has not been declared.
