@@ -42,6 +42,8 @@ export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # FLOORPLAN
+# The specification's starting utilization. The trial floorplan with a west channel (run west) needs
+# CORE_UTILIZATION=51.5 SRAM_WEST_CHANNEL=60 on the make command line, and is not adopted.
 export CORE_UTILIZATION  ?= 53
 export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
@@ -57,6 +59,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 20 20
 export SRAM_CHANNEL        = 110
 export SRAM_BACK_GAP       = 20
+export SRAM_WEST_CHANNEL  ?= 0
 export SRAM_COLUMN_GAP     = 117
 export SRAM_ORIENT_LOWER   = MX
 export SRAM_ORIENT_UPPER   = R0
@@ -80,10 +83,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
+# The tree's default spacing rule made the router charge each upper-level clock net far more than a
+# channel's capacity, so the gate outputs were routed straight across the SRAMs. The tree is built
+# without it, and CTS_ARGS, which replaces the settings above, repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 export HOLD_SLACK_MARGIN    = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING AND FILL
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+# Setup reads about 0.6 ns pessimistic on global-route parasitics, and hold is repaired after the
+# tree, so the flow does not repair again at global route.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -29,8 +29,13 @@ FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/pins.tcl \
 
 FLOW_REPORT_INPUTS = $(FLOW_STAMPS)/place flow/report_place.tcl flow/route_layers.tcl flow/layout_image.py
 
-FLOW_GRT_INPUTS = $(FLOW_STAMPS)/place flow/config.mk flow/post_cts.tcl \
-  flow/route_layers.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk flow/post_cts.tcl
+
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/grt_layers.tcl
+
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/config.mk
+
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/config.mk flow/layout_image.py
 
 # flow_stage NAME, INPUTS, RESULT, COMMANDS
 define flow_stage
@@ -46,7 +51,7 @@ define flow_stage
 endef
 
 # STAGES
-.PHONY: synth floorplan place place_report grt check-floorplan
+.PHONY: synth floorplan place place_report cts grt route final check-floorplan
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_2_yosys.v,\
@@ -73,9 +78,25 @@ place_report: place
 	  $(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.png \
 	    $(addprefix --lef ,$(FLOW_LEFS)))
 
-grt: place
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
+	  rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && $(FLOW_ORFS) do-cts)
+
+grt: cts
 	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
-	  rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* && $(FLOW_ORFS) do-cts do-5_1_grt)
+	  rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && $(FLOW_ORFS) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	  rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* && \
+	  $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, GDS and a picture of the routed design
+final: route
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
+	  rm -f $(FLOW_RESULTS)/6_* && $(FLOW_ORFS) do-finish do-gds && \
+	  $(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/6_final.png \
+	    $(addprefix --lef ,$(FLOW_LEFS)))
 
 # FLOORPLAN CHECK
 check-floorplan: place

@@ -8,6 +8,7 @@ set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
 set row_height 3.78
+set west_channel $::env(SRAM_WEST_CHANNEL)
 set column_gap $::env(SRAM_COLUMN_GAP)
 
 proc find_srams { master pattern } {
@@ -75,8 +76,11 @@ set ingress_width [expr {[[[lindex $ingress 0] getMaster] getWidth] / double($db
 set replay_width [expr {[[[lindex $replay 0] getMaster] getWidth] / double($dbu)}]
 set reorder_height [expr {[[[lindex $reorder 0] getMaster] getHeight] / double($dbu)}]
 
-set west_top [place_stack $ingress 0.0]
-set centre_x [expr {$ingress_width + $column_gap}]
+# The west column stands off the core edge, so that both ends of each ingress channel open into a
+# vertical channel and the MAC port and mac_clk can reach port A from the north-west band.
+set west_top [place_stack $ingress $west_channel]
+set west_east [expr {$west_channel + $ingress_width}]
+set centre_x [expr {$west_east + $column_gap}]
 set centre_top [place_stack $replay $centre_x]
 
 # y is rounded down to the row grid so that the reorder SRAM stays inside the core.
@@ -94,10 +98,20 @@ if { $mac_band < $::env(SRAM_CHANNEL) } {
   utl::error FLW 3 "north-west band of $mac_band um leaves no room for the MAC logic"
 }
 
-# COLUMN CHANNEL
-# The channel between the columns carries the north-south wiring, so its cell density is capped.
+# VERTICAL CHANNELS
+# The channels beside the west column carry the north-south wiring, so their cell density is capped.
+proc cap_density { x1 y1 x2 y2 density } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}] \
+    [expr {[$core xMin] + round($x2 * $dbu)}] [expr {[$core yMin] + round($y2 * $dbu)}]]
+  $blockage setMaxDensity $density
+}
+
 set stack_top [expr {max($west_top, $centre_top)}]
-set blockage [odb::dbBlockage_create $block \
-  [expr {round(($core_x + $ingress_width) * $dbu)}] [expr {round($core_y * $dbu)}] \
-  [expr {round(($core_x + $centre_x) * $dbu)}] [expr {round(($core_y + $stack_top) * $dbu)}]]
-$blockage setMaxDensity $::env(CHANNEL_DENSITY)
+if { $west_channel > 0 } {
+  cap_density 0.0 0.0 $west_channel $west_top $::env(CHANNEL_DENSITY)
+}
+cap_density $west_east 0.0 $centre_x $stack_top $::env(CHANNEL_DENSITY)

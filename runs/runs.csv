@@ -3,3 +3,9 @@ abc_area,place,48543,1932780,60,-0.635,-1.469,-0.656,1689,,first_placement.rst
 abc_speed,place,34256,1918531,59,-0.200,-0.616,-0.668,0,,first_placement.rst
 base,place,31520,1852585,59,-0.193,-0.335,-0.645,227,,first_placement.rst
 base,grt (stopped),31520,,,-0.058,-0.2,0.100,12412,,first_placement.rst
+channels,grt (stopped),,1957009,62,0.002,0.0,0.101,18736,,clock_tree_route.rst
+channels,grt (stopped; tree without rule),,1957009,62,0.002,0.0,0.101,2437,,clock_tree_route.rst
+nondr,grt (failed),,1955516,62,0.001,0.0,0.100,1421,,clock_tree_route.rst
+west,place,,1859988,58,-0.287,-3.258,-0.663,0,,clock_tree_route.rst
+west,grt (failed),,1957619,61,-0.402,-1.4,0.100,25,,clock_tree_route.rst
+west2,grt (zero overflow; stopped in antenna repair),,1957619,61,-0.402,-1.4,0.100,0,,clock_tree_route.rst
