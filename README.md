@@ -43,7 +43,9 @@ Closed:
 
 Open (each stands in signoff/pending or below):
 - The protocol models' counterexamples are not all replayed by the bench yet (signoff/pending).
-- Global routing after the clock tree did not converge in the first attempt (runs/first_placement.rst).
+- Global routing after the clock tree has not converged on the committed floorplan. The cause was found
+  (the tree's spacing rule on clock nets, and dead-end ingress channels), the tree rule is now off, and a
+  trial floorplan reached zero overflow only at 51.5% utilization, so it is not adopted (runs/clock_tree_route.rst).
 - Clock tree targets, hold, routing, GDS, DRC and LVS, power and IR drop, and the whole `signoff run`.
 - Coverage is not in CI yet, because RTL freeze has not been declared.
 
