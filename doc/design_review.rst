@@ -283,3 +283,41 @@ Found at integration
      - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
        exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
      - all nine testbench runs of the sign-off list pass at 4 classes
+
+Floorplan change
+----------------
+
+The change of the west column and the column gap after the first global route was reviewed against the
+requirements and the plan alone. The review was made on a first proposal, which sized the core at 51.5%
+and kept the 117 um gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core sized at 51.5% (2,273 x 1,421 um for 1.664 mm2 of cells and SRAMs) breaks the starting
+       utilization of 53%, and the floorplan check would fail or need a wider target.
+     - serious
+     - The core stays at 53%, and the 60 um west channel is taken from the column gap, which narrows from
+       117 to 57 um, still above the 40 um minimum. The east band keeps its 636 um.
+     - run ``west53`` (global route converged with no overflow), scripts/check_floorplan.py
+   * - F2
+     - The evidence for the change was all at 51.5%, so none covered a version that meets the requirement,
+       and only the overflow was reported, with no clock or slack figures.
+     - moderate
+     - The 53% version was run through the clock tree and global route, with its slack and clock figures
+       in the run records.
+     - run ``west53`` (Castle-ELP run records, clock tree and global route)
+   * - F3
+     - RO at the west column's x would run 81.5 um into the gap, which a narrowed gap cannot take, and the
+       plan's column positions went stale.
+     - minor
+     - RO stays at x 0 and ends 35 um short of the centre column. The plan and the floorplan check's
+       settings give the new positions.
+     - scripts/check_floorplan.py (macro positions)

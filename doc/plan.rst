@@ -380,13 +380,16 @@ the core. With 0.851 mm2 of SRAM and an estimated 0.64 mm2 of cells the core is
    A = (0.851 + 0.64) / 0.53 = 2.813 mm2, W = sqrt(1.6 A) = 2,122 um, H = W / 1.6 = 1,326 um.
 
 The first synthesis maps the 4-class RTL to 0.753 mm2 of standard cells, before buffering and scan, which
-would give a core of about 3.03 mm2 (2,200 by 1,375 um). The sizes below are those of the estimate. The west and
-centre columns are set by the macros, so a larger core widens the east band and the bands above the SRAM
-stacks. The flow sizes the core from its own synthesis at 53%. SRAMs are
+would give a core of about 3.03 mm2 (2,200 by 1,375 um). The west and centre columns are set by the macros, so a larger
+core widens the east band and the bands above the SRAM stacks. The flow sizes the core from its own
+synthesis at 53%. SRAMs are
 placed R0 or MX only, with their pin edge
 facing the logic they serve, and stacked as face-to-face pairs around a 110 um logic channel. Only Metal5 is
 free over an SRAM and it runs east-west, so no signal crosses an SRAM north to south, and columns are
 separated by vertical channels of at least 40 um.
+
+The flow's core is 2,240.6 by 1,398.6 um (run ``west53``). The columns are measured from the core's west
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -395,31 +398,45 @@ separated by vertical channels of at least 40 um.
    * - Area
      - Position (um)
      - Contents
+   * - west channel
+     - x 0 to 60
+     - north-south wiring between the MAC band and the west ends of channels A and B, capped at 40% cell
+       density
    * - west column
-     - x 0 to 703
+     - x 60 to 763
      - I0 MX and I1 R0 around channel A at the south edge, I2 MX and I3 R0 around channel B above them,
        with the port A and port B registers in the channels under the pins
+   * - column gap
+     - x 763 to 820
+     - north-south wiring between the columns, capped at 40% cell density
    * - north-west band
      - above the ingress stack
-     - MAC logic with the mac_clk root beside the west pins, RO on the north edge (R0, pins facing south)
-       with its link-side logic
+     - MAC logic with the mac_clk root beside the west pins, RO on the north edge (R0 at x 0, pins facing
+       south) with its link-side logic
    * - centre column
-     - x 820 to 1,605
+     - x 820 to 1,604
      - RP0 MX and RP1 R0 around channel C at the south edge, RP2 MX and RP3 R0 around channel D, with the
        builder, class queues, page manager and gate list above them
    * - east band
-     - x 1,605 to 2,122
+     - x 1,604 to 2,241
      - scheduler, PHY output registers at the east edge, video input at the north-east, rev_rx at the east
        edge, always-on group near the trunk root
 
 The sizes follow from the macros:
 
-* The ingress stack is 4 x 136.97 + 2 x 110 = 768 um high, which leaves 558 um above it for the north-west
-  band. RO is 784.48 um wide and overhangs the west column by 82 um into the gap between the columns, which
-  is free there because the replay stack ends lower.
-* The replay stack is 4 x 118.78 + 2 x 110 = 695 um high, which leaves 631 um above it for the centre
-  logic. The centre column is 785 um wide for 784.48 um macros, 0.5 um to spare.
-* The gap between the west and centre columns is 117 um, and the east band is 517 um wide.
+* The ingress stack is 4 x 136.97 + 2 x 110 = 768 um high, which leaves 483 um below RO for the north-west
+  band. RO is 784.48 um wide and, placed at x 0, ends 35 um short of the centre column.
+* The replay stack is 4 x 118.78 + 2 x 110 = 695 um high, which leaves about 700 um above it for the
+  centre logic. The centre column is 785 um wide for 784.48 um macros.
+* The west channel is 60 um and the column gap 57 um, both above the 40 um minimum, and the east band is
+  636 um wide.
+
+The first floorplan put the west column on the core's west edge with a 117 um gap. The west ends of
+channels A and B were then dead ends, so port B read data, the port A write side and the mac_clk tree all
+left through the gap, and global routing after the clock tree did not converge (Castle-ELP run records,
+clock tree and global route). The 60 um taken from the gap became the west channel, which keeps the core
+at 53% and the east band at its width. The change went through the same review as the plan (Castle-ELP
+design review, Floorplan change).
 
 Pins are placed by interface:
 

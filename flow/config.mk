@@ -42,8 +42,6 @@ export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # FLOORPLAN
-# The specification's starting utilization. The trial floorplan with a west channel (run west) needs
-# CORE_UTILIZATION=51.5 SRAM_WEST_CHANNEL=60 on the make command line, and is not adopted.
 export CORE_UTILIZATION  ?= 53
 export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
@@ -59,8 +57,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 20 20
 export SRAM_CHANNEL        = 110
 export SRAM_BACK_GAP       = 20
-export SRAM_WEST_CHANNEL  ?= 0
-export SRAM_COLUMN_GAP     = 117
+export SRAM_WEST_CHANNEL  ?= 60
+export SRAM_COLUMN_GAP    ?= 57
 export SRAM_ORIENT_LOWER   = MX
 export SRAM_ORIENT_UPPER   = R0
 export SRAM_ORIENT_NORTH   = R0
@@ -98,4 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 # Setup reads about 0.6 ns pessimistic on global-route parasitics, and hold is repaired after the
 # tree, so the flow does not repair again at global route.
 export SKIP_INCREMENTAL_REPAIR = 1
+# One round of antenna repair at global route: each round reroutes on one thread (over 30 minutes for
+# five rounds on this design); the repair after detailed routing takes the rest.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

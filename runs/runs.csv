@@ -9,3 +9,5 @@ nondr,grt (failed),,1955516,62,0.001,0.0,0.100,1421,,clock_tree_route.rst
 west,place,,1859988,58,-0.287,-3.258,-0.663,0,,clock_tree_route.rst
 west,grt (failed),,1957619,61,-0.402,-1.4,0.100,25,,clock_tree_route.rst
 west2,grt (zero overflow; stopped in antenna repair),,1957619,61,-0.402,-1.4,0.100,0,,clock_tree_route.rst
+west53,place,,1859942,59,0.000,0.0,,0,,west_channel.rst
+west53,grt,,1953925,62,-0.015,-0.0,0.100,0,,west_channel.rst

@@ -234,6 +234,8 @@ def check_settings(settings, report):
                  "signals on %s to %s" % layers)
     gap = float(settings.get("SRAM_COLUMN_GAP", 0))
     report.check("settings:column_gap", gap >= MIN_COLUMN_GAP, "%.1f um between columns" % gap)
+    west = float(settings.get("SRAM_WEST_CHANNEL", 0))
+    report.check("settings:west_channel", west >= MIN_COLUMN_GAP, "%.1f um west of the west column" % west)
 
 
 def check_layout(facts, settings, report, scan_scripts):
@@ -275,9 +277,9 @@ def check_layout(facts, settings, report, scan_scripts):
     lower = settings.get("SRAM_ORIENT_LOWER")
     upper = settings.get("SRAM_ORIENT_UPPER")
     channel = float(settings["SRAM_CHANNEL"])
-    column_x = {"ingress": core[0]}
+    column_x = {"ingress": core[0] + float(settings.get("SRAM_WEST_CHANNEL", 0))}
     if groups["ingress"]:
-        column_x["replay"] = core[0] + (groups["ingress"][0]["box"][2] - groups["ingress"][0]["box"][0]) + \
+        column_x["replay"] = column_x["ingress"] + (groups["ingress"][0]["box"][2] - groups["ingress"][0]["box"][0]) + \
             float(settings["SRAM_COLUMN_GAP"])
     for key in ("ingress", "replay"):
         column = sorted(groups[key], key=lambda m: natural_key(m["name"]))
@@ -320,7 +322,8 @@ def check_layout(facts, settings, report, scan_scripts):
                  "%d rows inside a %.0f x %.0f um SRAM halo" % (rows_inside, halo_x, halo_y))
     report.check("keepout:cells", cells_inside == 0, "%d cells inside an SRAM halo" % cells_inside)
     channels = [b for b in facts["blockages"] if 0 < b["max_density"] < 100]
-    report.check("keepout:column_channel", len(channels) >= 1,
+    expected = 2 if float(settings.get("SRAM_WEST_CHANNEL", 0)) > 0 else 1
+    report.check("keepout:column_channel", len(channels) >= expected,
                  "%d density blockages, %s" % (len(channels), ", ".join(
                      "%.0f%% over %.0f x %.0f um" % (b["max_density"], b["box"][2] - b["box"][0], b["box"][3] - b["box"][1])
                      for b in channels) or "none"))
@@ -386,9 +389,10 @@ def synthetic_facts(settings):
     back = float(settings["SRAM_BACK_GAP"])
     macros = []
     for key, master, width, height, x in (
-            ("u_ingress/gen_sram[%d].u_macro", settings["SRAM_2P"], width_2p, height_2p, core[0]),
+            ("u_ingress/gen_sram[%d].u_macro", settings["SRAM_2P"], width_2p, height_2p,
+             core[0] + float(settings.get("SRAM_WEST_CHANNEL", 0))),
             ("u_transmit/gen_replay[%d].u_macro", settings["SRAM_1P"], width_1p, height_1p,
-             core[0] + width_2p + float(settings["SRAM_COLUMN_GAP"]))):
+             core[0] + float(settings.get("SRAM_WEST_CHANNEL", 0)) + width_2p + float(settings["SRAM_COLUMN_GAP"]))):
         y = core[1]
         for index in range(4):
             orient = settings["SRAM_ORIENT_LOWER"] if index % 2 == 0 else settings["SRAM_ORIENT_UPPER"]
@@ -414,7 +418,8 @@ def synthetic_facts(settings):
     pins.append({"name": "VDD", "type": "POWER", "layers": ["TopMetal1"], "boxes": [[100, 10, 102, 1322]]})
     return {"die": die, "core": core, "macros": macros, "rows": [[core[0], 1600.0, core[2], 1603.78]],
             "cells": [[1800.0, 800.0, 1801.0, 803.78]], "cell_area": cell_area, "start_area": cell_area + macro_area,
-            "blockages": [{"box": [712.8, 10.0, 829.8, 800.0], "max_density": 40.0, "soft": False}],
+            "blockages": [{"box": [10.0, 10.0, 70.0, 800.0], "max_density": 40.0, "soft": False},
+                          {"box": [772.8, 10.0, 829.8, 800.0], "max_density": 40.0, "soft": False}],
             "pins": pins, "supply_layers": ["Metal1", "Metal5", "TopMetal1"], "signal_layers": [],
             "scan_chains": SCAN_CHAINS}
 
