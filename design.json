@@ -88,7 +88,8 @@
       "+test=gates +seed=3",
       "+test=ingress +seed=6",
       "+test=resets +seed=7",
-      "+test=crossings +seed=8"
+      "+test=crossings +seed=8",
+      "+test=open_list +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,8 +57,8 @@ PHY port:
   requires. Idle containers have words 5 to 14 at 0, and their status words are kept for the checks below.
 * rev_ack never moves backwards and never passes the first sequence number that the downstream words sent
   so far leave unheld (the model's value in the reverse run, the next container in the others).
-  rev_nack_seq equals rev_ack with rev_nack = 1 and is 0 otherwise. rev_nack is an error in runs that send
-  downstream containers in order.
+  rev_nack_seq equals rev_ack with rev_nack = 1 and is 0 otherwise. rev_nack is an error while the bench
+  sends downstream containers in order.
 
 Ethernet:
 
@@ -108,7 +108,13 @@ Runs
        always valid, downstream frames, NACKs in the window one or two at a time. Prints the figures.
    * - +test=video +seed=2
      - Video with random vid_tvalid gaps, a period with phy_link_up = 0 in which only idle containers may
-       leave and the buffer must fill to 28 words, then video under Ethernet.
+       leave and the buffer must fill to 28 words, then video under Ethernet. Then NACKs with gaps between
+       their two words while only video flows, and two downstream cases with nothing sent after them. In
+       the first, the last container of a two-container frame is held back, so rev_ack must name it with
+       rev_nack at 0 until it is sent. In the second, a one-container frame is held back behind a complete
+       one, so rev_ack and rev_nack_seq must name the hole, and its late arrival must release both frames.
+       Last, 48 containers from a first with no last must all be dropped and counted, and the frame after
+       them released.
    * - +test=reverse +seed=3
      - The model's reverse stream with gaps inside messages and mac_tx_tready low 40% of the time. The
        status counters and rev_ack must equal the model's at the end.
@@ -117,9 +123,15 @@ Runs
        containers q to q+3 (q a multiple of 4) fill one row block across the four replay SRAMs, q and q+2
        are NACKed once the block is complete, and q+1 and q+4 three blocks later. Then NACKs outside the
        window or already acknowledged, a NACK with a wrong second word, ACKs outside the window, unknown
-       messages, the replay timer with no ACKs and a NACK lost in a reverse reset, a NACK presented during
-       a link reset, which must not be replayed, and the first timer replay after a link reset that cut a
-       running timer.
+       messages, the replay timer with no ACKs and a NACK lost in a reverse reset. Then a full window of 64
+       containers at ack_seq q, where two NACKs of q and the ACK of q+1 arrive around a timer expiry with
+       one-container frames waiting. Both NACK replays must carry q as stored, and q+64 may leave only after
+       them. Then rev_rst_n is pulsed inside a CONTAINER message whose remaining words look like ACKs of the
+       window with bits 11:8 set, and ack_seq and acks_ignored must not move. Last come a NACK presented
+       during a link reset, which must not be replayed, the first timer replay after a link reset that cut
+       a running timer, and twelve link resets that fall 0 to 22 link cycles after an ACK and a NACK have
+       been sampled. After each of these resets acks_ignored, nacks_dropped, nack_replays and ack_seq must
+       be 0.
    * - +test=gates +seed=5, +test=gates +seed=3
      - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
@@ -130,10 +142,16 @@ Runs
        frame must leave with at least need(n) less 48 cycles to the gate's close, plus 16 for each replay
        granted just before it. Last, the list is stopped and started again from a new BASE_TIME with twelve
        entries, in which only entry 11 (300 cycles) opens class 3, and six short class 3 frames must all
-       leave in that entry.
+       leave in that entry. Then the list is started again with GCL_LENGTH = 40, which runs 32 entries, so
+       entries 12 to 31 take part with their reset value.
+   * - +test=open_list +seed=9
+     - Two short lists that open every class in every entry, GCL_LENGTH = 0 with entry 0 at 64 cycles and
+       three entries of 314 cycles in all (with gate bits 7:4 set in two of them). Such a class has no
+       window limit, so no frame may be dropped by the window test, 1536-byte frames included.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
-       1535, 1536, 1537, 1600 and 2100 bytes. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
+       1535, 1536, 1537, 1600 and 2100 bytes. Then twenty one-word frames back to back, which fill the
+       descriptor FIFO and must all be delivered. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
        quota) and class 1 filling the pool (three to five frames dropped without a page), and every held
        frame delivered once ETH_ENABLE is set again.
    * - +test=resets +seed=7
@@ -145,6 +163,37 @@ Runs
      - Resets of 320 ns in each link cycle after a NACK's second word is sampled, after a downstream
        container's last word is sampled, in each mac_clk cycle after a frame's tlast and in each mac_clk
        cycle after a downstream frame's first word, alternating the reset that hits.
+
+Protocol model cases
+~~~~~~~~~~~~~~~~~~~~
+
+The counterexamples M1 to M5 of the protocol models (Castle-ELP design review, Protocol models) are
+replayed at the ports inside the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Case
+     - Run
+     - What must hold
+   * - M1
+     - video
+     - rev_ack names the lost last container of a downstream frame, and rev_nack stays 0
+   * - M2
+     - video
+     - the late container of a lost frame releases it and the complete frame held behind it, with no
+       further traffic
+   * - M3
+     - replay
+     - with the window full, both NACK replays of q carry q as stored after the ACK of q+1, and q+64 leaves
+       only after them
+   * - M4
+     - replay
+     - ACK-like words with bits 11:8 set, taken as message starts after rev_rst_n, change nothing
+   * - M5
+     - replay
+     - an ACK and a NACK in the NACK/ACK FIFO at a link reset alone are neither acted on nor counted after it
 
 The block is built with four traffic classes, and the testbench follows that number (PCP p goes to class
 p / 2 after reset). The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
@@ -177,8 +226,8 @@ The workload run prints three figures over a window of 40 us after a warm-up.
 Results
 -------
 
-The testbench was run with Verilator 5.046 on the RTL as it stood when this note was written. The nine runs
-take about 1 s of wall time together, without the build.
+The testbench was run with Verilator 5.046 on the RTL as it stood when this note was written. The ten runs
+take about 2 s of wall time together, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +242,14 @@ take about 1 s of wall time together, without the build.
        shortest NACK to replay 218.2 ns against the floor of 195.7 ns
    * - +test=video +seed=2
      - pass
-     -
+     - M1 and M2 replayed, rev_ack names the hole in both
    * - +test=reverse +seed=3
      - pass
      - counters and rev_ack equal the model's
    * - +test=replay +seed=4
      - pass
-     - every replay of the row block case repeats its own container
+     - every replay of the row block case repeats its own container. In the full-window case the timer
+       replay and both NACK replays of q leave back to back, and q+64 follows them.
    * - +test=gates +seed=5
      - pass
      - smallest time to close at word 0 less need(n) is -2 cycles over seeds 1 to 16
@@ -216,12 +266,19 @@ take about 1 s of wall time together, without the build.
    * - +test=crossings +seed=8
      - pass
      -
+   * - +test=open_list +seed=9
+     - fail
+     - every frame whose need(n) + 48 exceeds two passes over the list is dropped by the window test (most
+       of the 16 frames). The longest window walk sums two passes and caps at 1024 cycles, and it does not
+       treat a class that is open in every entry as unlimited. This is an RTL fault, and the run stays
+       in as a miss until it is fixed.
 
-Every run also passes with seeds 1 to 24, and the shortest NACK-to-replay time over those seeds is
-218.2 ns. The mutant check catches 26 of the 30 mutants drawn over all modules (the bar is 26) and 19 of
-the 20 control mutants (the bar is 14). The two added catches are a rev_clk inverted at its root mux, which
-the NACK latency floor finds in the workload and replay runs, and gate bit 3 stuck at 0 in GCL entry 11,
-which the twelve-entry list of the gates runs finds.
+Every run except open_list also passes with seeds 1 to 12. The mutant check was run with the open_list
+run left out, because a run that fails with no mutant stops the check. It catches 25 of the 30 mutants drawn
+over all modules (the bar is 26, so 85%) and 19 of the 20 control mutants (the bar is 14). The result
+depends on the ingress read enable mutant below. The mutant check sets it aside by its rule for unused RAM
+reads only when its proof finishes within the CPU limit, which took 16.2 s of 23 s in one run and did not
+finish in two others. With it set aside the count is 26 of 30.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -237,10 +294,20 @@ which the twelve-entry list of the gates runs finds.
      - a NACK read in that cycle may be kept or lost under the specification
    * - ingress SRAM 3 write clock inverted
      - not visible in zero-delay simulation
+   * - ingress read enable held high outside the builder's requests
+     - the extra reads go to the buffer's read port only, and their data is never used
    * - replay timer count not reset (control)
      - the timer restarts at 0 while the window is empty, and the window is empty after a link reset
 
-Coverage has not been run.
+The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
+the build clock gate open, so it is a power mutant like the first one.
+
+Coverage of all runs except open_list reaches 98.7% of lines (1421 of 1439) and 98.2% of branches (617
+of 628). The open_list run adds the length-one list branch of the lookahead. Of the rest, counter
+saturation, the test_mode select of the reset synchronizers, two defensive state defaults, the
+GCL_LENGTH limit in the gate control (the register already stores it limited) and the NACK_SKIP state
+without a word cannot be reached from the ports. Three branches of the page owner walk in the page
+manager, a commit that arrives while the previous frame's pages are still being walked, are not reached.
 
 Limits of the bench
 -------------------
@@ -251,3 +318,6 @@ Limits of the bench
   drop is not reached.
 * Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
   writes are made only while GATE_ENABLE is 0, before the list is started again.
+* The link-side clear of the reverse path and the replay timer count are checked only through outcomes
+  that the specification fixes. The cycle in which an ACK leaves the NACK/ACK FIFO is not specified, so
+  a clear that comes one cycle late cannot be told apart at the ports.

@@ -96,7 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 # Setup reads about 0.6 ns pessimistic on global-route parasitics, and hold is repaired after the
 # tree, so the flow does not repair again at global route.
 export SKIP_INCREMENTAL_REPAIR = 1
-# One round of antenna repair at global route: each round reroutes on one thread (over 30 minutes for
-# five rounds on this design); the repair after detailed routing takes the rest.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# Antennas are repaired after detailed routing only. At global route one round of repair_antennas ran
+# on one thread for over 20 minutes on this design (run west53).
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

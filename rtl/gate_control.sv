@@ -109,6 +109,7 @@ module gate_control #(
   logic                  longest_ending;
   logic [10:0]           run_length [NC];
   logic [10:0]           longest [NC];
+  logic [NC-1:0]         closed_seen;             // class met a closed entry in the walk
   logic [4:0]            longest_read_index;
   logic [6:0]            longest_reads;
   logic [4:0]            longest_base_index;
@@ -342,7 +343,8 @@ module gate_control #(
 
   // LONGEST WINDOW WALK
   // Two passes over the list find runs that wrap past its end. The walk restarts on every list write. The
-  // maximum is taken one cycle behind the run, so the result is valid one cycle after the last step.
+  // maximum is taken one cycle behind the run, so the result is valid one cycle after the last step. A class
+  // that meets no closed entry has no window limit, and its head is never dropped by this test.
   for (genvar c = 0; c < NC; c++) begin : g_longest
     logic [11:0] sum;
     logic [10:0] run_new;
@@ -354,14 +356,19 @@ module gate_control #(
 
     always_ff @(posedge clk_aon or negedge link_rst_n) begin
       if (!link_rst_n) begin
-        run_length[c] <= 11'd0;
-        longest[c]    <= 11'd0;
+        run_length[c]  <= 11'd0;
+        longest[c]     <= 11'd0;
+        closed_seen[c] <= 1'b0;
       end else if (longest_restart) begin
-        run_length[c] <= 11'd0;
-        longest[c]    <= 11'd0;
+        run_length[c]  <= 11'd0;
+        longest[c]     <= 11'd0;
+        closed_seen[c] <= 1'b0;
       end else begin
         if (longest_exec) begin
           run_length[c] <= run_new;
+        end
+        if (longest_exec && !entry_gates[c]) begin
+          closed_seen[c] <= 1'b1;
         end
         if (run_length[c] > longest[c]) begin
           longest[c] <= run_length[c];
@@ -418,7 +425,7 @@ module gate_control #(
     assign ttc        = {1'b0, remaining_cap} + {1'b0, beyond[c]};
     assign fit_next   = !gate_enable | (running & gate_open[c] & ({1'b0, need} + 12'd2 <= ttc));
 
-    assign drop_cond[c] = gate_enable & longest_valid & head_valid[c] & head_stable[c]
+    assign drop_cond[c] = gate_enable & longest_valid & closed_seen[c] & head_valid[c] & head_stable[c]
                         & ({1'b0, need} + 12'd48 > {1'b0, longest[c]});
 
     assign eligible_next[c] = eth_enable & head_valid[c] & head_stable[c] & fit[c]

@@ -182,8 +182,7 @@ module castle_elp_tb;
     cfg_gcl_length = 1;
     cfg_base_time = 0;
     foreach (cfg_gcl[e])
-      cfg_gcl[e] = 32'h0;
-    cfg_gcl[0] = 32'h000400FF;
+      cfg_gcl[e] = 32'h000400FF;
     foreach (cfg_quota[c])
       cfg_quota[c] = 24;
   endfunction
@@ -353,6 +352,7 @@ module castle_elp_tb;
   logic [7:0] rev_ack_bound = 8'd0;
   bit rev_nack_allowed = 1'b0;
   int rev_nack_seen = 0;
+  bit rev_nack_last = 1'b0;
 
   // video
   logic [63:0] video_queue[$];
@@ -504,6 +504,7 @@ module castle_elp_tb;
       rev_ack_seen = rev_ack;
     if (!rev_nack && rev_nack_seq != 8'd0)
       error("rev_nack_seq not 0 with rev_nack 0");
+    rev_nack_last = rev_nack;
     if (rev_nack) begin
       rev_nack_seen++;
       if (!rev_nack_allowed)
@@ -946,6 +947,7 @@ module castle_elp_tb;
   int acks_ignored_expected = 0;
   bit bulk_turn = 1'b0;
   bit nack_storm = 1'b0;
+  bit nack_gaps = 1'b0;
 
   function automatic rev_message ack_message(logic [7:0] seq);
     rev_message message;
@@ -963,6 +965,7 @@ module castle_elp_tb;
     message.seq = seq;
     message.words.push_back({4'h2, 4'h0, seq});
     message.words.push_back(~{4'h2, 4'h0, seq});
+    message.gaps = nack_gaps;
     return message;
   endfunction
 
@@ -1128,22 +1131,24 @@ module castle_elp_tb;
   logic [7:0] down_seq = 8'd0;
   rev_message down_sent[256];
 
-  task automatic queue_down_frame(int length);
+  // The containers of one downstream frame, with the frame's words expected on mac_tx.
+  task automatic make_down_frame(int length, output rev_message pieces[$]);
     byte unsigned frame[$];
-    int pieces;
+    int count;
+    pieces.delete();
     for (int i = 0; i < length; i++)
       frame.push_back(8'($urandom));
-    pieces = (length + 31) / 32;
-    for (int j = 0; j < pieces; j++) begin
+    count = (length + 31) / 32;
+    for (int j = 0; j < count; j++) begin
       byte unsigned payload[$];
       rev_message message;
       for (int i = 32 * j; i < length && i < 32 * j + 32; i++)
         payload.push_back(frame[i]);
-      message = container_message(down_seq, j == 0, j == pieces - 1, payload, 1'b0);
+      message = container_message(down_seq, j == 0, j == count - 1, payload, 1'b0);
       message.bound_last = 8'(down_seq + 8'd1);
       down_sent[down_seq] = message;
       down_seq++;
-      send_bulk(message);
+      pieces.push_back(message);
     end
     for (int i = 0; i < length; i += 4) begin
       logic [31:0] data;
@@ -1156,6 +1161,13 @@ module castle_elp_tb;
     end
     if (verbose)
       $display("%0.1f downstream frame of %0d bytes queued, seq %0d", $realtime, length, down_seq);
+  endtask
+
+  task automatic queue_down_frame(int length);
+    rev_message pieces[$];
+    make_down_frame(length, pieces);
+    foreach (pieces[j])
+      send_bulk(pieces[j]);
   endtask
 
   // STATUS
@@ -1460,6 +1472,9 @@ module castle_elp_tb;
       error($sformatf("%0d video words never sent", video_queue.size()));
     ack_everything();
     check_quiet_status();
+    nacks_during_video();
+    downstream_lost_containers();
+    downstream_frame_too_long();
     if (video_containers < 100)
       error($sformatf("only %0d video containers", video_containers));
     $display("video: %0d words in, %0d out in %0d containers", video_words_in, video_words_out, video_containers);
@@ -1468,6 +1483,106 @@ module castle_elp_tb;
   always @(posedge link_clk)
     if (video_queue.size() > 42)
       error($sformatf("%0d video words accepted and not sent", video_queue.size()));
+
+  // NACKs with gaps between their words while the port carries only video. Each replay takes a slot
+  // from video, whose words stay in order.
+  task automatic nacks_during_video();
+    ack_auto = 1'b0;
+    nack_gaps = 1'b1;
+    rc_gap_percent = 60;
+    wait_reverse_idle();
+    for (int i = 0; i < 4; i++)
+      offer(make_frame(random_range(113, 300), int'($urandom % 8)));
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    video_valid_percent = 100;
+    wait_link_cycles(100);
+    for (int i = 0; i < 6; i++) begin
+      nack_now(last_ack_sent + 8'($urandom % 8'(next_rx - last_ack_sent)), 1'b1);
+      wait_link_cycles(random_range(30, 120));
+    end
+    wait_reverse_idle();
+    wait_link_cycles(300);
+    video_valid_percent = 0;
+    nack_gaps = 1'b0;
+    rc_gap_percent = 0;
+    if (nack_replays_seen != nacks_expected_replayed)
+      error($sformatf("%0d NACKs during video gave %0d replays", nacks_expected_replayed, nack_replays_seen));
+    ack_auto = 1'b1;
+    ack_everything();
+    check_quiet_status();
+    check_field("nack_replays", status[2][15:0], nack_replays_seen);
+  endtask
+
+  // Downstream containers held back with nothing sent behind them. First the last container of a
+  // two-container frame is held, then a one-container frame ahead of a complete one.
+  task automatic downstream_lost_containers();
+    rev_message pieces[$];
+    rev_message lost[$];
+    rev_message held[$];
+    int frames_before;
+    frames_before = egress_frames_seen;
+    make_down_frame(64, pieces);
+    send_bulk(pieces[0]);
+    wait_sent(pieces[0]);
+    wait_link_cycles(300);
+    wait_status();
+    check_field("rev_ack with a last container lost", rev_ack_seen, pieces[1].seq);
+    if (rev_nack_last)
+      error("rev_nack set with no later container held");
+    if (egress_frames_seen != frames_before)
+      error("downstream frame released without its last container");
+    send_bulk(pieces[1]);
+    wait_egress_drained(4000);
+    check_field("downstream frames", egress_frames_seen, frames_before + 1);
+
+    rev_nack_allowed = 1'b1;
+    make_down_frame(random_range(1, 32), lost);
+    make_down_frame(random_range(1, 32), held);
+    send_bulk(held[0]);
+    wait_sent(held[0]);
+    wait_link_cycles(300);
+    wait_status();
+    check_field("rev_ack with a frame held behind a hole", rev_ack_seen, lost[0].seq);
+    if (!rev_nack_last)
+      error("rev_nack not set with a container held behind the hole");
+    send_bulk(lost[0]);
+    wait_egress_drained(4000);
+    check_field("downstream frames", egress_frames_seen, frames_before + 3);
+    wait_status();
+    check_field("rev_ack after the resend", rev_ack_seen, down_seq);
+    if (rev_nack_last)
+      error("rev_nack still set after the resend");
+    rev_nack_allowed = 1'b0;
+  endtask
+
+  // Forty-eight containers from a first with no last can never form a frame, so all are dropped and
+  // the frame after them is released.
+  task automatic downstream_frame_too_long();
+    int dropped_before;
+    int frames_before;
+    wait_status();
+    dropped_before = status[3][31:16];
+    frames_before = egress_frames_seen;
+    for (int j = 0; j < 48; j++) begin
+      byte unsigned payload[$];
+      rev_message message;
+      for (int i = 0; i < 32; i++)
+        payload.push_back(8'($urandom));
+      message = container_message(down_seq, j == 0, 1'b0, payload, 1'b0);
+      message.bound_last = 8'(down_seq + 8'd1);
+      down_sent[down_seq] = message;
+      down_seq++;
+      send_bulk(message);
+    end
+    queue_down_frame(random_range(1, 100));
+    wait_reverse_idle();
+    wait_egress_drained(4000);
+    check_field("downstream frames", egress_frames_seen, frames_before + 1);
+    wait_status();
+    check_field("rev_containers_dropped", status[3][31:16], dropped_before + 48);
+    check_field("rev_ack", rev_ack_seen, down_seq);
+  endtask
 
   // REVERSE RUN
   logic [24:0] stream_entries[4096];
@@ -1661,6 +1776,9 @@ module castle_elp_tb;
     if (timer_replays_seen - timer_before != 3)
       error("timer replay with every container acknowledged");
 
+    replay_full_window();
+    reverse_reset_inside_container();
+
     // NACK during a link reset: the cleared window must not replay it, and the timer, which ran for
     // 600 cycles before the reset, starts again from 0
     ack_auto = 1'b0;
@@ -1683,6 +1801,7 @@ module castle_elp_tb;
     if (timer_replays_seen - timer_before != 1)
       error($sformatf("%0d timer replays in the 1300 cycles after a link reset, expected 1",
                       timer_replays_seen - timer_before));
+    link_reset_with_messages_queued();
     ack_auto = 1'b1;
     for (int i = 0; i < 10; i++)
       offer(make_frame(random_range(1, 300), int'($urandom % 8)));
@@ -1692,6 +1811,129 @@ module castle_elp_tb;
     check_quiet_status();
     $display("replay: %0d NACK and %0d timer replays, %0d NACKs dropped", nack_replays_seen, timer_replays_seen,
              nacks_dropped_expected);
+  endtask
+
+  // Full window at ack_seq q, two NACKs of q and the timer expiry pending together, then the ACK of
+  // q+1 with one-container frames waiting. Both NACK replays must carry q as stored, so container q+64
+  // may not be granted while q is queued.
+  task automatic replay_full_window();
+    logic [7:0] oldest;
+    longint timer_cycle;
+    int waited;
+    int replays_before;
+    rev_message burst;
+    ack_auto = 1'b0;
+    wait_reverse_idle();
+    replays_before = nack_replays_seen + timer_replays_seen;
+    for (int i = 0; i < 68; i++)
+      offer(make_frame(random_range(20, 60), pcp_for_class(i % NUM_CLASSES)));
+    waited = 0;
+    while (8'(next_rx - last_ack_sent) < 8'd64 && waited < 20000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (8'(next_rx - last_ack_sent) != 8'd64)
+      error($sformatf("window holds %0d containers, expected 64", 8'(next_rx - last_ack_sent)));
+    oldest = last_ack_sent;
+
+    // The timer fires every 1024 cycles at the same slot phase, so the burst is aimed at the expiry
+    // after the next timer replay.
+    timer_cycle = timer_seen_cycle;
+    while (timer_seen_cycle == timer_cycle)
+      @(posedge link_clk);
+    wait_link_cycles(960);
+    nack_now(oldest, 1'b1);
+    nack_now(oldest, 1'b1);
+    burst = ack_message(oldest + 8'd1);
+    send_urgent(burst);
+    wait_sent(burst);
+    wait_link_cycles(400);
+    if (next_rx != oldest + 8'd65 || nack_pending[oldest] != 0)
+      error($sformatf("after the ACK of %0d: next_seq %0d and %0d replays of %0d outstanding", oldest + 8'd1,
+                      next_rx, nack_pending[oldest], oldest));
+    ack_auto = 1'b1;
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    ack_everything();
+    check_quiet_status();
+    check_field("replays", status[2][15:0] + status[2][31:16], nack_replays_seen + timer_replays_seen);
+    if (nack_replays_seen + timer_replays_seen - replays_before < 3)
+      error("fewer than three replays in the full-window case");
+  endtask
+
+  // rev_rst_n released inside a CONTAINER message whose later words look like ACKs of the window with
+  // bits 11:8 set. Each is taken as a message start and ignored, so the window keeps its containers.
+  task automatic reverse_reset_inside_container();
+    rev_message message;
+    int ignored_before;
+    ack_auto = 1'b0;
+    wait_reverse_idle();
+    for (int i = 0; i < 3; i++)
+      offer(make_frame(random_range(113, 300), pcp_for_class(i)));
+    wait_received(4);
+    wait_status();
+    ignored_before = status[2][63:48];
+    message = new();
+    message.kind = KIND_RAW;
+    message.words.push_back({4'h4, 1'b1, 1'b1, 2'b00, 8'h00});
+    message.words.push_back(16'd32);
+    for (int k = 0; k < 24; k++)
+      message.words.push_back({4'h1, 4'(1 + k % 15), 8'(next_rx - 8'(k % 3))});
+    send_urgent(message);
+    while (!(current_message == message && message_word >= 6))
+      @(posedge rev_clk);
+    rev_rst_n <= 1'b0;
+    #320.0;
+    rev_rst_n <= 1'b1;
+    wait_sent(message);
+    wait_link_cycles(100);
+    wait_status();
+    check_field("acks_ignored", status[2][63:48], ignored_before);
+    check_field("ack_seq", status[4][23:16], last_ack_sent);
+    check_field("unacked", status[4][7:0], 8'(next_rx - last_ack_sent));
+    ack_auto = 1'b1;
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    ack_everything();
+  endtask
+
+  // An ACK and a NACK in the NACK/ACK FIFO at a link reset alone. The reset clears both sides, so
+  // neither may act on the new window or be counted after it. The reset falls 0 to 22 link cycles
+  // after the last word is sampled, which covers the FIFO's crossing for either order.
+  task automatic link_reset_with_messages_queued();
+    ack_auto = 1'b0;
+    for (int offset = 0; offset < 24; offset += 2) begin
+      rev_message message;
+      logic [15:0] ack;
+      logic [15:0] nack;
+      wait_reverse_idle();
+      if (offset < 4)
+        for (int i = 0; i < 2; i++)
+          offer(make_frame(random_range(1, 200), int'($urandom % 8)));
+      wait_link_cycles(200);
+      ack = {4'h1, 4'h0, next_rx};
+      nack = {4'h2, 4'h0, last_ack_sent};
+      message = new();
+      message.kind = KIND_RAW;
+      if (offset % 4 == 0) begin
+        message.words = '{ack, nack, ~nack};
+      end else begin
+        message.words = '{nack, ~nack, ack};
+      end
+      send_urgent(message);
+      wait_sent(message);
+      #(message.last_word_time + rev_period - $realtime);
+      wait_link_cycles(offset);
+      reset_link_alone(320.0);
+      wait_mac_idle();
+      wait_link_cycles(100);
+      wait_status();
+      check_field("acks_ignored after a link reset", status[2][63:48], 0);
+      check_field("nacks_dropped after a link reset", status[2][47:32], 0);
+      check_field("nack_replays after a link reset", status[2][15:0], 0);
+      check_field("ack_seq after a link reset", status[4][23:16], 0);
+    end
+    ack_auto = 1'b1;
   endtask
 
   // GATE RUN
@@ -1810,6 +2052,15 @@ module castle_elp_tb;
     if (gate_checked_class[3] - class_three_before != 6)
       error($sformatf("%0d of 6 class 3 frames sent in entry 11 of the list",
                       gate_checked_class[3] - class_three_before));
+
+    // GCL_LENGTH 40 runs 32 entries, and entries 12 to 31 keep their reset value (all open, 1024 cycles)
+    restart_list(32'd40);
+    for (int i = 0; i < 8; i++) begin
+      offer(gate_frame(i % NUM_CLASSES, i < 2));
+      #(random_range(600, 1600) * 1.0);
+    end
+    wait_mac_idle();
+    wait_ethernet_drained(40000);
     wait_link_cycles(200);
     ack_everything();
     check_quiet_status();
@@ -1825,6 +2076,63 @@ module castle_elp_tb;
     $display("gates: %0d frames checked against the list, %0d dropped by the window test, %0d NACKs",
              gate_checked_frames, window_drops_expected, storm_nacks);
     $display("gates: smallest time to close at word 0 less need(n): %0d cycles", admission_slack);
+  endtask
+
+  // The list is stopped while its length changes, then started again from a new BASE_TIME.
+  task automatic restart_list(logic [31:0] length);
+    longint start_time;
+    gate_check = 1'b0;
+    config_write(12'h000, 32'h2);
+    config_write(12'h003, length);
+    wait_status();
+    start_time = link_cycle + time_offset + 700;
+    config_write(12'h004, 32'(start_time));
+    config_write(12'h000, 32'h3);
+    if (link_cycle + time_offset >= start_time)
+      error("gate list programmed too late for its start");
+    wait_link_cycles(300);
+    gate_valid_cycle = link_cycle;
+    gate_check = 1'b1;
+  endtask
+
+  // OPEN LIST RUN
+  // Short lists that open every class in every entry. Such a class has no window limit, so no frame may
+  // be dropped by the window test, the longest frames included.
+  task automatic test_open_list();
+    start_up();
+    ack_auto = 1'b1;
+    ack_interval = 200;
+    wait_status();
+
+    // GCL_LENGTH 0 runs entry 0 alone
+    config_write(12'h100, {24'd64, 8'h0F});
+    restart_list(32'd0);
+    open_list_traffic();
+
+    // three entries, 314 cycles in all
+    gate_check = 1'b0;
+    config_write(12'h000, 32'h2);
+    config_write(12'h100, {24'd100, 8'h0F});
+    config_write(12'h101, {24'd64, 8'h1F});
+    config_write(12'h102, {24'd150, 8'hFF});
+    restart_list(32'd3);
+    open_list_traffic();
+
+    wait_link_cycles(200);
+    ack_everything();
+    check_quiet_status();
+    check_field("frames_dropped_window", status[1][63:48], 0);
+    check_field("frames_sent", status[1][15:0], frames_delivered);
+    $display("open list: %0d frames checked against the list", gate_checked_frames);
+  endtask
+
+  task automatic open_list_traffic();
+    for (int i = 0; i < 8; i++) begin
+      offer(gate_frame(i % NUM_CLASSES, 1'b1));
+      #(random_range(600, 1600) * 1.0);
+    end
+    wait_mac_idle();
+    wait_ethernet_drained(40000);
   endtask
 
   // INGRESS RUN
@@ -1873,6 +2181,16 @@ module castle_elp_tb;
     check_quiet_status();
     check_field("frames_dropped_mac", status[1][31:16], 6);
     config_write(12'h001, 32'(class_map_for(1'b0)));
+
+    // one-word frames back to back
+    // They are all untagged, so their 20 pages stay within the quota of one class.
+    for (int i = 0; i < 20; i++)
+      offer(make_frame(random_range(1, 4), -1));
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    ack_everything();
+    check_quiet_status();
+    check_field("frames_dropped_mac", status[1][31:16], 6);
 
     // closed Ethernet: quota drops in class 0, then the pool runs out in class 1
     config_write(12'h000, 32'h0);
@@ -2162,6 +2480,7 @@ module castle_elp_tb;
       "reverse": test_reverse();
       "replay": test_replay();
       "gates": test_gates();
+      "open_list": test_open_list();
       "ingress": test_ingress();
       "resets": test_resets();
       "crossings": test_crossings();
