@@ -9,6 +9,7 @@ export FLOW_CORES ?= $(THREADS)
 test: ci
 
 include flow/flow.mk
+include flow/views.mk
 
 PLACED := $(FLOW_RESULTS)/3_place.odb
 
@@ -20,7 +21,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED) --out $(BUILD)/signoff/early

@@ -63,7 +63,7 @@ First review
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
      - +test=workload +seed=1 with NACKs back to back passes, FIGURE nack_replay_ns 323.1 ns. NACKs
-       during video-only traffic are not in the bench yet.
+       during video-only traffic are in +test=video +seed=2.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
@@ -206,24 +206,23 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_ack is the first sequence number at or after expected whose slot is not held, and rev_nack_seq
        names it when a later slot is held. A container beyond expected+63 is dropped and sent again later.
-     - link_messages.m, liveness (make model) passes. The second container of a two-container frame
-       lost with no later traffic is not in the bench yet.
+     - link_messages.m, liveness (make model) passes. +test=video +seed=2 replays it at the
+       ports.
    * - M2
      - The release was tried only when a container arrived. Lose 5, hold 6 (both one-container frames),
        then the replay of 5: releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
        traffic.
      - serious
      - The head of the reorder window is examined again after every release or drop.
-     - link_messages.m, liveness (make model) passes. Lose 5, deliver 6 and the replay of 5, then no
-       traffic, is not in the bench yet.
+     - link_messages.m, liveness (make model) passes. +test=video +seed=2 replays it at the ports.
    * - M3
      - A replay acknowledged after it was queued could be cancelled. Full window at ack_seq q, a timer
        replay and a NACK of q queued, then an ACK of q+1: cancelling the head grants new container q+64
        over the rows of q, and the second entry sends q+64's payload under sequence number q.
      - serious
      - Every queued replay is sent. While the queue holds q no new container is granted.
-     - slot_pipeline.m and link_messages.m (make model) pass. Full window, timer expiry, NACK of
-       ack_seq, ACK of ack_seq+1 with a one-container frame eligible is not in the bench yet.
+     - slot_pipeline.m and link_messages.m (make model) pass. +test=replay +seed=4 replays it at the
+       ports.
    * - M4
      - The ACK has no check word. With rev_rst_n released inside a CONTAINER message whose next payload
        word is 0x1001, rev_rx takes that word as ACK 1 while container 0 is still missing at the far end,
@@ -231,8 +230,8 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_rx takes an ACK only with bits 11:8 at 0, and rev_rst_n must be released only between reverse
        messages, a stated restriction on the far end. A check word would change the message format.
-     - link_messages.m with RESYNC_GARBAGE, ownership (make model) passes. rev_rst_n inside a
-       CONTAINER message with ACK-like payload words is not in the bench yet.
+     - link_messages.m with RESYNC_GARBAGE, ownership (make model) passes. +test=replay +seed=4 replays it at
+       the ports.
    * - M5
      - An ACK queued in the NACK/ACK FIFO before a link reset pops after it and lands outside, or with more
        traffic inside, the new window.
@@ -240,8 +239,8 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - The link reset clears both sides of the FIFO. The far end restarts its sequence numbers while
        link_rst_n is asserted, and no reverse word sent before its restart arrives after the release.
      - link_messages.m, ACK outside the window (make model) passes. +test=crossings +seed=8 passes with
-       a NACK in the FIFO at a link reset taken together with a reverse reset. An ACK and a NACK in the
-       FIFO at a link reset alone are not in the bench yet.
+       a NACK in the FIFO at a link reset taken together with a reverse reset. +test=replay +seed=4 takes twelve link
+       resets alone with an ACK and a NACK in the FIFO.
 
 Found at integration
 --------------------
@@ -283,6 +282,14 @@ Found at integration
      - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
        exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
      - all nine testbench runs of the sign-off list pass at 4 classes
+   * - I5
+     - A class open in every gate-list entry has no window limit, but the longest-window walk summed two
+       passes over the list and capped the sum. With GCL_LENGTH 0 and entry 0 at 64 cycles the class got a
+       window of 128 cycles, so every head frame with need(n) + 48 above it was dropped.
+     - serious
+     - The walk marks each class that meets a closed entry, and the window test drops a head only for a
+       marked class.
+     - +test=open_list +seed=9 failed before the fix and passes
 
 Floorplan change
 ----------------

@@ -74,19 +74,22 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 200
 # The tree's default spacing rule made the router charge each upper-level clock net far more than a
 # channel's capacity, so the gate outputs were routed straight across the SRAMs. The tree is built
 # without it, and CTS_ARGS, which replaces the settings above, repeats them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+# The link_clk trunk and its regional taps are built by hand before the tree builder runs.
+export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
 export HOLD_SLACK_MARGIN    = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl

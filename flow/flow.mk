@@ -24,12 +24,12 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_SDC) $(wildcard $(FLOW_ROOT)
   flow/config.mk flow/make_tracks.tcl flow/route_layers.tcl flow/post_floorplan.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
 
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/pins.tcl \
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/pins.tcl flow/pre_resize.tcl \
   flow/post_global_place_skip_io.tcl flow/post_resize.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
 
 FLOW_REPORT_INPUTS = $(FLOW_STAMPS)/place flow/report_place.tcl flow/route_layers.tcl flow/layout_image.py
 
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk flow/post_cts.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config.mk flow/route_layers.tcl flow/grt_layers.tcl
 

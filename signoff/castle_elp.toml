@@ -1,5 +1,7 @@
 include = "signoff/castle_elp.limits.toml"
 design = "design.json"
+# The flat netlist of about 32,000 cells and nine SRAMs takes the tools longer than their default time-outs.
+patience = 2
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/castle_elp/base/1_2_yosys.v"
@@ -63,3 +65,39 @@ reason = "FIFO words written on the source clock and read only behind the synchr
 scheme = "qualified"
 from = ["*link_store*"]
 reason = "page links are written on mac_clk while a frame arrives and read on link_clk only after that frame's descriptor has come through the descriptor FIFO"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "container_builder"
+text = ["if (frames_sent != 16'hFFFF) begin"]
+reason = "frames_sent saturates only after 65535 frames, at least 7.5 ms of link time, far beyond any bench run"
+
+[[coverage.exclude]]
+module = "reverse_path"
+text = ["return sum[16] ? 16'hFFFF : sum[15:0];"]
+reason = "a reverse status counter saturates only after 65535 events, far beyond any bench run"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : stage2;"]
+reason = "test_mode selects the pin reset in shift mode only, and the function bench holds test_mode at 0"
+
+[[coverage.exclude]]
+module = "rev_rx"
+text = ["default: begin"]
+reason = "defensive default of the framing state, no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "reverse_path"
+text = ["default: begin"]
+reason = "defensive default of the release walk, no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "gate_control"
+text = ["end else if (cfg_gcl_length > 6'd32) begin"]
+reason = "the configuration register stores GCL_LENGTH limited to 1 to 32, so the gate control never sees a value above 32"
+
+[[coverage.exclude]]
+module = "rev_rx"
+text = ["if (word_valid) begin"]
+reason = "NACK_SKIP is entered only at an edge that samples rc_valid = 1, so word_valid is always 1 in that state (line 129); the other lines with this text are covered"

@@ -1,0 +1,365 @@
+# LINK CLOCK OBJECTS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set regions {sched build ingress reverse}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach region $regions {
+    if {[string match "u_clock_reset/u_gate_${region}*" $name] && [$inst findITerm GCLK] ne "NULL"} {
+      set gate($region) $inst
+    }
+    if {[string match "u_clock_reset/enable_${region}*" $name] && [$inst findITerm CLK] ne "NULL"} {
+      set enable($region) $inst
+    }
+  }
+}
+foreach region $regions {
+  if {![info exists gate($region)] || ![info exists enable($region)]} {
+    utl::error FLW 901 "No clock gate or enable register found for the $region region."
+  }
+}
+
+set root_net [[$gate(sched) findITerm CLK] getNet]
+set root_mux [[$root_net getFirstOutput] getInst]
+set root_pin [[$block findBTerm link_clk] getBBox]
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Buffers added here are marked as netlist cells, because the tree builder skips a net whose driver
+# came from a repair command.
+proc add_buffer {args} {
+  set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 {*}$args]]]
+  $inst setSourceType NETLIST
+  return $inst
+}
+
+# TRUNK LINE
+# The trunk runs west just clear of the taller SRAM stack in the south half, above the halo.
+set stack_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+      set stack_top [expr {max($stack_top, [$box yMax])}]
+    }
+  }
+}
+set trunk_y [expr {($stack_top + 30 * $dbu) / double($dbu)}]
+
+set root_x [expr {([$root_pin xMin] - 20 * $dbu) / double($dbu)}]
+set root_y [expr {([$root_pin yMin] + [$root_pin yMax]) / 2.0 / $dbu}]
+place_inst -name [$root_mux getName] -location [list $root_x $root_y] -status PLACED
+
+# TAPS
+# Each tap sits on the trunk at the mean x of its region's clock sinks.
+set west_limit [expr {[$core xMin] / double($dbu) + 50}]
+set east_limit [expr {$root_x - 60}]
+foreach region $regions {
+  set gated_net [[$gate($region) findITerm GCLK] getNet]
+  set sum 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
+      incr count
+    }
+  }
+  set x [expr {$sum / double($count) / $dbu}]
+  set tap($region) [expr {min($east_limit, max($west_limit, $x))}]
+  utl::info FLW 902 "Tap $region at x [format %.1f $tap($region)] um, $count sinks."
+}
+set first_region [lindex [lsort -real -decreasing -index 1 [lmap region $regions {list $region $tap($region)}]] 0 0]
+
+# GATES AND ENABLE REGISTERS
+foreach region $regions {
+  set gate_width [expr {[[$gate($region) getMaster] getWidth] / double($dbu)}]
+  place_inst -name [$gate($region) getName] -location [list $tap($region) $trunk_y] -status PLACED
+  place_inst -name [$enable($region) getName] -location [list [expr {$tap($region) + $gate_width + 1}] $trunk_y] \
+    -status PLACED
+}
+
+# REGION ROOTS
+# The kit's clock gate is a size 1 cell, which gave over 1 ns of slew on its region's wire. A strong
+# buffer beside it drives the region instead. Every sink on the link root other than the gates and the
+# enable registers is always on, and its root leaves the trunk at the first tap.
+foreach region $regions {
+  set gated_net [[$gate($region) findITerm GCLK] getNet]
+  add_buffer -net [$gated_net getName] -location [list [expr {$tap($region) - 10}] $trunk_y] \
+    -buffer_name clock_$region -net_name clk_${region}_gate
+  set region_net($region) $gated_net
+}
+
+set fixed_pins {}
+foreach region $regions {
+  lappend fixed_pins [$gate($region) findITerm CLK] [$enable($region) findITerm CLK]
+}
+set always_on_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && $iterm ni $fixed_pins} {
+    lappend always_on_pins [sta::find_pin [pin_name $iterm]]
+  }
+}
+set branch [add_buffer -load_pins $always_on_pins -location [list $tap($first_region) [expr {$trunk_y + 10}]] \
+  -buffer_name clock_always_on -net_name clk_always_on]
+set region_net(always_on) [[$branch findITerm X] getNet]
+set tap(always_on) $tap($first_region)
+
+# TRUNK BUFFERS
+# A buffer sits at each tap, with repeaters where two taps lie more than 450 um apart. Each buffer
+# takes over every trunk load at or west of its own position.
+set load_tap {}
+foreach region $regions {
+  lappend load_tap [list [$gate($region) findITerm CLK] $tap($region)]
+  lappend load_tap [list [$enable($region) findITerm CLK] $tap($region)]
+}
+lappend load_tap [list [$branch findITerm A] $tap($first_region)]
+
+set points {}
+set previous $root_x
+foreach x [lsort -real -decreasing -unique [lmap region $regions {set tap($region)}]] {
+  set steps [expr {int(ceil(($previous - $x) / 450.0))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    lappend points [expr {$previous - ($previous - $x) * $step / $steps}]
+  }
+  lappend points $x
+  set previous $x
+}
+
+set index 0
+foreach point $points {
+  set loads {}
+  foreach entry $load_tap {
+    lassign $entry iterm x
+    if {$x <= $point + 1e-3} {
+      lappend loads [sta::find_pin [pin_name $iterm]]
+    }
+  }
+  add_buffer -load_pins $loads -location [list $point $trunk_y] -buffer_name clock_trunk_$index \
+    -net_name clk_trunk_$index
+  incr index
+}
+
+# A mux output is too weak for the trunk wire, so a root buffer sits beside it.
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend root_loads [sta::find_pin [pin_name $iterm]]
+  }
+}
+add_buffer -load_pins $root_loads -location [list [expr {$root_x - 10}] $root_y] -buffer_name clock_root \
+  -net_name clk_root
+
+# BRANCHES
+# One tree over a region that spans the die came out 2 ns deep and 0.8 ns wide. Each region is
+# therefore split by a grid of 6 x 3 cells over the core, and each cell with its own sinks gets a
+# branch from the region root, repeated every 450 um, and a tree of its own. A cell with fewer than
+# 16 sinks joins the nearest other one, as do the smallest while the root would drive more than 8.
+# The SRAM clock pins of a region take a branch of their own with no tree levels, to be delayed after
+# the tree to just ahead of the registers at their pins.
+set columns 6
+set rows 3
+set cell_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set cell_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+set ::clock_tree_nets {}
+array unset ::clock_branch_sinks
+array unset ::clock_branch_input
+
+foreach region [concat $regions always_on] {
+  array unset cell_pins
+  set sram_pins {}
+  foreach iterm [$region_net($region) getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_pins $iterm
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $cell_width))}]
+    set row [expr {min($rows - 1, int(($y - [$core yMin]) / $cell_height))}]
+    lappend cell_pins($column,$row) $iterm
+  }
+
+  foreach key [array names cell_pins] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cell_pins($key) {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $cell_pins($key)]
+    set centre($key) [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+  }
+  set limit [expr {[llength $sram_pins] > 0 ? 7 : 8}]
+  while {[array size cell_pins] > 1} {
+    set smallest [lindex [lsort -integer -index 1 [lmap key [array names cell_pins] {
+      list $key [llength $cell_pins($key)]}]] 0]
+    lassign $smallest key size
+    if {$size >= 16 && [array size cell_pins] <= $limit} {
+      break
+    }
+    lassign $centre($key) x y
+    set nearest ""
+    set best 1e12
+    foreach other [array names cell_pins] {
+      lassign $centre($other) other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$other ne $key && $distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    lappend cell_pins($nearest) {*}$cell_pins($key)
+    unset cell_pins($key)
+  }
+
+  set branches {}
+  foreach key [lsort [array names cell_pins]] {
+    lappend branches [list [string map {, _} $key] $cell_pins($key)]
+  }
+  if {[llength $sram_pins] > 0} {
+    lappend branches [list sram $sram_pins]
+  }
+
+  foreach entry $branches {
+    lassign $entry label iterms
+    set name "${region}_$label"
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::find_pin [pin_name $iterm]]
+    }
+    set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
+    set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    set head [add_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_$name -net_name clk_$name]
+    lappend ::clock_tree_nets [[[$head findITerm X] getNet] getName]
+    set ::clock_branch_sinks($name) [lmap iterm $iterms {pin_name $iterm}]
+
+    # Repeaters are added from the branch end back to the region root, along x first.
+    set length [expr {abs($x - $tap($region)) + abs($y - $trunk_y)}]
+    set steps [expr {int(ceil($length / 450.0))}]
+    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+      set along [expr {$length * $step / $steps}]
+      set span_x [expr {abs($x - $tap($region))}]
+      if {$along <= $span_x} {
+        set point [list [expr {$tap($region) + ($x > $tap($region) ? $along : -$along)}] $trunk_y]
+      } else {
+        set point [list $x [expr {$trunk_y + ($y > $trunk_y ? 1 : -1) * ($along - $span_x)}]]
+      }
+      set head [add_buffer -load_pins [list [sta::find_pin [pin_name [$head findITerm A]]]] -location $point \
+        -buffer_name clock_${name}_repeater -net_name clk_${name}_repeater]
+    }
+    set ::clock_branch_input($name) [pin_name [$head findITerm A]]
+    set ::clock_branch_region($name) $region
+    utl::info FLW 903 "Branch $name with [llength $iterms] sinks and [expr {$steps - 1}] repeaters."
+  }
+}
+
+foreach region $regions {
+  set ::clock_enable_clock($region) [pin_name [$enable($region) findITerm CLK]]
+}
+
+detailed_placement
+
+# OTHER CLOCK ROOTS
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "link_clk"} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
+      lappend ::clock_tree_nets [[[[$iterm getInst] getFirstOutput] getNet] getName]
+    }
+  }
+}
+
+# BRANCH TREES
+# Only the branch nets and the other clocks' roots get a tree, so the trunk and the branches stay as
+# placed.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]]
+
+# BALANCE AFTER THE TREE
+# The tree builder does not balance one branch net against another, so the post-tree hook calls this
+# once the clocks are propagated. Delay cells go in front of each branch until the middle of its
+# register arrivals meets that of the latest branch before balancing. The SRAM branches aim 0.25 ns
+# ahead of it, inside the 0.5 ns lead planned for them, and each enable register is delayed to its
+# region's mean. The delays of the cells are nominal, so the arrivals are measured again each round.
+proc balance_link_clock {} {
+  set delays {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.30}
+    {sg13g2_buf_2 0.10}}
+  set tolerance 0.04
+  set sram_lead 0.25
+
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    array unset middle
+    array unset region_sum
+    array unset region_count
+    foreach name [array names ::clock_branch_sinks] {
+      set arrivals [lsort -real [lmap pin $::clock_branch_sinks($name) {
+        get_property [sta::find_pin $pin] arrival_max_rise}]]
+      set middle($name) [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+      if {![string match *_sram $name]} {
+        set region $::clock_branch_region($name)
+        set region_sum($region) [expr {[info exists region_sum($region)] ? $region_sum($region) : 0}]
+        set region_count($region) [expr {[info exists region_count($region)] ? $region_count($region) : 0}]
+        foreach arrival $arrivals {
+          set region_sum($region) [expr {$region_sum($region) + $arrival}]
+          incr region_count($region)
+        }
+      }
+    }
+    if {$round == 0} {
+      set target 0
+      foreach name [array names middle] {
+        if {![string match *_sram $name]} {
+          set target [expr {max($target, $middle($name))}]
+        }
+      }
+    }
+
+    set needs {}
+    foreach name [array names middle] {
+      set goal [expr {[string match *_sram $name] ? $target - $sram_lead : $target}]
+      lappend needs [list $::clock_branch_input($name) [expr {$goal - $middle($name)}] $name]
+    }
+    foreach region [array names ::clock_enable_clock] {
+      set pin $::clock_enable_clock($region)
+      set arrival [get_property [sta::find_pin $pin] arrival_max_rise]
+      set goal [expr {$region_sum($region) / $region_count($region)}]
+      lappend needs [list $pin [expr {$goal - $arrival}] enable_$region]
+    }
+
+    set inserted 0
+    set worst 0
+    foreach entry $needs {
+      lassign $entry pin need name
+      set worst [expr {max($worst, abs($need))}]
+      foreach delay $delays {
+        lassign $delay cell value
+        while {$need > $tolerance && $value <= $need + $tolerance} {
+          insert_buffer -load_pins [list [sta::find_pin $pin]] -buffer_cell $cell \
+            -buffer_name clock_delay_$name -net_name clk_delay_$name
+          set need [expr {$need - $value}]
+          incr inserted
+        }
+      }
+    }
+    utl::info FLW 904 [format "Clock balance round %d: target %.3f ns, worst offset %.3f ns, %d delay cells." \
+      $round $target $worst $inserted]
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
