@@ -11,3 +11,6 @@ west,grt (failed),,1957619,61,-0.402,-1.4,0.100,25,,clock_tree_route.rst
 west2,grt (zero overflow; stopped in antenna repair),,1957619,61,-0.402,-1.4,0.100,0,,clock_tree_route.rst
 west53,place,,1859942,59,0.000,0.0,,0,,west_channel.rst
 west53,grt,,1953925,62,-0.015,-0.0,0.100,0,,west_channel.rst
+base,cts (trunk),,1967076,63,0.013,0.0,0.100,,,clock_trunk.rst
+base,grt (Metal3 0.5),,1967076,63,,,,24,,clock_trunk.rst
+base,grt,,1967076,63,,,,0,,clock_trunk.rst

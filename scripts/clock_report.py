@@ -204,9 +204,9 @@ def self_test(args, work):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree report for link_clk and mac_clk")
-    parser.add_argument("--odb", type=Path, default=RESULTS / "4_cts.odb")
+    parser.add_argument("--odb", type=Path)
     parser.add_argument("--routed", action="store_true",
-                        help="report 6_final.odb, with 6_final.spef when the flow wrote one")
+                        help="report 6_final.odb unless --odb is given, with 6_final.spef when the flow wrote one")
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "castle_elp_func.sdc")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
@@ -217,9 +217,10 @@ def main():
     args = parser.parse_args()
 
     if args.routed:
-        args.odb = RESULTS / "6_final.odb"
+        args.odb = args.odb or RESULTS / "6_final.odb"
         if args.spef is None and (RESULTS / "6_final.spef").is_file():
             args.spef = RESULTS / "6_final.spef"
+    args.odb = args.odb or RESULTS / "4_cts.odb"
 
     # Any placed database serves the self-test, so it can run before the tree is built.
     if args.self_test:
