@@ -21,6 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is high through the shift, which also opens every clock gate by its test enable.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset pin high while the chains shift, so no reset path is timed here.
+set_case_analysis 1 [get_ports {link_rst_n mac_rst_n rev_rst_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -58,14 +60,6 @@ foreach domain {link mac rev} {
   set_input_delay {*}$outside -min 0.0 [set ${domain}_inputs]
   set_output_delay {*}$outside -max $quarter [set ${domain}_outputs]
   set_output_delay {*}$outside -min 0.0 [set ${domain}_outputs]
-}
-
-# The reset pins reach all three roots.
-set reset_inputs [get_ports {link_rst_n mac_rst_n rev_rst_n}]
-foreach domain {link mac rev} {
-  set outside [set ${domain}_outside]
-  set_input_delay {*}$outside -max $quarter -add_delay $reset_inputs
-  set_input_delay {*}$outside -min 0.0 -add_delay $reset_inputs
 }
 
 # ROOT CROSSINGS

@@ -116,7 +116,10 @@ Shift mode
 
 test_mode and scan_en are held at 1 by case analysis. Each root mux then passes scan_clk, every
 clock gate is open through its test enable, the reset synchronizers pass the raw reset pins, and
-every scan flop loads SCD.
+every scan flop loads SCD. The tester holds the three reset pins high through the shift, so they are
+held at 1 by case analysis too and no recovery or removal check is timed in this mode. The first
+whole sign-off run, which still timed them, read -1.458 ns of removal slack from mac_rst_n at the
+slow corner, because the raw pin reaches the flops with no delay against a tree of about 2.5 ns.
 
 The shift SDC puts a generated copy of scan_clk on the output of each root mux (scan_link,
 scan_mac and scan_rev, divide by 1). No chain passes from one root to another. What crosses
@@ -126,8 +129,8 @@ not against each other, so the hold checks between the roots are cut. Setup betw
 stays timed at 40 ns.
 
 Every port is timed at 25% of the scan period (10 ns, minimum 0 ns) against the mean arrival of
-the root that its logic sits on. The reset pins reach all three roots and take a delay for each.
-test_mode and scan_en are constant in this mode and take none.
+the root that its logic sits on. test_mode, scan_en and the reset pins are constant in this mode and
+take none.
 
 Scan insertion
 --------------

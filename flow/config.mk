@@ -81,7 +81,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 200
+# At 200 um the tree builder gave a small branch no upper levels, so its root drove 32 cluster buffers
+# against the fanout limit of 8.
+export CTS_BUF_DISTANCE     = 100
 # The tree's default spacing rule made the router charge each upper-level clock net far more than a
 # channel's capacity, so the gate outputs were routed straight across the SRAMs. The tree is built
 # without it, and CTS_ARGS, which replaces the settings above, repeats them.
@@ -96,9 +98,10 @@ export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
-# Setup reads about 0.6 ns pessimistic on global-route parasitics, and hold is repaired after the
-# tree, so the flow does not repair again at global route.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Placement parasitics draw a net straight across an SRAM, where the router has to go round it, so the
+# design is repaired again on global-route parasitics. Without it a nor3_1 drove a 7 ns edge round the
+# replay column in the first routed run.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antennas are repaired after detailed routing only. At global route one round of repair_antennas ran
 # on one thread for over 20 minutes on this design (run west53).
 export SKIP_ANTENNA_REPAIR = 1

@@ -270,19 +270,31 @@ foreach region $regions {
   set ::clock_enable_clock($region) [pin_name [$enable($region) findITerm CLK]]
 }
 
-detailed_placement
-
 # OTHER CLOCK ROOTS
-foreach clock [all_clocks] {
-  if {[get_name $clock] eq "link_clk"} {
-    continue
-  }
-  foreach source [get_property $clock sources] {
-    foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
-      lappend ::clock_tree_nets [[[[$iterm getInst] getFirstOutput] getNet] getName]
+# The placer pulls each root mux towards the scan clock's buffer in the middle of the die, so the mux
+# of mac_clk and of rev_clk is placed beside its clock pin, with a strong buffer after it that takes
+# the root's loads. The tree is then built on that buffer's net.
+foreach port {mac_clk rev_clk} {
+  set pin_net [[$block findBTerm $port] getNet]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set mux [[lindex [$pin_net getITerms] 0] getInst]
+  set x [expr {max([$core xMin] + 5 * $dbu, min([$core xMax] - 30 * $dbu, [$pin_box xMin])) / double($dbu)}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  place_inst -name [$mux getName] -location [list $x $y] -status PLACED
+
+  set loads {}
+  foreach iterm [[[$mux getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [sta::find_pin [pin_name $iterm]]
     }
   }
+  set name [string map {_clk {}} $port]
+  set buffer [add_buffer -load_pins $loads -location [list [expr {$x + ($x < $root_x / 2 ? 10 : -10)}] $y] \
+    -buffer_name clock_${name}_root -net_name clk_${name}_root]
+  lappend ::clock_tree_nets [[[$buffer findITerm X] getNet] getName]
 }
+
+detailed_placement
 
 # BRANCH TREES
 # Only the branch nets and the other clocks' roots get a tree, so the trunk and the branches stay as

@@ -75,6 +75,7 @@ $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: views-spef
 	  $(VIEWS_OPENROAD) flow/write_liberty.tcl > $(VIEWS_DIR)/write_liberty_$*.log)
 
 # SIGN-OFF
+# SIGNOFF_FLAGS passes options to the whole run, such as --record after a change that moves its figures.
 # Every step runs even when an earlier one failed, so that each result is written. The target
 # fails at the end if any step did. signoff run exits 0 for SIGNOFF OPEN, and that exit is its verdict.
 SIGNOFF_OWN      := $(FLOW_ROOT)/build/signoff/own
@@ -93,7 +94,7 @@ endef
 signoff: final
 	@rm -rf $(SIGNOFF_OWN) $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_step,views,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views)
-	$(call signoff_step,signoff_run,signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full)
+	$(call signoff_step,signoff_run,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
 	$(call signoff_step,clock_report_slow,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \
 	  --spef $(VIEWS_DIR)/castle_elp_slow.spef --corners slow --threads $(THREADS) --work $(SIGNOFF_OWN)/clock_slow)
 	$(call signoff_step,clock_report_fast,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \

@@ -53,8 +53,8 @@ reason = "each reset pin is asserted asynchronously and released through a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_gray*", "*_binary*"]
-reason = "Gray-coded FIFO pointers into two-stage synchronizers. Synthesis shares the top Gray bit with the equal top bit of the binary count."
+from = ["*_gray*"]
+reason = "Gray-coded FIFO pointers into two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
