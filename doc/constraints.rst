@@ -118,7 +118,7 @@ test_mode and scan_en are held at 1 by case analysis. Each root mux then passes 
 clock gate is open through its test enable, the reset synchronizers pass the raw reset pins, and
 every scan flop loads SCD. The tester holds the three reset pins high through the shift, so they are
 held at 1 by case analysis too and no recovery or removal check is timed in this mode. The first
-whole sign-off run, which still timed them, read -1.458 ns of removal slack from mac_rst_n at the
+whole sign-off run (run ``base``, Castle-ELP run records), which still timed them, read -1.458 ns of removal slack from mac_rst_n at the
 slow corner, because the raw pin reaches the flops with no delay against a tree of about 2.5 ns.
 
 The shift SDC puts a generated copy of scan_clk on the output of each root mux (scan_link,

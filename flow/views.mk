@@ -94,7 +94,7 @@ endef
 signoff: final
 	@rm -rf $(SIGNOFF_OWN) $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_step,views,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views)
-	$(call signoff_step,signoff_run,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
+	$(call signoff_step,signoff_run,signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
 	$(call signoff_step,clock_report_slow,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \
 	  --spef $(VIEWS_DIR)/castle_elp_slow.spef --corners slow --threads $(THREADS) --work $(SIGNOFF_OWN)/clock_slow)
 	$(call signoff_step,clock_report_fast,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \

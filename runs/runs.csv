@@ -14,3 +14,7 @@ west53,grt,,1953925,62,-0.015,-0.0,0.100,0,,west_channel.rst
 base,cts (trunk),,1967076,63,0.013,0.0,0.100,,,clock_trunk.rst
 base,grt (Metal3 0.5),,1967076,63,,,,24,,clock_trunk.rst
 base,grt,,1967076,63,,,,0,,clock_trunk.rst
+base,final (first whole sign-off),,1979871,63,-9.170,-127.4,-0.696,0,,signoff_first.rst
+nomerge,cts (trunk; mac and rev roots at their pins),,,,0.014,0.0,0.100,,,signoff_final.rst
+nomerge,grt (repair at global route),,,,0.008,0.0,0.100,0,,signoff_final.rst
+nomerge,final (sign-off),50958,2022008,64,-1.994,-39.1,0.033,0,,signoff_final.rst

@@ -3,10 +3,16 @@ design = "design.json"
 # The flat netlist of about 32,000 cells and nine SRAMs takes the tools longer than their default time-outs.
 patience = 2
 
+name = "castle_elp"
+
+# The flow's variant, as FLOW_VARIANT of make
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/castle_elp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/castle_elp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/castle_elp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/castle_elp/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/castle_elp/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/castle_elp/$variant/6_final.gds"
 
 # MODES
 [[mode]]

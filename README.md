@@ -7,29 +7,37 @@ with video containers on the serializer link, one container every 16 cycles of t
 and keeps the last 64 Ethernet containers for replay on a NACK. In the other direction the block reads
 the reverse channel (acknowledgments, configuration writes and downstream containers) and returns
 downstream frames to the MAC in order. It is built flat as one level, `castle_elp`, on IHP SG13G2 with
-OpenROAD-flow-scripts: about 35,000 cells and nine SRAMs.
+OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 
-![Placed design, run base](runs/first_placement.png)
+![Routed layout, run nomerge](runs/final_layout.png)
 
-The block is **not signed off**. It has been synthesized, floorplanned and placed. The clock tree,
-routing, GDS and the whole sign-off run are still open (see Status).
+The block is **not signed off**. It is routed to GDS, and the whole `signoff run` has been run on it,
+with every miss listed in signoff/pending (runs/signoff_first.rst, runs/signoff_final.rst). Setup at the
+slow corner, slew and capacitance on a few long wires, the clock-pin slew and the clock insertion targets
+are still missed. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off;
+the recorded run `nomerge` was built by `make final` with the same settings and judged by `signoff run`
+directly, with DRC in a run of its own.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Link cycles per container (workload) | at most 16 | 16.0 | bench `+test=workload +seed=1`, commit 5545ef5 |
-| MAC cycles per ingress word (workload) | at most 1.0 | 1.0 | bench `+test=workload +seed=1`, commit 5545ef5 |
-| NACK to first replayed word (RTL simulation) | at most 331.4 ns | 323.1 ns (328.2 ns worst by budget, with the output path) | bench `+test=workload +seed=1`; budget in doc/interface.rst |
-| Setup, slow corner, func, placed with ideal clocks | 0 ns at sign-off, -0.36 ns at placement | -0.193 ns | flow run `base` (runs/first_placement.rst) |
-| Hold, both corners | 0 ns | not measured after a clock tree | open |
-| link_clk insertion and skew over the regional taps | at most 2.7 ns and 0.6 ns | not measured (no clock tree yet) | open |
-| mac_clk insertion and skew | at most 2.7 ns and 0.5 ns | not measured | open |
-| link_clk flops behind a regional gate | at least 85% | 94.2% | scripts/clock_report.py on run `base` |
-| Static IR drop per rail | at most 2% | not run | open |
-| Starting utilization | 53% | 53.5% | flow run `base`, scripts/check_floorplan.py |
-| Outline | 1.6:1, long side east-west | 2,240.6 x 1,398.6 um core (1.602) | flow run `base` |
-| Cells | about 32,000 | 34,696 (flat synthesis, 4 classes); 31,520 without buffers in the flow | runs/sizing.rst, run `base` |
+| Link cycles per container (workload) | at most 16 | 16.0 | bench `+test=workload +seed=1` |
+| MAC cycles per ingress word (workload) | at most 1.0 | 1.0 | bench `+test=workload +seed=1` |
+| NACK to first replayed word (RTL simulation) | at most 331.4 ns | 323.1 ns | bench `+test=workload +seed=1` |
+| Setup, func, slow / typical / fast corner | 0 ns | -1.994 / +1.822 / +2.591 ns (102 endpoints miss at slow) | signoff, run `nomerge` |
+| Hold, func and shift, every corner | 0 ns | +0.033 ns worst (fast, func) | signoff, run `nomerge` |
+| link_clk insertion and skew over the regional taps, slow | at most 2.7 ns and 0.6 ns | 3.136 ns and 0.614 ns (fast 1.448 and 0.342 ns) | scripts/clock_report.py, run `nomerge` |
+| mac_clk insertion and skew, slow | at most 2.7 ns and 0.5 ns | 2.773 ns and 0.229 ns | scripts/clock_report.py, run `nomerge` |
+| link_clk flops behind a regional gate | at least 85% | 94.3% | scripts/clock_report.py, run `nomerge` |
+| Static IR drop per rail | at most 2% | 0.22% | signoff, run `nomerge` |
+| Power on the workload | none | 94.0 mW | signoff, run `nomerge` |
+| Starting utilization | 53% | 53.6% at the start, 64.1% final | scripts/check_floorplan.py, flow/utilization.tcl, run `nomerge` |
+| Outline | 1.6:1, long side east-west | 2,250.7 x 1,402.4 um core | run `nomerge` |
+| Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size, run `nomerge` |
+| Line and branch coverage | 90% each | 99.2% and 99.5% | signoff coverage |
+| Mutants caught, all and control | 85% and 70% | 83.3% and 95% (tool row in signoff/pending) | signoff mutants |
+| DRC, LVS | clean | LVS clean; DRC in runs/signoff_final.rst | signoff, run `nomerge` |
 
 ## Status
 
@@ -37,33 +45,43 @@ Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst), review table (doc/design_review.rst) and
   integration notes (doc/integration.rst).
 - Two Murphi models of the replay, reorder and slot protocol, which pass (`make model`, outside CI).
-- Full RTL with four traffic classes, and a self-checking testbench whose nine runs pass.
-- Mutants: 26 of 30 caught over all modules and 19 of 20 in control logic (`signoff` mutants check).
-- Constraints for both modes, scan insertion (eight chains), and placement within the placement target.
+- Full RTL with four traffic classes, frozen at commit b59e150 (runs/rtl_freeze.rst), and a
+  self-checking testbench of ten runs that replays the models' counterexamples.
+- Coverage and mutants in CI; scan with eight chains and lockup latches; a floorplan with a west channel
+  at 53% (runs/west_channel.rst); the planned link_clk trunk with four regional taps
+  (runs/clock_trunk.rst); global and detailed routing, antennas, fill and GDS; hand-off views.
 
-Open (each stands in signoff/pending or below):
-- The protocol models' counterexamples are not all replayed by the bench yet (signoff/pending).
-- Global routing after the clock tree has not converged on the committed floorplan. The cause was found
-  (the tree's spacing rule on clock nets, and dead-end ingress channels), the tree rule is now off, and a
-  trial floorplan reached zero overflow only at 51.5% utilization, so it is not adopted (runs/clock_tree_route.rst).
-- Clock tree targets, hold, routing, GDS, DRC and LVS, power and IR drop, and the whole `signoff run`.
-- Coverage is not in CI yet, because RTL freeze has not been declared.
+Open (each stands in signoff/pending):
+- Setup at the slow corner (-1.994 ns, 102 endpoints), the reset recovery at the slow corner
+  (-0.512 ns), slew, capacitance and two clock-buffer fanouts, and clock-pin slew at the typical corner.
+  These need a repair on the routed layout; the scripted ECO (flow/eco.tcl) is written but has not yet
+  completed a pass (runs/signoff_final.rst).
+- link_clk insertion (3.136 ns) and skew (0.614 ns), and mac_clk insertion (2.773 ns), at the slow corner.
+- Mutants: 25 of 30 in most runs, because the check's set-aside analysis of two idle-SRAM mutants does
+  not always finish (a `tool:` row).
+- The locked limits set cells = 64000, twice the requirements' "about 32,000 cells" (row limits_cells).
 
 ## Use
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS counts as signed off),
 Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit
-(`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and, for
-`make model`, Debian's rumur.
+(`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and, for
+`make model`, Debian's rumur. Where `signoff` cannot serve the design, the item stays open in
+signoff/pending with a reason that starts with `tool:` (the mutant check's set-aside analysis, which
+does not always finish on this design).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: `signoff` lock, design, bench and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check; the own checks and their self-tests |
+| `make test` | the test command that CI runs: `signoff` lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check; the own checks and their self-tests |
 | `make place` | synthesis, floorplan, scan insertion and placement (stages rerun when their inputs' content changes) |
+| `make final` | the rest of the flow: clock tree with the link_clk trunk, global and detailed routing, antennas, fill and GDS |
+| `make views` | the hand-off views in build/views: GDS, abstract LEF, netlists, SPEF and Liberty per corner (one session each), SDC of both modes |
+| `make signoff` | `make final` and `make views`, the whole `signoff run`, and the own scripts on the final layout (clock report per corner, scan shift, four-state reset, utilization, TopMetal2); verdicts in build/signoff/own_checks.txt |
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-Results go to `build/`, which is best made a link to a folder outside the checkout.
+Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. Results go to `build/`,
+which is best made a link to a folder outside the checkout.
 
 ## Layout of the repository
 
