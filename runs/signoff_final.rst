@@ -128,11 +128,15 @@ repair had not touched:
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2270.4, 615.72) end=(2270.88, 616.14), layer Metal3 on net phy_tx_data[63]
 
 The router could not read back the flow's wires at off-grid SRAM pins and at ports (65 nets). The script
-now also rips up the wires of every net on an SRAM pin or a port and keeps their guides. That version has not completed a run yet, so the sign-off above is of the layout before any repair on routed parasitics.
+now also rips up the wires of every net on an SRAM pin or a port and keeps their guides. In that second pass, ripping up 3,374 nets left detailed routing with 456,712 violations
+after its first iteration and 453,049 after its second, and it had not ended when this record was
+written. The sign-off above is of the layout before any repair on routed parasitics. The next pass should
+rip up only the nets that the repair changed and route the SRAM-pin nets from their old guides.
 
 DRC
 ---
 
-The drc check of this layout was still running when this record was written (the kit's deck, six
-rule groups in parallel, of which the slowest run on one core each). It stands in signoff/pending as not
-finished, which counts as a failure.
+The drc check of this layout was still running when this record was written, about an hour in, in
+the kit's slowest rule groups, which run on one core each. On the first routed layout (run ``base``) the
+same check passed after 8,400 s, with the SRAMs as black boxes and density not checked. The check stands
+in signoff/pending as not finished on this layout, which counts as a failure.

@@ -23,7 +23,7 @@ routing, antenna, grid, LVS, parasitics and placement checks passed:
    PASS  ir           2 of 2 items passed, 1498 s
 
 Static IR drop read 0.19% on VDD and 0.21% on VSS against the 2% limit, over the TopMetal1 pin shapes with
-ideal supplies, at 89.0 mW of power from the workload run. DRC is reported below.
+ideal supplies, at 89.0 mW of power from the workload run. DRC passed, as reported below.
 
 Failures and their causes
 -------------------------
@@ -101,9 +101,17 @@ This was not changed for the next run.
    OPEN  mutants      1 of 2 items passed, 1929 s
 
 The mutant check read 25 of 30, with the same survivors as in CI, and stands on its ``tool:`` row.
-The kit's DRC deck was still running on this layout after 1 h 50 min (two of its six rule groups), and
-its result is given in runs/signoff_final.rst if it ended. The run's own scripts on this layout were not
-read, since run ``nomerge`` replaced it.
+The kit's DRC deck passed on this layout after 8,400 s, with the SRAMs as black boxes and density not
+checked:
+
+::
+
+   PASS  drc          3 of 3 items passed, 8400 s
+   SIGNOFF FAIL castle_elp (not signed off): 24 passed; failed: rtl, slack, clocks, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The own scripts of ``make signoff`` on this layout: clock report at the slow corner FAIL (link_clk
+insertion 3.394 ns, skew 0.891 ns, mac_clk insertion 3.659 ns), at the fast corner PASS, scan shift on
+the final netlist PASS, four-state reset PASS, utilization 63.2%, TopMetal2 PASS.
 
 Not run on this layout: a repair on routed parasitics. ``rtl``, ``slack``, ``electrical`` and ``clocks``
-failed, and every other check that had finished passed.
+failed, ``mutants`` stands open, and every other check passed, DRC and LVS included.

@@ -37,7 +37,7 @@ directly, with DRC in a run of its own.
 | Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size, run `nomerge` |
 | Line and branch coverage | 90% each | 99.2% and 99.5% | signoff coverage |
 | Mutants caught, all and control | 85% and 70% | 83.3% and 95% (tool row in signoff/pending) | signoff mutants |
-| DRC, LVS | clean | LVS clean; DRC in runs/signoff_final.rst | signoff, run `nomerge` |
+| DRC, LVS | clean | LVS clean on both; DRC clean on run `base` (8,400 s), not finished on run `nomerge` | signoff, runs `base` and `nomerge` |
 
 ## Status
 
@@ -57,6 +57,8 @@ Open (each stands in signoff/pending):
   These need a repair on the routed layout; the scripted ECO (flow/eco.tcl) is written but has not yet
   completed a pass (runs/signoff_final.rst).
 - link_clk insertion (3.136 ns) and skew (0.614 ns), and mac_clk insertion (2.773 ns), at the slow corner.
+- DRC of the final layout: the kit's deck had not finished (it took 8,400 s on the first routed layout,
+  which it passed).
 - Mutants: 25 of 30 in most runs, because the check's set-aside analysis of two idle-SRAM mutants does
   not always finish (a `tool:` row).
 - The locked limits set cells = 64000, twice the requirements' "about 32,000 cells" (row limits_cells).
