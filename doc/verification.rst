@@ -267,18 +267,16 @@ take about 2 s of wall time together, without the build.
      - pass
      -
    * - +test=open_list +seed=9
-     - fail
-     - every frame whose need(n) + 48 exceeds two passes over the list is dropped by the window test (most
-       of the 16 frames). The longest window walk sums two passes and caps at 1024 cycles, and it does not
-       treat a class that is open in every entry as unlimited. This is an RTL fault, and the run stays
-       in as a miss until it is fixed.
+     - pass
+     - failed on an earlier RTL: every frame whose need(n) + 48 exceeded two passes over the list was
+       dropped by the window test, because the longest-window walk did not treat a class open in every
+       entry as unlimited (Castle-ELP design review, I5)
 
-Every run except open_list also passes with seeds 1 to 12. The mutant check was run with the open_list
-run left out, because a run that fails with no mutant stops the check. It catches 25 of the 30 mutants drawn
-over all modules (the bar is 26, so 85%) and 19 of the 20 control mutants (the bar is 14). The result
-depends on the ingress read enable mutant below. The mutant check sets it aside by its rule for unused RAM
-reads only when its proof finishes within the CPU limit, which took 16.2 s of 23 s in one run and did not
-finish in two others. With it set aside the count is 26 of 30.
+Every run also passes with seeds 1 to 12 (the open_list run was not in that sweep). The mutant check
+catches 25 of the 30 mutants drawn over all modules (the bar is 26, so 85%) and 19 of the 20 control
+mutants (the bar is 14). The result depends on the ingress read enable mutant below. The mutant check
+sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
+happened in two of five runs. With it set aside the count is 26 of 30.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -302,12 +300,12 @@ finish in two others. With it set aside the count is 26 of 30.
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open, so it is a power mutant like the first one.
 
-Coverage of all runs except open_list reaches 98.7% of lines (1421 of 1439) and 98.2% of branches (617
-of 628). The open_list run adds the length-one list branch of the lookahead. Of the rest, counter
-saturation, the test_mode select of the reset synchronizers, two defensive state defaults, the
-GCL_LENGTH limit in the gate control (the register already stores it limited) and the NACK_SKIP state
-without a word cannot be reached from the ports. Three branches of the page owner walk in the page
-manager, a commit that arrives while the previous frame's pages are still being walked, are not reached.
+Coverage of all ten runs reaches 99.2% of lines (1,412 of 1,424) and 99.5% of branches (609 of 612),
+after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode select
+of the reset synchronizers, two defensive state defaults, the GCL_LENGTH limit in the gate control (the
+register already stores it limited) and the NACK_SKIP state without a word, none of which the ports can
+reach. Three branches of the page owner walk in the page manager, a commit that arrives while the
+previous frame's pages are still being walked, are not reached.
 
 Limits of the bench
 -------------------
