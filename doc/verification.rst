@@ -272,7 +272,8 @@ take about 2 s of wall time together, without the build.
        dropped by the window test, because the longest-window walk did not treat a class open in every
        entry as unlimited (Castle-ELP design review, I5)
 
-Every run also passes with seeds 1 to 12 (the open_list run was not in that sweep). The mutant check
+The eight other tests passed with seeds 1 to 12 on the RTL before the gate_control fix, and that sweep
+was not repeated after it. The mutant check
 catches 25 of the 30 mutants drawn over all modules (the bar is 26, so 85%) and 19 of the 20 control
 mutants (the bar is 14). The result depends on the ingress read enable mutant below. The mutant check
 sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
