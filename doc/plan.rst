@@ -381,9 +381,18 @@ the core. With 0.851 mm2 of SRAM and an estimated 0.64 mm2 of cells the core is
 
 The first synthesis maps the 4-class RTL to 0.753 mm2 of standard cells, before buffering and scan, which
 would give a core of about 3.03 mm2 (2,200 by 1,375 um). The west and centre columns are set by the macros, so a larger
-core widens the east band and the bands above the SRAM stacks. The flow sizes the core from its own
-synthesis at 53%. SRAMs are
-placed R0 or MX only, with their pin edge
+core widens the east band and the bands above the SRAM stacks.
+
+The outline is pinned in the flow from the netlist frozen at RTL freeze, so that a small netlist change
+does not move the floorplan. That netlist has 1.673 mm2 of cells and SRAMs, which at 53% gives a core of
+3.156 mm2, 2,250.7 by 1,402.4 um at 1.6:1, with its lower corner on the row grid at (10.08, 11.34) um.
+The 10 um margin makes a die of 2,271.3 by 1,427.0 um (3,241,180 um2, against the specification's
+3,280,000 um2 at most):
+
+* DIE_AREA 0 0 2271.255 1427.035
+* CORE_AREA 10.08 11.34 2260.8 1413.72
+
+SRAMs are placed R0 or MX only, with their pin edge
 facing the logic they serve, and stacked as face-to-face pairs around a 110 um logic channel. Only Metal5 is
 free over an SRAM and it runs east-west, so no signal crosses an SRAM north to south, and columns are
 separated by vertical channels of at least 40 um.

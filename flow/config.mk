@@ -42,9 +42,12 @@ export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # FLOORPLAN
-export CORE_UTILIZATION  ?= 53
-export CORE_ASPECT_RATIO  = 0.625
-export CORE_MARGIN        = 10
+# The outline is pinned, derived in the plan (Floorplan) from 53% starting utilization of the frozen
+# netlist, so that a small netlist change does not move the floorplan. scripts/check_floorplan.py holds
+# the start utilization to UTILIZATION_TARGET.
+UTILIZATION_TARGET        = 53
+export DIE_AREA           = 0 0 2271.255 1427.035
+export CORE_AREA          = 10.08 11.34 2260.8 1413.72
 export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/route_layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
@@ -65,16 +68,25 @@ export SRAM_ORIENT_NORTH   = R0
 export EAST_BAND_MIN       = 300
 export CHANNEL_DENSITY     = 40
 
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # TAPS AND POWER GRID
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
-export GPL_TIMING_DRIVEN             = 0
+# Timing-driven placement took the slow-corner slack at global route, before repair, from -2.03 to
+# -0.80 ns and 4% off the wire length (Castle-ELP run records, RC correlation).
+export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/pre_resize.tcl
+# The fitted wire model is within 11% of the extraction on half of the nets, so repair_design keeps
+# 15% of margin on slew and capacitance.
+export SLEW_MARGIN                   = 15
+export CAP_MARGIN                    = 15
 export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
 

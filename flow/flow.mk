@@ -25,7 +25,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_SDC) $(wildcard $(FLOW_ROOT)
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
 
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/pins.tcl flow/pre_resize.tcl \
-  flow/post_global_place_skip_io.tcl flow/post_resize.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
+  flow/post_global_place_skip_io.tcl flow/post_resize.tcl flow/reset_tree.tcl flow/layer_rc.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
 
 FLOW_REPORT_INPUTS = $(FLOW_STAMPS)/place flow/report_place.tcl flow/route_layers.tcl flow/layout_image.py
 
@@ -41,7 +41,7 @@ FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/config.mk flow/layout_image.py
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@cd $(FLOW_ROOT) && hash=$$( { sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)); \
-	  echo "$(CORE_UTILIZATION) $(EXTRA_VERILOG_FILES)"$(if $(strip $(ABC_AREA)$(PLACE_DENSITY)), "$(ABC_AREA) $(PLACE_DENSITY)"); } \
+	  echo "$(CORE_AREA) $(EXTRA_VERILOG_FILES)"$(if $(strip $(ABC_AREA)$(PLACE_DENSITY)), "$(ABC_AREA) $(PLACE_DENSITY)"); } \
 	  | sha256sum | cut -c1-64 ) && \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \

@@ -244,7 +244,7 @@ def check_layout(facts, settings, report, scan_scripts):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = facts["macros"]
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["UTILIZATION_TARGET"])
 
     # Utilization
     if "start_area" in facts:
@@ -405,7 +405,7 @@ def synthetic_facts(settings):
     die = [0.0, 0.0, core[2] + 10.0, core[3] + 10.0]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)
-    cell_area = core_area * float(settings["CORE_UTILIZATION"]) / 100.0 - macro_area
+    cell_area = core_area * float(settings["UTILIZATION_TARGET"]) / 100.0 - macro_area
     pins = []
     for prefix, side in SIDES:
         x, y = {"west": (0.0, 1000.0), "east": (die[2] - 0.5, 600.0), "north": (1900.0, die[3] - 0.5),

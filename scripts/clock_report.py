@@ -37,7 +37,7 @@ def corner_libraries(corner, macros):
     missing = [str(path) for path in libraries if not path.is_file()]
     if missing:
         raise RuntimeError("missing Liberty: " + ", ".join(missing))
-    return libraries, platform / "setRC.tcl"
+    return libraries, ROOT / "flow" / "layer_rc.tcl"
 
 
 def measure(corner, odb, sdc, spef, work, threads):
@@ -46,7 +46,9 @@ def measure(corner, odb, sdc, spef, work, threads):
     environment = dict(os.environ,
                        CLOCK_REPORT_LIBS=" ".join(str(path) for path in libraries),
                        CLOCK_REPORT_ODB=str(odb), CLOCK_REPORT_SDC=str(sdc),
-                       CLOCK_REPORT_SPEF=str(spef) if spef else "", CLOCK_REPORT_RC=str(rc))
+                       CLOCK_REPORT_SPEF=str(spef) if spef else "", CLOCK_REPORT_RC=str(rc),
+                       LAYER_RC_CORNER=corner)
+    environment.pop("CORNERS", None)
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SESSION)]
     session = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True,
                              timeout=TIMEOUT_S)

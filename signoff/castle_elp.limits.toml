@@ -90,3 +90,9 @@ max = 1.0
 [[goal]]
 figure = "bench_nack_replay_ns"
 max = 331.4
+
+# OUTLINE
+# The 1.6:1 outline at 53% starting utilization of the frozen netlist and its nine SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 3280000
