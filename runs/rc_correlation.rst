@@ -112,3 +112,38 @@ the same values when it runs on a database without extraction.
 
 Not done: the fit comes from one layout, and a layout with other congestion can have other coupling.
 The next routed run is compared again in its own record.
+
+Timing-driven placement
+-----------------------
+
+GPL_TIMING_DRIVEN was 0 since the first placement, with no run behind it. With the fitted wire model
+we placed the same floorplan twice (runs ``rc0`` and ``rc1``, commit 40309fb less the reset trees) and
+routed each placement globally with ideal clocks and no repair, to compare the placements alone.
+
+.. list-table:: Global route of the placed design, slow corner, no repair
+   :header-rows: 1
+
+   * - Run
+     - GPL_TIMING_DRIVEN
+     - WNS (ns)
+     - TNS (ns)
+     - Wire usage
+     - Overflow
+     - Global placement time
+   * - rc0
+     - 0
+     - -2.03
+     - -82.9
+     - 439,257
+     - 0
+     - 2 min 49 s
+   * - rc1
+     - 1
+     - -0.80
+     - -3.0
+     - 421,157
+     - 0
+     - 5 min 23 s
+
+Timing-driven placement is on from here. Both runs' worst paths were recovery paths of the reset
+nets, which the reset trees now build before repair.

@@ -18,3 +18,5 @@ base,final (first whole sign-off),,1979871,63,-9.170,-127.4,-0.696,0,,signoff_fi
 nomerge,cts (trunk; mac and rev roots at their pins),,,,0.014,0.0,0.100,,,signoff_final.rst
 nomerge,grt (repair at global route),,,,0.008,0.0,0.100,0,,signoff_final.rst
 nomerge,final (sign-off),50958,2022008,64,-1.994,-39.1,0.033,0,,signoff_final.rst
+rc0,grt (no repair; fitted RC; placement not timing-driven),,1890827,60,-2.030,-82.9,,0,,rc_correlation.rst
+rc1,grt (no repair; fitted RC; timing-driven placement),,1888149,60,-0.800,-3.0,,0,,rc_correlation.rst
