@@ -3,3 +3,8 @@ set scan_stitch $::env(FLOW_DIR)/scan_stitch.tcl
 if { [file exists $scan_stitch] } {
   source $scan_stitch
 }
+
+# RESET TREES
+# Timing-driven global placement buffers the reset nets itself, so the trees are built here, on the
+# positions of the first placement.
+source $::env(FLOW_DIR)/reset_tree.tcl

@@ -2,6 +2,3 @@
 # repair_design leaves a net under case analysis unbuffered, and scan_en and test_mode each reach
 # thousands of pins, so their case analysis is lifted until the repair has buffered them.
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# RESET TREES
-source $::env(FLOW_DIR)/reset_tree.tcl

@@ -5,8 +5,8 @@
 # eight (the Liberty fanout limit), each group is driven by a buffer at its centroid, and the buffers
 # are grouped again level by level up to the synchronizer. repair_design and repair_timing then size
 # the tree with the rest of the design.
-set reset_tree_min_sinks 64
-set reset_tree_group 8
+set ::reset_tree_min_sinks 64
+set ::reset_tree_group 8
 
 proc reset_tree_split {points} {
   if {[llength $points] <= $::reset_tree_group} {
@@ -58,7 +58,7 @@ foreach net [get_nets *] {
       lappend sinks [list $pin $x $y]
     }
   }
-  if {[llength $sinks] >= $reset_tree_min_sinks} {
+  if {[llength $sinks] >= $::reset_tree_min_sinks} {
     lappend reset_nets [list $net $sinks]
   }
 }
@@ -69,7 +69,7 @@ foreach entry $reset_nets {
   set driven [llength $sinks]
   set level 0
   set points [reset_tree_level $net $sinks sg13g2_buf_4 $level]
-  while {[llength $points] > $reset_tree_group} {
+  while {[llength $points] > $::reset_tree_group} {
     incr level
     set points [reset_tree_level $net $points sg13g2_buf_8 $level]
   }
