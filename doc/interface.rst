@@ -214,6 +214,60 @@ Clocks and modes
 Hold uncertainty is 0.05 ns for every clock. In func mode test_mode and scan_en are 0. In shift mode both
 are 1, every domain is clocked by scan_clk and every clock gate is open. Capture is not a timed mode.
 
+Idle regions
+~~~~~~~~~~~~
+
+The link_clk logic is split into an always-on group and four regions, each behind its own clock gate
+(ingress, build, sched and reverse). The sched region runs whenever the link is out of reset. The other
+three stop when they have no work, so that in video-only operation only the sched region and the always-on
+group are clocked, as the camera's thermal budget requires.
+
+We count from the last activity at the ports, which is the latest of these events: a rising edge of
+mac_clk with mac_rx_tvalid or mac_tx_tvalid at 1, a rising edge of rev_clk that samples rc_valid at 1, the
+link_clk cycle of word 15 of an Ethernet container on phy_tx_data, and any cycle with a reset pin low.
+Video transfers and idle or video containers are not activity. When every Ethernet container has been
+acknowledged, no frame is held in the ingress buffer and no downstream frame waits, each region gives its
+last clock pulse within the bound below, counted in link_clk cycles after the last activity, and stays
+stopped until the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Region
+     - Clock stops within
+     - SRAM macros and enable pins
+     - Pulses after a restart before an SRAM enable
+   * - ingress
+     - 40 cycles
+     - u_ingress.g_buffer[0..3].u_sram.u_macro, B_MEN and B_REN (men_b, ren_b)
+     - 2
+   * - build
+     - 20 cycles
+     - u_transmit.u_replay.g_macro[0..3].u_sram.u_macro, A_MEN, A_WEN and A_REN (macro_men, macro_wen,
+       macro_ren)
+     - 2
+   * - reverse
+     - 26 cycles
+     - u_reverse.u_reverse_path.u_reorder_sram.u_macro, A_MEN, A_WEN and A_REN (sram_men, sram_wen,
+       sram_ren)
+     - 1
+
+The ingress bound is set by a 1536-byte frame that is dropped on the link side, whose 24 pages are freed
+one per cycle. The build bound is set by the ACK that empties the replay window, and the reverse bound by a
+downstream container or configuration write that ends the reverse traffic. The ingress region is enabled
+whenever the build region is, so it never stops before it.
+
+While a region's clock is stopped, every enable pin of its SRAMs is 0. Port A of the ingress SRAMs is
+clocked by mac_clk, which has no gate, and its A_MEN and A_WEN (men_a, wen_a) are 0 from the ingress bound
+on as well.
+
+A region wakes before its next work. After its clock has stopped for at least one cycle, a region gets
+the number of pulses in the last column before any of its SRAMs is enabled. The reverse region is woken by
+the not-empty flag of the reverse data FIFO, which the region also reads, so its first entry can be taken at
+the first pulse and the reorder SRAM enabled at the second. The entry waits in the FIFO until then, so no
+word is lost.
+
 Resets
 ------
 

@@ -108,7 +108,10 @@ Runs
        always valid, downstream frames, NACKs in the window one or two at a time. Prints the figures.
    * - +test=video +seed=2
      - Video with random vid_tvalid gaps, a period with phy_link_up = 0 in which only idle containers may
-       leave and the buffer must fill to 28 words, then video under Ethernet. Then NACKs with gaps between
+       leave and the buffer must fill to 28 words, then video under Ethernet. Then, with video alone, the
+       regions are given time to stop before each of these: a 1536-byte frame with tuser set, which must be
+       counted in frames_dropped_mac, an Ethernet frame and a downstream frame, which must be delivered, and
+       the ACK of the Ethernet frame. Then NACKs with gaps between
        their two words while only video flows, and two downstream cases with nothing sent after them. In
        the first, the last container of a two-container frame is held back, so rev_ack must name it with
        rev_nack at 0 until it is sent. In the second, a one-container frame is held back behind a complete
@@ -277,7 +280,11 @@ was not repeated after it. The mutant check
 catches 25 of the 30 mutants drawn over all modules (the bar is 26, so 85%) and 19 of the 20 control
 mutants (the bar is 14). The result depends on the ingress read enable mutant below. The mutant check
 sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
-happened in two of five runs. With it set aside the count is 26 of 30.
+happened in two of five runs. With it set aside the count is 26 of 30. In the sign-off run of lock,
+design, bench, coverage and mutants on the testbench with the idle-region step of the video run, the
+analysis set nothing aside, and the counts were 25 of 30 and 19 of 20 with the same survivors. The
+first, second and fifth survivors below change only what the idle-region probe sees (see Idle regions),
+so no run of the testbench can catch them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -301,12 +308,69 @@ happened in two of five runs. With it set aside the count is 26 of 30.
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open, so it is a power mutant like the first one.
 
-Coverage of all ten runs reaches 99.2% of lines (1,412 of 1,424) and 99.5% of branches (609 of 612),
-after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode select
+Coverage of all ten runs reaches 99.2% of lines (1,412 of 1,424) and 99.3% of branches (608 of 612) in
+that run, after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode select
 of the reset synchronizers, two defensive state defaults, the GCL_LENGTH limit in the gate control (the
 register already stores it limited) and the NACK_SKIP state without a word, none of which the ports can
 reach. Three branches of the page owner walk in the page manager, a commit that arrives while the
-previous frame's pages are still being walked, are not reached.
+previous frame's pages are still being walked, are not reached. Nor is a second gap cycle between the two
+words of a NACK (the NACK_WAIT state of rev_rx with rc_valid at 0), which the NACKs with gaps in the video
+run reach only for some random sequences. The idle-region step before them changed that sequence, and the
+branch, which the earlier runs reached, was not reached in that run.
+
+Idle regions
+------------
+
+The testbench does not check the stop bounds, the SRAM enables or the wake rule of the specification
+(Castle-ELP interface specification, Idle regions). No port shows a region's clock or an SRAM pin, and the
+sign-off's design check fails a testbench that reaches inside the design, a bind to the SRAM macro models
+included (item bench/inside). The video run only makes the regions stop and checks at the ports that the
+traffic after each stop is handled.
+
+We measured the rule instead with a probe bound to each of the 13 SRAM macro ports, which reads the
+region's gated clock at the macro's clock pin and its enable pins. The probe runs the same ten scenarios
+and stays outside the repository for the reason above, so these figures cannot be repeated from it. On the
+RTL as it stands, seeds 1 to 60 of all nine tests (540 runs) passed with the bounds of the specification.
+
+.. list-table:: Idle regions on the RTL, 540 probe runs
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Region
+     - Most cycles from the last activity to the last pulse
+     - Bound
+     - Fewest pulses after a restart before an SRAM enable
+   * - ingress
+     - 36 (1536-byte frame dropped)
+     - 40
+     - 4
+   * - build
+     - 18 (ACK that empties the window)
+     - 20
+     - 6
+   * - reverse
+     - 23 (end of the reverse stream)
+     - 26
+     - 1
+
+Each probe check failed on a copy of the RTL with one change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Probe check that fails
+   * - wake term of the ingress gate stuck at 1 (surviving mutant)
+     - ingress stop bound, in all ten runs
+   * - enable of replay SRAM 3 stuck at 1 (surviving mutant)
+     - stop bound in eight runs, enable held with the build clock stopped in the resets and crossings runs
+   * - the same, with the SRAM enables left out of the replay buffer's busy term
+     - enable held with the build clock stopped, in all ten runs
+   * - ingress read enable held at 1 outside the builder's requests (surviving mutant)
+     - enable held with the ingress clock stopped, in all ten runs
+   * - ingress enable without the build terms
+     - ingress SRAM enabled at the second pulse after a restart, and the scoreboard
 
 Limits of the bench
 -------------------

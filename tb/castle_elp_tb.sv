@@ -1472,6 +1472,7 @@ module castle_elp_tb;
       error($sformatf("%0d video words never sent", video_queue.size()));
     ack_everything();
     check_quiet_status();
+    regions_idle_during_video();
     nacks_during_video();
     downstream_lost_containers();
     downstream_frame_too_long();
@@ -1483,6 +1484,33 @@ module castle_elp_tb;
   always @(posedge link_clk)
     if (video_queue.size() > 42)
       error($sformatf("%0d video words accepted and not sent", video_queue.size()));
+
+  // Video alone lets the ingress, build and reverse clocks stop. Each wait below is longer than any region
+  // takes to stop, so every frame after it meets stopped regions and must wake them.
+  task automatic regions_idle_during_video();
+    eth_frame frame;
+    video_valid_percent = 100;
+    wait_link_cycles(100);
+
+    // a bad frame of the longest length, whose 24 pages are freed on the link side
+    frame = make_frame(1536, int'($urandom % 8));
+    frame.tuser = 1'b1;
+    offer(frame);
+    wait_mac_idle();
+    wait_link_cycles(100);
+
+    offer(make_frame(random_range(60, 300), int'($urandom % 8)));
+    wait_link_cycles(random_range(100, 400));
+    queue_down_frame(random_range(1, 100));
+    wait_mac_idle();
+    wait_ethernet_drained(20000);
+    wait_egress_drained(20000);
+    ack_everything();
+    wait_link_cycles(100);
+    video_valid_percent = 0;
+    wait_status();
+    check_field("frames_dropped_mac after the bad frame", status[1][31:16], 1);
+  endtask
 
   // NACKs with gaps between their words while the port carries only video. Each replay takes a slot
   // from video, whose words stay in order.
