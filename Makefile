@@ -32,6 +32,8 @@ own-checks: four-state
 	python3 scripts/check_topmetal2.py --self-test
 	python3 scripts/scan_shift.py --self-test
 	python3 scripts/clock_report.py --self-test
+	python3 scripts/idle_regions.py
+	python3 scripts/idle_regions.py --self-test
 
 four-state:
 	python3 scripts/four_state_reset.py

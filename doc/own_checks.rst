@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, so we check them with four short scripts in scripts/. Each prints a table, ends with a line
+its reach, so we check them with five short scripts in scripts/. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
 mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
@@ -26,6 +26,9 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - check_topmetal2.py
      - no TopMetal2 on the block, and TM2.bR wherever TopMetal2 exists
      - the final GDS
+   * - idle_regions.py
+     - idle-region clock stops, SRAM enables while stopped and the wake rule
+     - design.json, the RTL, the testbench, the PDK's cell and SRAM models
 
 Four-state reset simulation
 ---------------------------
@@ -169,6 +172,75 @@ only and must pass. The other adds five TopMetal2 groups, and only the first may
    * - one 30 um strap alone
      - none
 
+Idle regions
+------------
+
+``python3 scripts/idle_regions.py`` builds the testbench with Verilator (``--binary --timing``, at most
+three threads) under the wrapper top idle_regions_top in scripts/idle_regions_probe.sv. The wrapper
+instantiates castle_elp_tb unchanged and reads the design by hierarchical reference, so the testbench
+stays at the ports as the sign-off's design check requires. The RTL comes from design.json and the
+models from the PDK, as in the four-state reset simulation. The C++ is compiled at -O0, because the
+compile takes most of the time and the run lasts well under a second. The check then runs
+``+test=video +seed=2``, whose video-only stretches let the regions stop before a dropped 1536-byte frame,
+an Ethernet frame, a downstream frame and the ACK of the frame.
+
+The stop bounds and wake pulses of the specification (Castle-ELP interface specification, Idle regions)
+are constants at the top of idle_regions_top. The wrapper counts link cycles from the last activity as
+the specification defines it. Every SRAM port of the three regions is watched:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Region
+     - SRAM ports
+     - Enable pins
+   * - ingress
+     - port B of u_ingress.g_buffer[0..3]
+     - B_MEN, B_REN, and A_MEN and A_WEN of port A (mac_clk)
+   * - build
+     - u_transmit.u_replay.g_macro[0..3]
+     - A_MEN, A_WEN, A_REN
+   * - reverse
+     - u_reverse.u_reverse_path.u_reorder_sram
+     - A_MEN, A_WEN, A_REN
+
+The rule holds only while the design is idle, which the wrapper takes from the design's state: unacked 0
+and free pages 64 (as in status word 4), no container in the reorder window, and nothing in the egress
+FIFO or the hold register of mac_tx. The last two terms are needed because a delivered downstream frame
+waits about ten link cycles there before mac_tx_tvalid rises, and the reverse region may run on in that
+time (up to 33 cycles after the last reverse word was seen without them).
+
+At each falling edge of link_clk the wrapper judges every SRAM clock pin:
+
+* A rising edge while idle and more than the bound after the last activity is a late pulse.
+* An enable pin at 1 in a cycle without a rising edge counts as an enable while stopped, and so do A_MEN
+  and A_WEN of ingress port A at 1 while idle and past the ingress bound.
+* After a pin has missed at least one edge, the edges before the first one that samples an enable are
+  counted, and there must be at least the stated number.
+
+The check fails on any late pulse, enable while stopped or early enable. It also fails if a region never
+passed its bound while idle or was never enabled after a restart, because the run would then not have
+tested the rule, and if the testbench does not end with BENCH PASS or the wrapper's lines are missing.
+
+The self-test copies the RTL to build/scripts/idle_regions/self_test and applies, by exact text
+substitution, each of the three mutants that survive the sign-off's mutant check at the ports. A
+substitution that does not match exactly once fails the self-test. The three copies are built in
+parallel with one thread each, and the self-test passes only if the check fails on every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Failure on the video run
+   * - wake term of the ingress gate stuck at 1 (ingress.sv)
+     - ingress late pulses, up to 3,015 cycles after the last activity
+   * - enable of replay SRAM 3 stuck at 1 (replay_buffer.sv)
+     - build and ingress late pulses, build enable while stopped and an early build enable
+   * - ingress read enable held at 1 outside the builder's requests (container_builder.sv, two lines)
+     - ingress enables while stopped and an early ingress enable
+
 What has been run
 -----------------
 
@@ -193,6 +265,10 @@ What has been run
    * - check_topmetal2.py
      - the two self-test layouts only
      - self-test PASS
+   * - idle_regions.py
+     - the RTL of design.json, ``+test=video +seed=2``
+     - PASS, last pulse 36, 16 and 23 cycles after the last activity (ingress, build, reverse), 47 s;
+       self-test PASS, 84 s
 
 The clock report has not yet seen 4_cts.odb or 6_final.odb of our flow, nor a SPEF, and the TopMetal2
 check has not yet seen a GDS of the block. Their verdicts on the block are open until the flow reaches

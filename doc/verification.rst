@@ -321,56 +321,59 @@ branch, which the earlier runs reached, was not reached in that run.
 Idle regions
 ------------
 
-The testbench does not check the stop bounds, the SRAM enables or the wake rule of the specification
-(Castle-ELP interface specification, Idle regions). No port shows a region's clock or an SRAM pin, and the
-sign-off's design check fails a testbench that reaches inside the design, a bind to the SRAM macro models
-included (item bench/inside). The video run only makes the regions stop and checks at the ports that the
-traffic after each stop is handled.
+The stop bounds, the SRAM enables and the wake rule of the specification (Castle-ELP interface
+specification, Idle regions) are checked by the own check scripts/idle_regions.py (Own checks, Idle
+regions). No port shows a region's clock or an SRAM pin, and the sign-off's design check fails a
+testbench that reaches inside the design (item bench/inside), so the testbench itself stays at the ports.
+Its video run makes the regions stop and checks that the traffic after each stop is handled. The own
+check builds the same testbench under a wrapper top that reads the clock and enable pins of the 13 SRAM
+macro ports, and judges the rule on that run.
 
-We measured the rule instead with a probe bound to each of the 13 SRAM macro ports, which reads the
-region's gated clock at the macro's clock pin and its enable pins. The probe runs the same ten scenarios
-and stays outside the repository for the reason above, so these figures cannot be repeated from it. On the
-RTL as it stands, seeds 1 to 60 of all nine tests (540 runs) passed with the bounds of the specification.
-
-.. list-table:: Idle regions on the RTL, 540 probe runs
+.. list-table:: Idle regions on the RTL, own check on +test=video +seed=2
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 24 12 24 24
 
    * - Region
      - Most cycles from the last activity to the last pulse
      - Bound
      - Fewest pulses after a restart before an SRAM enable
+     - Enables while the clock is stopped
    * - ingress
-     - 36 (1536-byte frame dropped)
+     - 36
      - 40
-     - 4
+     - 12 (at least 2)
+     - 0
    * - build
-     - 18 (ACK that empties the window)
+     - 16
      - 20
-     - 6
+     - 6 (at least 2)
+     - 0
    * - reverse
-     - 23 (end of the reverse stream)
+     - 23
      - 26
-     - 1
+     - 2 (at least 1)
+     - 0
 
-Each probe check failed on a copy of the RTL with one change:
+An earlier sweep with a probe bound into the SRAM models, which is not kept, ran seeds 1 to 60 of all
+nine tests (540 runs) within the same bounds. It found at most 36, 18 and 23 cycles and at least 4, 6 and
+1 pulses.
+
+The sign-off's mutant check sees only the ports, so three of its survivors, which change nothing but
+these pins and the region clocks, cannot be caught there. The self-test of the own check applies each of
+them to a copy of the RTL, and the check fails on every one:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 55
 
-   * - Change
-     - Probe check that fails
-   * - wake term of the ingress gate stuck at 1 (surviving mutant)
-     - ingress stop bound, in all ten runs
-   * - enable of replay SRAM 3 stuck at 1 (surviving mutant)
-     - stop bound in eight runs, enable held with the build clock stopped in the resets and crossings runs
-   * - the same, with the SRAM enables left out of the replay buffer's busy term
-     - enable held with the build clock stopped, in all ten runs
-   * - ingress read enable held at 1 outside the builder's requests (surviving mutant)
-     - enable held with the ingress clock stopped, in all ten runs
-   * - ingress enable without the build terms
-     - ingress SRAM enabled at the second pulse after a restart, and the scoreboard
+   * - Surviving mutant
+     - Own check on the video run
+   * - wake term of the ingress gate stuck at 1
+     - the ingress clock runs on, up to 3,015 cycles after the last activity
+   * - enable of replay SRAM 3 stuck at 1
+     - the build and ingress clocks run on, and the enable is high while the build clock is stopped
+   * - ingress read enable held at 1 outside the builder's requests
+     - the ingress SRAM enables are high while the ingress clock is stopped
 
 Limits of the bench
 -------------------

@@ -102,6 +102,7 @@ signoff: final
 	$(call signoff_step,scan_shift,python3 scripts/scan_shift.py --netlist $(VIEWS_DIR)/castle_elp.v \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --work $(SIGNOFF_OWN)/scan_shift)
 	$(call signoff_step,four_state_reset,python3 scripts/four_state_reset.py --work $(SIGNOFF_OWN)/four_state)
+	$(call signoff_step,idle_regions,python3 scripts/idle_regions.py --work $(SIGNOFF_OWN)/idle_regions)
 	$(call signoff_step,utilization,UTILIZATION_ODB=$(VIEWS_ODB) $(VIEWS_OPENROAD) flow/utilization.tcl)
 	$(call signoff_step,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds \
 	  --work $(SIGNOFF_OWN)/topmetal2)
