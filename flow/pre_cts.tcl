@@ -109,8 +109,12 @@ set region_net(always_on) [[$branch findITerm X] getNet]
 set tap(always_on) $tap($first_region)
 
 # TRUNK BUFFERS
-# A buffer sits at each tap, with repeaters where two taps lie more than 450 um apart. Each buffer
-# takes over every trunk load at or west of its own position.
+# Repeaters split the trunk from the root to the westmost tap into equal stages of at most 900 um,
+# and each takes over every trunk load at or west of its own position, so the taps hang on the wire
+# between them. A buffer at every tap and 450 um stages suited the platform's wire model, which gives
+# Metal4 five times its extracted resistance. On the fitted model they put four stages ahead of the
+# reverse gate for 0.3 ns more insertion.
+set ::repeater_distance 900.0
 set load_tap {}
 foreach region $regions {
   lappend load_tap [list [$gate($region) findITerm CLK] $tap($region)]
@@ -118,18 +122,15 @@ foreach region $regions {
 }
 lappend load_tap [list [$branch findITerm A] $tap($first_region)]
 
+set west_tap [tcl::mathfunc::min {*}[lmap region $regions {set tap($region)}]]
+set steps [expr {int(ceil(($root_x - $west_tap) / $::repeater_distance))}]
 set points {}
-set previous $root_x
-foreach x [lsort -real -decreasing -unique [lmap region $regions {set tap($region)}]] {
-  set steps [expr {int(ceil(($previous - $x) / 450.0))}]
-  for {set step 1} {$step < $steps} {incr step} {
-    lappend points [expr {$previous - ($previous - $x) * $step / $steps}]
-  }
-  lappend points $x
-  set previous $x
+for {set step 1} {$step < $steps} {incr step} {
+  lappend points [expr {$root_x - ($root_x - $west_tap) * $step / $steps}]
 }
 
 set index 0
+set trunk_nets {}
 foreach point $points {
   set loads {}
   foreach entry $load_tap {
@@ -138,8 +139,9 @@ foreach point $points {
       lappend loads [sta::find_pin [pin_name $iterm]]
     }
   }
-  add_buffer -load_pins $loads -location [list $point $trunk_y] -buffer_name clock_trunk_$index \
-    -net_name clk_trunk_$index
+  set trunk_buffer [add_buffer -load_pins $loads -location [list $point $trunk_y] -buffer_name clock_trunk_$index \
+    -net_name clk_trunk_$index]
+  lappend trunk_nets [[$trunk_buffer findITerm X] getNet]
   incr index
 }
 
@@ -150,20 +152,103 @@ foreach iterm [$root_net getITerms] {
     lappend root_loads [sta::find_pin [pin_name $iterm]]
   }
 }
-add_buffer -load_pins $root_loads -location [list [expr {$root_x - 10}] $root_y] -buffer_name clock_root \
-  -net_name clk_root
+set root_buffer [add_buffer -load_pins $root_loads -location [list [expr {$root_x - 10}] $root_y] \
+  -buffer_name clock_root -net_name clk_root]
+lappend trunk_nets [[$root_buffer findITerm X] getNet]
+
+# TRUNK RULE
+# The tree is built without the tree builder's rule, which blocked the channels. The trunk nets,
+# which run in the corridor above the stacks, take double width and spacing on Metal4 and Metal5.
+create_ndr -name clock_trunk -width {Metal4:2* Metal5:2*} -spacing {Metal4:2* Metal5:2*}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+utl::info FLW 907 "Trunk rule on [llength $trunk_nets] nets."
+
+# Loads are halved along the longer side of their box until each part has at most 8 loads and, for
+# registers, spans at most the given distance.
+proc split_loads {loads span} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= 8 && max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_loads [lrange $sorted $half end] $span]]
+}
+
+# BRANCH TREE LEVELS
+# The tree builder's H-tree halves a region at every level, so a branch of 700 registers came out
+# 6 buffers deep and took 1.1 ns from its head. Each branch here gets levels of up to 8 loads
+# instead: the registers are grouped by halving until each group spans at most 60 um, and each
+# level's buffers are grouped again until the head drives at most the given number.
+proc build_tree {net name top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [pin_name $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set level 0
+  while {[llength $loads] > $top} {
+    set next {}
+    foreach part [split_loads $loads [expr {$level == 0 ? 60 : 1e9}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $part {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / [llength $part]}]
+      set y [expr {$sum_y / [llength $part]}]
+      set buffer [insert_buffer -load_pins [lmap load $part {sta::find_pin [lindex $load 0]}] \
+        -buffer_cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}] -location [list $x $y] \
+        -buffer_name clock_${name}_level$level -net_name clk_${name}_level$level]
+      lappend next [list "[get_full_name $buffer]/A" $x $y]
+    }
+    set loads $next
+    incr level
+  }
+  return $level
+}
 
 # BRANCHES
 # One tree over a region that spans the die came out 2 ns deep and 0.8 ns wide. Each region is
-# therefore split by a grid of 6 x 3 cells over the core, and each cell with its own sinks gets a
-# branch from the region root, repeated every 450 um, and a tree of its own. A cell with fewer than
-# 16 sinks joins the nearest other one, as do the smallest while the root would drive more than 8.
+# therefore split into cells of 6 columns and 4 rows, and each cell with its own sinks gets a branch
+# from the region root, repeated every 900 um, and a tree of its own. The rows follow the floorplan
+# (the back gap of the west stack, the top of the stacks and the middle of the band above them), so
+# that no branch holds both sides of an SRAM. A cell with fewer than 16 sinks joins the nearest other
+# one in its own row where there is one, as do the smallest while the root would drive more than 8.
 # The SRAM clock pins of a region take a branch of their own with no tree levels, to be delayed after
 # the tree to just ahead of the registers at their pins.
 set columns 6
-set rows 3
 set cell_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set cell_height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+set west_stack {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_ingress/* [$inst getName]]} {
+    lappend west_stack [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set west_stack [lsort -integer -index 0 $west_stack]
+set back_gap [expr {([lindex $west_stack 1 1] + [lindex $west_stack 2 0]) / 2}]
+set row_cuts [list $back_gap $stack_top [expr {($stack_top + [$core yMax]) / 2}]]
+proc branch_row {y cuts} {
+  set row 0
+  foreach cut $cuts {
+    if {$y >= $cut} {
+      incr row
+    }
+  }
+  return $row
+}
 set ::clock_tree_nets {}
 array unset ::clock_branch_sinks
 array unset ::clock_branch_input
@@ -182,7 +267,7 @@ foreach region [concat $regions always_on] {
     }
     lassign [$inst getLocation] x y
     set column [expr {min($columns - 1, int(($x - [$core xMin]) / $cell_width))}]
-    set row [expr {min($rows - 1, int(($y - [$core yMin]) / $cell_height))}]
+    set row [branch_row $y $row_cuts]
     lappend cell_pins($column,$row) $iterm
   }
 
@@ -211,6 +296,9 @@ foreach region [concat $regions always_on] {
     foreach other [array names cell_pins] {
       lassign $centre($other) other_x other_y
       set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {[lindex [split $other ,] 1] != [lindex [split $key ,] 1]} {
+        set distance [expr {$distance + 1e6}]
+      }
       if {$other ne $key && $distance < $best} {
         set best $distance
         set nearest $other
@@ -243,12 +331,12 @@ foreach region [concat $regions always_on] {
     set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
     set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
     set head [add_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_$name -net_name clk_$name]
-    lappend ::clock_tree_nets [[[$head findITerm X] getNet] getName]
+    set levels [build_tree [[$head findITerm X] getNet] $name 8]
     set ::clock_branch_sinks($name) [lmap iterm $iterms {pin_name $iterm}]
 
     # Repeaters are added from the branch end back to the region root, along x first.
     set length [expr {abs($x - $tap($region)) + abs($y - $trunk_y)}]
-    set steps [expr {int(ceil($length / 450.0))}]
+    set steps [expr {int(ceil($length / $::repeater_distance))}]
     for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
       set along [expr {$length * $step / $steps}]
       set span_x [expr {abs($x - $tap($region))}]
@@ -262,7 +350,7 @@ foreach region [concat $regions always_on] {
     }
     set ::clock_branch_input($name) [pin_name [$head findITerm A]]
     set ::clock_branch_region($name) $region
-    utl::info FLW 903 "Branch $name with [llength $iterms] sinks and [expr {$steps - 1}] repeaters."
+    utl::info FLW 903 "Branch $name with [llength $iterms] sinks, $levels levels and [expr {$steps - 1}] repeaters."
   }
 }
 
@@ -291,19 +379,42 @@ foreach port {mac_clk rev_clk} {
   set name [string map {_clk {}} $port]
   set buffer [add_buffer -load_pins $loads -location [list [expr {$x + ($x < $root_x / 2 ? 10 : -10)}] $y] \
     -buffer_name clock_${name}_root -net_name clk_${name}_root]
-  lappend ::clock_tree_nets [[[$buffer findITerm X] getNet] getName]
+  set root_net [[$buffer findITerm X] getNet]
+  if {$port eq "rev_clk"} {
+    lappend ::clock_tree_nets [$root_net getName]
+    continue
+  }
+
+  # The mac_clk registers get the same levels as a link branch. Its SRAM clock pins keep one
+  # buffer of their own on the root, which puts them ahead of the registers at their pins.
+  set levels [build_tree $root_net mac 7]
+  utl::info FLW 908 "mac_clk tree with $levels levels."
+  set sram_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [[$iterm getInst] getLocation] sram_x sram_y
+      set sum_x [expr {$sum_x + $sram_x}]
+      set sum_y [expr {$sum_y + $sram_y}]
+      lappend sram_pins [sta::find_pin [pin_name $iterm]]
+    }
+  }
+  if {[llength $sram_pins] > 0} {
+    add_buffer -load_pins $sram_pins -location [list [expr {$sum_x / [llength $sram_pins] / double($dbu)}] \
+      [expr {$sum_y / [llength $sram_pins] / double($dbu)}]] -buffer_name clock_mac_sram -net_name clk_mac_sram
+  }
 }
 
 detailed_placement
 
-# BRANCH TREES
-# Only the branch nets and the other clocks' roots get a tree, so the trunk and the branches stay as
-# placed.
+# REV_CLK TREE
+# Only the rev_clk root is left to the tree builder, so the link_clk and mac_clk trees stay as built.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]]
 
 # BALANCE AFTER THE TREE
-# The tree builder does not balance one branch net against another, so the post-tree hook calls this
-# once the clocks are propagated. Delay cells go in front of each branch until the middle of its
+# The branches are built without regard to one another, so the post-tree hook calls this once the
+# clocks are propagated. Delay cells go in front of each branch until the middle of its
 # register arrivals meets that of the latest branch before balancing. The SRAM branches aim 0.25 ns
 # ahead of it, inside the 0.5 ns lead planned for them, and each enable register is delayed to its
 # region's mean. The delays of the cells are nominal, so the arrivals are measured again each round.
@@ -338,6 +449,11 @@ proc balance_link_clock {} {
         if {![string match *_sram $name]} {
           set target [expr {max($target, $middle($name))}]
         }
+      }
+      foreach name [lsort [array names middle]] {
+        set input [get_property [sta::find_pin $::clock_branch_input($name)] arrival_max_rise]
+        utl::info FLW 905 [format "Branch %s: input %.3f ns, middle %.3f ns, %d sinks." $name $input \
+          $middle($name) [llength $::clock_branch_sinks($name)]]
       }
     }
 

@@ -20,8 +20,10 @@ TARGETS = {
     "link_gated_share_pct": 85.0,
     "mac_insertion_ns": 2.7,
     "mac_skew_ns": 0.5,
+    "enable_setup_slack_ns": 0.0,
+    "enable_hold_slack_ns": 0.0,
 }
-AT_LEAST = {"link_gated_share_pct"}
+AT_LEAST = {"link_gated_share_pct", "enable_setup_slack_ns", "enable_hold_slack_ns"}
 
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
@@ -74,6 +76,7 @@ def spread(values):
 
 def summarize(lines):
     taps = {}
+    enables = {}
     flops = {}
     srams = []
     mac = []
@@ -83,6 +86,8 @@ def summarize(lines):
             parasitics = " ".join(fields[2:])
         elif fields[1] == "tap":
             taps[fields[2]] = float(fields[3])
+        elif fields[1] == "enable":
+            enables[fields[2]] = (float(fields[3]), float(fields[4]))
         elif fields[1] == "sink":
             clock, kind, key, arrival, pin = fields[2], fields[3], fields[4], float(fields[5]), fields[6]
             if kind == "sram":
@@ -102,8 +107,11 @@ def summarize(lines):
     if mac:
         figures["mac_insertion_ns"] = max(mac)
         figures["mac_skew_ns"] = max(mac) - min(mac)
-    return {"taps": taps, "regions": regions, "srams": srams, "mac": spread(mac) if mac else None,
-            "figures": figures, "parasitics": parasitics}
+    if enables:
+        figures["enable_setup_slack_ns"] = min(setup for setup, _ in enables.values())
+        figures["enable_hold_slack_ns"] = min(hold for _, hold in enables.values())
+    return {"taps": taps, "enables": enables, "regions": regions, "srams": srams,
+            "mac": spread(mac) if mac else None, "figures": figures, "parasitics": parasitics}
 
 
 def judge(corner, summary, targets):
@@ -141,6 +149,10 @@ def show(corner, summary):
         stats = summary["mac"]
         print(f"{'mac_clk':<10} {'-':<40} {'-':>7} {stats['count']:6d} {stats['min']:7.3f} "
               f"{stats['max']:7.3f} {stats['mean']:7.3f} {stats['max'] - stats['min']:7.3f}")
+
+    print(f"\n{'clock gate enable':<48} {'setup ns':>9} {'hold ns':>9}")
+    for key, (setup, hold) in sorted(summary["enables"].items()):
+        print(f"{key.split(':', 1)[1] + '/GATE':<48} {setup:9.3f} {hold:9.3f}")
 
     if summary["srams"]:
         print(f"\n{'SRAM clock pin':<58} {'region':<10} {'arrival ns':>10} {'offset ns':>10}")

@@ -100,4 +100,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE ENABLES
+foreach inst [$block getInsts] {
+  if {[is_clock_gate [[$inst getMaster] getName]]} {
+    set pin [sta::find_pin "[$inst getName]/GATE"]
+    puts "CLOCK_REPORT enable gate:[$inst getName] [get_property $pin slack_max] [get_property $pin slack_min]"
+  }
+}
+
 puts "CLOCK_REPORT end"
