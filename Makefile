@@ -10,6 +10,7 @@ test: ci
 
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 
 PLACED := $(FLOW_RESULTS)/3_place.odb
 

@@ -1,14 +1,7 @@
 set start [clock seconds]
-set variant base
-if {[info exists ::env(FLOW_VARIANT)]} {
-  set variant $::env(FLOW_VARIANT)
-}
-set results build/flow/results/ihp-sg13g2/castle_elp/$variant
-set eco_dir build/eco
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set_thread_count 4
 
 # CORNERS
 define_corners slow fast
@@ -19,48 +12,9 @@ foreach sram $srams {
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
 
-# DESIGN AND CONSTRAINTS
-read_db $results/6_final.odb
+# DESIGN
+read_db $::env(ECO_SOURCE_ODB)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/castle_elp_func.sdc
-source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# EXTRACTION
-# setRC.tcl leaves the estimate's 2 ohm vias in the database, where OpenRCX takes cut resistance
-# from, so the technology LEF's values are put back before each extraction. The slow and fast
-# corners scale the nominal capacitance by 1.12 and 0.88, as the flow's timing views do.
-proc read_extraction {stage} {
-  set tech [ord::get_db_tech]
-  set layer ""
-  set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-      set layer [$tech findLayer $name]
-    } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-      $layer setResistance $ohms
-      set layer ""
-    }
-  }
-  close $lef
-
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  set typical $::eco_dir/${stage}_typ.spef
-  write_spef $typical
-  set file [open $typical]
-  set text [read $file]
-  close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled
-    set file [open $::eco_dir/${stage}_$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $::eco_dir/${stage}_$corner.spef
-  }
-}
-
-define_process_corner -ext_model_index 0 X
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -77,26 +31,26 @@ proc report_corners {stage} {
  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
-# Pins with their cell, master and location, to find the nets that need new wires.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list {} [$bterm getName]]
   }
   return [lsort $pins]
 }
 
-# BEFORE
-read_extraction before
-report_corners before
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
 
-# NETLIST SNAPSHOT
+# SNAPSHOT
 remove_fillers
-set masters [dict create]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -105,24 +59,52 @@ foreach net [$block getNets] {
   }
 }
 
-# REPAIR
-set ::env(FLOW_DIR) flow
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source flow/grt_layers.tcl
+# GLOBAL ROUTES
+# This session drops every detailed wire and routes the design globally from scratch, so that a
+# changed net is estimated along a route that goes round the SRAMs. Routes rebuilt from the detailed
+# wires stop repair_design with RSZ-0074 where Metal2 jogs to an SRAM pin, and placement estimates
+# cross the SRAMs.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+grt::clear_route_guides
+source $::env(FLOW_DIR)/grt_layers.tcl
+global_route -congestion_iterations 30 -allow_congestion
+
+# PARASITICS AND CONSTRAINTS
+# The SPEF comes from an extraction in a session of its own. OpenRCX rewrites each net's wire as one
+# ordered path, and the detailed router reads a path that turns on one layer as a diagonal wire
+# (DRT-1010). It is read after the global route, which would otherwise replace it on every net, and
+# ahead of the constraints, whose port budgets are taken from the clock arrival as in sign-off. Nets
+# that the repair changes are then estimated on their global routes.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/castle_elp_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+report_corners before
+est::set_parasitics_src global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+global_route -end_incremental
 report_corners repaired
+report_parasitic_annotation
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked around the placer.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -133,55 +115,42 @@ foreach inst $locked {
 }
 check_placement
 
-# WIRES TO REDO
-# The router stops with DRT-1010 (non-orthogonal wire) on the flow's own wires at the off-grid SRAM
-# pins and at the ports, so every net on an SRAM or a port is routed again as well.
-proc at_edge {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
+# CHANGES
+# The routing session applies these to the routed database.
+set file [open $::env(ECO_CHANGES) w]
+set cells_after [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set cells_after $name 1
+  set state [cell_state $inst]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    puts $file [list cell $name {*}$state]
   }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
 }
-
-set destroyed 0
+set nets_after [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] || [at_edge $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  dict set nets_after $name 1
+  set pins [net_pins $net]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    puts $file [list net $name $pins]
   }
 }
-puts "wires destroyed: $destroyed"
-
-# ROUTING
-global_route -end_incremental
-detailed_route -output_drc $eco_dir/6_eco_drc.rpt -verbose 1
-set markers 0
-if {[file exists $eco_dir/6_eco_drc.rpt]} {
-  set file [open $eco_dir/6_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    puts $file [list removed_cell $name]
+  }
 }
-puts "DRC violations after detailed_route: $markers"
+foreach name [dict keys $pins_before] {
+  if {![dict exists $nets_after $name]} {
+    puts $file [list removed_net $name]
+  }
+}
+puts $file [list cells [dict size $cells_after]]
+close $file
 
-# FILL AND SUPPLIES
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-write_db $eco_dir/6_eco.odb
-write_sdc $eco_dir/6_eco.sdc
-
-# AFTER
-read_extraction after
-report_corners after
+write_sdc $::env(ECO_SDC_OUT)
 puts "run time: [expr {([clock seconds] - $start) / 60.0}] min"

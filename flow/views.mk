@@ -89,9 +89,26 @@ define signoff_step
 	printf '%-18s %s\n' $(1) "$$verdict" | tee -a $(SIGNOFF_VERDICTS)
 endef
 
-.PHONY: signoff
+# The sign-off layout is the routed one after ECO_ROUNDS rounds of the post-route ECO. Each round
+# estimates the nets that it changes on global routes, which read optimistic, so one round leaves a
+# few of the misses that it repaired.
+ECO_ROUNDS      ?= 2
+SIGNOFF_VARIANT := $(FLOW_VARIANT)_eco$(ECO_ROUNDS)
 
-signoff: final
+.PHONY: signoff signoff-layout eco-rounds
+
+signoff: eco-rounds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-layout \
+	  FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_FLOW=
+
+eco-rounds: final
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  source=$$([ $$round -eq 1 ] && echo $(FLOW_VARIANT) || echo $(FLOW_VARIANT)_eco$$((round - 1))); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco ECO_FLOW= \
+	    ECO_SOURCE=$$source ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
+	done
+
+signoff-layout:
 	@rm -rf $(SIGNOFF_OWN) $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_step,views,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views)
 	$(call signoff_step,signoff_run,signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
