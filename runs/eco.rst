@@ -2,7 +2,7 @@ Post-route ECO
 ==============
 
 flow/eco.tcl repairs a routed database on its extraction and routes the change incrementally
-(make eco, Castle-ELP integration notes for its inputs). Its first version stopped in detailed routing,
+(make eco, whose inputs and outputs flow/eco.mk lists). Its first version stopped in detailed routing,
 and a second pass that ripped up every net on an SRAM or a port left 456,712 violations. The runs here
 start from a copy of run ``nomerge`` (variant ``eco3src``).
 
