@@ -84,7 +84,8 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-source $platform_dir/setRC.tcl
+set ::env(CORNERS) "slow fast"
+source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 report_corners before
 est::set_parasitics_src global_routing
@@ -92,6 +93,43 @@ global_route -start_incremental
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design leaves a few drivers over their limit on extracted nets, such as a flop that drives an
+# SRAM input across its channel, so each driver that still misses is sized up one step.
+set violators {}
+with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+foreach line [split $report \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend violators $name
+  }
+}
+set upsized {}
+foreach name [lsort -unique $violators] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  if {[sta::pin_direction $pin] ne "output"} {
+    set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set sta_inst [$pin instance]
+  set inst [sta::sta_to_db_inst $sta_inst]
+  set master [[$inst getMaster] getName]
+  if {$inst in $upsized || ![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    continue
+  }
+  foreach stronger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+    if {[llength [get_lib_cells -quiet */$family$stronger]] > 0} {
+      puts "upsize [$inst getName] $master to $family$stronger for $name"
+      replace_cell $sta_inst [lindex [get_lib_cells */$family$stronger] 0]
+      lappend upsized $inst
+      break
+    }
+  }
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -end_incremental
