@@ -91,6 +91,92 @@ report_corners before
 est::set_parasitics_src global_routing
 global_route -start_incremental
 
+# CLOCK BRANCHES
+# The tree's delay cells balance the branches on placement estimates. Where the extraction finds a
+# branch's latest sink later than clock_target, its delay cells are swapped for faster ones, one step
+# at a time from the first, until the branch meets the target or has no slower cell left.
+set clock_target 2.5
+set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate|inv|slgcp|lgcp)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {sinks} {
+  set latest 0.0
+  foreach name $sinks {
+    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *clock_delay_* [$inst getName]] || [lsearch $delay_steps $master] < 0} {
+    continue
+  }
+  # The first cell of each chain, whose input comes from outside the chain
+  set input_net [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match *clock_delay_* [$driver getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  while {1} {
+    set loads {}
+    foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match *clock_delay_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    lappend chain [lindex $loads 0]
+  }
+  set sinks [clock_sinks [[[lindex $chain end] findITerm X] getNet]]
+  set latest [latest_arrival $sinks]
+  set before $latest
+  foreach cell $chain {
+    while {$latest > $clock_target} {
+      set step [lsearch $delay_steps [[$cell getMaster] getName]]
+      if {$step < 0 || $step == [llength $delay_steps] - 1} {
+        break
+      }
+      replace_cell [sta::find_instance [$cell getName]] [lindex [get_lib_cells */[lindex $delay_steps $step+1]] 0]
+      set latest [latest_arrival $sinks]
+    }
+  }
+  if {$latest != $before} {
+    puts [format "clock branch after [$inst getName]: latest sink %.3f ns, was %.3f ns" $latest $before]
+  }
+}
+
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 
