@@ -20,3 +20,7 @@ nomerge,grt (repair at global route),,,,0.008,0.0,0.100,0,,signoff_final.rst
 nomerge,final (sign-off),50958,2022008,64,-1.994,-39.1,0.033,0,,signoff_final.rst
 rc0,grt (no repair; fitted RC; placement not timing-driven),,1890827,60,-2.030,-82.9,,0,,rc_correlation.rst
 rc1,grt (no repair; fitted RC; timing-driven placement),,1888149,60,-0.800,-3.0,,0,,rc_correlation.rst
+A,grt (fitted RC; repair at global route),,,,0.260,0.0,0.100,0,,candidates.rst
+A,final (sign-off without ECO),,,,0.304,0.0,-0.047,0,,candidates.rst
+B,grt (reset trees; fanout-8 branch trees),,,,0.320,0.0,0.100,0,,candidates.rst
+B,final (sign-off without ECO),,1973154,63,0.462,0.0,-0.007,0,,candidates.rst
