@@ -88,13 +88,13 @@ set ::env(CORNERS) "slow fast"
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 report_corners before
-est::set_parasitics_src global_routing
-global_route -start_incremental
 
 # CLOCK BRANCHES
 # The tree's delay cells balance the branches on placement estimates. Where the extraction finds a
 # branch's latest sink later than clock_target, its delay cells are swapped for faster ones, one step
-# at a time from the first, until the branch meets the target or has no slower cell left.
+# at a time from the first, until the branch meets the target or has no slower cell left. This runs
+# on the extraction alone, ahead of the incremental global route, which stops on a clock cell resized
+# inside it (EST-0104).
 set clock_target 2.5
 set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
@@ -176,6 +176,10 @@ foreach inst [$block getInsts] {
     puts [format "clock branch after [$inst getName]: latest sink %.3f ns, was %.3f ns" $latest $before]
   }
 }
+
+est::set_parasitics_src global_routing
+global_route -start_incremental
+
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
