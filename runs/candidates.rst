@@ -80,3 +80,76 @@ placement estimates (dlygate4sd2_1, 0.49 ns extracted), a buf_16 at (1297, 586) 
 six loads at (1208, 752) um, each slower than estimated. The post-route ECO now swaps the delay cells
 of a branch whose extracted latest sink is past 2.5 ns; on B's extraction that took the latest sink to
 2.660 ns.
+
+ECO rounds on candidate B
+-------------------------
+
+make eco ran twice on candidate B (variants ``base_eco1`` and ``base_eco2``, 6 threads). Round one
+ran flow/eco.tcl of commit 117d949, which sizes up the drivers that repair_design leaves over their
+limits. Round two ran the committed flow/eco.tcl, which also swaps the delay cells of late clock
+branches (commit 65e9754, moved ahead of the incremental global route in the next commit after it
+stopped with EST-0104). make signoff runs both rounds with the committed script, so a rebuild puts the
+delay-cell swaps into round one.
+
+.. list-table:: Candidate B through the ECO, OpenSTA on each layout's own extraction
+   :header-rows: 1
+
+   * - Figure
+     - B
+     - base_eco1
+     - base_eco2
+   * - Setup, slow / fast (ns)
+     - +0.462 / +2.472
+     - +0.256 / +2.471
+     - +0.256 / +2.594
+   * - Recovery, slow (ns)
+     - met
+     - +0.654
+     - +0.654
+   * - Hold, fast / slow (ns)
+     - -0.007 / +0.270
+     - +0.044 / +0.271
+     - +0.073 / +0.271
+   * - Slew and capacitance misses, slow
+     - 1 and 4
+     - 0 and 0
+     - 0 and 0
+   * - Change
+     -
+     - 31 buffers, 3 mux2 sized up, 11 hold buffers
+     - 5 clock branches' delay cells swapped, 3 buffers
+   * - Router violations at the end
+     -
+     - 0 (route 18 min)
+     - 0
+
+.. list-table:: Final layout base_eco2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff run, every check but drc
+     - Castle-ELP run records, signoff.csv and the summary below
+   * - link_clk insertion and skew, slow (scripts/clock_report.py on the sign-off SPEF)
+     - 2.658 and 0.544 ns (build 2.371 to 2.658, ingress 2.113 to 2.370, reverse 2.186 to 2.335,
+       sched 2.162 to 2.412, always-on 2.220 to 2.373)
+   * - link_clk insertion and skew, fast
+     - 1.300 and 0.379 ns
+   * - mac_clk insertion and skew, slow / fast
+     - 1.300 and 0.272 ns / 0.624 and 0.181 ns
+   * - Gated link_clk flops
+     - 94.3%
+   * - Regional gate enables, worst setup / hold
+     - +2.528 / +2.379 ns slow, +5.309 / +0.935 ns fast
+   * - Utilization (flow/utilization.tcl)
+     - 62.5%
+   * - Scan shift (scripts/scan_shift.py, final netlist)
+     - PASS, 8 chains
+   * - TopMetal2 (scripts/check_topmetal2.py)
+     - PASS
+   * - DRC with the kit's deck
+     - running when this record was written (see signoff/pending)
+
+runs/final_layout.png and runs/final_congestion.png show base_eco2, and runs/regions_candidate_b.png its
+regions. The own scripts ran one by one on base_eco2, not through make signoff, and the views of make
+views were not written for it.
