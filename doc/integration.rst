@@ -92,8 +92,9 @@ Clocks
 * link_clk must run whenever link_rst_n is high, the link being down included, because the PHY port carries
   a container in every slot of 16 cycles.
 * Each clock has its own tree inside the block. The specification's targets are at most 2.7 ns insertion
-  for link_clk and for mac_clk. The measured tap latencies and skews will come from the clock report
-  (planned).
+  for link_clk and for mac_clk. On the final layout (run base_eco2, Castle-ELP run records, routed
+  candidates) the clock report measured at the slow corner link_clk flops from 2.113 to 2.658 ns and mac_clk
+  flops from 1.029 to 1.300 ns after the pin, and at the fast corner 1.300 and 0.624 ns at most.
 
 Resets
 ~~~~~~
@@ -234,6 +235,7 @@ its hold check. The block is timed with sg13g2_buf_4 driving each input and 20 f
   Ethernet pins and the top level has no room for retiming flops, so the chip route from the MAC to the
   west edge must fit its share.
 * The link_clk and rev_clk budgets count from the clock inside the block. When the chip times these paths
-  from its own clock, it must add the block's insertion delay, which the clock report will give (planned).
+  from its own clock, it must add the block's insertion delay, which scripts/clock_report.py gives per
+  corner (2.113 to 2.658 ns for link_clk flops at the slow corner on run base_eco2).
 * The NACK-to-replay latency runs from the reverse channel pins to the PHY pins. Its budget is given in the
   Castle-ELP interface specification, Throughput and latency.
