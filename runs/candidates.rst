@@ -128,8 +128,9 @@ delay-cell swaps into round one.
 
    * - Check
      - Result
-   * - signoff run, every check but drc
-     - Castle-ELP run records, signoff.csv and the summary below
+   * - signoff run, every check but drc (--record, runs/signoff.csv)
+     - SIGNOFF PARTIAL, 28 passed, drc not run; slack, electrical, clocks, lvs, ir (0.09%), power
+       (75.8 mW), mutants (this run's set-aside finished) and coverage all pass
    * - link_clk insertion and skew, slow (scripts/clock_report.py on the sign-off SPEF)
      - 2.658 and 0.544 ns (build 2.371 to 2.658, ingress 2.113 to 2.370, reverse 2.186 to 2.335,
        sched 2.162 to 2.412, always-on 2.220 to 2.373)

@@ -24,3 +24,5 @@ A,grt (fitted RC; repair at global route),,,,0.260,0.0,0.100,0,,candidates.rst
 A,final (sign-off without ECO),,,,0.304,0.0,-0.047,0,,candidates.rst
 B,grt (reset trees; fanout-8 branch trees),,,,0.320,0.0,0.100,0,,candidates.rst
 B,final (sign-off without ECO),,1973154,63,0.462,0.0,-0.007,0,,candidates.rst
+base_eco1,eco round 1 on B,,,,0.256,0.0,0.044,,0,candidates.rst
+base_eco2,eco round 2 on B (final; signoff PARTIAL without drc),,,62.5,0.256,0.0,0.073,,,candidates.rst

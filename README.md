@@ -13,8 +13,9 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 
 The block is **not signed off**. The final layout (candidate B after two rounds of the post-route ECO,
 run `base_eco2`, runs/candidates.rst) meets timing, slew, capacitance, fanout and the clock targets at
-every corner, and `signoff run` passes every check on it except DRC, which had not finished when this
-was written, and mutants, where the check's own analysis decides the verdict (both in signoff/pending).
+every corner. `signoff run` with every check but DRC gave SIGNOFF PARTIAL on it, 28 checks passed
+(runs/signoff.csv). DRC had not finished when this was written, and the mutant check passes or fails by
+whether its own analysis finishes (both in signoff/pending).
 `make signoff` rebuilds the block from a clean checkout through the ECO rounds and runs the whole
 sign-off; the recorded run was built by `make final` and `make eco` in a copy of the repository and
 judged by `signoff run` with DRC in a run of its own.
@@ -36,8 +37,8 @@ judged by `signoff run` with DRC in a run of its own.
 | link_clk flops behind a regional gate | at least 85% | 94.3% | scripts/clock_report.py, run `base_eco2` |
 | Regional gate enables, setup and hold | met, no exception | +2.528 / +2.379 ns worst (slow) | scripts/clock_report.py, run `base_eco2` |
 | Idle regions: clock stop bound, wake, SRAM enables while stopped | doc/interface.rst, Idle regions | met (36 of 40, 16 of 20, 23 of 26 cycles) | scripts/idle_regions.py, RTL |
-| Static IR drop per rail | at most 2% | see runs/signoff.csv | signoff ir, run `base_eco2` |
-| Power on the workload | none | see runs/signoff.csv (75.7 mW before the ECO) | signoff power, run `base_eco2` |
+| Static IR drop per rail | at most 2% | 0.09% (1.08 mV) | signoff ir, run `base_eco2` |
+| Power on the workload | none | 75.8 mW (clock 31.2 mW) | signoff power, run `base_eco2` |
 | Outline (locked die_area_um2) | at most 3,280,000 um2, 1.6:1 | 3,241,180 um2, 2,250.7 x 1,402.4 um core, pinned | signoff goals, run `base_eco2` |
 | Utilization | 53% at the start | 53.6% at the start, 62.5% final | scripts/check_floorplan.py, flow/utilization.tcl, run `base_eco2` |
 | Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size |
