@@ -88,7 +88,8 @@ does not always finish on this design); the own check scripts/idle_regions.py st
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. Results go to `build/`,
+Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. `make test` took 25 minutes
+on a clean clone (.ci/run, 8 threads, with other runs on the machine). Results go to `build/`,
 which is best made a link to a folder outside the checkout.
 
 ## Layout of the repository
