@@ -35,6 +35,9 @@ own-checks: four-state
 	python3 scripts/clock_report.py --self-test
 	python3 scripts/idle_regions.py
 	python3 scripts/idle_regions.py --self-test
+	python3 scripts/random_start.py
+	python3 scripts/random_start.py --self-test
+	python3 scripts/check_views.py --self-test
 
 four-state:
 	python3 scripts/four_state_reset.py

@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, so we check them with five short scripts in scripts/. Each prints a table, ends with a line
+its reach, so we check them with seven short scripts in scripts/. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
 mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
@@ -29,6 +29,12 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - idle_regions.py
      - idle-region clock stops, SRAM enables while stopped and the wake rule
      - design.json, the RTL, the testbench, the PDK's cell and SRAM models
+   * - random_start.py
+     - the reset runs of the testbench pass from random start states
+     - design.json, the RTL, the testbench, the PDK's cell and SRAM models
+   * - check_views.py
+     - the abstract's layers and pins, and the timing models' port slacks against the block's
+     - the views of ``make views``, 6_final.odb, the functional SDC
 
 Four-state reset simulation
 ---------------------------
@@ -241,6 +247,98 @@ parallel with one thread each, and the self-test passes only if the check fails 
    * - ingress read enable held at 1 outside the builder's requests (container_builder.sv, two lines)
      - ingress enables while stopped and an early ingress enable
 
+Random start states
+-------------------
+
+``python3 scripts/random_start.py`` builds the testbench once with Verilator (``--binary --timing``, two
+compile threads, C++ at -O0) with ``--x-initial unique`` and ``--x-assign unique``. The RTL comes from
+design.json and the models from the PDK, as in the four-state reset simulation. Every variable without an
+initializer then takes its start value from the plusargs of the run. That covers every flop of the
+design, every word of the SRAM models and the testbench's own uninitialized variables. An X assignment
+draws a new value each time it is taken.
+
+The three runs that apply the resets at the specification's minimum length of 320 ns are each run from
+four start states, twelve runs in all and two at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Resets
+   * - +test=resets +seed=7
+     - each reset alone in mid-traffic, all three together, link with reverse
+   * - +test=crossings +seed=8
+     - link, mac and reverse resets in each cycle of a transfer between clocks
+   * - +test=replay +seed=4
+     - twelve link resets alone after an ACK and a NACK, a reverse reset inside a container
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Start state
+     - Plusargs
+   * - seed1, seed2, seed3
+     - ``+verilator+rand+reset+2 +verilator+seed+N`` with N = 1, 2, 3
+   * - ones
+     - ``+verilator+rand+reset+1``
+
+As in the sign-off's bench check, ``+period_ns`` of link_clk is added last. A run passes when it exits
+with 0 within 120 s, its last line is BENCH PASS and no line holds BENCH FAIL, %Error, %Fatal or
+Assertion failed. Verilator's closing lines ($finish and the simulation report) are left out. The check
+prints one line per run with its first error, and fails if any run fails or the build does not finish.
+Each run's command and output are kept in build/scripts/random_start/rtl.
+
+Every run begins with all three resets held together for the minimum length of 320 ns from time 0, so
+the first reset that meets the random state is a minimum-length reset of all three domains together.
+
+The self-test copies the RTL to build/scripts/random_start/self_test and removes the reset of
+cfg_untagged_pcp in reverse_path_config.sv by exact text substitution, which must match once. Its reset
+value is 0, so a start from zeros hides the lost reset. The clean RTL and the copy are built side by side
+with one compile thread each, and the copy is also run from zeros, for the report only. The self-test
+passes only if the clean RTL passes every run and the copy fails at least one.
+
+.. list-table:: Self-test, lost reset of cfg_untagged_pcp
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Start state
+     - Result
+   * - zeros
+     - every run passes
+   * - seed1, seed3
+     - every run passes (the start value maps untagged frames to class 0)
+   * - seed2
+     - resets and crossings fail (an untagged frame starts in class 1)
+   * - ones
+     - resets and crossings fail (an untagged frame starts in class 3)
+
+Hand-off views
+--------------
+
+``python3 scripts/check_views.py`` reads the views that ``make views`` writes. The abstract LEF must have
+shapes on Metal1 to Metal5 and TopMetal1 only, a pin for every signal port of the netlist, and VDD and VSS
+on TopMetal1 alone.
+
+For each corner the block is timed on 6_final.odb with that corner's SPEF, and the Liberty model of the
+same corner is timed in a one-instance wrapper (flow/port_timing.tcl, one session each, the three
+corners side by side). Both read the functional SDC without its driving cell and as before the tree, so
+every port delay counts from the clock port, as the model's arcs do. The script takes the worst setup
+and hold slack of the paths from each input and to each output. The model is written without derates,
+so it is compared with the block's nominal slacks and must agree within 0.05 ns. Each port must be timed
+in both or in neither. The block's slacks with the SDC's derates are also written, and the largest shift
+that the derates make is printed, because a model's arcs cannot carry the block's own clock-path OCV.
+The reset pins are not compared, since their set_max_delay -ignore_clock_latency has no counterpart in a
+recovery arc, and the script prints that on every run.
+
+The self-test feeds the parsers and the comparison a LEF with a TopMetal2 shape, a missing pin and a
+supply on Metal5, and port tables with a 0.2 ns difference, a missing check, a missing port and an
+unparsed line. The first real run also failed. Its models had been written with the SDC's output load
+of 0.02 pF, which write_timing_model counts into every output arc, so the model's clock-to-output was
+up to 0.10 ns longer than the block's at the slow corner. Since then the models are written without the
+load.
+
 What has been run
 -----------------
 
@@ -269,6 +367,13 @@ What has been run
      - the RTL of design.json, ``+test=video +seed=2``
      - PASS, last pulse 36, 16 and 23 cycles after the last activity (ingress, build, reverse), 47 s;
        self-test PASS, 84 s
+   * - random_start.py
+     - the RTL of design.json, the three reset runs from four start states
+     - PASS, 12 of 12 runs, 58 s; self-test PASS, 103 s
+   * - check_views.py
+     - the views of run base_eco2 (``make views FLOW_VARIANT=b_eco2``, commit of this table)
+     - PASS, largest difference +0.013, +0.015 and +0.016 ns (slow, typical, fast, scan_out[6] setup),
+       derates move a port slack by up to -0.407 ns (slow, rc_data[12] setup), 85 s; self-test PASS
 
 The clock report has not yet seen 4_cts.odb or 6_final.odb of our flow, nor a SPEF, and the TopMetal2
 check has not yet seen a GDS of the block. Their verdicts on the block are open until the flow reaches

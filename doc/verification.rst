@@ -375,6 +375,20 @@ them to a copy of the RTL, and the check fails on every one:
    * - ingress read enable held at 1 outside the builder's requests
      - the ingress SRAM enables are high while the ingress clock is stopped
 
+Random start states
+-------------------
+
+In Verilator the testbench on the RTL starts from zeros. The sign-off's gate-level check starts every run
+on the netlists from three random states and from all ones. The own check scripts/random_start.py (Own
+checks, Random start states) does the same on the RTL for the three runs that apply the resets at the
+specification's minimum length (resets, crossings and replay), with every flop and every SRAM word
+starting from a seeded random value or from ones. All twelve runs pass.
+
+A lost reset of cfg_untagged_pcp, whose reset value is 0, passes every run from zeros. From random starts
+it fails the resets and crossings runs wherever the start value sends untagged frames to another class.
+Every run of the testbench begins with the three resets held together for the minimum length of 320 ns,
+so the first reset that meets the start state is the shortest one allowed.
+
 Limits of the bench
 -------------------
 

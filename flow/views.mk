@@ -62,13 +62,17 @@ $(addprefix views-sdc-,func shift): views-sdc-%: views-spef
 	  $(VIEWS_OPENROAD) flow/write_sdc.tcl > $(VIEWS_DIR)/write_sdc_$*.log)
 
 # Timing models, one session per corner
-# With several corners loaded, the fast model takes the slow corner's clock-to-output.
+# With several corners loaded, the fast model takes the slow corner's clock-to-output. The SDC's
+# driving cell and output load are left out, because write_timing_model counts them into every arc.
+# The derates are left out too, because a model keeps one table per arc and would give the late derate
+# to its early paths. The chip derates the models with its own OCV.
 views-liberty: $(addprefix views-liberty-,$(VIEWS_CORNERS))
 
 $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: views-spef
 	$(call views_stage,views_liberty_$*,$(VIEWS_DIR)/stamps/views_spef constraints/castle_elp_func.sdc \
 	  flow/write_liberty.tcl flow/views.mk,$(VIEWS_DIR)/castle_elp_$*.lib,\
-	  grep -v '^set_driving_cell' constraints/castle_elp_func.sdc > $(VIEWS_DIR)/model_$*.sdc && \
+	  grep -v -e '^set_driving_cell' -e '^set_load' -e '^set_timing_derate' constraints/castle_elp_func.sdc \
+	    > $(VIEWS_DIR)/model_$*.sdc && \
 	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/castle_elp_$*.spef VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
 	  VIEWS_SDC=$(VIEWS_DIR)/model_$*.sdc VIEWS_LIBRARY=castle_elp_$* \
 	  VIEWS_OUTPUT=$(VIEWS_DIR)/castle_elp_$*.lib \
@@ -120,6 +124,9 @@ signoff-layout:
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --work $(SIGNOFF_OWN)/scan_shift)
 	$(call signoff_step,four_state_reset,python3 scripts/four_state_reset.py --work $(SIGNOFF_OWN)/four_state)
 	$(call signoff_step,idle_regions,python3 scripts/idle_regions.py --work $(SIGNOFF_OWN)/idle_regions)
+	$(call signoff_step,views_check,python3 scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) \
+	  --libs "$(VIEWS_LIBS_slow)" "$(VIEWS_LIBS_typ)" "$(VIEWS_LIBS_fast)" --threads $(THREADS) --work $(SIGNOFF_OWN)/views)
+	$(call signoff_step,random_start,python3 scripts/random_start.py --work $(SIGNOFF_OWN)/random_start)
 	$(call signoff_step,utilization,UTILIZATION_ODB=$(VIEWS_ODB) $(VIEWS_OPENROAD) flow/utilization.tcl)
 	$(call signoff_step,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds \
 	  --work $(SIGNOFF_OWN)/topmetal2)

@@ -4,8 +4,8 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# The functional SDC comes without set_driving_cell, because write_timing_model counts the driver of
-# the clock port into every arc. The model includes source latency, so it is set to zero.
+# The SDC comes without driving cell, output load and derates, as views.mk writes it. The model
+# includes source latency, so it is set to zero.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]

@@ -38,6 +38,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# DECKS
+# The main rules run in every sign-off run. The extra rules take over two hours on this die, and a
+# release of over 10,000 cells leaves them out too. They run in a separate drc run of the final layout.
+[decks]
+extra_rules = false
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1327,7 +1327,8 @@ module castle_elp_tb;
     link_rst_n = 1'b0;
     mac_rst_n = 1'b0;
     rev_rst_n = 1'b0;
-    #400.0;
+    // The first reset meets the start state, so it is held for the minimum length alone.
+    #320.0;
     @(posedge link_clk);
     link_rst_n <= 1'b1;
     mac_rst_n <= 1'b1;
