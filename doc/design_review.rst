@@ -4,8 +4,15 @@ Castle-ELP design review
 The architecture plan was reviewed against the requirements before design work, by working concrete cases
 through it. A second review covered the changes that followed. Each fault below was shown with a failing
 case and fixed in the plan, and the fixes are part of the Castle-ELP implementation plan and the interface
-specification. Every testbench run of the sign-off list passes on the RTL at 4 classes, and a case is
-marked "not in the bench yet" where no run contains it. A check marked "not run yet" has not been run at all.
+specification.
+
+The last column names the test or run that covers each finding: a testbench run (its plusargs from
+design.json), a sign-off check, one of our own scripts, a protocol model of ``make model`` or a run record.
+Where nothing covers a finding, or covers only part of it, the column says "no test". Results are given
+only where a run record holds them. All ten testbench runs passed at the RTL freeze (commit b59e150,
+RTL freeze record) and in the sign-off run of base_eco2 (run records, Routed candidates of the closure
+flow), which also recorded the workload figures quoted below. The model results are in the Castle-ELP
+protocol models (Results).
 
 First review
 ------------
@@ -18,15 +25,15 @@ First review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - Video ranked above the first container of a new frame. With video always valid no new frame starts,
        the 4 KB ingress buffer fills in 13.1 us and mac_rx_tready stays low.
      - serious
      - Priority is replay, then any Ethernet container (started frame, else first of an eligible frame),
        then video, then idle. Ethernet needs at most 62% of the slots.
-     - +test=workload +seed=1 with video always valid and 113-byte frames passes, FIGURE
-       ingress_cycles_per_word 1.0 and link_cycles_per_container 16.0
+     - +test=workload +seed=1 (video always valid, 45% of frames 113 bytes). Sign-off run of base_eco2:
+       ingress_cycles_per_word 1.0, link_cycles_per_container 16.
    * - 2
      - Admission counted only a configured replay allowance and the container time. Four NACKs 160 ns apart
        push a 14-container frame 57 ns past its gate close, and the lead to word 0 and a full replay window
@@ -34,16 +41,16 @@ First review
      - serious
      - A frame is eligible only if need(n) fits before the close, with r(n) replays at the minimum NACK
        spacing, and unacked + n is at most 64.
-     - +test=gates +seed=5 and +test=gates +seed=3 with NACK bursts at the minimum spacing pass, make
-       model (slot pipeline model) passes
+     - +test=gates +seed=5 and +test=gates +seed=3 (NACKs 160 ns apart while a frame is on the port,
+       word 0 checked against need(n)), slot_pipeline.m
    * - 3
      - A new container written into the single-port replay SRAM as it is sent still writes words 14 and 15
        when the next slot's replay of a container in the same macro reads words 0 and 1.
      - serious
      - New containers are written in the same pipeline position as replay reads, so each SRAM makes one
        access per cycle.
-     - +test=replay +seed=4, a replay in the same SRAM as the container before it, passes, make model
-       (slot pipeline model) passes
+     - +test=replay +seed=4 (a replay in the same SRAM as the container sent before it, and the row
+       block case), slot_pipeline.m
    * - 4
      - A request and acknowledge handshake delays a back-to-back NACK by 2 rev_clk, 48 ns over the target.
        A toggle alone gives a phantom NACK after a link reset and loses a NACK when rev_rst_n asserts
@@ -51,9 +58,9 @@ First review
      - serious
      - Four-entry Gray-pointer FIFO with no acknowledge, cleared on both sides while either reset is
        asserted. NACKs outside the window are dropped and counted.
-     - +test=replay +seed=4 with back-to-back NACKs and a NACK during link reset passes, as do
-       +test=resets +seed=7 and +test=crossings +seed=8 (a reverse reset in each link cycle after a
-       NACK), make model (message model) passes
+     - +test=replay +seed=4 (back-to-back NACKs, a NACK during a link reset, link resets 0 to 22 cycles
+       after a NACK), +test=crossings +seed=8 (a reverse reset, alone or with the link reset, in each of 8
+       link cycles after a NACK's second word), +test=resets +seed=7, link_messages.m
    * - 5
      - The NACK latency budget had no margin. Counted from the edge that launches the first word, the old
        steps reached exactly 331.4 ns before the output path, and a stopped build region added two wake
@@ -62,15 +69,16 @@ First review
      - Address loaded with the grant, replay queue always on, build region on while any container is
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
-     - +test=workload +seed=1 with NACKs back to back passes, FIGURE nack_replay_ns 323.1 ns. NACKs
-       during video-only traffic are in +test=video +seed=2.
+     - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns. Sign-off run of
+       base_eco2: 323.1 ns. The latency bound is checked in the workload only, so for NACKs during
+       video-only traffic (+test=video +seed=2 checks their replays) it has no test.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
      - serious
      - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
-     - +test=gates +seed=5 and +test=gates +seed=3 with a video-only gate-list entry pass. The clock
-       report on run base puts 94.2% of link_clk flops behind a regional gate (5.8% always-on).
+     - +test=gates +seed=5 and +test=gates +seed=3 (a video-only gate-list entry, lists of 4, 12 and 32
+       entries), scripts/clock_report.py. Run base_eco2: 94.3% of link_clk flops behind a regional gate.
    * - 7
      - A frame that never fits its class window (1,522 bytes in a 1.0 us window) stays at the head of its
        queue. Small frames of the same class take the other pages, the free-page FIFO empties and every
@@ -78,32 +86,34 @@ First review
      - serious
      - Per-class page quota. A frame arriving while its class holds its quota, or too long for its class's
        longest window, is dropped and counted.
-     - +test=gates +seed=5 and +test=gates +seed=3 with a short window and a class the list never opens
-       pass, +test=ingress +seed=6 with quotas passes
+     - +test=gates +seed=5 and +test=gates +seed=3 (a 400-cycle window, a class the list never opens),
+       +test=ingress +seed=6 (quota drops and a class that fills the pool)
    * - 8
      - Enable registers on an undelayed ungated branch sit 0.7 to 0.9 ns ahead of their region's flops,
        which breaks the 0.6 ns skew target.
      - serious
      - Enable registers are clocked from an ungated branch delayed to the region's flop arrival, leaving
        about 4.4 ns of slack on the enable.
-     - clock report on a clock tree and sign-off gating checks at both corners (not run yet)
+     - scripts/clock_report.py (skew over every region with the enable registers) and the sign-off slack
+       check (gating, both corners). Run base_eco2: link_clk skew 0.544 ns slow, enables +2.528 ns setup and
+       +2.379 ns hold slow, slack passes.
    * - 9
      - The centre column of 780 um was narrower than the 784.48 um replay SRAM, and the stated core gave
        51.6% utilization, not 53%.
      - minor
      - Centre column from 820 to 1,605 um, core about 2,122 by 1,326 um, recomputed from the first
        synthesis.
-     - scripts/check_floorplan.py in CI passes on run base
+     - scripts/check_floorplan.py (make test). Run base: 29 items pass (First placement of the full RTL).
    * - 10
      - The always-on group was placed both at the trunk root and at the taps.
      - minor
      - Enable registers beside their gates at the taps, the rest of the always-on group near the root.
-     - placement picture and scripts/check_floorplan.py of run base. The check passes but has no item
-       for the always-on group, and the picture does not mark it, so this fix is not checked yet.
+     - no test. scripts/check_floorplan.py has no item for the always-on group, and run base records
+       its flops at a mean x of about 1,530 um, not near the trunk root (link_clk trunk record).
 
 The link_clk insertion to the far end of the ingress channels, estimated at 2.5 ns against the 2.7 ns
-target, was noted as a risk without a fault. The trunk is planned by hand and measured at the first clock
-tree.
+target, was noted as a risk without a fault. The trunk is planned by hand and measured by
+scripts/clock_report.py. Run base_eco2: 2.658 ns at the slow corner.
 
 Second review
 -------------
@@ -116,46 +126,46 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - S1
      - A gap in vid_tvalid during a video slot leaves the container short of words.
      - serious
      - The video buffer holds two whole containers, and a video slot starts only with 14 words held.
-     - +test=video +seed=2 with random vid_tvalid gaps passes
+     - +test=video +seed=2 (random vid_tvalid gaps, link down with the buffer full)
    * - S2
      - When the ingress pages run out, a frame in reception can be neither finished nor dropped.
      - serious
      - mac_rx discards the frame through tlast and frees the pages it took. The quota is checked when the
        descriptor arrives.
-     - +test=ingress +seed=6 with page exhaustion and Ethernet closed passes
+     - +test=ingress +seed=6 (page exhaustion with ETH_ENABLE at 0)
    * - S3
      - A frame that passes the window drop test can stay ineligible forever, because decisions come only
        every 16 cycles.
      - serious
      - The drop test adds 48 cycles to need(n), which leaves at least one commit point in the window with
        one commit per slot, and the test is repeated at the queue head after every gate-list change.
-     - +test=gates +seed=5 and +test=gates +seed=3 with frames that just fit their window pass, make
-       model (slot pipeline model) passes
+     - +test=gates +seed=5 and +test=gates +seed=3 (frames near the window limit of their class),
+       slot_pipeline.m
    * - S4
      - Without a replay timer one lost NACK stops Ethernet.
      - serious
      - An always-on replay timer replays the oldest unacknowledged container after 1024 cycles without
        progress, and r(n) counts one such replay.
-     - +test=replay +seed=4 with a NACK lost in a reverse reset passes, make model (message model)
-       passes
+     - +test=replay +seed=4 (a NACK lost in a reverse reset, three timer replays without ACKs),
+       link_messages.m
    * - S5
      - A reset of one domain alone corrupts the page pool or leaks pages.
      - serious
      - Either reset clears the whole ingress path on both sides, and likewise the egress and reverse input
        paths.
-     - +test=resets +seed=7, each reset alone and together at 320 ns in mid-traffic, free pages back to
-       64, passes
+     - +test=resets +seed=7 (each reset alone and together at 320 ns in mid-traffic, free pages back to
+       64), +test=crossings +seed=8, scripts/random_start.py (the reset runs from random start states)
    * - S6
      - New containers reach the replay SRAM write register too late for their write cycle.
      - serious
      - The builder reads the ingress SRAMs speculatively from two cycles before the decision and discards
        the words if another source wins.
-     - +test=workload +seed=1 and +test=replay +seed=4 pass, make model (slot pipeline model) passes
+     - +test=workload +seed=1, +test=replay +seed=4, slot_pipeline.m
 
 Found while writing the specification
 -------------------------------------
@@ -168,21 +178,21 @@ Found while writing the specification
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - P1
      - rev_nack was set only when the slot at expected was empty. With the first container of a frame at
        expected and a later container of it lost, no NACK is sent, rev_ack does not move and the far end's
        timer replays only the container we already hold, so the reorder window stops.
      - serious
      - rev_nack_seq is the lowest empty slot in the window below a valid one, extended by M1.
-     - +test=reverse +seed=3 with a lost container inside a frame passes
+     - +test=reverse +seed=3 (containers held back and lost inside frames), +test=video +seed=2 (the last
+       container of a frame held back)
    * - P2
      - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
      - minor
      - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
-     - NACKs faster than the minimum spacing are not in the bench yet, because the reverse port cannot
-       fill the replay queue. link_messages.m (make model) recovers a lost NACK through the replay timer
-       and passes.
+     - no test for the drop on a full queue, which the reverse port cannot reach at the minimum NACK
+       spacing. link_messages.m covers the recovery of a lost NACK through the replay timer.
 
 Protocol models
 ---------------
@@ -198,7 +208,7 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - M1
      - rev_ack named the release point. Downstream frame {4 first, 5 last} with 5 lost and nothing more to
        send: slot 4 is held, so rev_nack stays 0 and rev_ack stays 4, and the far end's timer resends 4 for
@@ -206,23 +216,21 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_ack is the first sequence number at or after expected whose slot is not held, and rev_nack_seq
        names it when a later slot is held. A container beyond expected+63 is dropped and sent again later.
-     - link_messages.m, liveness (make model) passes. +test=video +seed=2 replays it at the
-       ports.
+     - link_messages.m (liveness), +test=video +seed=2 at the ports
    * - M2
      - The release was tried only when a container arrived. Lose 5, hold 6 (both one-container frames),
        then the replay of 5: releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
        traffic.
      - serious
      - The head of the reorder window is examined again after every release or drop.
-     - link_messages.m, liveness (make model) passes. +test=video +seed=2 replays it at the ports.
+     - link_messages.m (liveness), +test=video +seed=2 at the ports
    * - M3
      - A replay acknowledged after it was queued could be cancelled. Full window at ack_seq q, a timer
        replay and a NACK of q queued, then an ACK of q+1: cancelling the head grants new container q+64
        over the rows of q, and the second entry sends q+64's payload under sequence number q.
      - serious
      - Every queued replay is sent. While the queue holds q no new container is granted.
-     - slot_pipeline.m and link_messages.m (make model) pass. +test=replay +seed=4 replays it at the
-       ports.
+     - slot_pipeline.m, link_messages.m, +test=replay +seed=4 at the ports (full window)
    * - M4
      - The ACK has no check word. With rev_rst_n released inside a CONTAINER message whose next payload
        word is 0x1001, rev_rx takes that word as ACK 1 while container 0 is still missing at the far end,
@@ -230,17 +238,16 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - serious
      - rev_rx takes an ACK only with bits 11:8 at 0, and rev_rst_n must be released only between reverse
        messages, a stated restriction on the far end. A check word would change the message format.
-     - link_messages.m with RESYNC_GARBAGE, ownership (make model) passes. +test=replay +seed=4 replays it at
-       the ports.
+     - link_messages.m with RESYNC_GARBAGE (ownership), +test=replay +seed=4 at the ports (rev_rst_n
+       inside a CONTAINER message)
    * - M5
      - An ACK queued in the NACK/ACK FIFO before a link reset pops after it and lands outside, or with more
        traffic inside, the new window.
      - serious
      - The link reset clears both sides of the FIFO. The far end restarts its sequence numbers while
        link_rst_n is asserted, and no reverse word sent before its restart arrives after the release.
-     - link_messages.m, ACK outside the window (make model) passes. +test=crossings +seed=8 passes with
-       a NACK in the FIFO at a link reset taken together with a reverse reset. +test=replay +seed=4 takes twelve link
-       resets alone with an ACK and a NACK in the FIFO.
+     - link_messages.m (ACK outside the window), +test=replay +seed=4 (twelve link resets alone with an
+       ACK and a NACK in the FIFO), +test=crossings +seed=8 (link and reverse resets together after a NACK)
 
 Found at integration
 --------------------
@@ -253,7 +260,7 @@ Found at integration
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - I1
      - The plan's sched enable (phy_link_up, sched busy or build enabled) stops the sched region with the
        link down and no Ethernet. phy_tx_start then misses its 16-cycle period, and vid_tready stays at 1
@@ -261,27 +268,27 @@ Found at integration
      - serious
      - wake_sched is tied to 1, so the sched region never stops in func mode. Only ingress, build and
        reverse stop in video-only operation.
-     - +test=video +seed=2, link-down phase with the buffer filling to 28 words, passes
+     - +test=video +seed=2 (link-down phase with the buffer filling to 28 words)
    * - I2
      - The decision reads registered flags only. A NACK whose replay queue entry appears at the decision
        edge itself waits 16 cycles for the next decision, one more than the budget table counted.
      - minor
      - The budget counts a 16-cycle wait, 2 rev_clk plus 23 link_clk in all, still inside the
        specification's bound.
-     - +test=workload +seed=1 passes, FIGURE nack_replay_ns 323.1 ns
+     - +test=workload +seed=1, FIGURE nack_replay_ns. Sign-off run of base_eco2: 323.1 ns.
    * - I3
      - eligible is registered one cycle behind the class queues. mac_rst_n alone empties the queues at once,
        and a commit on eligible alone took the cleared head and sent a bogus frame of 16 containers.
      - serious
      - The builder commits class c only while eligible[c] and head_valid[c] are both 1.
-     - +test=resets +seed=7 (mac_rst_n alone in mid-traffic) and +test=crossings +seed=8 pass
+     - +test=resets +seed=7 (mac_rst_n alone in mid-traffic), +test=crossings +seed=8
    * - I4
      - The sizing parameter at 8 classes gave 37,758 cells in the first synthesis, against about 32,000 in
        the requirements.
      - minor
      - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
        exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
-     - all nine testbench runs of the sign-off list pass at 4 classes
+     - the sign-off size check, and every testbench run at 4 classes (Sizing of NUM_CLASSES record)
    * - I5
      - A class open in every gate-list entry has no window limit, but the longest-window walk summed two
        passes over the list and capped the sum. With GCL_LENGTH 0 and entry 0 at 64 cycles the class got a
@@ -289,7 +296,7 @@ Found at integration
      - serious
      - The walk marks each class that meets a closed entry, and the window test drops a head only for a
        marked class.
-     - +test=open_list +seed=9 failed before the fix and passes
+     - +test=open_list +seed=9, which failed before the fix (RTL freeze record)
 
 Floorplan change
 ----------------
@@ -306,25 +313,26 @@ and kept the 117 um gap.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - F1
      - A core sized at 51.5% (2,273 x 1,421 um for 1.664 mm2 of cells and SRAMs) breaks the starting
        utilization of 53%, and the floorplan check would fail or need a wider target.
      - serious
      - The core stays at 53%, and the 60 um west channel is taken from the column gap, which narrows from
        117 to 57 um, still above the 40 um minimum. The east band keeps its 636 um.
-     - run ``west53`` (global route converged with no overflow), scripts/check_floorplan.py
+     - run ``west53``, global route with no overflow and scripts/check_floorplan.py with 30 items passing
+       (West channel at 53% record)
    * - F2
      - The evidence for the change was all at 51.5%, so none covered a version that meets the requirement,
        and only the overflow was reported, with no clock or slack figures.
      - moderate
      - The 53% version was run through the clock tree and global route, with its slack and clock figures
        in the run records.
-     - run ``west53`` (Castle-ELP run records, clock tree and global route)
+     - run ``west53`` (West channel at 53% record, clock tree and repair)
    * - F3
      - RO at the west column's x would run 81.5 um into the gap, which a narrowed gap cannot take, and the
        plan's column positions went stale.
      - minor
      - RO stays at x 0 and ends 35 um short of the centre column. The plan and the floorplan check's
        settings give the new positions.
-     - scripts/check_floorplan.py (macro positions)
+     - scripts/check_floorplan.py (macro positions, make test)

@@ -5,43 +5,131 @@ Castle-ELP is delivered as one flat hard block, castle_elp, with its nine SRAMs 
 1.6:1 rectangle with the long side east-west. Signal pins sit on all four edges, grouped by interface, and
 the supply pins are TopMetal1 straps. Every clock, reset and test control enters at its own pin, and no
 block signal needs a register at the top level. What is seen at the pins is specified in the Castle-ELP
-interface specification, and how the block is built in the Castle-ELP implementation plan. These notes
-collect what the chip team needs to place and connect it.
+interface specification, and how the block is built in the Castle-ELP implementation plan.
+
+Every figure below names the run that produced it. They come from the final layout, run base_eco2
+(candidate B after two rounds of the post-route ECO, Castle-ELP run records, routed candidates), and the
+release run's figures will take their place in the same table cells. The block is not signed off yet, because the kit's DRC deck
+had not finished on base_eco2 and the mutant check stands open (signoff/pending).
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Item
+     - Value
+     - Run
+   * - Die (DIE_AREA)
+     - 0 0 2271.255 1427.035, that is 2,271.255 by 1,427.035 um
+     - pinned in the flow
+   * - Die area
+     - 3,241,160 um2 (locked limit 3,280,000 um2)
+     - base_eco2
+   * - Core (CORE_AREA)
+     - 10.08 11.34 2260.8 1413.72, that is 2,250.7 by 1,402.4 um
+     - pinned in the flow
+   * - Utilization of the core
+     - 62.5%, cells and SRAMs
+     - base_eco2
+
+Coordinates in these notes are in um from the die's south-west corner, as in the abstract LEF. The block
+uses Metal1 to Metal5 for its cells and signals and TopMetal1 for its grid. The abstract obstructs Metal1
+to TopMetal1 over the whole die, so TopMetal2 is the only layer that the chip can route over the block.
 
 Pins
 ----
 
+The table is read from the abstract LEF of run base_eco2. Pins on the east and west edges are Metal3
+shapes of 0.72 by 0.20 um, and pins on the north and south edges are Metal2 shapes of 0.20 by 0.72 um.
+The position is y along the east and west edges and x along the north and south edges.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 52 14 10
+   :widths: 8 44 7 9 16 16
 
    * - Edge
      - Ports
-     - Clock
      - Bits
+     - Layer
+     - Position (um)
+     - Clock
    * - west
-     - mac_clk, mac_rst_n, mac_rx_tdata, mac_rx_tkeep, mac_rx_tlast, mac_rx_tuser, mac_rx_tvalid,
-       mac_rx_tready, mac_tx_tdata, mac_tx_tkeep, mac_tx_tlast, mac_tx_tvalid, mac_tx_tready
+     - mac_rx_tdata[31:0], mac_rx_tkeep[3:0], mac_rx_tlast, mac_rx_tuser, mac_rx_tvalid, mac_rx_tready
+     - 40
+     - Metal3
+     - y 826 to 866
      - mac_clk
-     - 81
+   * - west
+     - mac_tx_tdata[31:0], mac_tx_tkeep[3:0], mac_tx_tlast, mac_tx_tvalid, mac_tx_tready
+     - 39
+     - Metal3
+     - y 942 to 1,200
+     - mac_clk
+   * - west
+     - mac_rst_n
+     - 1
+     - Metal3
+     - y 995
+     - 
+   * - west
+     - mac_clk
+     - 1
+     - Metal3
+     - y 1,041
+     - 
    * - east
-     - link_clk, link_rst_n, phy_tx_data, phy_tx_start, phy_link_up
+     - phy_tx_data[63:0]
+     - 64
+     - Metal3
+     - y 554 to 628
      - link_clk
-     - 68
    * - east
-     - rev_clk, rev_rst_n, rc_data, rc_valid
+     - link_clk
+     - 1
+     - Metal3
+     - y 715 (middle)
+     - 
+   * - east
+     - phy_tx_start, phy_link_up
+     - 2
+     - Metal3
+     - y 751 to 760
+     - link_clk
+   * - east
+     - link_rst_n
+     - 1
+     - Metal3
+     - y 873
+     - 
+   * - east
+     - rev_rst_n, rev_clk
+     - 2
+     - Metal3
+     - y 1,042 to 1,045
+     - 
+   * - east
+     - rc_data[15:0], rc_valid
+     - 17
+     - Metal3
+     - y 1,238 to 1,271
      - rev_clk
-     - 19
    * - north
-     - vid_tdata, vid_tvalid, vid_tready
-     - link_clk
+     - vid_tdata[63:0], vid_tvalid, vid_tready
      - 66
+     - Metal2
+     - x 1,635 to 2,246
+     - link_clk
    * - south
-     - scan_clk, test_mode, scan_en, scan_in, scan_out
-     - scan_clk
+     - test_mode, scan_clk, scan_en, scan_in[7:0], scan_out[7:0]
      - 19
+     - Metal2
+     - x 1,634 to 2,091
+     - scan_clk, chain's clock in func mode
 
-That makes 253 signal pins. Along the edges they are placed as follows:
+That makes 253 signal pins. The placement follows the data flow (flow/pins.tcl):
 
 * west, the MAC pins above the ingress SRAM column, clear of the stretch where the SRAMs touch the edge,
 * east, link_clk at the middle, the PHY pins and link_rst_n within 160 um of it, and the reverse channel
@@ -49,9 +137,34 @@ That makes 253 signal pins. Along the edges they are placed as follows:
 * north, the video pins over the east band, beyond the SRAM columns,
 * south, the test pins east of the SRAM columns.
 
-Pins on the east and west edges are on Metal3 and those on the north and south edges on Metal2. The block
-uses Metal1 to Metal5 for its cells and signals and TopMetal1 for its grid, so TopMetal2 is the only layer
-that the chip can use over it.
+Supply pins
+~~~~~~~~~~~
+
+The block has one supply, VDD, and one ground, VSS. The SRAM array supply (VDDARRAY!) is joined to VDD
+inside the block. The supply pins are the TopMetal1 straps of the block's grid, which run north-south over
+the core from y 11 to y 1,414. Metal1 rails and the Metal5 straps over the SRAMs feed up to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - Pin
+     - Straps
+     - Width
+     - Pitch
+     - Position
+   * - VDD
+     - 44
+     - 2.2 um
+     - 50.4 um
+     - x 46.8 to 2,214.0 (left edges)
+   * - VSS
+     - 46
+     - 2.2 um
+     - 50.4 um
+     - x 21.6 to 2,239.2 (left edges), the strap at x 796.1 in three pieces
+
+VDD and VSS straps alternate, 25.2 um apart. The chip grid connects down onto them through TopVia2.
 
 What the top level provides
 ---------------------------
@@ -91,114 +204,106 @@ Clocks
   the block boundary is known and timed at the chip level.
 * link_clk must run whenever link_rst_n is high, the link being down included, because the PHY port carries
   a container in every slot of 16 cycles.
-* Each clock has its own tree inside the block. The specification's targets are at most 2.7 ns insertion
-  for link_clk and for mac_clk. On the final layout (run base_eco2, Castle-ELP run records, routed
-  candidates) the clock report measured at the slow corner link_clk flops from 2.113 to 2.658 ns and mac_clk
-  flops from 1.029 to 1.300 ns after the pin, and at the fast corner 1.300 and 0.624 ns at most.
 
-Resets
-~~~~~~
-
-* link_rst_n, mac_rst_n and rev_rst_n are active low and asynchronous at assertion. Each is released
-  through a two-stage synchronizer in every domain that it clears, so the chip drives the pins directly,
-  without synchronizers of its own, and must keep them free of glitches.
-* Each reset must be held low for at least the minimum length in the Castle-ELP interface specification,
-  Resets (four rev_clk cycles). A domain leaves reset two or three cycles of its own clock after the pin
-  rises, so its clock must run for the release to complete.
-* The resets may be asserted and released in any order and may overlap. A reset of one domain clears the
-  crossings it shares with the others on both sides, so the MAC can be reset alone.
-* link_rst_n and rev_rst_n may be released only between reverse channel messages, and the far end must
-  restart its sequence numbers while link_rst_n is asserted. A link reset therefore has to be coordinated
-  with the far end of the serializer link.
-* What each port does during a reset and in the first cycles after it is given in the Castle-ELP interface
-  specification, Resets. Inside the block the reset pins meet only the synchronizers, bounded to one
-  link_clk period from the pin, so the chip's reset nets end at the pins.
-
-Test controls
+Clock latency
 ~~~~~~~~~~~~~
 
-* In func mode test_mode and scan_en are 0 and static.
-* In shift mode test_mode and scan_en are 1 and scan_clk runs at 25 MHz. The root clock muxes then pass
-  scan_clk to all three domains and every regional clock gate is open. The reset synchronizers pass the
-  raw pins in test mode, so the three reset pins must be held high through the shift.
-* There are eight chains from scan_in[c] to scan_out[c]. Chains 0 to 5 run through the link_clk logic,
-  chain 6 through the mac_clk logic and chain 7 through the rev_clk logic.
-* test_mode must change only while the block is in reset or its clocks are stopped. The root muxes are
-  plain mux2 cells, and switching them under running clocks can give a short clock pulse.
-* Capture is not a timed mode of the block.
+Each clock has its own tree inside the block. The table gives the latency from the clock pin to the
+register clock pins, propagated on the sign-off extraction with no source latency. The clock report
+(scripts/clock_report.py, runs/clock_report_base_eco2_slow.txt and _fast.txt) covers every flop of
+link_clk and mac_clk. The sign-off clock check gives the mean arrival at the port registers, which is
+the point that the port budgets count from. For scan_clk it gives the mean arrival of scan_clk through
+each root mux in shift mode.
 
-Far end
--------
+.. list-table:: Clock latency, run base_eco2 (ns)
+   :header-rows: 1
+   :widths: 14 26 12 12 12 24
 
-The replay and reorder protocol holds only if the far end of the serializer link keeps the rules in the
-Castle-ELP interface specification, Far end. They bind the far-end device rather than this chip's top
-level, and they belong in the link's system specification. The two that touch this chip are the reset
-rules above.
+   * - Clock
+     - Measured over
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - link_clk
+     - every flop, earliest to latest
+     - 2.113 to 2.658
+     - not measured
+     - 0.921 to 1.300
+     - clock report
+   * - link_clk
+     - port registers, mean
+     - 2.157
+     - 1.395
+     - 0.949
+     - signoff clocks
+   * - mac_clk
+     - every flop, earliest to latest
+     - 1.029 to 1.300
+     - not measured
+     - 0.443 to 0.624
+     - clock report
+   * - mac_clk
+     - port registers, mean
+     - 1.091
+     - 0.715
+     - 0.493
+     - signoff clocks
+   * - rev_clk
+     - every flop, earliest to latest
+     - no figure
+     - no figure
+     - no figure
+     - not in the clock report
+   * - rev_clk
+     - port registers, mean
+     - 2.016
+     - 1.234
+     - 0.794
+     - signoff clocks
+   * - scan_clk
+     - every flop, earliest to latest
+     - no figure
+     - no figure
+     - no figure
+     - not in the clock report
+   * - scan_clk
+     - link_clk root, port registers, mean
+     - 3.247
+     - 2.036
+     - 1.338
+     - signoff clocks, shift
+   * - scan_clk
+     - mac_clk root, port registers, mean
+     - 2.787
+     - 1.777
+     - 1.188
+     - signoff clocks, shift
+   * - scan_clk
+     - rev_clk root, port registers, mean
+     - 3.112
+     - 1.884
+     - 1.190
+     - signoff clocks, shift
 
-Power
------
+The clock report measures link_clk and mac_clk only, so no earliest-to-latest figure exists for rev_clk
+or scan_clk. The SRAM clock pins run up to 0.33 ns ahead of their region's flops by plan, and the report
+lists them apart.
 
-* The block has one supply, VDD, and one ground, VSS. The SRAM array supply (VDDARRAY!) is joined to VDD
-  inside the block.
-* The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide at a pitch of 50.4 um across
-  the whole block. Metal1 rails and the Metal5 straps over the SRAMs feed up to them.
-* TopMetal2 is left to the chip. The chip grid connects down to the TopMetal1 straps, and its TopMetal2
-  lines over the block must keep the kit's TM2.bR spacing (5 um between lines wider than 5 um that run
-  side by side for more than 50 um). The project's TopMetal2 check runs on the block's final layout
-  (planned).
-* The specification's static IR-drop limit of 2% per rail counts from the chip's supply to every cell,
-  and the drops of the chip grid and of the block add. Block sign-off measures the block's own drop, fed
-  at its TopMetal1 pins at the workload's power, against the same 2%. The chip's share is what the block's
-  measured drop leaves of the 2%. That figure comes from the sign-off IR run on the routed block, which has
-  not been run yet.
+For balancing, the chip's clock to its own interface registers should arrive with the mean port-register
+arrival of the same clock, because the PHY, video, reverse channel and scan budgets count from it. The MAC
+budgets count from mac_clk at the block pin, so the MAC side needs no balancing against the block's tree.
 
-Hand-off views
---------------
+Port budgets
+~~~~~~~~~~~~
 
-The views are produced by ``make views`` from the routed database. That target is not built yet at this
-stage, and none of the views is committed.
+The chip side of each interface gets the share below, as set in constraints/castle_elp_func.sdc and
+derived in the Castle-ELP constraints notes. Every minimum delay is 0, so every clocked pin keeps its hold
+check. The block is timed with sg13g2_buf_4 driving each input and 20 fF on each output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 56 26
-
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - layout of the block, with the SRAM macros merged
-     - planned
-   * - LEF
-     - abstract with the outline, signal pins, TopMetal1 supply pins and obstructions
-     - planned
-   * - Liberty
-     - timing model of the block, one per corner (slow 1.08 V 125 C and fast)
-     - planned
-   * - Netlist
-     - gate-level Verilog of the routed block, scan inserted
-     - planned
-   * - SPEF
-     - parasitics extracted from the routed block
-     - planned
-   * - SDC
-     - constraints of the func and shift modes
-     - written (constraints/castle_elp_func.sdc and constraints/castle_elp_shift.sdc), copy by
-       ``make views`` planned
-   * - Clock report
-     - tap latency, skew and gated-flop share of every region
-     - script written, figures planned
-
-The block is not signed off, and no timing, power or IR figure of the routed block exists yet.
-
-Timing budgets at the pins
---------------------------
-
-The chip side of each interface gets the share below. Every minimum delay is 0, so every clocked pin keeps
-its hold check. The block is timed with sg13g2_buf_4 driving each input and 20 fF on each output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 26 22 22
+   :widths: 20 12 24 22 22
 
    * - Interface
      - Clock
@@ -225,17 +330,386 @@ its hold check. The block is timed with sg13g2_buf_4 driving each input and 20 f
      - mean rev_clk arrival at the port registers
      - 36 ns in
      - 44 ns
-   * - Scan
-     - clock of the chain
-     - mean arrival of that clock
-     - 25% of its period
-     - 75% of its period
+   * - Scan chains 0 to 5, func mode
+     - link_clk
+     - mean link_clk arrival
+     - 1.786 ns in and out
+     - 5.356 ns
+   * - Scan chain 6, func mode
+     - mac_clk
+     - mean mac_clk arrival
+     - 3.2 ns in and out
+     - 9.6 ns
+   * - Scan chain 7, func mode
+     - rev_clk
+     - mean rev_clk arrival
+     - 20 ns in and out
+     - 60 ns
+   * - Every timed port, shift mode
+     - scan_clk
+     - mean arrival of the root that the port's logic sits on
+     - 10 ns in and out
+     - 30 ns
+   * - link_rst_n, mac_rst_n, rev_rst_n
+     - none
+     - the reset pin
+     - asynchronous
+     - 7.142 ns to every synchronizer, no hold check
+
+The block meets these budgets at every corner in both modes.
+
+.. list-table:: Block timing, run base_eco2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Worst slack
+     - Source
+   * - Setup, func, slow corner
+     - +0.256 ns
+     - OpenSTA on the extraction
+   * - Setup, func, fast corner
+     - +2.594 ns
+     - OpenSTA on the extraction
+   * - Recovery, slow corner
+     - +0.654 ns
+     - OpenSTA on the extraction
+   * - Hold, func and shift, every corner
+     - +0.073 ns (fast)
+     - OpenSTA on the extraction
 
 * The MAC budgets count from the mac_clk edge at the block pin. The MAC sits in the far corner beside the
   Ethernet pins and the top level has no room for retiming flops, so the chip route from the MAC to the
   west edge must fit its share.
 * The link_clk and rev_clk budgets count from the clock inside the block. When the chip times these paths
-  from its own clock, it must add the block's insertion delay, which scripts/clock_report.py gives per
-  corner (2.113 to 2.658 ns for link_clk flops at the slow corner on run base_eco2).
+  from its own clock, it adds the block's mean port-register arrival from the latency table.
 * The NACK-to-replay latency runs from the reverse channel pins to the PHY pins. Its budget is given in the
   Castle-ELP interface specification, Throughput and latency.
+
+Resets
+~~~~~~
+
+* link_rst_n, mac_rst_n and rev_rst_n are active low and asynchronous at assertion. Each is released
+  through a two-stage synchronizer in every domain that it clears, so the chip drives the pins directly,
+  without synchronizers of its own, and must keep them free of glitches.
+* Every reset must be held low for at least 320 ns (four rev_clk cycles), as the Castle-ELP interface
+  specification (Resets) requires. That covers the slowest clock and the two pointer synchronizer stages
+  of every FIFO that a reset clears. The clocks must run during the reset, and a domain leaves reset two
+  or three cycles of its own clock after the pin rises.
+* The resets may be asserted and released in any order and may overlap. A path between two domains is
+  cleared on both sides while either of its resets is low, so any domain can be reset alone.
+* Inside the block the reset pins meet only the synchronizers, bounded to one link_clk period from the pin,
+  so the chip's reset nets end at the pins.
+
+A reset of one domain alone does the following. The Castle-ELP interface specification (Resets) gives the
+full rules, including the first access after each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Reset alone
+     - Cleared and lost
+     - Kept, and the ports meanwhile
+   * - link_rst_n
+     - all link-side state (replay and reorder windows, sequence numbers, scheduler, video buffer,
+       configuration registers, time counter and gate list, counters) and the ingress, egress and reverse
+       input paths. Frames queued in the ingress buffer and a reverse message in progress are lost.
+     - nothing on the link side. phy_tx_start, phy_tx_data and vid_tready are 0, mac_rx_tready and
+       mac_tx_tvalid are 0 and rc words are ignored. A frame cut on mac_tx is closed by one null word after
+       the clear, and the first phy_tx_start comes within 32 link_clk cycles of the release.
+   * - mac_rst_n
+     - the ingress and egress paths. Frames being received or queued are lost and their pages return to
+       the pool, and mac_tx stops a frame it was sending without a null word.
+     - replay and reorder windows, configuration and counters. A frame already committed by the builder
+       is sent whole. The PHY and video ports keep running.
+   * - rev_rst_n
+     - the reverse input path (rev_rx, the NACK/ACK FIFO and the reverse data FIFO). A message in progress,
+       queued ACKs and NACKs and a downstream container are lost.
+     - the reorder window, configuration and all link-side state. Lost ACKs and NACKs are recovered by the
+       replay timer, and a lost downstream container by our NACK.
+
+link_rst_n and rev_rst_n may be released only between reverse channel messages, and the far end must
+restart its sequence numbers while link_rst_n is asserted. A link reset therefore has to be coordinated
+with the far end of the serializer link.
+
+Test and scan
+~~~~~~~~~~~~~
+
+Full scan has eight chains, each from scan_in[c] to scan_out[c], and no chain crosses a clock domain. The
+chains are stitched by placement (Castle-ELP constraints notes, Scan insertion). A lockup latch
+(sg13g2_dllrq_1) sits where a chain passes between regions of different clock arrival. It is open while
+the sending region's clock is low, so it holds each bit for half a cycle and adds no shift cycle.
+
+.. list-table:: Scan chains, run base_eco2
+   :header-rows: 1
+   :widths: 10 16 16 16 42
+
+   * - Chain
+     - Clock in func
+     - Flops
+     - Lockup latches
+     - Regions in shift order
+   * - 0
+     - link_clk
+     - 1,365
+     - 0
+     - sched
+   * - 1
+     - link_clk
+     - 1,365
+     - 1
+     - sched, ingress
+   * - 2
+     - link_clk
+     - 1,365
+     - 0
+     - ingress
+   * - 3
+     - link_clk
+     - 1,365
+     - 3
+     - ingress, always-on, build, reverse
+   * - 4
+     - link_clk
+     - 1,365
+     - 0
+     - reverse
+   * - 5
+     - link_clk
+     - 1,365
+     - 0
+     - reverse
+   * - 6
+     - mac_clk
+     - 900
+     - 0
+     - mac_clk
+   * - 7
+     - rev_clk
+     - 503
+     - 0
+     - rev_clk
+
+The shift simulation through every chain (scripts/scan_shift.py) passed on the final netlist of run
+base_eco2. The tester drives the test pins as follows.
+
+* In func mode test_mode and scan_en are 0 and static. The scan_in and scan_out pins are timed against
+  their chain's clock in this mode as well, so a chip that drives or reads them from its own logic must
+  meet the func-mode scan budgets above.
+* test_mode is raised only while the block is in reset or its clocks are stopped. The root clock muxes are
+  plain mux2 cells, and switching them under running clocks can give a short clock pulse.
+* For the shift, test_mode and scan_en are 1 and the three reset pins are held high. The root muxes then
+  pass scan_clk to all three domains, every regional clock gate is open through its test enable, and the
+  reset synchronizers pass the raw pins. scan_clk runs at 25 MHz, and the longest chain takes 1,365 shift
+  cycles.
+* Capture is not a timed mode of the block, so we give no capture timing.
+* test_mode returns to 0 again only in reset or with the clocks stopped, and every domain must then be
+  reset, because the shifted state is not a functional one.
+
+Far end
+-------
+
+The replay and reorder protocol holds only if the far end of the serializer link keeps the rules in the
+Castle-ELP interface specification, Far end. They bind the far-end device rather than this chip's top
+level, and they belong in the link's system specification. The two that touch this chip are the reset
+rules above.
+
+Power
+-----
+
+Idle regions
+~~~~~~~~~~~~
+
+The link_clk logic is split into an always-on group and four regions, each behind its own clock gate. In
+video-only operation the ingress, build and reverse regions stop, and only the sched region and the
+always-on group are clocked, as the camera's thermal budget requires. Each region stops within the bound
+below after the last activity at the ports and wakes before its next work, as the Castle-ELP interface
+specification (Idle regions) defines. Video transfers are not activity. The bounds were measured on the
+RTL by scripts/idle_regions.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Region
+     - Flops (clock report, base_eco2)
+     - Clock in video-only operation
+     - Stops within (link_clk cycles)
+     - Measured (RTL)
+   * - always-on
+     - 463
+     - runs
+     - 
+     - 
+   * - sched
+     - 2,291
+     - runs
+     - 
+     - 
+   * - ingress
+     - 1,939
+     - stopped
+     - 40
+     - 36
+   * - build
+     - 751
+     - stopped
+     - 20
+     - 16
+   * - reverse
+     - 2,746
+     - stopped
+     - 26
+     - 23
+
+While a region is stopped, every enable pin of its SRAMs is 0. mac_clk and rev_clk have no regional
+gates, and they run as the chip supplies them.
+
+.. list-table:: Power, run base_eco2
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Conditions
+   * - Total power on the workload
+     - 75.8 mW
+     - signoff power, typical corner (1.20 V, 25 C), bench workload (+test=workload +seed=1)
+   * - Clock network
+     - 31.2 mW
+     - the same run
+   * - Power in video-only operation
+     - no figure
+     - not measured
+
+The workload offers back-to-back Ethernet with video always valid and NACKs injected, so every region
+runs through it. No power figure of video-only operation exists.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is 2% per rail (24 mV of 1.2 V), counted from the chip's supply to every cell.
+In a chip hierarchy the drops of the levels add, so the chip grid's drop to the block's TopMetal1 pins and
+the block's own drop share the 2%. Block sign-off measures the block's own share, static, with ideal
+supplies on its TopMetal1 pin shapes at the workload's power.
+
+.. list-table:: Static IR drop, signoff ir, run base_eco2
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Where
+   * - VDD
+     - 0.961 mV
+     - 0.080%
+     - clock_delay_ingress_4_126824 at (1,805, 582)
+   * - VSS
+     - 1.08 mV
+     - 0.090%
+     - u_clock_reset/clock_trunk_024568 at (1,587, 836)
+
+The chip grid may therefore drop up to 2% less the block's worse rail, 22.9 mV, from the chip's supply to
+the block's pins.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 belongs to the chip. The block has no shape on it (scripts/check_topmetal2.py passed on
+base_eco2, and the abstract has no TopMetal2 layer). The kit's TM2.bR spacing applies to the chip's
+TopMetal2 lines over the block: 5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for more than 50 um. That holds for the chip's power straps and rings over the block too, and the
+chip checks it in its own layout.
+
+Hand-off views
+--------------
+
+``make views`` writes the views to build/views from the routed database, and ``make signoff`` runs it on
+the layout after the ECO rounds. The views are generated and none is committed. The set below was written
+from run base_eco2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 18 33 36
+
+   * - View
+     - Files
+     - How it is made (flow/views.mk)
+     - Compared against, run base_eco2
+   * - GDS
+     - castle_elp.gds
+     - views-gds, a copy of the flow's final GDS with the SRAM macros merged
+     - signoff lvs clean, TopMetal2 check passed. The kit's DRC deck had not finished (clean on run base).
+   * - Abstract
+     - castle_elp.lef
+     - views-netlist, write_abstract_lef with occupied layers bloated (flow/write_views.tcl). Outline,
+       253 signal pins, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1, no TopMetal2
+     - scripts/check_views.py, abstract check, no miss
+   * - Timing models
+     - castle_elp_slow.lib, castle_elp_typ.lib, castle_elp_fast.lib
+     - views-liberty-slow, -typ and -fast, write_timing_model in one session per corner (flow/write_liberty.tcl),
+       from the func SDC without driving cell, output load and derates, propagated clocks and no source
+       latency
+     - the block's own port slacks on its extraction (scripts/check_views.py), see below
+   * - Netlists
+     - castle_elp.v, castle_elp_pg.v
+     - views-netlist, gate-level Verilog without and with supply pins, fill, tap and decap cells left out
+     - castle_elp.v against the abstract's pins (scripts/check_views.py). castle_elp_pg.v is not compared.
+   * - Parasitics
+     - castle_elp_slow.spef, castle_elp_typ.spef, castle_elp_fast.spef
+     - views-spef, one OpenRCX extraction with the platform's rules (flow/extract.tcl), slow and fast with
+       capacitance scaled by 1.12 and 0.88
+     - equal to the sign-off extraction of each corner except for the header's date and hierarchy
+       divider (compared with diff)
+   * - Constraints
+     - castle_elp_func.sdc, castle_elp_shift.sdc
+     - views-sdc-func and -shift, the mode SDC read with the tree built and the slow SPEF and written back
+       (flow/write_sdc.tcl), so each port delay names the register pin that the slow corner's mean arrival
+       picked
+     - not compared. Sign-off reads constraints/castle_elp_func.sdc and castle_elp_shift.sdc.
+   * - Clock report
+     - runs/clock_report_base_eco2_slow.txt, _fast.txt
+     - scripts/clock_report.py on the sign-off extraction, one corner a run
+     - targets of the specification, passed at both corners
+
+Timing models
+~~~~~~~~~~~~~
+
+A model's arcs count from the block's clock pins, with the insertion delay inside each arc. The write
+leaves out the SDC's driving cell and output load, because write_timing_model counts them into every arc.
+It leaves out the derates too, because a model keeps one table per arc and would give the late derate to
+its early paths. Each corner's model is written in a session of its own, because with several corners
+loaded the fast model takes the slow corner's clock-to-output.
+
+scripts/check_views.py times the block on its own extraction and the model in a wrapper, both with the
+func SDC less the driving cell and with port delays counted from the clock port. It fails where a port
+slack of the model differs from the block's nominal one by more than 0.050 ns. It also times the block
+with its derates, to show how far they move a port slack. The reset ports are not compared, because
+their set_max_delay -ignore_clock_latency has no equivalent in a model's recovery arc.
+
+.. list-table:: Port slacks of the models against the block, scripts/check_views.py, run base_eco2
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - Largest model minus block, nominal
+     - Block's derates, largest move, setup
+     - Block's derates, largest move, hold
+   * - slow
+     - +0.013 ns (scan_out[6] setup)
+     - -0.407 ns (rc_data[12])
+     - -0.183 ns (scan_out[5])
+   * - typical
+     - +0.015 ns (scan_out[6] setup)
+     - -0.243 ns (rc_data[15])
+     - -0.115 ns (scan_out[5])
+   * - fast
+     - +0.016 ns (scan_out[6] setup)
+     - -0.151 ns (rc_data[15])
+     - -0.077 ns (scan_out[5])
+
+Every corner passed on 250 ports. The models are nominal, so the chip must derate them with its own OCV.
+For hold at the block's ports the chip should either time flat with the netlist and SPEF, or allow the
+derate moves above as margin on each port's hold slack.

@@ -72,116 +72,198 @@ sg13g2_buf_4 and every output drives 20 fF.
 
 .. list-table:: Port list
    :header-rows: 1
-   :widths: 20 8 8 64
+   :widths: 18 6 6 9 27 34
 
    * - Port
      - Dir
      - Width
+     - Clock
+     - While its logic is in reset
      - Meaning
    * - link_clk
      - in
      - 1
+     -
+     -
      - link clock, east edge (middle)
    * - link_rst_n
      - in
      - 1
+     - async
+     -
      - link reset, active low, east
    * - mac_clk
      - in
      - 1
+     -
+     -
      - MAC clock, west
    * - mac_rst_n
      - in
      - 1
+     - async
+     -
      - MAC reset, active low, west
    * - rev_clk
      - in
      - 1
+     -
+     -
      - reverse channel clock, east
    * - rev_rst_n
      - in
      - 1
+     - async
+     -
      - reverse channel reset, active low, east
    * - scan_clk
      - in
      - 1
+     -
+     -
      - scan shift clock, south
    * - test_mode
      - in
      - 1
-     - static, 1 in shift mode
+     - static
+     -
+     - 1 in shift mode, 0 in func mode
    * - scan_en
      - in
      - 1
-     - scan enable
-   * - scan_in, scan_out
-     - in, out
+     - scan_clk
+     -
+     - scan enable, also opens every clock gate, 0 in func mode
+   * - scan_in
+     - in
      - 8
+     - scan_clk
+     -
      - one bit per scan chain
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - not defined
+     - last flop of each scan chain (0 in the RTL, where the chains are not stitched yet). In func mode
+       it carries no meaning.
    * - mac_rx_tdata
      - in
      - 32
+     - mac_clk
+     - ignored
      - receive data, byte 0 in bits 7:0
    * - mac_rx_tkeep
      - in
      - 4
+     - mac_clk
+     - ignored
      - byte enables
    * - mac_rx_tlast
      - in
      - 1
+     - mac_clk
+     - ignored
      - last word of a frame
    * - mac_rx_tuser
      - in
      - 1
+     - mac_clk
+     - ignored
      - frame error, read with tlast
-   * - mac_rx_tvalid, mac_rx_tready
-     - in, out
+   * - mac_rx_tvalid
+     - in
      - 1
+     - mac_clk
+     - ignored
+     - receive handshake
+   * - mac_rx_tready
+     - out
+     - 1
+     - mac_clk
+     - 0 (ingress path)
      - receive handshake
    * - mac_tx_tdata
      - out
      - 32
+     - mac_clk
+     - 0 (egress path)
      - transmit data, byte 0 in bits 7:0
    * - mac_tx_tkeep
      - out
      - 4
+     - mac_clk
+     - 0 (egress path)
      - byte enables
    * - mac_tx_tlast
      - out
      - 1
+     - mac_clk
+     - 0 (egress path)
      - last word of a frame
-   * - mac_tx_tvalid, mac_tx_tready
-     - out, in
+   * - mac_tx_tvalid
+     - out
      - 1
+     - mac_clk
+     - 0 (egress path)
+     - transmit handshake
+   * - mac_tx_tready
+     - in
+     - 1
+     - mac_clk
+     - ignored
      - transmit handshake
    * - phy_tx_data
      - out
      - 64
+     - link_clk
+     - 0 (link reset), and 0 until the first word 0
      - link word, byte i in bits 8i+7:8i
    * - phy_tx_start
      - out
      - 1
+     - link_clk
+     - 0 (link reset)
      - 1 with word 0 of every container
    * - phy_link_up
      - in
      - 1
-     - the serializer link is up
+     - link_clk
+     - ignored
+     - the serializer link is up, registered before the slot decision reads it
    * - rc_data
      - in
      - 16
+     - rev_clk
+     - ignored (reverse input path)
      - reverse channel word
    * - rc_valid
      - in
      - 1
+     - rev_clk
+     - ignored (reverse input path)
      - rc_data holds a word in this cycle
    * - vid_tdata
      - in
      - 64
+     - link_clk
+     - ignored
      - video word
-   * - vid_tvalid, vid_tready
-     - in, out
+   * - vid_tvalid
+     - in
      - 1
+     - link_clk
+     - ignored
      - video handshake
+   * - vid_tready
+     - out
+     - 1
+     - link_clk
+     - 0 (link reset)
+     - video handshake
+
+The reset column names the path whose clear holds the port (see Resets). An input marked ignored may take
+any value while that path is cleared.
 
 Clocks and modes
 ----------------
@@ -275,7 +357,8 @@ The three resets are active low and asynchronous at assertion. Each is released 
 synchronizer in its own domain, so the logic leaves reset two or three cycles of its clock after the pin
 rises. Every reset must be held low for at least 320 ns (four rev_clk cycles), which covers the slowest
 clock and the two pointer synchronizer stages of every FIFO that the reset clears. Resets may be asserted
-and released in any order and may overlap.
+and released in any order and may overlap. With test_mode = 1 the synchronizers are bypassed, so each
+reset pin acts directly on its logic in shift mode.
 
 A path that crosses between two domains is cleared on both sides while either of its resets is low, so a
 reset of one domain never leaves half a transfer in a crossing.
@@ -346,11 +429,12 @@ A frame or message cut by a reset or a path clear is counted in no status counte
   nothing more of a frame it was sending, not even the null word. A downstream frame whose release into
   the egress FIFO has begun is discarded to its end, and other releases wait until the clear ends. The
   replay window, the reorder window, the configuration and the counters are kept.
-* rev_rst_n alone. A message in progress, ACKs and NACKs in the NACK/ACK FIFO and a downstream container
-  in the reverse data FIFO are lost. A lost ACK or NACK is recovered by the replay timer and a lost
-  downstream container by our NACK. Every stored slot of the reorder window is kept, because the far end
-  does not restart its sequence numbers for our receiver's reset. The configuration and the link-side
-  state are kept too. rev_rst_n must be released only between reverse messages (see Far end).
+* rev_rst_n alone. A message in progress, ACKs and NACKs in the NACK/ACK FIFO, and a downstream container
+  or CONFIG write in the reverse data FIFO are lost. A lost CONFIG write leaves its register unchanged. A
+  lost ACK or NACK is recovered by the replay timer and a lost downstream container by our NACK. Every
+  stored slot of the reorder window is kept, because the far end does not restart its sequence numbers
+  for our receiver's reset. The configuration and the link-side state are kept too. rev_rst_n must be
+  released only between reverse messages (see Far end).
 
 No page is lost or duplicated by any reset. Once traffic has stopped, the free page count in the idle
 status word returns to 64.
@@ -559,14 +643,15 @@ The source of the next slot is decided at the link_clk edge at the end of slot c
 registered state only. Word k of the chosen container is on phy_tx_data from edge D+4+k, so word 0 leaves
 in slot cycle 0 of the next slot. The sources are taken in this order:
 
-#. Replay, the head of the replay queue, if phy_link_up is 1.
+#. Replay, the head of the replay queue, else a pending timer replay, if phy_link_up is 1.
 #. Ethernet, the next container of a started frame, else the first container of a committed frame, if
    phy_link_up is 1 and fewer than 64 containers are unacknowledged.
 #. Video, if phy_link_up is 1 and the video buffer holds a whole container (14 words).
 #. Idle.
 
-The containers of one frame go out in consecutive slots, and only replays can sit between them. If
-phy_link_up falls during a frame, its remaining containers follow when it rises again.
+phy_link_up is registered, so the decision at edge D uses the value sampled at edge D-1. The containers
+of one frame go out in consecutive slots, and only replays can sit between them. If phy_link_up falls
+during a frame, its remaining containers follow when it rises again.
 
 Sequence numbers are 8 bits. Every new Ethernet container takes next_seq, and the first one after link
 reset is 0. next_seq increments at the decision edge D that grants the container, so the replay window,
@@ -628,7 +713,10 @@ With GATE_ENABLE = 0 every gate is open and never closes. With GATE_ENABLE = 1 e
 time counter equals BASE_TIME. From that cycle entry 0 is in force for its duration, then entry 1, and after
 entry GCL_LENGTH-1 the list starts again at entry 0. Each entry gives the gate bits (bit c opens class c,
 and bits 7:4 are ignored) and a duration in link cycles. Note that a BASE_TIME in the past starts the list
-only after the counter wraps, 2^32 cycles (30.7 s) later.
+only after the counter wraps, 2^32 cycles (30.7 s) later. The gates of entry 0 open four cycles after the
+match, at time BASE_TIME+4, and entry 0 still ends at BASE_TIME plus its duration, so these four cycles
+read closed. Clearing GATE_ENABLE stops the list and opens every gate at once. Setting it again starts the
+list from entry 0 at the next match with BASE_TIME.
 
 For a class c and the list in force we define:
 
@@ -816,7 +904,8 @@ Configuration registers
 -----------------------
 
 CONFIG messages write the registers below in the link domain. The registers are write-only and are reset by
-link_rst_n. Writes to other addresses are ignored, and every CONFIG message is counted in config_writes.
+link_rst_n. The address is compared in all 12 bits, writes to other addresses are ignored, and every CONFIG
+message is counted in config_writes. Bits that the table does not list are ignored on a write.
 
 .. list-table::
    :header-rows: 1
@@ -979,9 +1068,24 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
 
    * - Case
      - Outcome
+   * - replay, Ethernet and video ready at one decision
+     - the order of Slot sources (replay, Ethernet, video). Video waits, and vid_tready falls once 28 words
+       are held.
    * - ACK and NACK in one cycle
      - cannot happen at the link side, because both come through one FIFO, one message per cycle. They act
        in the order in which they were received on rc_data.
+   * - rev_ack and rev_nack in one forward header
+     - rev_nack_seq equals rev_ack, so the header reads as every container before rev_ack received and
+       rev_ack itself missing
+   * - ACK or NACK read from the FIFO in the cycle that ends at edge D
+     - not seen by that decision, which uses the window and replay queue of the cycle before. A timer
+       replay granted at that edge sends the old ack_seq, even if the ACK covers it and empties the window.
+   * - NACK while a replay is being sent, of the same container or another
+     - the running replay is sent unchanged, and the NACK is queued and replayed from the next decision on
+   * - NACK arriving with four entries queued, in the cycle of a queue pop
+     - dropped and counted in nacks_dropped, because the test uses the count before the pop
+   * - ACK and replay timer expiry in one cycle
+     - the ACK is taken, the timer restarts at 0 and no timer replay is requested
    * - NACK of a container that an earlier ACK covers
      - dropped and counted in nacks_dropped
    * - ACK covering a container whose NACK is already queued
@@ -998,6 +1102,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        after a new container of the same SRAM reads complete data.
    * - NACK of the container granted in the current slot
      - replayed from the next decision on, after all its words are stored
+   * - MAC write and link-side read of one ingress SRAM in one cycle
+     - no conflict, because they use ports A and B. A page is read only after its frame's descriptor has
+       passed the class queues, several link cycles after its last word was written.
    * - two frees of one page
      - cannot happen, because each page has one owner. Frees of two different pages in one cycle both act.
    * - builder frees after mac_rst_n alone
@@ -1009,10 +1116,20 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - the old or the new value applies (the order is free)
    * - frame arriving while its class is at its quota
      - dropped at the descriptor, counted in frames_dropped_quota, pages returned
+   * - frame with tuser set, too long or without a page that would also exceed its quota
+     - counted in frames_dropped_mac only
+   * - window drop and commit due in one cycle
+     - the commit is taken and the drop waits for a later cycle. Of several heads due for a window drop,
+       the lowest class number goes first.
    * - several classes eligible at the commit edge
      - the highest class number is committed (strict priority, class 3 first)
    * - path clear removing a head while its eligible flag is still 1
      - the head is not committed
+   * - two CONFIG writes to one address
+     - applied in the order received, and the later value stays
+   * - counter event or CONFIG message while an idle container's status words are sampled
+     - the word shows the value of one cycle between the decision and its leaving, so the event may or may
+       not be in it (the order is free). The next idle container shows it.
    * - downstream duplicate, stored or already released
      - dropped and counted in rev_containers_dropped
    * - downstream container beyond expected+63
@@ -1023,3 +1140,11 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - the write goes first and the release waits a cycle, without a gap on mac_tx
    * - ETH_ENABLE cleared during a frame
      - the frame is finished, and no new frame is committed
+   * - downstream header read in the cycle in which expected advances
+     - judged against the window of that cycle, so a container at the far edge of the window may be stored
+       or dropped (the order is free)
+   * - mac_tx_tready low for a long time
+     - releases wait, and containers are still stored. The reverse channel is never held back.
+   * - a reset during any transfer
+     - as in Transfers cut by a reset. A link reset cuts the container on the PHY port at once, because
+       phy_tx_data is 0 from the assertion.

@@ -386,7 +386,7 @@ core widens the east band and the bands above the SRAM stacks.
 The outline is pinned in the flow from the netlist frozen at RTL freeze, so that a small netlist change
 does not move the floorplan. That netlist has 1.673 mm2 of cells and SRAMs, which at 53% gives a core of
 3.156 mm2, 2,250.7 by 1,402.4 um at 1.6:1, with its lower corner on the row grid at (10.08, 11.34) um.
-The 10 um margin makes a die of 2,271.3 by 1,427.0 um (3,241,180 um2, against the specification's
+The 10 um margin makes a die of 2,271.3 by 1,427.0 um (3,241,160 um2, against the specification's
 3,280,000 um2 at most):
 
 * DIE_AREA 0 0 2271.255 1427.035

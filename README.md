@@ -39,7 +39,7 @@ judged by `signoff run` with DRC in a run of its own.
 | Idle regions: clock stop bound, wake, SRAM enables while stopped | doc/interface.rst, Idle regions | met (36 of 40, 16 of 20, 23 of 26 cycles) | scripts/idle_regions.py, RTL |
 | Static IR drop per rail | at most 2% | 0.09% (1.08 mV) | signoff ir, run `base_eco2` |
 | Power on the workload | none | 75.8 mW (clock 31.2 mW) | signoff power, run `base_eco2` |
-| Outline (locked die_area_um2) | at most 3,280,000 um2, 1.6:1 | 3,241,180 um2, 2,250.7 x 1,402.4 um core, pinned | signoff goals, run `base_eco2` |
+| Outline (locked die_area_um2) | at most 3,280,000 um2, 1.6:1 | 3,241,160 um2, 2,250.7 x 1,402.4 um core, pinned | signoff goals, run `base_eco2` |
 | Utilization | 53% at the start | 53.6% at the start, 62.5% final | scripts/check_floorplan.py, flow/utilization.tcl, run `base_eco2` |
 | Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size |
 | Line and branch coverage | 90% each | 99.2% and 99.3% | signoff coverage |
