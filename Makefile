@@ -15,8 +15,15 @@ include flow/eco.mk
 PLACED := $(FLOW_RESULTS)/3_place.odb
 
 # CI
-# The bench, the flow through placement and the constraints' early check, then the own scripts.
-ci: lock function place early check-floorplan own-checks
+# The bench runs beside the flow through placement, the constraints' early check and the own scripts.
+# Its log is printed once both have ended, and either one failing fails the target.
+ci: lock
+	@mkdir -p $(BUILD)
+	@{ $(MAKE) --no-print-directory function > $(BUILD)/function.log 2>&1; echo $$? > $(BUILD)/function.status; } & \
+	$(MAKE) --no-print-directory place early check-floorplan own-checks; status=$$?; \
+	wait; cat $(BUILD)/function.log; \
+	echo "function: exit $$(cat $(BUILD)/function.status), flow and own checks: exit $$status"; \
+	[ $$status -eq 0 ] && [ "$$(cat $(BUILD)/function.status)" = 0 ]
 
 lock:
 	signoff lock
