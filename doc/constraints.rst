@@ -35,20 +35,21 @@ therefore read the functional SDC again after clock tree synthesis and before ti
 Functional mode
 ---------------
 
-test_mode is held at 0 by case analysis, so each root mux passes its functional clock and each
-reset synchronizer drives its synchronized output. scan_en is held at 0, so every scan flop loads
-its D input and every clock gate follows its functional enable. Note that the scan data inputs
-(SCD) keep their setup and hold checks in this mode, because the kit's scan flops have no
-condition on them, so the flow repairs hold on the shift paths as part of functional timing.
+test_mode is held at 0 by case analysis. Each root mux then passes its functional clock and each
+reset synchronizer drives its synchronized output. scan_en is held at 0, which makes the scan flops
+load their D inputs and the clock gates follow their functional enables. Note that the scan data
+inputs (SCD) keep their setup and hold checks in this mode, because the scan flops of the kit have
+no condition on them. The flow therefore repairs hold on the shift paths as part of functional
+timing.
 
-Every input is driven by sg13g2_buf_4 and every output drives 20 fF. Derates are 5% early and
-late on cell and net delays. Every SRAM has slow, typical and fast views, so no instance needs
-the 10% derate of a typical-only view.
+Inputs are driven by sg13g2_buf_4 and outputs drive 20 fF. Derates are 5% early and late on cell
+and net delays. Both SRAM macros have slow, typical and fast views, and no instance needs the 10%
+derate of a typical-only view.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The minimum delay of every port is 0 ns, so every clocked port keeps its hold check.
+The minimum delay of each port is 0 ns, which keeps the hold check on each clocked port.
 
 ================ =========== ============ ========== ========== ===============
 Interface        Clock       Reference    Input max  Output max Inside the block
@@ -62,8 +63,8 @@ Scan chain 6     mac_clk     mean arrival 3.2 ns     3.2 ns     9.6 ns
 Scan chain 7     rev_clk     mean arrival 20.0 ns    20.0 ns    60.0 ns
 ================ =========== ============ ========== ========== ===============
 
-The MAC ports are mac_rx_* and mac_tx_*. The MAC sets up its inputs 4.5 ns before mac_clk at the block pin and needs our outputs valid
-4.5 ns after it. Its outside delay is therefore 12.8 - 4.5 = 8.3 ns, which the specification
+The MAC ports are mac_rx_* and mac_tx_*. The MAC sets up its inputs 4.5 ns before mac_clk at
+the block pin and needs our outputs valid 4.5 ns after it. Its outside delay is therefore 12.8 - 4.5 = 8.3 ns, which the specification
 rounds to 65% of the period (8.32 ns). The remaining 4.48 ns include the mac_clk insertion delay,
 because these delays take no reference pin.
 
@@ -87,7 +88,7 @@ synchronizer of a path clear within one link cycle of the others.
 Clock crossings
 ~~~~~~~~~~~~~~~
 
-Every crossing between the functional clocks goes through a Gray-pointer FIFO or is read only
+Each crossing between the functional clocks goes through a Gray-pointer FIFO or is read only
 behind one. There are no clock groups and no false paths for setup between clocks. Each ordered
 pair of clocks that has paths gets a ``set_max_delay -ignore_clock_latency`` and a
 ``set_false_path -hold``.
@@ -105,21 +106,22 @@ Pointer returns of these FIFOs    both ways    7.142 ns
 ================================= ============ =========
 
 A Gray pointer needs its bits to arrive within one source period of each other, so that the
-synchronizer never sees two bits change in the same cycle. FIFO words and page links are read
-only after the pointer that covers them has passed two synchronizer stages, so one destination
-period keeps the data ahead of the pointer. Every pair has link_clk on one side, and the bound is
-the shorter of the two periods, which is the link_clk period for every pair. mac_clk and rev_clk
-have no paths between them, so that pair has no entry.
+synchronizer does not see two bits change in the same cycle. FIFO words and page links are read
+only after the pointer that covers them has passed two synchronizer stages, and one destination
+period keeps the data ahead of the pointer. Each pair has link_clk on one side, and the bound is
+the shorter of the two periods, which is the link_clk period in all cases. mac_clk and rev_clk
+have no paths between them, and that pair has no entry.
 
 Shift mode
 ----------
 
-test_mode and scan_en are held at 1 by case analysis. Each root mux then passes scan_clk, every
-clock gate is open through its test enable, the reset synchronizers pass the raw reset pins, and
-every scan flop loads SCD. The tester holds the three reset pins high through the shift, so they are
-held at 1 by case analysis too and no recovery or removal check is timed in this mode. The first
-whole sign-off run (run ``base``, Castle-ELP run records), which still timed them, read -1.458 ns of removal slack from mac_rst_n at the
-slow corner, because the raw pin reaches the flops with no delay against a tree of about 2.5 ns.
+test_mode and scan_en are held at 1 by case analysis. Each root mux then passes scan_clk, the
+clock gates are open through their test enables, the reset synchronizers pass the raw reset pins,
+and the scan flops load SCD. The tester holds the three reset pins high through the shift. They
+are held at 1 by case analysis too, and no recovery or removal check is timed in this mode. The
+first whole sign-off run (run ``base``, Castle-ELP run records), which still timed them, read
+-1.458 ns of removal slack from mac_rst_n at the slow corner, because the raw pin reaches the
+flops with no delay against a tree of about 2.5 ns.
 
 The shift SDC puts a generated copy of scan_clk on the output of each root mux (scan_link,
 scan_mac and scan_rev, divide by 1). No chain passes from one root to another. What crosses
@@ -128,7 +130,7 @@ checks the kit's flops still carry. The three trees are balanced for their funct
 not against each other, so the hold checks between the roots are cut. Setup between the roots
 stays timed at 40 ns.
 
-Every port is timed at 25% of the scan period (10 ns, minimum 0 ns) against the mean arrival of
+Each port is timed at 25% of the scan period (10 ns, minimum 0 ns) against the mean arrival of
 the root that its logic sits on. test_mode, scan_en and the reset pins are constant in this mode and
 take none.
 
@@ -138,8 +140,8 @@ Scan insertion
 Full scan is inserted by two hook scripts in the flow.
 
 - ``flow/scan_replace.tcl`` runs after the floorplan and before the power grid, because
-  scan_replace fails on this kit once the grid exists. It swaps every flop for its scan twin under
-  the same name and fails if a plain flop is left.
+  scan_replace fails on this kit once the grid exists. It swaps each flop for its scan equivalent
+  under the same name and fails if a plain flop is left.
 - ``flow/scan_stitch.tcl`` runs after global placement without pins. It traces each flop's clock
   up through buffers, clock gates and the root mux to its clock port, orders the flops by
   location, and connects SCD, SCE and the scan ports.
@@ -156,18 +158,18 @@ Within a region the flops follow horizontal bands of about two flop pitches, in 
 directions. A region is the set of flops behind one clock gate, or on the ungated clock.
 
 Where a chain passes from one region to another, the stitch inserts a lockup latch
-(sg13g2_dllrq_1, named ``scan_lockup_CHAIN_INDEX``, with RESET_B on its own sg13g2_tiehi). The
+(sg13g2_dllrq_1, named ``scan_lockup_CHAIN_INDEX``, with RESET_B on a separate sg13g2_tiehi). The
 latch is clocked by the sending region's clock on GATE_N, so it is open while that clock is low
 and holds the bit for half a cycle. The receiving flop can then be clocked up to half a period
 later without a hold miss.
 
-A synchronizer's first stage never ends a chain and never feeds a lockup latch, because in
+The first stage of a synchronizer must not end a chain or feed a lockup latch, because in
 functional mode it may drive only the next synchronizer stage. Flops named ``*stage1*`` and flops
 whose D comes straight from a flop of another clock are treated as first stages, and the stitch
 swaps such a flop with the nearest earlier flop of its region.
 
-scan_out is tied low in the RTL. The stitch moves each scan_out port onto the Q net of its
-chain's last flop and removes the tie cell and buffer that drove it. Every SCE pin joins the
+scan_out is tied low in the RTL. The stitch moves each scan_out port onto the Q net of the
+last flop of its chain and removes the tie cell and buffer that drove it. All SCE pins join the
 scan_en net, which the flow then buffers.
 
 The stitch writes ``scan_chains.txt`` to the flow's reports. It has one line per element in shift
@@ -180,7 +182,8 @@ Sign-off configuration
 ``signoff/castle_elp.toml`` includes the specification's limits and adds what follows the
 implementation.
 
-- Two modes, func and shift, each with its own SDC. func is the main mode.
+- Two modes, func and shift, each with a separate SDC. func is the main mode.
+
 - One more clock entry, which holds the three generated shift clocks to the scan clock's period
   and uncertainty.
 - The two SRAM macros by name, since the kit provides all their views.

@@ -3,14 +3,15 @@ Castle-ELP integration notes
 
 Castle-ELP is delivered as one flat hard block, castle_elp, with its nine SRAMs inside. The outline is a
 1.6:1 rectangle with the long side east-west. Signal pins sit on all four edges, grouped by interface, and
-the supply pins are TopMetal1 straps. Every clock, reset and test control enters at its own pin, and no
-block signal needs a register at the top level. What is seen at the pins is specified in the Castle-ELP
+the supply pins are TopMetal1 straps. Each clock, reset and test control enters at a separate pin, and
+no block signal needs a register at the top level. What is seen at the pins is specified in the Castle-ELP
 interface specification, and how the block is built in the Castle-ELP implementation plan.
 
-Every figure below names the run that produced it. They come from the final layout, run base_eco2
+Each figure below names the run that produced it. The figures come from the final layout, run base_eco2
 (candidate B after two rounds of the post-route ECO, Castle-ELP run records, routed candidates), and the
-release run's figures will take their place in the same table cells. The block is not signed off yet, because the kit's DRC deck
-had not finished on base_eco2 and the mutant check stands open (signoff/pending).
+figures of the release run will replace them in the same table cells. The block is not signed off yet,
+because the DRC deck of the kit had not finished on base_eco2 and the mutant check stands open
+(signoff/pending).
 
 Outline
 -------
@@ -197,8 +198,8 @@ Clocks
      - test controller, shift mode only
      - south
 
-* The three functional clocks are asynchronous to each other. Every crossing is handled inside the block,
-  so the chip needs no relation between them.
+* The three functional clocks are asynchronous to each other. All crossings are handled inside the block,
+  and the chip needs no relation between them.
 * link_clk comes from a divider, and the PHY port is timed against link_clk itself. The PHY's interface
   registers must therefore be clocked from the same divider output, or from a clock whose phase to it at
   the block boundary is known and timed at the chip level.
@@ -208,7 +209,7 @@ Clocks
 Clock latency
 ~~~~~~~~~~~~~
 
-Each clock has its own tree inside the block. The table gives the latency from the clock pin to the
+Each clock has a separate tree inside the block. The table gives the latency from the clock pin to the
 register clock pins, propagated on the sign-off extraction with no source latency. The clock report
 (scripts/clock_report.py, runs/clock_report_base_eco2_slow.txt and _fast.txt) covers every flop of
 link_clk and mac_clk. The sign-off clock check gives the mean arrival at the port registers, which is
@@ -286,20 +287,20 @@ each root mux in shift mode.
      - 1.190
      - signoff clocks, shift
 
-The clock report measures link_clk and mac_clk only, so no earliest-to-latest figure exists for rev_clk
+The clock report measures link_clk and mac_clk only. No earliest-to-latest figure exists for rev_clk
 or scan_clk. The SRAM clock pins run up to 0.33 ns ahead of their region's flops by plan, and the report
 lists them apart.
 
-For balancing, the chip's clock to its own interface registers should arrive with the mean port-register
+For balancing, the chip clock at the chip interface registers should arrive with the mean port-register
 arrival of the same clock, because the PHY, video, reverse channel and scan budgets count from it. The MAC
-budgets count from mac_clk at the block pin, so the MAC side needs no balancing against the block's tree.
+budgets count from mac_clk at the block pin, and the MAC side needs no balancing against the block tree.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The chip side of each interface gets the share below, as set in constraints/castle_elp_func.sdc and
-derived in the Castle-ELP constraints notes. Every minimum delay is 0, so every clocked pin keeps its hold
-check. The block is timed with sg13g2_buf_4 driving each input and 20 fF on each output.
+derived in the Castle-ELP constraints notes. The minimum delays are 0, which keeps the hold check on each
+clocked pin. The block is timed with sg13g2_buf_4 driving each input and 20 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +380,10 @@ The block meets these budgets at every corner in both modes.
      - OpenSTA on the extraction
 
 * The MAC budgets count from the mac_clk edge at the block pin. The MAC sits in the far corner beside the
-  Ethernet pins and the top level has no room for retiming flops, so the chip route from the MAC to the
-  west edge must fit its share.
+  Ethernet pins and the top level has no room for retiming flops. The chip route from the MAC to the
+  west edge must therefore fit its share.
 * The link_clk and rev_clk budgets count from the clock inside the block. When the chip times these paths
-  from its own clock, it adds the block's mean port-register arrival from the latency table.
+  from the chip clock, it adds the mean port-register arrival of the block from the latency table.
 * The NACK-to-replay latency runs from the reverse channel pins to the PHY pins. Its budget is given in the
   Castle-ELP interface specification, Throughput and latency.
 
@@ -390,16 +391,16 @@ Resets
 ~~~~~~
 
 * link_rst_n, mac_rst_n and rev_rst_n are active low and asynchronous at assertion. Each is released
-  through a two-stage synchronizer in every domain that it clears, so the chip drives the pins directly,
-  without synchronizers of its own, and must keep them free of glitches.
-* Every reset must be held low for at least 320 ns (four rev_clk cycles), as the Castle-ELP interface
+  through a two-stage synchronizer in each domain that it clears. The chip drives the pins directly,
+  with no further synchronizer, and must keep them free of glitches.
+* Each reset must be held low for at least 320 ns (four rev_clk cycles), as the Castle-ELP interface
   specification (Resets) requires. That covers the slowest clock and the two pointer synchronizer stages
-  of every FIFO that a reset clears. The clocks must run during the reset, and a domain leaves reset two
-  or three cycles of its own clock after the pin rises.
+  of each FIFO that a reset clears. The clocks must run during the reset, and a domain leaves reset two
+  or three cycles of its clock after the pin rises.
 * The resets may be asserted and released in any order and may overlap. A path between two domains is
-  cleared on both sides while either of its resets is low, so any domain can be reset alone.
-* Inside the block the reset pins meet only the synchronizers, bounded to one link_clk period from the pin,
-  so the chip's reset nets end at the pins.
+  cleared on both sides while either of its resets is low, which allows any domain to be reset alone.
+* Inside the block the reset pins meet only the synchronizers, bounded to one link_clk period from the pin.
+  The chip reset nets end at the pins.
 
 A reset of one domain alone does the following. The Castle-ELP interface specification (Resets) gives the
 full rules, including the first access after each reset.
@@ -439,7 +440,7 @@ Test and scan
 Full scan has eight chains, each from scan_in[c] to scan_out[c], and no chain crosses a clock domain. The
 chains are stitched by placement (Castle-ELP constraints notes, Scan insertion). A lockup latch
 (sg13g2_dllrq_1) sits where a chain passes between regions of different clock arrival. It is open while
-the sending region's clock is low, so it holds each bit for half a cycle and adds no shift cycle.
+the clock of the sending region is low. It holds each bit for half a cycle and adds no shift cycle.
 
 .. list-table:: Scan chains, run base_eco2
    :header-rows: 1
@@ -491,21 +492,21 @@ the sending region's clock is low, so it holds each bit for half a cycle and add
      - 0
      - rev_clk
 
-The shift simulation through every chain (scripts/scan_shift.py) passed on the final netlist of run
+The shift simulation through all eight chains (scripts/scan_shift.py) passed on the final netlist of run
 base_eco2. The tester drives the test pins as follows.
 
 * In func mode test_mode and scan_en are 0 and static. The scan_in and scan_out pins are timed against
-  their chain's clock in this mode as well, so a chip that drives or reads them from its own logic must
+  the clock of their chain in this mode as well. A chip that drives or reads them from its logic must
   meet the func-mode scan budgets above.
 * test_mode is raised only while the block is in reset or its clocks are stopped. The root clock muxes are
   plain mux2 cells, and switching them under running clocks can give a short clock pulse.
 * For the shift, test_mode and scan_en are 1 and the three reset pins are held high. The root muxes then
-  pass scan_clk to all three domains, every regional clock gate is open through its test enable, and the
+  pass scan_clk to all three domains, the regional clock gates are open through their test enables, and the
   reset synchronizers pass the raw pins. scan_clk runs at 25 MHz, and the longest chain takes 1,365 shift
   cycles.
-* Capture is not a timed mode of the block, so we give no capture timing.
-* test_mode returns to 0 again only in reset or with the clocks stopped, and every domain must then be
-  reset, because the shifted state is not a functional one.
+* Capture is not a timed mode of the block, and we give no capture timing.
+* test_mode returns to 0 again only in reset or with the clocks stopped, and all three domains must then
+  be reset, because the shifted state is not a functional one.
 
 Far end
 -------
@@ -521,7 +522,7 @@ Power
 Idle regions
 ~~~~~~~~~~~~
 
-The link_clk logic is split into an always-on group and four regions, each behind its own clock gate. In
+The link_clk logic is split into an always-on group and four regions, each behind a clock gate. In
 video-only operation the ingress, build and reverse regions stop, and only the sched region and the
 always-on group are clocked, as the camera's thermal budget requires. Each region stops within the bound
 below after the last activity at the ports and wakes before its next work, as the Castle-ELP interface
@@ -563,7 +564,7 @@ RTL by scripts/idle_regions.py.
      - 26
      - 23
 
-While a region is stopped, every enable pin of its SRAMs is 0. mac_clk and rev_clk have no regional
+While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
 .. list-table:: Power, run base_eco2
@@ -583,16 +584,16 @@ gates, and they run as the chip supplies them.
      - no figure
      - not measured
 
-The workload offers back-to-back Ethernet with video always valid and NACKs injected, so every region
-runs through it. No power figure of video-only operation exists.
+The workload offers back-to-back Ethernet with video always valid and NACKs injected, and all regions
+run through it. No power figure of video-only operation exists.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification's limit is 2% per rail (24 mV of 1.2 V), counted from the chip's supply to every cell.
-In a chip hierarchy the drops of the levels add, so the chip grid's drop to the block's TopMetal1 pins and
-the block's own drop share the 2%. Block sign-off measures the block's own share, static, with ideal
-supplies on its TopMetal1 pin shapes at the workload's power.
+The limit of the specification is 2% per rail (24 mV of 1.2 V), counted from the chip supply to each cell.
+In a chip hierarchy the drops of the levels add. The drop of the chip grid to the TopMetal1 pins of the
+block and the drop inside the block share the 2%. Block sign-off measures the block share, static, with
+ideal supplies on its TopMetal1 pin shapes at the power of the workload.
 
 .. list-table:: Static IR drop, signoff ir, run base_eco2
    :header-rows: 1
@@ -611,17 +612,17 @@ supplies on its TopMetal1 pin shapes at the workload's power.
      - 0.090%
      - u_clock_reset/clock_trunk_024568 at (1,587, 836)
 
-The chip grid may therefore drop up to 2% less the block's worse rail, 22.9 mV, from the chip's supply to
-the block's pins.
+The chip grid may therefore drop up to 2% less the worse rail of the block (22.9 mV) from the chip supply
+to the block pins.
 
 TopMetal2
 ~~~~~~~~~
 
 TopMetal2 belongs to the chip. The block has no shape on it (scripts/check_topmetal2.py passed on
-base_eco2, and the abstract has no TopMetal2 layer). The kit's TM2.bR spacing applies to the chip's
-TopMetal2 lines over the block: 5 um between TopMetal2 lines where one is wider than 5 um and they run side
-by side for more than 50 um. That holds for the chip's power straps and rings over the block too, and the
-chip checks it in its own layout.
+base_eco2, and the abstract has no TopMetal2 layer). The TM2.bR spacing rule of the kit applies to the
+TopMetal2 lines of the chip over the block. It requires 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for more than 50 um. The rule holds for the chip power straps and
+rings over the block too, and the chip checks it in the chip layout.
 
 Hand-off views
 --------------
@@ -652,7 +653,7 @@ from run base_eco2.
      - views-liberty-slow, -typ and -fast, write_timing_model in one session per corner (flow/write_liberty.tcl),
        from the func SDC without driving cell, output load and derates, propagated clocks and no source
        latency
-     - the block's own port slacks on its extraction (scripts/check_views.py), see below
+     - the port slacks of the block on its extraction (scripts/check_views.py), see below
    * - Netlists
      - castle_elp.v, castle_elp_pg.v
      - views-netlist, gate-level Verilog without and with supply pins, fill, tap and decap cells left out
@@ -666,8 +667,8 @@ from run base_eco2.
    * - Constraints
      - castle_elp_func.sdc, castle_elp_shift.sdc
      - views-sdc-func and -shift, the mode SDC read with the tree built and the slow SPEF and written back
-       (flow/write_sdc.tcl), so each port delay names the register pin that the slow corner's mean arrival
-       picked
+       (flow/write_sdc.tcl). Each port delay names the register pin picked by the mean arrival at the slow
+       corner.
      - not compared. Sign-off reads constraints/castle_elp_func.sdc and castle_elp_shift.sdc.
    * - Clock report
      - runs/clock_report_base_eco2_slow.txt, _fast.txt
@@ -680,10 +681,10 @@ Timing models
 A model's arcs count from the block's clock pins, with the insertion delay inside each arc. The write
 leaves out the SDC's driving cell and output load, because write_timing_model counts them into every arc.
 It leaves out the derates too, because a model keeps one table per arc and would give the late derate to
-its early paths. Each corner's model is written in a session of its own, because with several corners
-loaded the fast model takes the slow corner's clock-to-output.
+its early paths. The model of each corner is written in a separate session, because with several corners
+loaded the fast model takes the clock-to-output of the slow corner.
 
-scripts/check_views.py times the block on its own extraction and the model in a wrapper, both with the
+scripts/check_views.py times the block on its extraction and the model in a wrapper, both with the
 func SDC less the driving cell and with port delays counted from the clock port. It fails where a port
 slack of the model differs from the block's nominal one by more than 0.050 ns. It also times the block
 with its derates, to show how far they move a port slack. The reset ports are not compared, because
@@ -710,6 +711,7 @@ their set_max_delay -ignore_clock_latency has no equivalent in a model's recover
      - -0.151 ns (rc_data[15])
      - -0.077 ns (scan_out[5])
 
-Every corner passed on 250 ports. The models are nominal, so the chip must derate them with its own OCV.
-For hold at the block's ports the chip should either time flat with the netlist and SPEF, or allow the
-derate moves above as margin on each port's hold slack.
+All three corners passed on 250 ports. The models are nominal, and the chip must derate them with its
+OCV. For hold at the block ports the chip should either time flat with the netlist and SPEF, or allow the
+derate moves above as margin on the hold slack of each port.
+

@@ -14,8 +14,8 @@ with NUM_CLASSES = 4 traffic classes, numbered 0 to 3, and the rules are written
 Ports
 -----
 
-Every output comes straight from a flip-flop, and every input goes into a flip-flop in the first stage it
-meets. The exceptions are the handshake inputs mac_rx_tvalid and mac_tx_tready, which feed a little logic,
+Outputs come straight from flip-flops, and inputs go into a flip-flop in the first stage that they
+meet. The exceptions are the handshake inputs mac_rx_tvalid and mac_tx_tready, which feed a little logic,
 and the second word of a NACK, which is decoded from rc_data before it is registered. scan_out is driven by
 the last flop of each scan chain.
 
@@ -66,9 +66,9 @@ the last flop of each scan chain.
      - scan_out
      - 25% of the scan_clk period in and out
 
-Budgets other than the MAC ones count from the mean clock arrival at the port registers. Every minimum
-delay is 0. In shift mode every port has 25% of the scan_clk period each way. Inputs are driven by
-sg13g2_buf_4 and every output drives 20 fF.
+Budgets other than the MAC ones count from the mean clock arrival at the port registers. The minimum
+delays are 0. In shift mode each port has 25% of the scan_clk period each way. Inputs are driven by
+sg13g2_buf_4 and outputs drive 20 fF.
 
 .. list-table:: Port list
    :header-rows: 1
@@ -293,13 +293,13 @@ Clocks and modes
      - 1.2 ns
      - test controller, shift mode only
 
-Hold uncertainty is 0.05 ns for every clock. In func mode test_mode and scan_en are 0. In shift mode both
-are 1, every domain is clocked by scan_clk and every clock gate is open. Capture is not a timed mode.
+Hold uncertainty is 0.05 ns for all four clocks. In func mode test_mode and scan_en are 0. In shift mode
+both are 1, all domains are clocked by scan_clk and all clock gates are open. Capture is not a timed mode.
 
 Idle regions
 ~~~~~~~~~~~~
 
-The link_clk logic is split into an always-on group and four regions, each behind its own clock gate
+The link_clk logic is split into an always-on group and four regions, each behind a clock gate
 (ingress, build, sched and reverse). The sched region runs whenever the link is out of reset. The other
 three stop when they have no work, so that in video-only operation only the sched region and the always-on
 group are clocked, as the camera's thermal budget requires.
@@ -307,7 +307,7 @@ group are clocked, as the camera's thermal budget requires.
 We count from the last activity at the ports, which is the latest of these events: a rising edge of
 mac_clk with mac_rx_tvalid or mac_tx_tvalid at 1, a rising edge of rev_clk that samples rc_valid at 1, the
 link_clk cycle of word 15 of an Ethernet container on phy_tx_data, and any cycle with a reset pin low.
-Video transfers and idle or video containers are not activity. When every Ethernet container has been
+Video transfers and idle or video containers are not activity. When all Ethernet containers have been
 acknowledged, no frame is held in the ingress buffer and no downstream frame waits, each region gives its
 last clock pulse within the bound below, counted in link_clk cycles after the last activity, and stays
 stopped until the next one.
@@ -338,30 +338,30 @@ stopped until the next one.
 The ingress bound is set by a 1536-byte frame that is dropped on the link side, whose 24 pages are freed
 one per cycle. The build bound is set by the ACK that empties the replay window, and the reverse bound by a
 downstream container or configuration write that ends the reverse traffic. The ingress region is enabled
-whenever the build region is, so it never stops before it.
+whenever the build region is, and it does not stop before the build region.
 
-While a region's clock is stopped, every enable pin of its SRAMs is 0. Port A of the ingress SRAMs is
+While the clock of a region is stopped, all enable pins of its SRAMs are 0. Port A of the ingress SRAMs is
 clocked by mac_clk, which has no gate, and its A_MEN and A_WEN (men_a, wen_a) are 0 from the ingress bound
 on as well.
 
 A region wakes before its next work. After its clock has stopped for at least one cycle, a region gets
 the number of pulses in the last column before any of its SRAMs is enabled. The reverse region is woken by
-the not-empty flag of the reverse data FIFO, which the region also reads, so its first entry can be taken at
-the first pulse and the reorder SRAM enabled at the second. The entry waits in the FIFO until then, so no
-word is lost.
+the not-empty flag of the reverse data FIFO, which the region also reads. Its first entry can therefore be
+taken at the first pulse and the reorder SRAM enabled at the second. The entry waits in the FIFO until then,
+and no word is lost.
 
 Resets
 ------
 
 The three resets are active low and asynchronous at assertion. Each is released through a two-stage
-synchronizer in its own domain, so the logic leaves reset two or three cycles of its clock after the pin
-rises. Every reset must be held low for at least 320 ns (four rev_clk cycles), which covers the slowest
-clock and the two pointer synchronizer stages of every FIFO that the reset clears. Resets may be asserted
-and released in any order and may overlap. With test_mode = 1 the synchronizers are bypassed, so each
+synchronizer in its domain, and the logic leaves reset two or three cycles of its clock after the pin
+rises. Each reset must be held low for at least 320 ns (four rev_clk cycles), which covers the slowest
+clock and the two pointer synchronizer stages of each FIFO that the reset clears. Resets may be asserted
+and released in any order and may overlap. With test_mode = 1 the synchronizers are bypassed, and each
 reset pin acts directly on its logic in shift mode.
 
-A path that crosses between two domains is cleared on both sides while either of its resets is low, so a
-reset of one domain never leaves half a transfer in a crossing.
+A path that crosses between two domains is cleared on both sides while either of its resets is low. A
+reset of one domain therefore cannot leave half a transfer in a crossing.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -415,24 +415,24 @@ Transfers cut by a reset
 
 A frame or message cut by a reset or a path clear is counted in no status counter.
 
-* link_rst_n alone. Every link-side state returns to its reset value. Our sequence numbers and the
-  reorder window restart at 0, so the far end must restart its own while link_rst_n is asserted (see Far
-  end). Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of
+* link_rst_n alone. All link-side state returns to its reset value. Our sequence numbers and the
+  reorder window restart at 0, and the far end must restart its sequence numbers while link_rst_n is
+  asserted (see Far end). Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of
   that frame after the clear ends (tready stays 1) and discards it through tlast. If mac_tx was inside a
   frame, that is the MAC had accepted at least one of its words but not its tlast word, the first word it
   offers after the clear ends is one null word (tlast = 1, tkeep = 4'b0000, tdata = 0), which closes the
   truncated frame. A reverse message in progress is lost.
 * mac_rst_n alone. Frames being received or queued are lost and their pages return to the pool. A frame
   that the builder has already committed keeps its pages and is sent whole, payload included, and its
-  pages return to the pool as the builder reads them. The clear resets the page count of every class, so
-  until those pages are freed a class can hold up to that many pages beyond its quota. mac_tx sends
+  pages return to the pool as the builder reads them. The clear resets the page count of each class.
+  Until those pages are freed, a class can therefore hold up to that many pages beyond its quota. mac_tx sends
   nothing more of a frame it was sending, not even the null word. A downstream frame whose release into
   the egress FIFO has begun is discarded to its end, and other releases wait until the clear ends. The
   replay window, the reorder window, the configuration and the counters are kept.
 * rev_rst_n alone. A message in progress, ACKs and NACKs in the NACK/ACK FIFO, and a downstream container
   or CONFIG write in the reverse data FIFO are lost. A lost CONFIG write leaves its register unchanged. A
-  lost ACK or NACK is recovered by the replay timer and a lost downstream container by our NACK. Every
-  stored slot of the reorder window is kept, because the far end does not restart its sequence numbers
+  lost ACK or NACK is recovered by the replay timer and a lost downstream container by our NACK. All
+  stored slots of the reorder window are kept, because the far end does not restart its sequence numbers
   for our receiver's reset. The configuration and the link-side state are kept too. rev_rst_n must be
   released only between reverse messages (see Far end).
 
@@ -448,7 +448,7 @@ First access after a reset
 * vid_tready rises after the link reset, and the first word accepted is word 1 of a video container.
 * An rc word is taken if it is sampled at the fourth or a later rev_clk rising edge after both rev_rst_n
   and link_rst_n are high. Earlier words may be lost. The first word taken is parsed as the start of a
-  message, so the far end must restart at a message boundary.
+  message, and the far end must restart at a message boundary.
 * The first phy_tx_start comes within 32 link_clk cycles after link_rst_n is released.
 * A CONFIG write takes effect, that is the register holds the new value, within 32 link_clk cycles of the
   rev_clk edge that samples its last word. This holds for the first message after a reset too.
@@ -460,8 +460,8 @@ Containers
 ~~~~~~~~~~
 
 A container is 16 link words of 64 bits, word 0 first, and phy_tx_start is 1 with word 0. Containers follow
-back to back from the first one after reset, so phy_tx_start is 1 in exactly every sixteenth cycle and the
-port never idles. We number the cycles of a slot 0 to 15 at the port, and word k leaves in slot cycle k.
+back to back from the first one after reset. phy_tx_start is therefore 1 in one cycle out of each 16, and
+the port does not idle. We number the cycles of a slot 0 to 15 at the port, and word k leaves in slot cycle k.
 
 .. list-table:: Word 0, header
    :header-rows: 1
@@ -501,13 +501,13 @@ port never idles. We number the cycles of a slot 0 to 15 at the port, and word k
      - 0
      -
 
-Video and idle containers have replay, first, last and class at 0. Every container carries the current
+Video and idle containers have replay, first, last and class at 0. All containers carry the current
 rev_ack, rev_nack and rev_nack_seq, replays included.
 
 Words 1 to 14 are the payload:
 
 * Ethernet. The j-th container of a frame (j from 0) holds frame bytes 112j to 112j+111, with byte 0 of
-  word 1 first. Every container but the last holds 112 bytes. Bytes past the count are 0.
+  word 1 first. All containers but the last hold 112 bytes. Bytes past the count are 0.
 * Video. Fourteen words from vid_tdata, in the order they were accepted.
 * Idle. Status words 1 to 4 (below), and words 5 to 14 are 0.
 
@@ -519,7 +519,7 @@ CRC-32
 
 The CRC is the IEEE 802.3 CRC-32 as computed by zlib.crc32 (reflected polynomial 0x04C11DB7, initial value
 0xFFFFFFFF, final XOR 0xFFFFFFFF). It covers 124 bytes: bytes 0 to 7 of words 0 to 14 in order, then bytes
-4 to 7 of word 15. The integer result is stored in word 15 bits 31:0, so CRC byte 0 is bits 7:0.
+4 to 7 of word 15. The integer result is stored in word 15 bits 31:0, and CRC byte 0 is bits 7:0.
 
 As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class 3, sent as sequence number
 0x21 while rev_ack = 0x07 and rev_nack = 0. The container is:
@@ -553,9 +553,9 @@ As a worked example, take a 60-byte frame of bytes 0x00, 0x01, ... 0x3B in class
 Status words
 ~~~~~~~~~~~~
 
-Every counter is 16 bits wide, saturates at 0xFFFF and is reset by link_rst_n only. Fields are sampled in
+The counters are 16 bits wide, saturate at 0xFFFF and are reset by link_rst_n only. Fields are sampled in
 some cycle between the slot's decision and the word leaving, except the time counter, which is the value
-of the time counter in the cycle in which word 4 is on phy_tx_data. The testbench uses it to map every PHY
+of the time counter in the cycle in which word 4 is on phy_tx_data. The testbench uses it to map each PHY
 cycle to a time counter value.
 
 .. list-table::
@@ -640,7 +640,7 @@ Slot sources and timeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The source of the next slot is decided at the link_clk edge at the end of slot cycle 11 (edge D), from
-registered state only. Word k of the chosen container is on phy_tx_data from edge D+4+k, so word 0 leaves
+registered state only. Word k of the chosen container is on phy_tx_data from edge D+4+k, and word 0 leaves
 in slot cycle 0 of the next slot. The sources are taken in this order:
 
 #. Replay, the head of the replay queue, else a pending timer replay, if phy_link_up is 1.
@@ -649,12 +649,12 @@ in slot cycle 0 of the next slot. The sources are taken in this order:
 #. Video, if phy_link_up is 1 and the video buffer holds a whole container (14 words).
 #. Idle.
 
-phy_link_up is registered, so the decision at edge D uses the value sampled at edge D-1. The containers
+phy_link_up is registered, and the decision at edge D uses the value sampled at edge D-1. The containers
 of one frame go out in consecutive slots, and only replays can sit between them. If phy_link_up falls
 during a frame, its remaining containers follow when it rises again.
 
-Sequence numbers are 8 bits. Every new Ethernet container takes next_seq, and the first one after link
-reset is 0. next_seq increments at the decision edge D that grants the container, so the replay window,
+Sequence numbers are 8 bits. Each new Ethernet container takes next_seq, and the first one after link
+reset is 0. next_seq increments at the decision edge D that grants the container. The replay window,
 which holds the containers in [ack_seq, next_seq) and at most 64, contains it from that edge.
 
 Ethernet ingress
@@ -709,23 +709,23 @@ Gate control list
 ~~~~~~~~~~~~~~~~~
 
 The time counter is 32 bits wide, 0 in the first cycle after link reset, and counts every link_clk cycle.
-With GATE_ENABLE = 0 every gate is open and never closes. With GATE_ENABLE = 1 every gate is closed until the
+With GATE_ENABLE = 0 all gates are open and stay open. With GATE_ENABLE = 1 all gates are closed until the
 time counter equals BASE_TIME. From that cycle entry 0 is in force for its duration, then entry 1, and after
 entry GCL_LENGTH-1 the list starts again at entry 0. Each entry gives the gate bits (bit c opens class c,
 and bits 7:4 are ignored) and a duration in link cycles. Note that a BASE_TIME in the past starts the list
 only after the counter wraps, 2^32 cycles (30.7 s) later. The gates of entry 0 open four cycles after the
-match, at time BASE_TIME+4, and entry 0 still ends at BASE_TIME plus its duration, so these four cycles
-read closed. Clearing GATE_ENABLE stops the list and opens every gate at once. Setting it again starts the
+match, at time BASE_TIME+4, and entry 0 still ends at BASE_TIME plus its duration. These four cycles
+therefore read closed. Clearing GATE_ENABLE stops the list and opens all gates at once. Setting it again starts the
 list from entry 0 at the next match with BASE_TIME.
 
 For a class c and the list in force we define:
 
-* ttc[c], the number of cycles until gate c closes, 0 while it is closed and saturating at 2^24-1. It never
-  reads high. It can read low for up to 16 cycles after every change of the running entry, and after a
+* ttc[c], the number of cycles until gate c closes, 0 while it is closed and saturating at 2^24-1. It does
+  not read high. It can read low for up to 16 cycles after each change of the running entry, and after a
   gate-list write until it has been recomputed.
 * longest_window[c], the longest run of consecutive entries (taken cyclically over the list) in which gate
-  c is open, in link cycles. It is 0 for a class that the list never opens and has no limit for a class
-  open in every entry.
+  c is open, in link cycles. It is 0 for a class that the list does not open and has no limit for a class
+  open in all entries.
 
 Admission test
 ~~~~~~~~~~~~~~
@@ -772,21 +772,21 @@ timer replay. With LEAD = 32 link cycles for the wait for the next decision and 
 The head frame of class c is eligible when gate c is open, need(n) <= ttc[c] and unacked + n <= 64. The
 builder commits at one edge of each slot, the edge at the end of slot cycle 6, five cycles before the
 decision edge D. It commits a head there if its previous frame is done, ETH_ENABLE is 1, the class is
-eligible and its queue still holds that head. A head that a path clear has removed is therefore never
-committed, even while its registered eligible flag is still 1. The classes are in strict priority, so
-when several are eligible the highest class number is committed (class 3 first). A committed frame is sent
+eligible and its queue still holds that head. A head that a path clear has removed is therefore not
+committed, even while its registered eligible flag is still 1. The classes are in strict priority. When
+several are eligible, the highest class number is committed (class 3 first). A committed frame is sent
 to its end.
 
 When no replay takes the slot, word 0 of a frame's first container leaves at most 25 cycles after its
 eligible flag rose (16 to the commit edge, 5 to D and 4 to the port), inside LEAD. The eligible flags lag
-ttc by about two cycles and the commit comes once per 16 cycles, so a frame with less than about 18 cycles
-to spare, or 34 within 16 cycles of an entry change, may wait for a later run of its gate.
+ttc by about two cycles and the commit comes once per 16 cycles. A frame with less than about 18 cycles
+to spare, or 34 within 16 cycles of an entry change, may therefore wait for a later run of its gate.
 
 With GATE_ENABLE = 1, a head frame is dropped when need(n) + 48 > longest_window[c]. The 48 cycles cover
-the once-per-slot commit and the lag of ttc, so a frame that passes the test finds at least one commit
-point in its longest window while the builder is free. The test is repeated at the head after every
-gate-list change. From a gate-list write until longest_window has been recomputed,
-at most 256 link cycles after the write takes effect, no frame is dropped by it. Frames that are neither
+the once-per-slot commit and the lag of ttc. A frame that passes the test therefore finds at least one
+commit point in its longest window while the builder is free. The test is repeated at the head after each
+gate-list change. From a gate-list write until longest_window has been recomputed, at most 256 link
+cycles after the write takes effect, no frame is dropped by it. Frames that are neither
 eligible nor dropped wait at the head of their queue.
 
 The block guarantees that every word of a class-c Ethernet frame leaves the PHY port while gate c is open,
@@ -803,33 +803,35 @@ keeps running from the entry in force:
   start.
 * If GCL_LENGTH is lowered to or below the running entry's index, the list goes to entry 0 when that entry
   ends.
-* BASE_TIME is used only when the list starts, so a write while it runs is kept for the next start.
+* BASE_TIME is used only when the list starts, and a write while it runs is kept for the next start.
 
 Replay
 ------
 
 ACKs and NACKs from the reverse channel reach the link side through a four-entry FIFO in the order they
-were received. The FIFO is read in every cycle in which it is not empty, one message per cycle:
+were received. The FIFO is read in each cycle in which it is not empty, one message per cycle:
 
 * An ACK with sequence number a sets ack_seq to a if a is in (ack_seq, next_seq] modulo 256. Otherwise it
   is counted in acks_ignored, an ACK equal to ack_seq included.
 * A NACK with sequence number q is put into the replay queue if q is in [ack_seq, next_seq) and the queue
   holds fewer than four entries. Otherwise it is counted in nacks_dropped.
 
-The FIFO never waits for the replay queue, so an ACK is never held behind a NACK. A NACK dropped on a full
-queue is recovered by the replay timer. With phy_link_up = 1 and NACKs at least 160 ns apart the queue
-holds at most two entries, so a NACK is dropped this way only when NACKs come faster or the link is down.
+The FIFO does not wait for the replay queue, and an ACK is not held behind a NACK. A NACK dropped on a
+full queue is recovered by the replay timer. With phy_link_up = 1 and NACKs at least 160 ns apart the
+queue holds at most two entries. A NACK is therefore dropped this way only when NACKs come faster or the
+link is down.
 
 Each accepted NACK gives one replay, even when the same number is already queued. A replay of container q
 sends its stored header fields and payload again with replay = 1, the same sequence number, the current
 rev_ack fields and a new CRC. Every queued replay is sent, even if an ACK has covered its container since
-it was queued. A replay wins every decision, so while the queue holds q no new container is granted and
-the rows of q stay intact. Cancelling a stale entry would let a new container q+64 take those rows, and a
-second entry for q would then send the new container's header fields and payload under sequence number q.
+it was queued. A replay wins each decision. While the queue holds q, no new container is granted and the
+rows of q stay intact. Cancelling a stale entry would let a new container q+64 take those rows, and a
+second entry for q would then send the header fields and payload of the new container under sequence
+number q.
 
 The replay timer counts link cycles while the window is not empty. It restarts at 0 when ack_seq moves,
 when the window is empty and when it fires. After REPLAY_TIMEOUT = 1024 cycles it requests a timer replay,
-which waits while the replay queue holds a NACK. At most one timer replay is pending, so an expiry while
+which waits while the replay queue holds a NACK. At most one timer replay is pending, and an expiry while
 one is pending is merged with it. The timer also runs while phy_link_up = 0.
 
 A timer replay names no fixed container. It sends container ack_seq as it stands at the decision that
@@ -838,7 +840,7 @@ grants it, which is always in the window. A pending timer replay is withdrawn wh
 Reverse channel
 ---------------
 
-The reverse channel carries one 16-bit word in every rev_clk cycle with rc_valid = 1. Gaps with
+The reverse channel carries one 16-bit word in each rev_clk cycle with rc_valid = 1. Gaps with
 rc_valid = 0 may fall between and inside messages. The type is in bits 15:12 of a message's first word.
 
 .. list-table::
@@ -850,7 +852,7 @@ rc_valid = 0 may fall between and inside messages. The type is in bits 15:12 of 
      - Format
    * - 1 ACK
      - 1
-     - w0 = {4'h1, 4'h0, seq[7:0]}. Every forward container before seq has been received in order. A
+     - w0 = {4'h1, 4'h0, seq[7:0]}. All forward containers before seq have been received in order. A
        word of type 1 with bits 11:8 not 0 is ignored like an unknown type.
    * - 2 NACK
      - 2
@@ -872,8 +874,8 @@ with a bad CRC is dropped and counted in rev_crc_errors only. A NACK whose w1 is
 counted nowhere, and its w1 is consumed. The count field gives the valid bytes, 1 to 32.
 
 The ACK has no check word. Its reserved bits 11:8 catch most stray words, but a payload word that is taken
-as a message start can still acknowledge containers that the far end never received. The block therefore
-relies on every message start being a real one, which is why rev_rst_n and link_rst_n may be released only
+as a message start can still acknowledge containers that the far end did not receive. The block therefore
+relies on each message start being a real one, which is why rev_rst_n and link_rst_n may be released only
 between messages.
 
 Far end
@@ -881,14 +883,14 @@ Far end
 
 The protocol is safe only if the far end keeps these rules.
 
-* An ACK of a means that every forward container before a has been received in order, not that it has
-  been released as a frame. Our timer resends only ack_seq, so an ACK that waited for a frame to be
+* An ACK of a means that all forward containers before a have been received in order, not that they have
+  been released as a frame. Our timer resends only ack_seq, and an ACK that waited for a frame to be
   released could stop the link.
 * A lost ACK is recovered only when the far end sends its ACK again. It must do so at least whenever it
   receives a forward container that it already holds, such as our timer replay.
-* Downstream, rev_ack and rev_nack_seq are levels. rev_nack is repeated in every forward header, every 16
-  link cycles, while the gap lasts, and a downstream container takes 20 rev_clk cycles (1.6 us), so the far
-  end sees about 14 copies while it resends one container. It must treat repeats of one number as one
+* Downstream, rev_ack and rev_nack_seq are levels. rev_nack is repeated in each forward header (once per
+  16 link cycles) while the gap lasts, and a downstream container takes 20 rev_clk cycles (1.6 us). The far
+  end therefore sees about 14 copies while it resends one container. It must treat repeats of one number as one
   request. Duplicates that still arrive are dropped and counted in rev_containers_dropped.
 * The far end must resend its oldest downstream container not covered by rev_ack when rev_ack has not
   moved for a while. This is the only recovery when the last container of a frame is lost and nothing
@@ -904,7 +906,7 @@ Configuration registers
 -----------------------
 
 CONFIG messages write the registers below in the link domain. The registers are write-only and are reset by
-link_rst_n. The address is compared in all 12 bits, writes to other addresses are ignored, and every CONFIG
+link_rst_n. The address is compared in all 12 bits, writes to other addresses are ignored, and each CONFIG
 message is counted in config_writes. Bits that the table does not list are ignored on a write.
 
 .. list-table::
@@ -946,8 +948,8 @@ message is counted in config_writes. Bits that the table does not list are ignor
      - 0x0004_00FF (all open, 1024 cycles)
 
 A value out of range is stored limited (GCL_LENGTH 0 as 1 and above 32 as 32, QUOTA above 64 as 64, a
-duration below 64 as 64, and a CLASS_MAP field masked to its two low bits, so that a field of 5 selects
-class 1). The registers are write-only, so this is seen only in the behaviour. Writes to 0x014 to 0x017,
+duration below 64 as 64, and a CLASS_MAP field masked to its two low bits, where a field of 5 selects
+class 1). Because the registers are write-only, this is seen only in the behaviour. Writes to 0x014 to 0x017,
 the QUOTA addresses of classes that this build does not have, are counted in config_writes and have no
 effect.
 
@@ -961,24 +963,24 @@ Downstream frames
 Reorder window
 ~~~~~~~~~~~~~~
 
-Downstream containers carry their own sequence numbers, and expected is the first one not yet released
+Downstream containers carry separate sequence numbers, and expected is the first one not yet released
 or dropped (0 after link reset). The window and expected are reset by link_rst_n only. The window covers
 [expected, expected+63]. A container with a good CRC is stored if its sequence number is in the window and
 its slot is free. It is dropped and counted in rev_containers_dropped if it is outside the window, a
 duplicate of a stored container, has count 0 or above 32, or is not last and has a count other than 32.
 
-The header of every forward container reports the window through the hole, the first sequence number at
-or after expected whose slot is not held (expected+64 when every slot is held):
+The header of each forward container reports the window through the hole, the first sequence number at
+or after expected whose slot is not held (expected+64 when all slots are held):
 
-* rev_ack is the hole. Every container before it has been received, and is either released or waiting for
-  the rest of its frame.
+* rev_ack is the hole. All containers before it have been received, and each is either released or
+  waiting for the rest of its frame.
 * rev_nack is 1 and rev_nack_seq is the hole when some slot after the hole in the window is held.
   Otherwise both are 0.
 
 rev_ack does not wait for a frame to be released, because a frame whose last container is lost with no
-traffic behind it would otherwise never be named, and the far end would resend only containers we hold.
-The far end's window then runs from the hole, so it can send containers beyond expected+63, which are
-dropped and counted. The three fields follow a change of the window within three link_clk cycles, and a
+traffic behind it would otherwise not be named, and the far end would resend only containers we hold.
+The window of the far end then runs from the hole, and the far end can send containers beyond
+expected+63, which are dropped and counted. The three fields follow a change of the window within three link_clk cycles, and a
 header carries their values of some cycle between its slot's decision and its word 0 leaving.
 
 Release
@@ -986,7 +988,7 @@ Release
 
 A frame is released when its containers are all stored in order, with first at expected, last at
 expected+k and no first in between. Its bytes are written to the egress FIFO, the slots are freed and
-expected advances by k+1. Containers at the head that can never form a frame are dropped, each counted in
+expected advances by k+1. Containers at the head that cannot form a frame are dropped, each counted in
 rev_containers_dropped, freeing its slot and advancing expected:
 
 * a container at expected that is not first,
@@ -994,13 +996,13 @@ rev_containers_dropped, freeing its slot and advancing expected:
 * 48 containers from expected with first at expected and no last among them, since a frame has at most 48
   containers (1536 bytes).
 
-The head is examined again after every release or drop, not only when a container arrives. A frame that
+The head is examined again after each release or drop, not only when a container arrives. A frame that
 the release before it leaves whole at the head is released without waiting for more traffic.
 
 MAC transmit
 ~~~~~~~~~~~~
 
-A frame's bytes are those of its containers in order, 32 bytes from every container but the last. Once
+The bytes of a frame are those of its containers in order, 32 bytes from each container but the last. Once
 mac_tx_tvalid rises for the first word of a frame it stays 1 up to and including the tlast word. tkeep is
 all ones except on the tlast word, where it is contiguous from bit 0. mac_tx_tready may be low in any cycle,
 and the word offered then waits. Frames leave in sequence order.
@@ -1010,13 +1012,13 @@ Video
 
 Video words are accepted on vid_tdata when vid_tvalid and vid_tready are both 1. The video buffer holds 28
 words (two containers). vid_tready is 1 while the buffer has a free word and the link is out of reset, and
-vid_tvalid may fall in any cycle. A video slot starts only when 14 words are held, so a gap in vid_tvalid
-never splits a container. Video words leave in the order they were accepted.
+vid_tvalid may fall in any cycle. A video slot starts only when 14 words are held, and a gap in
+vid_tvalid therefore does not split a container. Video words leave in the order they were accepted.
 
 Throughput and latency
 ----------------------
 
-The PHY port carries one container every 16 link_clk cycles in every slot. An Ethernet slot carries up to
+The PHY port carries one container in each slot of 16 link_clk cycles. An Ethernet slot carries up to
 112 payload bytes, which is 7.84 Gb/s against the 2.5 Gb/s that the MAC port can deliver at one word per
 mac_clk cycle. Ethernet therefore needs at most 62% of the slots (113-byte frames), and video takes the
 rest.
@@ -1052,10 +1054,10 @@ cycles and NACKs at least 160 ns apart.
      - 2 rev_clk + 23 link_clk
      - 328.2
 
-The decision reads registered flags only, so a NACK that reaches the head of the replay queue at the
+The decision reads registered flags only. A NACK that reaches the head of the replay queue at the
 decision edge itself is not seen by that decision and waits a whole slot of 16 cycles. In RTL simulation
 the output path does not appear, so the testbench reads at most 324.3 ns. Because NACKs come at least
-160 ns apart, more than one slot, a NACK never waits behind another replay.
+160 ns apart, more than one slot, a NACK does not wait behind another replay.
 
 Concurrent requests
 -------------------
@@ -1075,7 +1077,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - cannot happen at the link side, because both come through one FIFO, one message per cycle. They act
        in the order in which they were received on rc_data.
    * - rev_ack and rev_nack in one forward header
-     - rev_nack_seq equals rev_ack, so the header reads as every container before rev_ack received and
+     - rev_nack_seq equals rev_ack, and the header reads as all containers before rev_ack received and
        rev_ack itself missing
    * - ACK or NACK read from the FIFO in the cycle that ends at edge D
      - not seen by that decision, which uses the window and replay queue of the cycle before. A timer
@@ -1098,7 +1100,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - replay queue full
      - the new NACK is dropped and counted, and ACKs behind it are not delayed
    * - replay and new container in one replay SRAM
-     - no conflict, because both use the SRAM only in the cycles of their own slot. A replay in the slot
+     - no conflict, because each uses the SRAM only in the cycles of its slot. A replay in the slot
        after a new container of the same SRAM reads complete data.
    * - NACK of the container granted in the current slot
      - replayed from the next decision on, after all its words are stored
@@ -1109,7 +1111,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - cannot happen, because each page has one owner. Frees of two different pages in one cycle both act.
    * - builder frees after mac_rst_n alone
      - the pages of a frame committed before the clear stay out of the pool until the builder frees them,
-       so no page enters the pool twice
+       and no page enters the pool twice
    * - config write to the gate list while it runs
      - as in Gate-list writes, and frames already committed are finished as they are
    * - config write to QUOTA or CLASS_MAP while a descriptor arrives
@@ -1141,10 +1143,11 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - ETH_ENABLE cleared during a frame
      - the frame is finished, and no new frame is committed
    * - downstream header read in the cycle in which expected advances
-     - judged against the window of that cycle, so a container at the far edge of the window may be stored
+     - judged against the window of that cycle, and a container at the far edge of the window may be stored
        or dropped (the order is free)
    * - mac_tx_tready low for a long time
-     - releases wait, and containers are still stored. The reverse channel is never held back.
+     - releases wait, and containers are still stored. The reverse channel is not held back.
+
    * - a reset during any transfer
      - as in Transfers cut by a reset. A link reset cuts the container on the PHY port at once, because
        phy_tx_data is 0 from the assertion.

@@ -1,8 +1,8 @@
-Own checks
-==========
+Project checks
+==============
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, so we check them with seven short scripts in scripts/. Each prints a table, ends with a line
+its reach, and we check them with seven short scripts in scripts/. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
 mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
@@ -40,29 +40,29 @@ Four-state reset simulation
 ---------------------------
 
 ``python3 scripts/four_state_reset.py`` compiles the RTL of design.json with Icarus (``-g2012``) under the
-testbench scripts/four_state_reset_tb.sv. The PDK's own models are used for sg13g2_slgcp_1 and
-sg13g2_mux2_1 (sg13g2_stdcell.v), and its functional SRAM models with ``-DFUNCTIONAL``. Every flop
-starts at X, as Icarus leaves it.
+testbench scripts/four_state_reset_tb.sv. The cell models of the PDK are used for sg13g2_slgcp_1 and
+sg13g2_mux2_1 (sg13g2_stdcell.v), and its functional SRAM models with ``-DFUNCTIONAL``. All flops
+start at X, as Icarus leaves them.
 
-All four clocks run from time 0 with every input at 0, so phy_link_up is low and the block sends idle
-containers. The three resets are asserted together from time 0 for 320 ns, the specification's minimum
+All four clocks run from time 0 with all inputs at 0. phy_link_up is therefore low and the block sends
+idle containers. The three resets are asserted together from time 0 for 320 ns, the specification's minimum
 length, and released together. From that release to 2 us after it, the testbench samples each output at
-the falling edge of its own clock:
+the falling edge of its clock:
 
 * mac_rx_tready, mac_tx_tvalid, mac_tx_tlast and mac_tx_tkeep on mac_clk,
 * phy_tx_start and vid_tready on link_clk,
 * scan_out on both,
 * phy_tx_data on link_clk from the first cycle with phy_tx_start high.
 
-The check fails if any of these is X or Z in any sample, and also if phy_tx_start never rises, because
+The check fails if any of these is X or Z in any sample, and also if phy_tx_start does not rise, because
 phy_tx_data would then go unchecked. The report gives each unknown output with its number of samples and
 its first time.
 
 The self-test compiles the same design with ``OPEN_LINK_RESET`` defined, which leaves the link_rst_n pin
-floating. The link domain then never leaves X, and the self-test passes only if the check fails.
+floating. The link domain then stays at X, and the self-test passes only if the check fails.
 
-Note that Icarus takes the else branch of an if whose condition is X, so an unknown can be lost inside
-the logic. The check judges only what reaches the ports.
+Note that Icarus takes the else branch of an if whose condition is X. An unknown can therefore be lost
+inside the logic. The check judges only what reaches the ports.
 
 Icarus declines the edge-sensitive specify paths of the kit's cell models and warns about constant
 selects inside always_comb. Both notes are kept in compile.log and left out of the summary, since neither
@@ -78,7 +78,7 @@ the report says which was used. It runs scripts/clock_report.tcl in OpenROAD onc
 that corner's Liberty loaded (slow 1.08 V 125 C and fast 1.32 V -40 C, the SRAMs' fast view at -55 C),
 and reads constraints/castle_elp_func.sdc with propagated clocks.
 
-Each clock pin of an edge-triggered link_clk register (flops and SRAMs, so no lockup latch) is placed
+Each clock pin of an edge-triggered link_clk register (flops and SRAMs, not lockup latches) is placed
 in a region by walking its clock net back through the tree's buffers and inverters. The walk stops at
 the first clock gate (the region is named after u_clock_reset/u_gate_*) or at the root mux, which makes
 the sink always-on. Arrivals are the late rising arrivals that timing uses, derates included.
@@ -116,8 +116,8 @@ found.
 
 The self-test first asks for a database that does not exist and expects a failure. It then measures a
 database at the slow corner (4_cts.odb, else 3_place.odb, so that it can run before the tree is built)
-and judges it again against targets set just past its own figures (limits at 90% of each measured
-value, the share target 0.1 points above the measured share). Every figure must then be reported as a
+and judges it again against targets set just past the measured figures (limits at 90% of each measured
+value, the share target 0.1 points above the measured share). Each figure must then be reported as a
 miss.
 
 Scan shift simulation
@@ -130,20 +130,20 @@ scan_in to scan_out, as chain, kind (flop or lockup), instance and region. Eight
 
 The cell models are written from the kit's slow Liberty for the cells in the netlist. Combinational
 outputs follow their Liberty function, and flops and latches their ff and latch groups. The clock gates
-have a state table instead, so sg13g2_slgcp_1 and sg13g2_lgcp_1 get a hand-written latch-and-AND model.
-Every flop and latch output changes 0.1 ns after its clock edge. Without that delay a flop deep in the
+have a state table instead, and sg13g2_slgcp_1 and sg13g2_lgcp_1 get a hand-written latch-and-AND model.
+Flop and latch outputs change 0.1 ns after their clock edge. Without that delay a flop deep in the
 zero-delay clock tree would sample its neighbour's new value and drop a bit. The SRAMs take the PDK's
 functional models.
 
-The testbench holds the shift mode (test_mode and scan_en high, every reset pin high, other inputs at
-0) and clocks scan_clk at 40 ns. Each cycle a new random bit goes into every scan_in. A chain of n flops
+The testbench holds the shift mode (test_mode and scan_en high, all reset pins high, other inputs at
+0) and clocks scan_clk at 40 ns. Each cycle a new random bit goes into each scan_in. A chain of n flops
 must return at scan_out, from its n-th cycle on, the bit that went in n-1 edges before. Lockup latches
-add no cycle. The run lasts 32 cycles past the longest chain, so every chain is compared for at least 33
+add no cycle. The run lasts 32 cycles past the longest chain, and each chain is compared for at least 33
 cycles. A chain fails on any wrong or unknown bit.
 
 The self-test runs the small netlist in tests/cases/scan_shift (two chains with a root mux, a regional
 gate, a lockup latch and buffers on the scan outputs) once as written, where both chains must pass, and
-once with the scan input of the middle flop of chain 0 tied low, where exactly chain 0 must fail.
+once with the scan input of the middle flop of chain 0 tied low, where chain 0 alone must fail.
 
 TopMetal2
 ---------
@@ -152,9 +152,9 @@ TopMetal2
 KLayout Python module. The layer numbers come from the PDK's KLayout layer map: TopMetal2 is layer 134,
 drawn on datatype 0, and inductor areas (27/0) are left out of the spacing rule, as in the kit's deck.
 
-TopMetal2 belongs to the chip, so the check fails on any shape of layer 134 under the top cell, at any
+TopMetal2 belongs to the chip, and the check fails on any shape of layer 134 under the top cell, at any
 datatype. Where shapes exist it also measures TM2.bR on the drawn layer. A line is wide where it remains
-after an undersize by 2.5 um and the same oversize, that is where it is wider than 5 um. Every TopMetal2
+after an undersize by 2.5 um and the same oversize, that is where it is wider than 5 um. Each TopMetal2
 edge closer than 5 um to a wide line, with a projected run of over 50 um, is a break. The report lists
 the first 20 breaks with their boxes.
 
@@ -183,8 +183,8 @@ Idle regions
 
 ``python3 scripts/idle_regions.py`` builds the testbench with Verilator (``--binary --timing``, at most
 three threads) under the wrapper top idle_regions_top in scripts/idle_regions_probe.sv. The wrapper
-instantiates castle_elp_tb unchanged and reads the design by hierarchical reference, so the testbench
-stays at the ports as the sign-off's design check requires. The RTL comes from design.json and the
+instantiates castle_elp_tb unchanged and reads the design by hierarchical reference. The testbench
+therefore stays at the ports, as the design check of the sign-off requires. The RTL comes from design.json and the
 models from the PDK, as in the four-state reset simulation. The C++ is compiled at -O0, because the
 compile takes most of the time and the run lasts well under a second. The check then runs
 ``+test=video +seed=2``, whose video-only stretches let the regions stop before a dropped 1536-byte frame,
@@ -192,7 +192,7 @@ an Ethernet frame, a downstream frame and the ACK of the frame.
 
 The stop bounds and wake pulses of the specification (Castle-ELP interface specification, Idle regions)
 are constants at the top of idle_regions_top. The wrapper counts link cycles from the last activity as
-the specification defines it. Every SRAM port of the three regions is watched:
+the specification defines it. All SRAM ports of the three regions are watched:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ FIFO or the hold register of mac_tx. The last two terms are needed because a del
 waits about ten link cycles there before mac_tx_tvalid rises, and the reverse region may run on in that
 time (up to 33 cycles after the last reverse word was seen without them).
 
-At each falling edge of link_clk the wrapper judges every SRAM clock pin:
+At each falling edge of link_clk the wrapper judges each SRAM clock pin:
 
 * A rising edge while idle and more than the bound after the last activity is a late pulse.
 * An enable pin at 1 in a cycle without a rising edge counts as an enable while stopped, and so do A_MEN
@@ -225,14 +225,14 @@ At each falling edge of link_clk the wrapper judges every SRAM clock pin:
 * After a pin has missed at least one edge, the edges before the first one that samples an enable are
   counted, and there must be at least the stated number.
 
-The check fails on any late pulse, enable while stopped or early enable. It also fails if a region never
-passed its bound while idle or was never enabled after a restart, because the run would then not have
+The check fails on any late pulse, enable while stopped or early enable. It also fails if a region did
+not pass its bound while idle or was not enabled after a restart, because the run would then not have
 tested the rule, and if the testbench does not end with BENCH PASS or the wrapper's lines are missing.
 
 The self-test copies the RTL to build/scripts/idle_regions/self_test and applies, by exact text
 substitution, each of the three mutants that survive the sign-off's mutant check at the ports. A
 substitution that does not match exactly once fails the self-test. The three copies are built in
-parallel with one thread each, and the self-test passes only if the check fails on every one.
+parallel with one thread each, and the self-test passes only if the check fails on all three.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +252,9 @@ Random start states
 
 ``python3 scripts/random_start.py`` builds the testbench once with Verilator (``--binary --timing``, two
 compile threads, C++ at -O0) with ``--x-initial unique`` and ``--x-assign unique``. The RTL comes from
-design.json and the models from the PDK, as in the four-state reset simulation. Every variable without an
-initializer then takes its start value from the plusargs of the run. That covers every flop of the
-design, every word of the SRAM models and the testbench's own uninitialized variables. An X assignment
+design.json and the models from the PDK, as in the four-state reset simulation. Each variable without an
+initializer then takes its start value from the plusargs of the run. That covers all flops of the
+design, all words of the SRAM models and the uninitialized variables of the testbench. An X assignment
 draws a new value each time it is taken.
 
 The three runs that apply the resets at the specification's minimum length of 320 ns are each run from
@@ -288,16 +288,16 @@ As in the sign-off's bench check, ``+period_ns`` of link_clk is added last. A ru
 with 0 within 120 s, its last line is BENCH PASS and no line holds BENCH FAIL, %Error, %Fatal or
 Assertion failed. Verilator's closing lines ($finish and the simulation report) are left out. The check
 prints one line per run with its first error, and fails if any run fails or the build does not finish.
-Each run's command and output are kept in build/scripts/random_start/rtl.
+The command and output of each run are kept in build/scripts/random_start/rtl.
 
-Every run begins with all three resets held together for the minimum length of 320 ns from time 0, so
-the first reset that meets the random state is a minimum-length reset of all three domains together.
+Each run begins with all three resets held together for the minimum length of 320 ns from time 0. The
+first reset that meets the random state is therefore a minimum-length reset of all three domains together.
 
 The self-test copies the RTL to build/scripts/random_start/self_test and removes the reset of
 cfg_untagged_pcp in reverse_path_config.sv by exact text substitution, which must match once. Its reset
-value is 0, so a start from zeros hides the lost reset. The clean RTL and the copy are built side by side
+value is 0, and a start from zeros hides the lost reset. The clean RTL and the copy are built side by side
 with one compile thread each, and the copy is also run from zeros, for the report only. The self-test
-passes only if the clean RTL passes every run and the copy fails at least one.
+passes only if the clean RTL passes all runs and the copy fails at least one.
 
 .. list-table:: Self-test, lost reset of cfg_untagged_pcp
    :header-rows: 1
@@ -306,9 +306,9 @@ passes only if the clean RTL passes every run and the copy fails at least one.
    * - Start state
      - Result
    * - zeros
-     - every run passes
+     - all runs pass
    * - seed1, seed3
-     - every run passes (the start value maps untagged frames to class 0)
+     - all runs pass (the start value maps untagged frames to class 0)
    * - seed2
      - resets and crossings fail (an untagged frame starts in class 1)
    * - ones
@@ -318,25 +318,25 @@ Hand-off views
 --------------
 
 ``python3 scripts/check_views.py`` reads the views that ``make views`` writes. The abstract LEF must have
-shapes on Metal1 to Metal5 and TopMetal1 only, a pin for every signal port of the netlist, and VDD and VSS
+shapes on Metal1 to Metal5 and TopMetal1 only, a pin for each signal port of the netlist, and VDD and VSS
 on TopMetal1 alone.
 
 For each corner the block is timed on 6_final.odb with that corner's SPEF, and the Liberty model of the
 same corner is timed in a one-instance wrapper (flow/port_timing.tcl, one session each, the three
-corners side by side). Both read the functional SDC without its driving cell and as before the tree, so
-every port delay counts from the clock port, as the model's arcs do. The script takes the worst setup
-and hold slack of the paths from each input and to each output. The model is written without derates,
-so it is compared with the block's nominal slacks and must agree within 0.05 ns. Each port must be timed
-in both or in neither. The block's slacks with the SDC's derates are also written, and the largest shift
-that the derates make is printed, because a model's arcs cannot carry the block's own clock-path OCV.
-The reset pins are not compared, since their set_max_delay -ignore_clock_latency has no counterpart in a
-recovery arc, and the script prints that on every run.
+corners side by side). Both read the functional SDC without its driving cell and as before the tree.
+Each port delay then counts from the clock port, as the arcs of the model do. The script takes the worst
+setup and hold slack of the paths from each input and to each output. The model is written without
+derates and is compared with the nominal slacks of the block, which it must match within 0.05 ns. Each
+port must be timed in both or in neither. The slacks of the block with the derates of the SDC are also
+written, and the largest shift that the derates make is printed, because the arcs of a model cannot
+carry the clock-path OCV of the block. The reset pins are not compared, since their set_max_delay
+-ignore_clock_latency has no counterpart in a recovery arc, and the script prints that on each run.
 
 The self-test feeds the parsers and the comparison a LEF with a TopMetal2 shape, a missing pin and a
 supply on Metal5, and port tables with a 0.2 ns difference, a missing check, a missing port and an
 unparsed line. The first real run also failed. Its models had been written with the SDC's output load
-of 0.02 pF, which write_timing_model counts into every output arc, so the model's clock-to-output was
-up to 0.10 ns longer than the block's at the slow corner. Since then the models are written without the
+of 0.02 pF, which write_timing_model counts into each output arc. The clock-to-output of the model was
+therefore up to 0.10 ns longer than that of the block at the slow corner. Since then the models are written without the
 load.
 
 What has been run
@@ -359,17 +359,18 @@ What has been run
    * - clock_report.py
      - a trial placement with a tree from the stock tree builder in a scratch session, not from our
        flow
-     - runs at both corners and reports every region, self-test PASS
+     - runs at both corners and reports all regions, self-test PASS
    * - check_topmetal2.py
      - the two self-test layouts only
      - self-test PASS
    * - idle_regions.py
      - the RTL of design.json, ``+test=video +seed=2``
-     - PASS, last pulse 36, 16 and 23 cycles after the last activity (ingress, build, reverse), 47 s;
-       self-test PASS, 84 s
+     - PASS, last pulse 36, 16 and 23 cycles after the last activity (ingress, build, reverse), 47 s.
+       Self-test PASS, 84 s.
    * - random_start.py
      - the RTL of design.json, the three reset runs from four start states
-     - PASS, 12 of 12 runs, 58 s; self-test PASS, 103 s
+     - PASS, 12 of 12 runs, 58 s. Self-test PASS, 103 s.
+
    * - check_views.py
      - the views of run base_eco2 (``make views FLOW_VARIANT=b_eco2``, commit of this table)
      - PASS, largest difference +0.013, +0.015 and +0.016 ns (slow, typical, fast, scan_out[6] setup),

@@ -8,17 +8,17 @@ to the MAC in order. What is seen at the ports and registers is fixed in the Cas
 specification, and this plan gives how the block is built.
 
 The block is implemented flat, as one level named castle_elp, on IHP SG13G2 with OpenROAD-flow-scripts and
-our own hook scripts. We keep one level because the clock targets apply across all regional taps, the
+our hook scripts. We keep one level because the clock targets apply across all regional taps, the
 replay and ingress SRAMs share one link_clk tree, and about 32,000 cells with nine SRAMs fit one flat run.
 With no hardened partitions, flat timing across a hierarchy does not apply, and inside the block the IR-drop
-limit is not divided further. At the chip the block's drop adds to that of the chip grid, so the two share
-the limit (Castle-ELP integration notes, Power).
+limit is not divided further. At the chip the drop of the block adds to that of the chip grid, and the two
+share the limit (Castle-ELP integration notes, Power).
 
 Units and regions
 -----------------
 
 The RTL has three subsystems below the top (ingress, transmit and reverse), a clock and reset unit, and the
-wrapper library through which every SRAM, clock gate, clock mux and synchronizer is instantiated.
+wrapper library through which all SRAMs, clock gates, clock muxes and synchronizers are instantiated.
 NUM_CLASSES is the sizing parameter. The plan was made for 8, with 4 to 8 accepted after trial synthesis,
 and the first synthesis set it to 4 (see Sizing).
 
@@ -129,9 +129,9 @@ include the nine SRAM instances.
      - 34,696
      - 9,201
 
-Four classes come nearest the 32,000 cells of the requirements, so the top level sets NUM_CLASSES = 4. The
-subsystems keep 8 as their own default and take 4 from the top. With 4 classes the class field and the
-CLASS_MAP fields keep their 3-bit width, gate bits 7:4 of every GCL entry are ignored, and QUOTA exists
+Four classes come nearest the 32,000 cells of the requirements, and the top level sets NUM_CLASSES = 4. The
+subsystems keep 8 as their default and take 4 from the top. With 4 classes the class field and the
+CLASS_MAP fields keep their 3-bit width, gate bits 7:4 of each GCL entry are ignored, and QUOTA exists
 for classes 0 to 3 only (Castle-ELP interface specification, Configuration registers). Each class fewer
 removes its queue pointers and page count in class_queues and its gate state, time to close and window
 length in gate_control.
@@ -156,7 +156,7 @@ The link_clk flops are split into an always-on group and four regions, each behi
    * - always-on
      - enable registers, time counter, gate list cursor, per-class gate state and time to close, eligibility
        flags, window walker, replay timer and replay queue, NACK/ACK FIFO read side, link-side synchronizer
-       stages of every FIFO, reset synchronizers
+       stages of each FIFO, reset synchronizers
      - none
    * - ingress
      - page_manager, class_queues, the quota and drop logic of gate_control, link side of the descriptor and
@@ -172,18 +172,18 @@ The link_clk flops are split into an always-on group and four regions, each behi
      - reverse_path with the reorder SRAM, link side of the reverse data FIFO and the egress FIFO
      - reverse data FIFO not empty, or reverse busy
 
-Every enable is computed from registered requests, and each region is woken at least two cycles before it
+Each enable is computed from registered requests, and each region is woken at least two cycles before it
 has work. A signal from one region into a gated region is a level that stays until the receiver has acted
 on it, or a pulse sent only while the receiver is known to run. A stopped region holds its flops, and other
-regions may read them. The FIFOs take the ungated clock of each side for their pointer synchronizers, so
-their empty and full flags stay true while a region is stopped.
+regions may read them. The FIFOs take the ungated clock of each side for their pointer synchronizers.
+Their empty and full flags therefore stay true while a region is stopped.
 
-The sched enable is tied to 1 (wake_sched), so the sched gate never stops its region in func mode. The PHY
+The sched enable is tied to 1 (wake_sched), and the sched gate does not stop its region in func mode. The PHY
 port needs a container in every slot, idle ones included while phy_link_up is 0, and a stopped sched region
 would also hold vid_tready at 1 and lose the video words offered. Its flops stay behind their regional gate,
-which keeps the tree and the shift mode alike for every region. In video-only operation the ingress, build
+which keeps the tree and the shift mode alike for all regions. In video-only operation the ingress, build
 and reverse regions stop, and only sched and the always-on group run. The build region stays on while any
-container is unacknowledged, so a NACK never waits for a wake-up.
+container is unacknowledged, and a NACK therefore does not wait for a wake-up.
 
 The target is at least 85% of link_clk flops behind a regional gate. For 8 classes we estimated about 700
 always-on flops out of about 6,500 link_clk flops (11%). A flat synthesis of the 4-class RTL with the script
@@ -216,8 +216,8 @@ share again on the layout.
      - 7,826
      - 100%
 
-That puts 94.2% of the link_clk flops behind a regional gate. The sched gate never closes in func mode, so
-the flops that can actually stop are the 64.9% in ingress, build and reverse. The netlist has 896 mac_clk
+That puts 94.2% of the link_clk flops behind a regional gate. The sched gate does not close in func mode,
+and the flops that can actually stop are the 64.9% in ingress, build and reverse. The netlist has 896 mac_clk
 and 479 rev_clk flops besides.
 
 Memories
@@ -252,11 +252,11 @@ is known and the CRC is computed again.
 
 The kit's datasheet and slow Liberty set these facts, which drive the pipeline:
 
-* Clock to output is about 5.25 ns of the 7.142 ns period, so every SRAM output goes straight into a
+* Clock to output is about 5.25 ns of the 7.142 ns period. Each SRAM output therefore goes straight into a
   register placed under its pins, with no logic in that cycle.
-* Input hold reaches 1.05 ns at the slow corner and 0.41 ns at the fast corner, so the hold plan is part of
-  the clock design.
-* Every signal pin is on Metal2 along the bottom edge, with the control pins at its middle. Metal1 to Metal4
+* Input hold reaches 1.05 ns at the slow corner and 0.41 ns at the fast corner, which makes the hold plan
+  part of the clock design.
+* All signal pins are on Metal2 along the bottom edge, with the control pins at its middle. Metal1 to Metal4
   are obstructed over the macro, and the supply pins (VDD!, VDDARRAY!, VSS!) are on Metal4.
 * Bit masks are tied to ones, the BIST inputs to 0 and the delay inputs to 1.
 
@@ -314,11 +314,11 @@ Speculative ingress prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new container's payload word p must be in the write register at edge D+p+1. An ingress read sampled at
-edge E has its data in the output register at E+2, so the first reads have to start before the decision.
+edge E has its data in the output register at E+2, and the first reads have to start before the decision.
 The builder therefore issues them from D-2 whenever eth_ready is 1. eth_ready is stable from slot cycle 8 to
-the decision, so the reads cannot be disturbed. If the decision picks another source, the builder discards
+the decision, and the reads cannot be disturbed. If the decision picks another source, the builder discards
 the prefetched words and repeats the reads in the next slot. Containers start on 8-byte boundaries
-(112 = 14 x 8), so the reads need no byte shifting, only masking of the bytes past the count.
+(112 = 14 x 8), and the reads need no byte shifting, only masking of the bytes past the count.
 
 NACK path
 ~~~~~~~~~
@@ -357,7 +357,7 @@ The specification's bound and the budget totals are in the interface specificati
      - output path, 7.142 ns less the 3.2 ns output delay, 3.94 ns
 
 The replay queue and the NACK/ACK FIFO read side are always on, and the build region stays enabled while the
-window is not empty, so no wake-up enters this path.
+window is not empty. No wake-up therefore enters this path.
 
 Admission
 ~~~~~~~~~
@@ -368,8 +368,8 @@ cycles), the four-cycle pipeline, the eligibility register and the commit. The w
 need(n), so that a frame which passes it stays eligible for at least 48 cycles of its window. The builder
 commits only at the edge at the end of slot cycle 6, and only a head that is both eligible and still valid
 in its queue, and the time to close reads low for up to 16 cycles after an entry change. Those two cost
-at most 32 cycles, so a frame that passes the test always meets at least one commit point in its window.
-The test is repeated at the queue head after every gate-list change.
+at most 32 cycles. A frame that passes the test therefore meets at least one commit point in its window.
+The test is repeated at the queue head after each gate-list change.
 
 Floorplan
 ---------
@@ -380,8 +380,8 @@ the core. With 0.851 mm2 of SRAM and an estimated 0.64 mm2 of cells the core is
    A = (0.851 + 0.64) / 0.53 = 2.813 mm2, W = sqrt(1.6 A) = 2,122 um, H = W / 1.6 = 1,326 um.
 
 The first synthesis maps the 4-class RTL to 0.753 mm2 of standard cells, before buffering and scan, which
-would give a core of about 3.03 mm2 (2,200 by 1,375 um). The west and centre columns are set by the macros, so a larger
-core widens the east band and the bands above the SRAM stacks.
+would give a core of about 3.03 mm2 (2,200 by 1,375 um). The west and centre columns are set by the
+macros, and a larger core widens the east band and the bands above the SRAM stacks.
 
 The outline is pinned in the flow from the netlist frozen at RTL freeze, so that a small netlist change
 does not move the floorplan. That netlist has 1.673 mm2 of cells and SRAMs, which at 53% gives a core of
@@ -392,10 +392,11 @@ The 10 um margin makes a die of 2,271.3 by 1,427.0 um (3,241,160 um2, against th
 * DIE_AREA 0 0 2271.255 1427.035
 * CORE_AREA 10.08 11.34 2260.8 1413.72
 
-SRAMs are placed R0 or MX only, with their pin edge
-facing the logic they serve, and stacked as face-to-face pairs around a 110 um logic channel. Only Metal5 is
-free over an SRAM and it runs east-west, so no signal crosses an SRAM north to south, and columns are
-separated by vertical channels of at least 40 um.
+SRAMs are placed R0 or MX only, with their pin edge facing the logic they serve, and stacked as
+face-to-face pairs around a 110 um logic channel. Only Metal5 is free over an SRAM and it runs east-west.
+No signal crosses an SRAM north to south, and columns are separated by vertical channels of at least
+40 um.
+
 
 The flow's core is 2,240.6 by 1,398.6 um (run ``west53``). The columns are measured from the core's west
 edge:
@@ -441,7 +442,7 @@ The sizes follow from the macros:
   636 um wide.
 
 The first floorplan put the west column on the core's west edge with a 117 um gap. The west ends of
-channels A and B were then dead ends, so port B read data, the port A write side and the mac_clk tree all
+channels A and B were then dead ends. Port B read data, the port A write side and the mac_clk tree all
 left through the gap, and global routing after the clock tree did not converge (Castle-ELP run records,
 clock tree and global route). The 60 um taken from the gap became the west channel, which keeps the core
 at 53% and the east band at its width. The change went through the same review as the plan (Castle-ELP
@@ -455,47 +456,47 @@ Pins are placed by interface:
 * north edge, the video ports,
 * south edge, the test ports and scan_clk.
 
-Signals are routed on Metal2 to Metal5. TopMetal2 belongs to the chip and is never used.
+Signals are routed on Metal2 to Metal5. TopMetal2 belongs to the chip and is not used.
 
 Clock plan
 ----------
 
 link_clk enters at the middle of the east edge and runs west as a buffered trunk in the band above the SRAM
-stacks, on Metal4 and Metal5 with double width. Each region's clock gate sits at its own tap along the
+stacks, on Metal4 and Metal5 with double width. The clock gate of each region sits at a separate tap along the
 trunk (sched near the root, then build, ingress and reverse). The targets are 2.7 ns insertion and 0.6 ns
 skew across all taps. The far end of the ingress channels is about 2.8 mm of clock route from the pin, which
-we estimate at 2.5 ns of insertion, so the trunk's repeaters and wire are planned by hand and measured at the
-first clock tree.
+we estimate at 2.5 ns of insertion. The repeaters and wire of the trunk are therefore planned by hand and
+measured at the first clock tree.
 
 The enable register of each gate is placed beside it and clocked from an ungated branch of the same tap,
-delayed to the arrival of the region's own flops, so that it stays inside the skew window. The enable path
-then has the period less the gate's subtree latency and setup, about 4.4 ns of slack, instead of losing the
-whole trunk insertion. Every enable meets setup and hold at both corners with no exception.
+delayed to the arrival of the flops of the region, so that it stays inside the skew window. The enable path
+then has the period less the subtree latency and setup of the gate, about 4.4 ns of slack, instead of losing
+the whole trunk insertion. Each enable meets setup and hold at both corners with no exception.
 
-SRAM clock pins take the clock from a higher level of their region's tree, so that they see it up to 0.5 ns
+SRAM clock pins take the clock from a higher level of the tree of their region, so that they see it up to 0.5 ns
 before the registers at their pins. This offset absorbs most of the SRAM input hold. It is planned and
 reported, and skew is stated over flip-flop clock pins with the SRAM offsets listed apart.
 
 mac_clk has a compact tree from the west edge over the MAC band and the ingress channels, aimed at 1.5 ns of
 insertion (target 2.7 ns, skew 0.5 ns). The MAC outputs must be valid 12.8 - 8.32 = 4.48 ns after the clock
-at the pin, so 1.5 ns of insertion leaves about 3 ns for the flop and the route to the pins. rev_clk has a
+at the pin, and 1.5 ns of insertion leaves about 3 ns for the flop and the route to the pins. rev_clk has a
 small tree at the east edge.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails under the standard cell rows, Metal5 straps that also cross every SRAM's Metal4
-supply pins, and TopMetal1 straps, which are the block's supply pins. Static IR drop must stay within 2% of
-the 1.2 V supply (24 mV) on VDD and on VSS, counted at the chip from its supply to every cell. The block
-has no hardened partitions, so its own share is not divided further inside it. The chip grid's drop to the
-block's TopMetal1 pins adds to the block's, and the Castle-ELP integration notes (Power) say how the two
+The grid uses Metal1 rails under the standard cell rows, Metal5 straps that also cross the Metal4 supply
+pins of each SRAM, and TopMetal1 straps, which are the supply pins of the block. Static IR drop must stay
+within 2% of the 1.2 V supply (24 mV) on VDD and on VSS, counted at the chip from its supply to each cell.
+The block has no hardened partitions, and its share is not divided further inside it. The drop of the
+chip grid to the TopMetal1 pins of the block adds to the drop inside the block, and the Castle-ELP integration notes (Power) say how the two
 share the limit.
 
 Scan
 ----
 
-Full scan uses 8 chains: 6 on link_clk, 1 on mac_clk and 1 on rev_clk, so that no chain crosses a clock
-domain. Chains are stitched by placement, and no chain ends on a synchronizer's first stage. A lockup latch
+Full scan uses 8 chains (6 on link_clk, 1 on mac_clk and 1 on rev_clk), so that no chain crosses a clock
+domain. Chains are stitched by placement, and no chain ends on the first stage of a synchronizer. A lockup latch
 (sg13g2_dllrq_1) is added where a chain crosses regions of different clock arrival. The clock gates are open
 in shift mode through their test enable.
 
@@ -531,10 +532,10 @@ NACKs injected. It prints these figures:
      - at most 331.4 ns
 
 Sign-off is the installed signoff command with signoff/castle_elp.toml, which includes the locked
-signoff/castle_elp.limits.toml. Our own scripts cover what the command does not measure:
+signoff/castle_elp.limits.toml. Our scripts cover what the command does not measure:
 
 * the clock report, with tap latency, skew and gated-flop share by region for link_clk and mac_clk,
-* a scan shift simulation through every chain,
+* a scan shift simulation through all eight chains,
 * a short four-state simulation (Icarus) in which no control output is unknown after reset,
 * the floorplan check (utilization, macro positions and orientation, keep-outs, pin sides, routing layers
   and chain count), run in CI after global placement,
@@ -555,7 +556,7 @@ Changes from the original plan
      - Reason
    * - five Gray-pointer FIFOs instead of four
      - The egress FIFO from the link side to mac_tx is separate from the reverse data FIFO, so that a
-       downstream frame can leave the reorder window at link rate while mac_tx drains it at its own rate.
+       downstream frame can leave the reorder window at link rate while mac_tx drains it at the rate of the MAC.
    * - CRC computed in the scheduler, not in the builder
      - A replay carries the current rev_ack, rev_nack and rev_nack_seq, which change the header, so the CRC
        must be computed after those fields are inserted. Word 15 is then not stored.
@@ -578,7 +579,8 @@ Changes from the original plan
    * - downstream ACK at the first container not held
      - With rev_ack at the release point, a frame whose last container is lost with nothing behind it was
        never named, and the far end resent only containers already held. rev_ack and rev_nack_seq now name
-       the first slot not held, and the release is tried again after every frame.
+       the first slot not held, and the release is tried again after each frame.
+
    * - queued replays always sent
      - Cancelling a replay acknowledged after it was queued let a new container overwrite its rows while a
        second entry for the same number was still queued.

@@ -1,15 +1,15 @@
 Castle-ELP verification
 =======================
 
-The top-level testbench (``tb/castle_elp_tb.sv``, module ``castle_elp_tb``) drives every port of
-``castle_elp`` from the interface specification and checks every output with a scoreboard. It was written
+The top-level testbench (``tb/castle_elp_tb.sv``, module ``castle_elp_tb``) drives all ports of
+``castle_elp`` from the interface specification and checks all outputs with a scoreboard. It was written
 from the specification and the port list only. A Python reference model (``model/castle_elp_model.py``)
 writes the vectors that the testbench reads from ``tests/cases/``.
 
 The testbench runs in Verilator with ``--binary --timing``. The design is instantiated once as ``dut`` with
 its default parameters, and nothing inside it is read. Clocks are link_clk 7.142 ns (or the value of
 ``+period_ns``), mac_clk 12.8 ns and rev_clk 80 ns. scan_clk, test_mode and scan_en stay at 0. Inputs change
-just after the rising edge of their clock and outputs are sampled at the rising edge, so the bench behaves
+just after the rising edge of their clock and outputs are sampled at the rising edge, and the bench behaves
 like a set of flip-flops in each domain.
 
 Reference model
@@ -47,39 +47,39 @@ depend on the design's latency, because no container is sent near the edge of th
 Checks
 ------
 
-Every run applies all of the checks below. A run passes only when none fails and the run moved traffic.
+Each run applies all of the checks below. A run passes only when none fails and the run moved traffic.
 
 PHY port:
 
-* phy_tx_start comes within 32 cycles of the link reset release and then in exactly every sixteenth
-  cycle. phy_tx_start and phy_tx_data are 0 during link reset.
-* Every container has a correct CRC, a legal type, zero reserved bits and header fields as the type
+* phy_tx_start comes within 32 cycles of the link reset release and then in one cycle out of each 16.
+  phy_tx_start and phy_tx_data are 0 during link reset.
+* Each container has a correct CRC, a legal type, zero reserved bits and header fields as the type
   requires. Idle containers have words 5 to 14 at 0, and their status words are kept for the checks below.
-* rev_ack never moves backwards and never passes the first sequence number that the downstream words sent
+* rev_ack does not move backwards or pass the first sequence number that the downstream words sent
   so far leave unheld (the model's value in the reverse run, the next container in the others).
   rev_nack_seq equals rev_ack with rev_nack = 1 and is 0 otherwise. rev_nack is an error while the bench
   sends downstream containers in order.
 
 Ethernet:
 
-* New containers carry next_seq in order and never more than 64 past the last ACK sent.
+* New containers carry next_seq in order and at most 64 past the last ACK sent.
 * The containers of a frame match the frame sent at the MAC port in bytes, count, first and last, in arrival
   order per class, and only replays sit between them.
 * A replay repeats the stored header fields and payload with replay = 1. Each must answer a NACK that the
   bench sent inside the window, or be a timer replay of ack_seq after 1024 cycles without an ACK and with
-  the window not empty. Every NACK inside the window must give exactly one replay. As the far end must, the
+  the window not empty. Each NACK inside the window must give one replay and no more. As the far end must, the
   bench sends its ACK again after each timer replay.
 * A NACK replay must not leave before the NACK could have reached the link side. The second word is sampled
   at the second rising rev_clk edge after the launch, and the NACK-to-replay budget of the specification
   puts at least seven link_clk cycles after that edge. The bench allows two of them for the phase of the
-  clocks, so word 0 of the replay must leave at least 2 rev_clk plus 5 link_clk (195.7 ns) after the NACK's
-  launch edge. This is checked in the workload run and in the first part of the replay run. A replay that
+  clocks. Word 0 of the replay must therefore leave at least 2 rev_clk plus 5 link_clk (195.7 ns) after
+  the launch edge of the NACK. This is checked in the workload run and in the first part of the replay run. A replay that
   comes earlier while a timer replay of the same container is due is taken as the timer replay.
-* With the gate list on, every word of a frame of class c leaves while gate c is open. The time counter of
+* With the gate list on, each word of a frame of class c leaves while gate c is open. The time counter of
   each PHY cycle is found from word 4 of the last idle container. Class 3 frames must leave once a list
   write has opened class 3.
-* The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready never
-  holds a frame back for 4000 cycles.
+* The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready does not
+  hold a frame back for 4000 cycles.
 
 Reverse channel and MAC transmit:
 
@@ -91,7 +91,7 @@ Reverse channel and MAC transmit:
 
 Video:
 
-* The payload of every video container is the next 14 words accepted on vid_tdata, and at most 28 words are
+* The payload of each video container is the next 14 words accepted on vid_tdata, and at most 28 words are
   held in the block.
 
 Runs
@@ -113,9 +113,9 @@ Runs
        counted in frames_dropped_mac, an Ethernet frame and a downstream frame, which must be delivered, and
        the ACK of the Ethernet frame. Then NACKs with gaps between
        their two words while only video flows, and two downstream cases with nothing sent after them. In
-       the first, the last container of a two-container frame is held back, so rev_ack must name it with
+       the first, the last container of a two-container frame is held back, and rev_ack must name it with
        rev_nack at 0 until it is sent. In the second, a one-container frame is held back behind a complete
-       one, so rev_ack and rev_nack_seq must name the hole, and its late arrival must release both frames.
+       one, and rev_ack and rev_nack_seq must name the hole, and its late arrival must release both frames.
        Last, 48 containers from a first with no last must all be dropped and counted, and the frame after
        them released.
    * - +test=reverse +seed=3
@@ -138,8 +138,8 @@ Runs
    * - +test=gates +seed=5, +test=gates +seed=3
      - A four-entry gate list started at BASE_TIME with a video-only entry, a class whose window (400 cycles)
        is shorter than a 1536-byte frame, a class that is never opened and classes whose window spans the
-       end of the list. NACKs arrive back to back, 160 ns apart, while any frame is on the port, so replays
-       use up the margin that admission reserves. Halfway through, writes to the running list open the
+       end of the list. NACKs arrive back to back, 160 ns apart, while any frame is on the port, and the
+       replays use up the margin that admission reserves. Halfway through, writes to the running list open the
        class that was never opened and close class 0 in one entry. Frames that fail need(n) + 48 against
        the longest window must be dropped and all others delivered within their gates. Word 0 of each
        frame must leave with at least need(n) less 48 cycles to the gate's close, plus 16 for each replay
@@ -148,18 +148,18 @@ Runs
        leave in that entry. Then the list is started again with GCL_LENGTH = 40, which runs 32 entries, so
        entries 12 to 31 take part with their reset value.
    * - +test=open_list +seed=9
-     - Two short lists that open every class in every entry, GCL_LENGTH = 0 with entry 0 at 64 cycles and
+     - Two short lists that open all classes in all entries, GCL_LENGTH = 0 with entry 0 at 64 cycles and
        three entries of 314 cycles in all (with gate bits 7:4 set in two of them). Such a class has no
-       window limit, so no frame may be dropped by the window test, 1536-byte frames included.
+       window limit, and no frame may be dropped by the window test, 1536-byte frames included.
    * - +test=ingress +seed=6
      - A remapped CLASS_MAP and UNTAGGED_PCP, short and tagged frames, tvalid gaps, tuser errors, frames of
        1535, 1536, 1537, 1600 and 2100 bytes. Then twenty one-word frames back to back, which fill the
        descriptor FIFO and must all be delivered. Then ETH_ENABLE = 0 with QUOTA[0] = 6 (two frames dropped by
-       quota) and class 1 filling the pool (three to five frames dropped without a page), and every held
-       frame delivered once ETH_ENABLE is set again.
+       quota) and class 1 filling the pool (three to five frames dropped without a page), and all held
+       frames delivered once ETH_ENABLE is set again.
    * - +test=resets +seed=7
      - Each reset alone at a random time in mid-traffic, all three together, and link with reverse, each
-       for exactly 320 ns. Sources stay active through every reset, so the first cycle after each release
+       for 320 ns. Sources stay active through each reset, and the first cycle after each release
        carries a transfer. After each scenario the traffic must recover and the free page count must return
        to 64.
    * - +test=crossings +seed=8
@@ -201,7 +201,7 @@ replayed at the ports inside the runs above.
 The block is built with four traffic classes, and the testbench follows that number (PCP p goes to class
 p / 2 after reset). The status counters are checked at quiet points: frames_sent, the drop counters, nack_replays,
 timer_replays, nacks_dropped, acks_ignored, the reverse counters, and next_seq, ack_seq, unacked and the
-free page count against the bench's own view.
+free page count against the values the bench tracks.
 
 Figures
 -------
@@ -251,7 +251,7 @@ take about 2 s of wall time together, without the build.
      - counters and rev_ack equal the model's
    * - +test=replay +seed=4
      - pass
-     - every replay of the row block case repeats its own container. In the full-window case the timer
+     - each replay of the row block case repeats the container it names. In the full-window case the timer
        replay and both NACK replays of q leave back to back, and q+64 follows them.
    * - +test=gates +seed=5
      - pass
@@ -277,14 +277,14 @@ take about 2 s of wall time together, without the build.
 
 The eight other tests passed with seeds 1 to 12 on the RTL before the gate_control fix, and that sweep
 was not repeated after it. The mutant check
-catches 25 of the 30 mutants drawn over all modules (the bar is 26, so 85%) and 19 of the 20 control
+catches 25 of the 30 mutants drawn over all modules (the bar is 26, which is 85%) and 19 of the 20 control
 mutants (the bar is 14). The result depends on the ingress read enable mutant below. The mutant check
 sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
 happened in two of five runs. With it set aside the count is 26 of 30. In the sign-off run of lock,
 design, bench, coverage and mutants on the testbench with the idle-region step of the video run, the
 analysis set nothing aside, and the counts were 25 of 30 and 19 of 20 with the same survivors. The
-first, second and fifth survivors below change only what the idle-region probe sees (see Idle regions),
-so no run of the testbench can catch them.
+first, second and fifth survivors below change only what the idle-region probe sees (see Idle regions).
+No run of the testbench can therefore catch them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -295,21 +295,22 @@ so no run of the testbench can catch them.
    * - wake term of the ingress clock gate stuck at 1
      - the gate stays open longer, which costs power only
    * - replay SRAM enable stuck at 1
-     - write and read enables stay per macro, so an enabled macro with both at 0 does nothing
+     - write and read enables stay per macro, and an enabled macro with both at 0 does nothing
    * - link-side clear of the reverse path one link cycle late
      - a NACK read in that cycle may be kept or lost under the specification
    * - ingress SRAM 3 write clock inverted
      - not visible in zero-delay simulation
    * - ingress read enable held high outside the builder's requests
-     - the extra reads go to the buffer's read port only, and their data is never used
+     - the extra reads go to the read port of the buffer only, and their data is not used
    * - replay timer count not reset (control)
      - the timer restarts at 0 while the window is empty, and the window is empty after a link reset
 
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
-the build clock gate open, so it is a power mutant like the first one.
+the build clock gate open. It is therefore a power mutant like the first one.
 
 Coverage of all ten runs reaches 99.2% of lines (1,412 of 1,424) and 99.3% of branches (608 of 612) in
-that run, after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode select
+that run, after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode
+select
 of the reset synchronizers, two defensive state defaults, the GCL_LENGTH limit in the gate control (the
 register already stores it limited) and the NACK_SKIP state without a word, none of which the ports can
 reach. Three branches of the page owner walk in the page manager, a commit that arrives while the
@@ -322,14 +323,14 @@ Idle regions
 ------------
 
 The stop bounds, the SRAM enables and the wake rule of the specification (Castle-ELP interface
-specification, Idle regions) are checked by the own check scripts/idle_regions.py (Own checks, Idle
-regions). No port shows a region's clock or an SRAM pin, and the sign-off's design check fails a
-testbench that reaches inside the design (item bench/inside), so the testbench itself stays at the ports.
-Its video run makes the regions stop and checks that the traffic after each stop is handled. The own
-check builds the same testbench under a wrapper top that reads the clock and enable pins of the 13 SRAM
+specification, Idle regions) are checked by the project check scripts/idle_regions.py (Project checks,
+Idle regions). No port shows the clock of a region or an SRAM pin, and the design check of the sign-off
+fails a testbench that reaches inside the design (item bench/inside). The testbench itself therefore stays
+at the ports. Its video run makes the regions stop and checks that the traffic after each stop is handled.
+The project check builds the same testbench under a wrapper top that reads the clock and enable pins of the 13 SRAM
 macro ports, and judges the rule on that run.
 
-.. list-table:: Idle regions on the RTL, own check on +test=video +seed=2
+.. list-table:: Idle regions on the RTL, project check on +test=video +seed=2
    :header-rows: 1
    :widths: 16 24 12 24 24
 
@@ -358,16 +359,16 @@ An earlier sweep with a probe bound into the SRAM models, which is not kept, ran
 nine tests (540 runs) within the same bounds. It found at most 36, 18 and 23 cycles and at least 4, 6 and
 1 pulses.
 
-The sign-off's mutant check sees only the ports, so three of its survivors, which change nothing but
-these pins and the region clocks, cannot be caught there. The self-test of the own check applies each of
-them to a copy of the RTL, and the check fails on every one:
+The mutant check of the sign-off sees only the ports. Three of its survivors, which change nothing but
+these pins and the region clocks, therefore cannot be caught there. The self-test of the project check
+applies each of them to a copy of the RTL, and the check fails on all three:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Surviving mutant
-     - Own check on the video run
+     - Project check on the video run
    * - wake term of the ingress gate stuck at 1
      - the ingress clock runs on, up to 3,015 cycles after the last activity
    * - enable of replay SRAM 3 stuck at 1
@@ -378,24 +379,25 @@ them to a copy of the RTL, and the check fails on every one:
 Random start states
 -------------------
 
-In Verilator the testbench on the RTL starts from zeros. The sign-off's gate-level check starts every run
-on the netlists from three random states and from all ones. The own check scripts/random_start.py (Own
-checks, Random start states) does the same on the RTL for the three runs that apply the resets at the
-specification's minimum length (resets, crossings and replay), with every flop and every SRAM word
+In Verilator the testbench on the RTL starts from zeros. The gate-level check of the sign-off starts each
+run on the netlists from three random states and from all ones. The project check scripts/random_start.py
+(Project checks, Random start states) does the same on the RTL for the three runs that apply the resets at
+the minimum length of the specification (resets, crossings and replay), with all flops and SRAM words
 starting from a seeded random value or from ones. All twelve runs pass.
 
-A lost reset of cfg_untagged_pcp, whose reset value is 0, passes every run from zeros. From random starts
+A lost reset of cfg_untagged_pcp, whose reset value is 0, passes all runs from zeros. From random starts
 it fails the resets and crossings runs wherever the start value sends untagged frames to another class.
-Every run of the testbench begins with the three resets held together for the minimum length of 320 ns,
-so the first reset that meets the start state is the shortest one allowed.
+Each run of the testbench begins with the three resets held together for the minimum length of 320 ns.
+The first reset that meets the start state is therefore the shortest one allowed.
 
 Limits of the bench
 -------------------
 
-* Frames queued when a reset hits may be lost, as the specification allows, so they are not required
+* Frames queued when a reset hits may be lost, as the specification allows, and they are not required
   after a reset. A frame that has started on the PHY port when mac_rst_n alone hits must still be whole.
-* The replay queue cannot be filled from the reverse port at the minimum NACK spacing, so the full-queue
-  drop is not reached.
+* The replay queue cannot be filled from the reverse port at the minimum NACK spacing. The full-queue
+  drop is therefore not reached.
+
 * Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
   writes are made only while GATE_ENABLE is 0, before the list is started again.
 * The link-side clear of the reverse path and the replay timer count are checked only through outcomes

@@ -3,7 +3,7 @@ Routed candidates of the closure flow
 
 Two layouts were built to GDS from a clean results folder with make final, each in a copy of the
 repository, and judged by signoff run (every check but drc, coverage and mutants, which ran on the RTL
-in their own runs) and by the kit's DRC deck in a run of its own.
+in separate runs) and by the DRC deck of the kit in a separate run.
 
 * Candidate ``A``: commit 40309fb (fitted wire model, repair margins, timing-driven placement, pinned
   outline), 6 threads. Its reset trees were not built, because the placer had already buffered the
@@ -73,7 +73,7 @@ Sign-off before any ECO
 The wire model now predicts the routed timing. Candidate A's worst slack at global route was +0.26 ns
 (recovery) and its extracted worst setup slack +0.304 ns; run nomerge read +0.008 and -1.994 ns.
 
-Candidate B's own clock report at the slow corner missed link_clk insertion and skew in one branch.
+The clock report of candidate B at the slow corner missed link_clk insertion and skew in one branch.
 Every region's latest flop arrived by 2.42 ns except the build branch clk_build_3_1, whose flops came
 at up to 2.838 ns. Its path from the build gate runs through a delay cell that balancing inserted on
 placement estimates (dlygate4sd2_1, 0.49 ns extracted), a buf_16 at (1297, 586) um and a buf_16 of
@@ -91,7 +91,7 @@ branches (commit 65e9754, moved ahead of the incremental global route in the nex
 stopped with EST-0104). make signoff runs both rounds with the committed script, so a rebuild puts the
 delay-cell swaps into round one.
 
-.. list-table:: Candidate B through the ECO, OpenSTA on each layout's own extraction
+.. list-table:: Candidate B through the ECO, OpenSTA on the extraction of each layout
    :header-rows: 1
 
    * - Figure
@@ -152,5 +152,5 @@ delay-cell swaps into round one.
      - running when this record was written (see signoff/pending)
 
 runs/final_layout.png and runs/final_congestion.png show base_eco2, and runs/regions_candidate_b.png its
-regions. The own scripts ran one by one on base_eco2, not through make signoff, and the views of make
+regions. The project scripts ran one by one on base_eco2, not through make signoff, and the views of make
 views were not written for it.

@@ -23,9 +23,9 @@ H-tree over sinks spread 1,145 by 534 um from its root at the west pin.
 Fixes
 -----
 
-* Each link_clk branch and mac_clk get a tree of their own: leaves of at most eight registers within
+* Each link_clk branch and mac_clk get a separate tree: leaves of at most eight registers within
   60 um on sg13g2_buf_8, upper levels of at most eight on sg13g2_buf_16, so two or three levels where the
-  tree builder halved. The mac_clk SRAM clock pins hang on a buffer of their own. The tree builder
+  tree builder halved. The mac_clk SRAM clock pins hang on a separate buffer. The tree builder
   builds rev_clk only.
 * Branch rows follow the floorplan. They are cut at the west stack's back gap, the top of the stacks
   and the middle of the band above, and small clusters merge only within their row, so no branch holds
@@ -83,7 +83,7 @@ hold, slow, in ns): build 3.452 / 2.928, ingress 4.138 / 2.374, reverse 2.308 / 
 Regions
 -------
 
-runs/regions_nomerge_cts.png and runs/regions_clk10_cts.png show each region's flops in its own
+runs/regions_nomerge_cts.png and runs/regions_clk10_cts.png show the flops of each region in a separate
 colour (flow/region_image.py). With timing-driven placement the regions gather by themselves, except
 that the class queues of the ingress region still sit in the south-east beside the builder, which reads
 them. flow/regions.tcl places each region's flops and the logic that only feeds them in a fence where

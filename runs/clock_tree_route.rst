@@ -120,7 +120,7 @@ Results
      - 0 at iteration 19
      - converged
 
-The ``west`` placement is the first without overflow in the placement report's own global route (0,
+The ``west`` placement is the first without overflow in the global route of the placement report (0,
 against 227 for ``base``), and ``scripts/check_floorplan.py`` passes all 31 items on it. Placed timing
 is worse than in ``base`` and inside the CI bound:
 
@@ -149,7 +149,7 @@ and none after iteration 19, with 4.55 m of wire:
 The flow then repairs antennas after global routing, in up to five rounds of ``repair_antennas`` and
 incremental routing. On this design that step ran on one thread for more than 30 minutes
 and was stopped, so ``5_1_grt.odb`` was not written, and detailed routing, fill and the GDS were not
-reached. The zero-overflow result above is the router's own final report before that step.
+reached. The zero-overflow result above is the final report of the router before that step.
 
 .. image:: west_placement.png
    :width: 600

@@ -13,10 +13,10 @@ wire. The trunk runs west 30 um above the taller south SRAM stack with a buffer 
 where taps lie more than 450 um apart. Each regional gate and its enable register sit at their tap, and a
 buffer after each gate drives the region, because the size 1 gate gave over 1 ns of slew on its own. Each
 region is split by a 6 x 3 grid into branches that the tree builder completes, and each region's SRAM clock
-pins take a branch of their own. After the tree, delay cells line every branch up with the latest one, the
+pins take a separate branch. After the tree, delay cells line every branch up with the latest one, the
 SRAM branches 0.25 ns ahead of it, and each enable register at its region's mean arrival.
 
-The tap positions follow the mean x of each region's sinks, from the hook's own lines:
+The tap positions follow the mean x of each region's sinks, from the lines of the hook:
 
 ::
 

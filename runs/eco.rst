@@ -20,13 +20,13 @@ off-grid SRAM pin and at the ports. Net net116 before and after extract_parasiti
   after:  PATH Metal1 (118560 170940) ITERM Via1_XY (118560 148680) (121885 148680) (121885 148180) ITERM
   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(121.885, 148.18) end=(118.56, 148.68), layer Metal2 on net net116
 
-The track grids, the fill and the router's settings were not involved. The flow's own detailed_route
+The track grids, the fill and the router's settings were not involved. The stock detailed_route of the flow
 after antenna repair reads the same wires cleanly, because no extraction runs in its session.
 
 Fix
 ---
 
-* The source is extracted in a session of its own (flow/extract.tcl), and the repair reads the SPEF
+* The source is extracted in a separate session (flow/extract.tcl), and the repair reads the SPEF
   for the slow and fast corners, ahead of the SDC as sign-off does.
 * The repair session routes every net globally from scratch, so that the nets it changes go round the
   SRAMs, and reads the SPEF after that route, so that every net it leaves alone keeps its extraction.
@@ -35,10 +35,10 @@ Fix
 * flow/eco_route.tcl applies the changes to the untouched routed database, destroys wires only on nets
   whose pins changed or moved, routes incrementally with the flow's settings, repairs antennas, and
   stops with 6_eco_failed.odb if any marker remains.
-* flow/eco_report.tcl times the result one corner a session on its own extraction. make signoff runs
+* flow/eco_report.tcl times the result one corner a session on its extraction. make signoff runs
   two rounds (ECO_ROUNDS), since the repair's estimate of the nets that it changes reads optimistic.
 
-.. list-table:: ECO rounds from run nomerge, OpenSTA on each result's own extraction
+.. list-table:: ECO rounds from run nomerge, OpenSTA on the extraction of each result
    :header-rows: 1
 
    * - Figure

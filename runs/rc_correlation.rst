@@ -111,7 +111,7 @@ on slew and capacitance (SLEW_MARGIN, CAP_MARGIN) for the remaining spread. scri
 the same values when it runs on a database without extraction.
 
 Not done: the fit comes from one layout, and a layout with other congestion can have other coupling.
-The next routed run is compared again in its own record.
+The next routed run is compared again in a record of that run.
 
 Timing-driven placement
 -----------------------

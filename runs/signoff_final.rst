@@ -4,13 +4,13 @@ Sign-off of run nomerge
 Run ``nomerge`` is the routed block that the committed flow builds, from commit 9b7f8d8. It was built
 with ``make final FLOW_VARIANT=nomerge`` at 8 threads, and its settings are now the defaults of
 flow/config.mk, so ``make signoff`` rebuilds it as variant ``base``. Against the first routed run
-(``base``, runs/signoff_first.rst) it keeps every register whole in synthesis, repairs again on
+(``base``, Castle-ELP run records, First whole sign-off run) it keeps every register whole in synthesis, repairs again on
 global-route parasitics, roots mac_clk and rev_clk at their pins, builds the tree with 100 um between
 buffers, and holds the resets inactive in shift mode.
 
 The sign-off was run as ``signoff run signoff/castle_elp.toml -D variant=nomerge -j 6 --record`` with
 every check but drc, and drc alone beside it (``--only drc``), because the kit's deck takes over an hour
-on this layout. The own scripts ran on the same database with the SPEF of ``make views``.
+on this layout. The project scripts ran on the same database with the SPEF of ``make views``.
 
 Flow
 ----
@@ -120,7 +120,7 @@ Post-route repair
 repair_timing for setup and hold, legalization of the new and resized cells only, incremental global
 route and detailed route. Its one complete pass before routing took the slow-corner setup from -1.994 ns
 (TNS -45.7 ns on its own extraction) to +0.003 ns on estimated parasitics with 65 buffers, 30 resized
-cells and 18 hold buffers. Detailed routing then stopped with the router's own error on a net that the
+cells and 18 hold buffers. Detailed routing then stopped with the router error on a net that the
 repair had not touched:
 
 ::

@@ -4,7 +4,7 @@ First whole sign-off run
 The first routed block, run ``base``, was built by ``make final`` at commit 1b76d65 (link_clk trunk,
 west channel at 53%, no repair at global route) and judged by the whole ``signoff run`` through
 ``make signoff`` (``signoff run signoff/castle_elp.toml -j 6 --record``). This note keeps the tool's own
-lines for every check that failed, the diagnosis, and what the next run changed.
+lines for each check that failed, the diagnosis, and what the next run changed.
 
 Layout
 ------
@@ -109,7 +109,7 @@ checked:
    PASS  drc          3 of 3 items passed, 8400 s
    SIGNOFF FAIL castle_elp (not signed off): 24 passed; failed: rtl, slack, clocks, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-The own scripts of ``make signoff`` on this layout: clock report at the slow corner FAIL (link_clk
+The project scripts of ``make signoff`` on this layout: clock report at the slow corner FAIL (link_clk
 insertion 3.394 ns, skew 0.891 ns, mac_clk insertion 3.659 ns), at the fast corner PASS, scan shift on
 the final netlist PASS, four-state reset PASS, utilization 63.2%, TopMetal2 PASS.
 

@@ -22,8 +22,8 @@ commit 414130a plus the transmit units, for three class counts.
      - 34,696
      - 9,201
 
-Four classes come nearest, so the top sets ``NUM_CLASSES = 4``. The class count moves only the class
+Four classes come nearest, and the top sets ``NUM_CLASSES = 4``. The class count moves only the class
 queues and the gate control. Most cells sit in storage that does not depend on it: the 28-word video
 buffer (about 6,000 cells), the configuration registers (about 3,500) and the five Gray-pointer FIFOs.
-These counts come from a generic flat synthesis, not from the flow's own synthesis script, which
+These counts come from a generic flat synthesis, not from the synthesis script of the flow, which
 keeps hierarchy and adds scan flops later.

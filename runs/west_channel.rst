@@ -7,7 +7,7 @@ band keeps its 636.3 um. The earlier trial ``west`` had taken the 60 um from a c
 the starting utilization of 53% does not allow (Castle-ELP design review, Floorplan change). The run
 used 4 threads from synthesis to global route. Figures are at the slow corner.
 
-The macro placer's own lines:
+The lines of the macro placer:
 
 ::
 
