@@ -198,6 +198,6 @@ The constraints are checked before routing with
 ``signoff run signoff/castle_elp.toml --early PLACED.odb``, which reads both modes at every
 corner with ideal clocks.
 
-No routed database exists yet, so the whole-run checks that depend on the tree and on extracted
-parasitics (slack, clock latencies, reference pins and port skew) have not been run on these
-files.
+The whole sign-off run of release 1.0 read both files on the routed database with its extraction. The
+checks slack, clocks, sdc, constrained and exceptions passed there, with the port budgets counted from
+the mean arrival at the port registers (Castle-ELP run records, Release 1.0).

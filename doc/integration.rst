@@ -7,11 +7,10 @@ the supply pins are TopMetal1 straps. Each clock, reset and test control enters 
 no block signal needs a register at the top level. What is seen at the pins is specified in the Castle-ELP
 interface specification, and how the block is built in the Castle-ELP implementation plan.
 
-Each figure below names the run that produced it. The figures come from the final layout, run base_eco2
-(candidate B after two rounds of the post-route ECO, Castle-ELP run records, routed candidates), and the
-figures of the release run will replace them in the same table cells. The block is not signed off yet,
-because the DRC deck of the kit had not finished on base_eco2 and the mutant check stands open
-(signoff/pending).
+Each figure below comes from the release run of release 1.0, which is ``make signoff`` on a clean
+checkout of commit dd954f6, routed variant base_eco2 of that build (Castle-ELP run records, Release 1.0).
+The tables name that run "release 1.0". Its sign-off run gave SIGNOFF PASS, so the block is signed off
+at that commit.
 
 Outline
 -------
@@ -28,13 +27,13 @@ Outline
      - pinned in the flow
    * - Die area
      - 3,241,160 um2 (locked limit 3,280,000 um2)
-     - base_eco2
+     - release 1.0
    * - Core (CORE_AREA)
      - 10.08 11.34 2260.8 1413.72, that is 2,250.7 by 1,402.4 um
      - pinned in the flow
    * - Utilization of the core
      - 62.5%, cells and SRAMs
-     - base_eco2
+     - release 1.0
 
 Coordinates in these notes are in um from the die's south-west corner, as in the abstract LEF. The block
 uses Metal1 to Metal5 for its cells and signals and TopMetal1 for its grid. The abstract obstructs Metal1
@@ -43,7 +42,7 @@ to TopMetal1 over the whole die, so TopMetal2 is the only layer that the chip ca
 Pins
 ----
 
-The table is read from the abstract LEF of run base_eco2. Pins on the east and west edges are Metal3
+The table is read from the abstract LEF of release 1.0. Pins on the east and west edges are Metal3
 shapes of 0.72 by 0.20 um, and pins on the north and south edges are Metal2 shapes of 0.20 by 0.72 um.
 The position is y along the east and west edges and x along the north and south edges.
 
@@ -211,12 +210,12 @@ Clock latency
 
 Each clock has a separate tree inside the block. The table gives the latency from the clock pin to the
 register clock pins, propagated on the sign-off extraction with no source latency. The clock report
-(scripts/clock_report.py, runs/clock_report_base_eco2_slow.txt and _fast.txt) covers every flop of
+(scripts/clock_report.py, runs/clock_report_release_1_0_slow.txt and _fast.txt) covers every flop of
 link_clk and mac_clk. The sign-off clock check gives the mean arrival at the port registers, which is
 the point that the port budgets count from. For scan_clk it gives the mean arrival of scan_clk through
 each root mux in shift mode.
 
-.. list-table:: Clock latency, run base_eco2 (ns)
+.. list-table:: Clock latency, release 1.0 (ns)
    :header-rows: 1
    :widths: 14 26 12 12 12 24
 
@@ -228,15 +227,15 @@ each root mux in shift mode.
      - Source
    * - link_clk
      - every flop, earliest to latest
-     - 2.113 to 2.658
+     - 2.113 to 2.676
      - not measured
-     - 0.921 to 1.300
+     - 0.920 to 1.313
      - clock report
    * - link_clk
      - port registers, mean
-     - 2.157
-     - 1.395
-     - 0.949
+     - 2.158
+     - 1.396
+     - 0.950
      - signoff clocks
    * - mac_clk
      - every flop, earliest to latest
@@ -270,15 +269,15 @@ each root mux in shift mode.
      - not in the clock report
    * - scan_clk
      - link_clk root, port registers, mean
-     - 3.247
-     - 2.036
-     - 1.338
+     - 3.249
+     - 2.038
+     - 1.339
      - signoff clocks, shift
    * - scan_clk
      - mac_clk root, port registers, mean
-     - 2.787
-     - 1.777
-     - 1.188
+     - 2.790
+     - 1.779
+     - 1.190
      - signoff clocks, shift
    * - scan_clk
      - rev_clk root, port registers, mean
@@ -359,7 +358,7 @@ clocked pin. The block is timed with sg13g2_buf_4 driving each input and 20 fF o
 
 The block meets these budgets at every corner in both modes.
 
-.. list-table:: Block timing, run base_eco2
+.. list-table:: Block timing, signoff slack, release 1.0
    :header-rows: 1
    :widths: 40 30 30
 
@@ -367,17 +366,26 @@ The block meets these budgets at every corner in both modes.
      - Worst slack
      - Source
    * - Setup, func, slow corner
-     - +0.256 ns
-     - OpenSTA on the extraction
+     - +0.416 ns
+     - signoff slack
    * - Setup, func, fast corner
-     - +2.594 ns
-     - OpenSTA on the extraction
+     - +2.582 ns
+     - signoff slack
    * - Recovery, slow corner
-     - +0.654 ns
-     - OpenSTA on the extraction
+     - +0.653 ns
+     - signoff slack
+   * - Removal, fast corner
+     - +0.231 ns
+     - signoff slack
+   * - Output setup, func, slow corner
+     - +2.137 ns
+     - signoff slack
    * - Hold, func and shift, every corner
-     - +0.073 ns (fast)
-     - OpenSTA on the extraction
+     - +0.050 ns (fast)
+     - signoff slack
+   * - Output hold, fast corner
+     - +0.090 ns
+     - signoff slack
 
 * The MAC budgets count from the mac_clk edge at the block pin. The MAC sits in the far corner beside the
   Ethernet pins and the top level has no room for retiming flops. The chip route from the MAC to the
@@ -442,7 +450,7 @@ chains are stitched by placement (Castle-ELP constraints notes, Scan insertion).
 (sg13g2_dllrq_1) sits where a chain passes between regions of different clock arrival. It is open while
 the clock of the sending region is low. It holds each bit for half a cycle and adds no shift cycle.
 
-.. list-table:: Scan chains, run base_eco2
+.. list-table:: Scan chains, release 1.0
    :header-rows: 1
    :widths: 10 16 16 16 42
 
@@ -492,8 +500,8 @@ the clock of the sending region is low. It holds each bit for half a cycle and a
      - 0
      - rev_clk
 
-The shift simulation through all eight chains (scripts/scan_shift.py) passed on the final netlist of run
-base_eco2. The tester drives the test pins as follows.
+The shift simulation through all eight chains (scripts/scan_shift.py) passed on the final netlist of
+release 1.0. The tester drives the test pins as follows.
 
 * In func mode test_mode and scan_en are 0 and static. The scan_in and scan_out pins are timed against
   the clock of their chain in this mode as well. A chip that drives or reads them from its logic must
@@ -534,7 +542,7 @@ RTL by scripts/idle_regions.py.
    :widths: 16 22 22 20 20
 
    * - Region
-     - Flops (clock report, base_eco2)
+     - Flops (clock report, release 1.0)
      - Clock in video-only operation
      - Stops within (link_clk cycles)
      - Measured (RTL)
@@ -562,12 +570,12 @@ RTL by scripts/idle_regions.py.
      - 2,746
      - stopped
      - 26
-     - 23
+     - 16
 
 While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
-.. list-table:: Power, run base_eco2
+.. list-table:: Power, signoff power, release 1.0
    :header-rows: 1
    :widths: 40 20 40
 
@@ -575,10 +583,10 @@ gates, and they run as the chip supplies them.
      - Value
      - Conditions
    * - Total power on the workload
-     - 75.8 mW
+     - 72.4 mW
      - signoff power, typical corner (1.20 V, 25 C), bench workload (+test=workload +seed=1)
    * - Clock network
-     - 31.2 mW
+     - 29.7 mW
      - the same run
    * - Power in video-only operation
      - no figure
@@ -595,7 +603,7 @@ In a chip hierarchy the drops of the levels add. The drop of the chip grid to th
 block and the drop inside the block share the 2%. Block sign-off measures the block share, static, with
 ideal supplies on its TopMetal1 pin shapes at the power of the workload.
 
-.. list-table:: Static IR drop, signoff ir, run base_eco2
+.. list-table:: Static IR drop, signoff ir, release 1.0
    :header-rows: 1
    :widths: 16 18 18 48
 
@@ -604,22 +612,22 @@ ideal supplies on its TopMetal1 pin shapes at the power of the workload.
      - Share of 1.2 V
      - Where
    * - VDD
-     - 0.961 mV
-     - 0.080%
+     - 0.922 mV
+     - 0.077%
      - clock_delay_ingress_4_126824 at (1,805, 582)
    * - VSS
-     - 1.08 mV
-     - 0.090%
+     - 1.03 mV
+     - 0.086%
      - u_clock_reset/clock_trunk_024568 at (1,587, 836)
 
-The chip grid may therefore drop up to 2% less the worse rail of the block (22.9 mV) from the chip supply
-to the block pins.
+The chip grid may therefore drop up to 2% less the worse rail of the block (about 23.0 mV) from the
+chip supply to the block pins.
 
 TopMetal2
 ~~~~~~~~~
 
 TopMetal2 belongs to the chip. The block has no shape on it (scripts/check_topmetal2.py passed on
-base_eco2, and the abstract has no TopMetal2 layer). The TM2.bR spacing rule of the kit applies to the
+release 1.0, and the abstract has no TopMetal2 layer). The TM2.bR spacing rule of the kit applies to the
 TopMetal2 lines of the chip over the block. It requires 5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for more than 50 um. The rule holds for the chip power straps and
 rings over the block too, and the chip checks it in the chip layout.
@@ -629,7 +637,7 @@ Hand-off views
 
 ``make views`` writes the views to build/views from the routed database, and ``make signoff`` runs it on
 the layout after the ECO rounds. The views are generated and none is committed. The set below was written
-from run base_eco2.
+by the release run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -638,11 +646,11 @@ from run base_eco2.
    * - View
      - Files
      - How it is made (flow/views.mk)
-     - Compared against, run base_eco2
+     - Compared against, release 1.0
    * - GDS
      - castle_elp.gds
      - views-gds, a copy of the flow's final GDS with the SRAM macros merged
-     - signoff lvs clean, TopMetal2 check passed. The kit's DRC deck had not finished (clean on run base).
+     - signoff drc (main rules of the kit's deck) and lvs clean, TopMetal2 check passed
    * - Abstract
      - castle_elp.lef
      - views-netlist, write_abstract_lef with occupied layers bloated (flow/write_views.tcl). Outline,
@@ -671,7 +679,7 @@ from run base_eco2.
        corner.
      - not compared. Sign-off reads constraints/castle_elp_func.sdc and castle_elp_shift.sdc.
    * - Clock report
-     - runs/clock_report_base_eco2_slow.txt, _fast.txt
+     - runs/clock_report_release_1_0_slow.txt, _fast.txt
      - scripts/clock_report.py on the sign-off extraction, one corner a run
      - targets of the specification, passed at both corners
 
@@ -690,7 +698,7 @@ slack of the model differs from the block's nominal one by more than 0.050 ns. I
 with its derates, to show how far they move a port slack. The reset ports are not compared, because
 their set_max_delay -ignore_clock_latency has no equivalent in a model's recovery arc.
 
-.. list-table:: Port slacks of the models against the block, scripts/check_views.py, run base_eco2
+.. list-table:: Port slacks of the models against the block, scripts/check_views.py, release 1.0
    :header-rows: 1
    :widths: 10 30 30 30
 

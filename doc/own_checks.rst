@@ -342,40 +342,37 @@ load.
 What has been run
 -----------------
 
+Each script runs as a step of ``make signoff``, and its self-test runs in ``make test``. The table gives
+the results of the release run of release 1.0 (``make signoff`` on a clean checkout of commit dd954f6,
+Castle-ELP run records, Release 1.0). The self-tests passed in ``make test`` on a clean checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 46 30
 
    * - Script
-     - Input
+     - Input in the release run
      - Result
    * - four_state_reset.py
-     - every RTL unit in rtl/, compiled in one list
-     - PASS, first phy_tx_start 51.4 ns after the release, self-test PASS
+     - the RTL of design.json, compiled in one list
+     - PASS, first phy_tx_start 51.4 ns after the release of the resets
    * - scan_shift.py
-     - a scan-stitched placement of a trial flow run (six link_clk chains of 1,253 or 1,254 flops, a
-       mac_clk chain of 896 and a rev_clk chain of 428, four lockup latches)
-     - PASS, self-test PASS
+     - the final netlist of the views and the chain report of the stitch (six link_clk chains of 1,365
+       flops, a mac_clk chain of 900 and a rev_clk chain of 503, four lockup latches)
+     - PASS
    * - clock_report.py
-     - a trial placement with a tree from the stock tree builder in a scratch session, not from our
-       flow
-     - runs at both corners and reports all regions, self-test PASS
+     - 6_final.odb and the SPEF of the views, slow and fast corners in separate runs
+     - PASS at both corners (runs/clock_report_release_1_0_slow.txt and _fast.txt)
    * - check_topmetal2.py
-     - the two self-test layouts only
-     - self-test PASS
+     - the final GDS
+     - PASS, no TopMetal2 shape
    * - idle_regions.py
      - the RTL of design.json, ``+test=video +seed=2``
-     - PASS, last pulse 36, 16 and 23 cycles after the last activity (ingress, build, reverse), 47 s.
-       Self-test PASS, 84 s.
+     - PASS, last pulse 36, 16 and 16 cycles after the last activity (ingress, build, reverse), 39 s
    * - random_start.py
      - the RTL of design.json, the three reset runs from four start states
-     - PASS, 12 of 12 runs, 58 s. Self-test PASS, 103 s.
-
+     - PASS, 12 of 12 runs, 49 s
    * - check_views.py
-     - the views of run base_eco2 (``make views FLOW_VARIANT=b_eco2``, commit of this table)
+     - the views of the release run
      - PASS, largest difference +0.013, +0.015 and +0.016 ns (slow, typical, fast, scan_out[6] setup),
-       derates move a port slack by up to -0.407 ns (slow, rc_data[12] setup), 85 s; self-test PASS
-
-The clock report has not yet seen 4_cts.odb or 6_final.odb of our flow, nor a SPEF, and the TopMetal2
-check has not yet seen a GDS of the block. Their verdicts on the block are open until the flow reaches
-those stages.
+       derates move a port slack by up to -0.407 ns (slow, rc_data[12] setup)

@@ -26,3 +26,5 @@ B,grt (reset trees; fanout-8 branch trees),,,,0.320,0.0,0.100,0,,candidates.rst
 B,final (sign-off without ECO),,1973154,63,0.462,0.0,-0.007,0,,candidates.rst
 base_eco1,eco round 1 on B,,,,0.256,0.0,0.044,,0,candidates.rst
 base_eco2,eco round 2 on B (final; signoff PARTIAL without drc),,,62.5,0.256,0.0,0.073,,,candidates.rst
+release_1_0_first,make signoff at commit 29e0934 (SIGNOFF FAIL: mutants and record),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0.rst
+release_1_0,make signoff on a clean checkout of commit dd954f6 (variant base_eco2; SIGNOFF PASS),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0.rst
