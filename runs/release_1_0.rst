@@ -173,12 +173,13 @@ What was not checked
 
 - The extra rules of the DRC deck of the kit are left out of every sign-off run by
   ``[decks] extra_rules = false``, as ``--release`` does for a design of over 10,000 cells. They ran on
-  the earlier base_eco2 layout in a separate ``signoff run --only drc`` (EXTRA_RESULT). They were not run
+  the earlier base_eco2 layout in a separate ``signoff run --only drc`` (started at 13:27 UTC and not finished after five hours, when this record was written). They were not run
   on the layout of release 1.0.
 - DRC density rules were not checked (the check prints "density was not checked").
 - The lock check is N/A in both release builds, since their clean checkouts have no copy of the locked
   limits beside them.
 - No power figure exists for video-only operation.
-- The style of the RTL, the testbench, the flow scripts and the project scripts was read after the release
-  commit. Items found there (RTL first lines that list contents, a few header comments in flow/ and
-  scripts/) were not changed, so that the release inputs stay as built.
+- The RTL, the testbench, the flow scripts and the project scripts were scanned for style after the
+  release commit (first lines, headers and the comments under section labels), not read in full. The
+  items found (RTL first lines that list contents, a few header comments in flow/ and scripts/) were not
+  changed, so that the release inputs stay as built.

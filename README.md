@@ -14,7 +14,8 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 **Release 1.0 is commit dd954f6, and it is signed off.** One `make signoff` on a clean checkout of that
 commit (8 threads, 2 h 15 min) built the layout, ran two rounds of the post-route ECO, wrote the hand-off
 views and ended with `SIGNOFF PASS castle_elp: 29 passed` and every project check passing
-(runs/release_1_0.rst). `signoff run --release` on that build was still running when this was written. The chip integration notes are in doc/integration.rst.
+(runs/release_1_0.rst). `signoff run --release` on that build was still running when this was
+written. The chip integration notes are in doc/integration.rst.
 
 ## Targets and results
 
@@ -48,7 +49,7 @@ dd954f6, routed variant base_eco2 of that build (runs/release_1_0.rst), unless t
 | Liberty models against the block, port slacks | within 0.05 ns | +0.013 / +0.015 / +0.016 ns (slow / typical / fast) | scripts/check_views.py |
 | LVS | clean | clean, 294,926 instances | signoff lvs |
 | DRC, main rules of the kit's deck | clean, no waiver | 590 rules, no marker | signoff drc |
-| DRC, extra rules of the kit's deck | clean, no waiver | EXTRA_ROW | signoff drc, separate run |
+| DRC, extra rules of the kit's deck | clean, no waiver | not run on release 1.0; on the earlier base_eco2 not finished after five hours | signoff drc, separate run |
 | TopMetal2 on the block, TM2.bR | none | no shape, no break | scripts/check_topmetal2.py |
 
 ## Status
@@ -73,12 +74,13 @@ Open or not checked:
   only. It passed in the release run with 26 of 30, and failed with 25 of 30 in the first release build
   and in one `make test` on a loaded machine.
 - The extra rules of the DRC deck of the kit are left out of sign-off (`[decks] extra_rules = false`), as
-  a release of over 10,000 cells leaves them out. They ran on the earlier base_eco2 layout from 13:27 UTC and had not finished when
-  release 1.0 was recorded, over five hours later (runs/release_1_0.rst).
+  a release of over 10,000 cells leaves them out. They ran on the earlier base_eco2
+  layout from 13:27 UTC and had not finished when release 1.0 was recorded, over five hours later
+  (runs/release_1_0.rst).
 - No power figure exists for video-only operation, and DRC density rules were not checked.
 - Findings without a test are listed in doc/design_review.rst (three rows say "no test").
-- The style of the RTL and scripts was read after the release commit, and the items found there were
-  left as built.
+- The RTL and scripts were scanned for style (first lines, headers, comments under section labels) after
+  the release commit, not read in full, and the items found were left as built.
 
 ## Use
 
