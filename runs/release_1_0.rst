@@ -135,8 +135,13 @@ script was run at the slow corner only.
 Release bars
 ------------
 
-``signoff run signoff/castle_elp.toml --release`` on the release build was still running when this
-record was written.
+``signoff run signoff/castle_elp.toml -D variant=base_eco2 -j 8 --release`` ran on the release build from
+18:32 to 18:59 UTC and ended with::
+
+  SIGNOFF PASS castle_elp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its DRC left out the extra rules of the kit ("this is a release of over 10,000 cells"), and its mutant
+check set mutant 27 aside again (26 of 30) and printed the same note about the pending row.
 
 First build, commit 29e0934
 ---------------------------

@@ -14,8 +14,8 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 **Release 1.0 is commit dd954f6, and it is signed off.** One `make signoff` on a clean checkout of that
 commit (8 threads, 2 h 15 min) built the layout, ran two rounds of the post-route ECO, wrote the hand-off
 views and ended with `SIGNOFF PASS castle_elp: 29 passed` and every project check passing
-(runs/release_1_0.rst). `signoff run --release` on that build was still running when this was
-written. The chip integration notes are in doc/integration.rst.
+(runs/release_1_0.rst). `signoff run --release` on that build also gave SIGNOFF PASS,
+29 passed. The chip integration notes are in doc/integration.rst.
 
 ## Targets and results
 
