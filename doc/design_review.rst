@@ -10,8 +10,8 @@ The last column names the test or run that covers each finding: a testbench run 
 design.json), a sign-off check, one of our own scripts, a protocol model of ``make model`` or a run record.
 Where nothing covers a finding, or covers only part of it, the column says "no test". Results are given
 only where a run record holds them. All ten testbench runs passed at the RTL freeze (commit b59e150,
-RTL freeze record) and in the sign-off run of base_eco2 (run records, Routed candidates of the closure
-flow), which also recorded the workload figures quoted below. The model results are in the Castle-ELP
+RTL freeze record) and in the sign-off run of release 1.0 at commit dd954f6 (run records, Release 1.0),
+which also recorded the workload figures and the layout figures quoted below. The model results are in the Castle-ELP
 protocol models (Results).
 
 First review
@@ -32,7 +32,7 @@ First review
      - serious
      - Priority is replay, then any Ethernet container (started frame, else first of an eligible frame),
        then video, then idle. Ethernet needs at most 62% of the slots.
-     - +test=workload +seed=1 (video always valid, 45% of frames 113 bytes). Sign-off run of base_eco2:
+     - +test=workload +seed=1 (video always valid, 45% of frames 113 bytes). Release 1.0:
        ingress_cycles_per_word 1.0, link_cycles_per_container 16.
    * - 2
      - Admission counted only a configured replay allowance and the container time. Four NACKs 160 ns apart
@@ -69,8 +69,8 @@ First review
      - Address loaded with the grant, replay queue always on, build region on while any container is
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
-     - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns. Sign-off run of
-       base_eco2: 323.1 ns. The latency bound is checked in the workload only, so for NACKs during
+     - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns. Release 1.0:
+       323.9 ns. The latency bound is checked in the workload only, so for NACKs during
        video-only traffic (+test=video +seed=2 checks their replays) it has no test.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
@@ -78,7 +78,7 @@ First review
      - serious
      - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
      - +test=gates +seed=5 and +test=gates +seed=3 (a video-only gate-list entry, lists of 4, 12 and 32
-       entries), scripts/clock_report.py. Run base_eco2: 94.3% of link_clk flops behind a regional gate.
+       entries), scripts/clock_report.py. Release 1.0: 94.3% of link_clk flops behind a regional gate.
    * - 7
      - A frame that never fits its class window (1,522 bytes in a 1.0 us window) stays at the head of its
        queue. Small frames of the same class take the other pages, the free-page FIFO empties and every
@@ -95,7 +95,7 @@ First review
      - Enable registers are clocked from an ungated branch delayed to the region's flop arrival, leaving
        about 4.4 ns of slack on the enable.
      - scripts/clock_report.py (skew over every region with the enable registers) and the sign-off slack
-       check (gating, both corners). Run base_eco2: link_clk skew 0.544 ns slow, enables +2.528 ns setup and
+       check (gating, both corners). Release 1.0: link_clk skew 0.563 ns slow, enables +2.528 ns setup and
        +2.379 ns hold slow, slack passes.
    * - 9
      - The centre column of 780 um was narrower than the 784.48 um replay SRAM, and the stated core gave
@@ -113,7 +113,7 @@ First review
 
 The link_clk insertion to the far end of the ingress channels, estimated at 2.5 ns against the 2.7 ns
 target, was noted as a risk without a fault. The trunk is planned by hand and measured by
-scripts/clock_report.py. Run base_eco2: 2.658 ns at the slow corner.
+scripts/clock_report.py. Release 1.0: 2.676 ns at the slow corner.
 
 Second review
 -------------
@@ -275,7 +275,7 @@ Found at integration
      - minor
      - The budget counts a 16-cycle wait, 2 rev_clk plus 23 link_clk in all, still inside the
        specification's bound.
-     - +test=workload +seed=1, FIGURE nack_replay_ns. Sign-off run of base_eco2: 323.1 ns.
+     - +test=workload +seed=1, FIGURE nack_replay_ns. Release 1.0: 323.9 ns.
    * - I3
      - eligible is registered one cycle behind the class queues. mac_rst_n alone empties the queues at once,
        and a commit on eligible alone took the cleared head and sent a bogus frame of 16 containers.
