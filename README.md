@@ -104,8 +104,9 @@ reads the SRAM pins and region clocks, catches mutants 1, 3 and 27 and stands in
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. `make test` took 20.5 minutes
-on a clean clone (.ci/run, 8 threads, while the release build and a DRC run shared the machine). `make signoff` took 2 h 15 min on a clean checkout. Results go to `build/`,
+Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. `make test` took 19 minutes
+(1,150 s) on a clean clone at commit ef7bdc1 (.ci/run with an empty HOME, 8 threads, one single-thread
+DRC run beside it). Its mutant check read 25 of 30 there and stood open under the `tool:` row. `make signoff` took 2 h 15 min on a clean checkout. Results go to `build/`,
 which is best made a link to a folder outside the checkout.
 
 ## Layout of the repository
