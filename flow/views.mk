@@ -81,7 +81,7 @@ $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: views-spef
 # SIGN-OFF
 # SIGNOFF_FLAGS passes options to the whole run, such as --record after a change that moves its figures.
 # Every step runs even when an earlier one failed, so that each result is written. The target
-# fails at the end if any step did. signoff run exits 0 for SIGNOFF OPEN, and that exit is its verdict.
+# fails at the end unless every step gave PASS.
 SIGNOFF_OWN      := $(FLOW_ROOT)/build/signoff/own
 SIGNOFF_VERDICTS := $(FLOW_ROOT)/build/signoff/own_checks.txt
 
@@ -90,6 +90,16 @@ define signoff_step
 	@cd $(FLOW_ROOT) && { $(2); } 2>&1 | tee $(SIGNOFF_OWN)/$(1).log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict="FAIL (exit $$status)"; fi; \
+	printf '%-18s %s\n' $(1) "$$verdict" | tee -a $(SIGNOFF_VERDICTS)
+endef
+
+# signoff run exits 0 for SIGNOFF OPEN and PARTIAL too, so its step records the word of the verdict line.
+# signoff_verdict NAME, COMMAND
+define signoff_verdict
+	@cd $(FLOW_ROOT) && { $(2); } 2>&1 | tee $(SIGNOFF_OWN)/$(1).log; \
+	status=$${PIPESTATUS[0]}; \
+	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_OWN)/$(1).log | tail -n 1); \
+	[ -n "$$verdict" ] || verdict="FAIL (exit $$status, no verdict line)"; \
 	printf '%-18s %s\n' $(1) "$$verdict" | tee -a $(SIGNOFF_VERDICTS)
 endef
 
@@ -115,7 +125,7 @@ eco-rounds: final
 signoff-layout:
 	@rm -rf $(SIGNOFF_OWN) $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_OWN)
 	$(call signoff_step,views,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views)
-	$(call signoff_step,signoff_run,signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
+	$(call signoff_verdict,signoff_run,signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
 	$(call signoff_step,clock_report_slow,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \
 	  --spef $(VIEWS_DIR)/castle_elp_slow.spef --corners slow --threads $(THREADS) --work $(SIGNOFF_OWN)/clock_slow)
 	$(call signoff_step,clock_report_fast,python3 scripts/clock_report.py --odb $(VIEWS_ODB) \
@@ -131,4 +141,4 @@ signoff-layout:
 	$(call signoff_step,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds \
 	  --work $(SIGNOFF_OWN)/topmetal2)
 	@echo "own checks: $(SIGNOFF_VERDICTS)"
-	@test -s $(SIGNOFF_VERDICTS) && ! grep -q FAIL $(SIGNOFF_VERDICTS)
+	@test -s $(SIGNOFF_VERDICTS) && awk '$$2 != "PASS" { failed = 1 } END { exit failed }' $(SIGNOFF_VERDICTS)
