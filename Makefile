@@ -15,7 +15,7 @@ include flow/eco.mk
 PLACED := $(FLOW_RESULTS)/3_place.odb
 
 # CI
-# The bench runs beside the flow through placement, the constraints' early check and the own scripts.
+# The testbench runs beside the flow through placement, the early check and the own-check scripts.
 # Its log is printed once both have ended, and either one failing fails the target.
 ci: lock
 	@mkdir -p $(BUILD)

@@ -1,9 +1,9 @@
 # CLOCKS
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
-# Each domain root gets its own copy of the scan clock. No chain passes from one root to
-# another, so what crosses between roots is functional data that no flop captures while
-# scan_en is high. Setup between the roots stays timed and only hold is cut below.
+# Each domain root gets a separate copy of the scan clock. No chain passes from one root to
+# another, and what crosses between roots is functional data that no flop captures while
+# scan_en is high. Setup between the roots stays timed, and only hold is cut below.
 foreach domain {link mac rev} {
   set root [get_pins -hierarchical "*u_${domain}_root*/X"]
   create_generated_clock -name scan_${domain} -source [get_ports scan_clk] -divide_by 1 $root
@@ -19,9 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # TEST CONTROLS
 # Shift mode selects scan_clk at each root mux and passes the reset pins straight to the flops.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high through the shift, which also opens every clock gate by its test enable.
+# Scan enable is high through the shift, which also opens the clock gates by their test enable.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds every reset pin high while the chains shift, so no reset path is timed here.
+# No reset path is timed here, because the tester holds the reset pins high while the chains shift.
 set_case_analysis 1 [get_ports {link_rst_n mac_rst_n rev_rst_n}]
 
 # DRIVERS AND LOADS
@@ -29,7 +29,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # DERATES
-# The SRAMs have slow, typical and fast views, so every instance takes the same 5% here.
+# All instances take the same 5%, because the SRAMs have slow, typical and fast views.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -39,7 +39,7 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # PORT BUDGETS
-# Every port is timed at 25% of the scan clock period against the root that its logic sits on.
+# Each port is timed at 25% of the scan clock period against the root that its logic sits on.
 set quarter 10.0
 foreach domain {link mac rev} {
   set ${domain}_outside [at_mean_arrival scan_${domain}]
@@ -63,8 +63,8 @@ foreach domain {link mac rev} {
 }
 
 # ROOT CROSSINGS
-# Functional crossings between the roots are never captured during the shift, and the trees
-# of the three roots are not balanced against each other, so their hold checks are cut.
+# Hold checks between the roots are cut. Functional crossings between them are not captured
+# during the shift, and the trees of the three roots are not balanced against each other.
 foreach {from to} {mac link link mac rev link link rev} {
   set_false_path -hold -from [get_clocks scan_${from}] -to [get_clocks scan_${to}]
 }

@@ -9,7 +9,7 @@ export SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
 export SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # SOURCES
-# The RTL list is the one in design.json, so the flow and the bench compile the same files.
+# The RTL list comes from design.json, which the testbench reads too.
 RTL_FILES := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(RTL_FILES)) $(EXTRA_VERILOG_FILES)
 export SDC_FILE      ?= $(PROJECT_DIR)/constraints/castle_elp_func.sdc
@@ -42,9 +42,9 @@ export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # FLOORPLAN
-# The outline is pinned, derived in the plan (Floorplan) from 53% starting utilization of the frozen
-# netlist, so that a small netlist change does not move the floorplan. scripts/check_floorplan.py holds
-# the start utilization to UTILIZATION_TARGET.
+# The outline is pinned at 53% starting utilization of the frozen netlist, so that a small netlist
+# change does not move the floorplan. scripts/check_floorplan.py holds the start utilization to
+# UTILIZATION_TARGET.
 UTILIZATION_TARGET        = 53
 export DIE_AREA           = 0 0 2271.255 1427.035
 export CORE_AREA          = 10.08 11.34 2260.8 1413.72
@@ -83,8 +83,8 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/pre_resize.tcl
-# The fitted wire model is within 11% of the extraction on half of the nets, so repair_design keeps
-# 15% of margin on slew and capacitance.
+# repair_design keeps 15% of margin on slew and capacitance, because the fitted wire model is within
+# 11% of the extraction on half of the nets.
 export SLEW_MARGIN                   = 15
 export CAP_MARGIN                    = 15
 export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl

@@ -40,7 +40,7 @@ eco-extract: eco-source
 	  rm -rf $(ECO_RESULTS)/source_spef && mkdir -p $(ECO_RESULTS)/source_spef && \
 	  $(call ECO_EXTRACT,$(ECO_FROM)/6_final.odb,$(ECO_RESULTS)/source_spef,$(ECO_LOGS)/6_0_extract_source.log))
 
-# Repair on global routes, with the extracted parasitics on every net that it leaves alone
+# Repair on global routes, with the extracted parasitics on all nets that it leaves alone
 eco-repair: eco-extract
 	$(call eco_stage,eco_repair,$(ECO_STAMPS)/eco_extract $(ECO_FROM)/6_final.odb $(FLOW_SDC) \
 	  $(wildcard $(FLOW_ROOT)/constraints/*.tcl) flow/eco.tcl flow/grt_layers.tcl flow/route_layers.tcl flow/eco.mk,\
@@ -67,7 +67,7 @@ eco-final: eco-route
 	  cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_2_yosys.sdc $(ECO_RESULTS)/ && \
 	  cp $(FLOW_WORK)/reports/ihp-sg13g2/castle_elp/$(ECO_SOURCE)/scan_chains.txt $(ECO_REPORTS)/)
 
-# Timing of the result on its own extraction, one corner a session
+# Timing of the result on a new extraction, one corner a session
 eco-report: eco-final
 	$(call eco_stage,eco_report,$(ECO_STAMPS)/eco_final flow/extract.tcl flow/eco_report.tcl $(FLOW_SDC),\
 	  $(ECO_REPORTS)/6_eco_timing_fast.rpt,\

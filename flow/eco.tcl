@@ -60,7 +60,7 @@ foreach net [$block getNets] {
 }
 
 # GLOBAL ROUTES
-# This session drops every detailed wire and routes the design globally from scratch, so that a
+# This session drops the detailed wires and routes the design globally from scratch, so that a
 # changed net is estimated along a route that goes round the SRAMs. Routes rebuilt from the detailed
 # wires stop repair_design with RSZ-0074 where Metal2 jogs to an SRAM pin, and placement estimates
 # cross the SRAMs.
@@ -74,9 +74,9 @@ source $::env(FLOW_DIR)/grt_layers.tcl
 global_route -congestion_iterations 30 -allow_congestion
 
 # PARASITICS AND CONSTRAINTS
-# The SPEF comes from an extraction in a session of its own. OpenRCX rewrites each net's wire as one
+# The SPEF comes from an extraction in a separate session. OpenRCX rewrites each net's wire as one
 # ordered path, and the detailed router reads a path that turns on one layer as a diagonal wire
-# (DRT-1010). It is read after the global route, which would otherwise replace it on every net, and
+# (DRT-1010). It is read after the global route, which would otherwise replace it on all nets, and
 # ahead of the constraints, whose port budgets are taken from the clock arrival as in sign-off. Nets
 # that the repair changes are then estimated on their global routes.
 foreach corner {slow fast} {
@@ -180,12 +180,11 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src global_routing
 global_route -start_incremental
 
-
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 
 # repair_design leaves a few drivers over their limit on extracted nets, such as a flop that drives an
-# SRAM input across its channel, so each driver that still misses is sized up one step.
+# SRAM input across its channel. A driver that still misses is sized up one step.
 set violators {}
 with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
 foreach line [split $report \n] {
@@ -227,7 +226,7 @@ report_corners repaired
 report_parasitic_annotation
 
 # LEGALIZATION
-# Only new and resized cells may move, so every other placed cell is locked around the placer.
+# Only new and resized cells may move. The other placed cells are locked around the placer.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

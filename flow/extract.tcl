@@ -4,8 +4,8 @@ set design [$block getName]
 set spef_dir $::env(VIEWS_DIR)
 
 # VIA RESISTANCE
-# The flow's set_layer_rc writes the estimate's via resistance (2 ohm for Via1) into the database, and
-# OpenRCX takes cut resistance from there, so the technology LEF's values are restored first.
+# The flow's set_layer_rc writes the estimate's via resistance (2 ohm for Via1) into the database, where
+# OpenRCX takes the cut resistance from. The values of the technology LEF are restored first.
 set tech [ord::get_db_tech]
 set layer ""
 set lef [open $::env(VIEWS_TECH_LEF)]

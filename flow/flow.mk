@@ -6,16 +6,15 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/castle_elp/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SDC     ?= constraints/castle_elp_func.sdc
 
-# ORFS runs from the project root, so paths inside the constraints resolve as they do for sign-off.
+# ORFS runs from the project root to resolve paths inside the constraints as sign-off does.
 FLOW_ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES) SDC_FILE=$(FLOW_ROOT)/$(FLOW_SDC)
 
 # STAGE INPUTS
-# Paths are relative to the project root. A stage reruns when the content of one of its inputs
-# changes, or when its result is missing. The stamp of a stage holds the hash of its inputs and is
-# rewritten only when that hash differs, so a later stage sees the earlier one's stamp change only
-# when the earlier stage really ran on new inputs.
+# Paths are relative to the project root. A stage reruns when the content of an input changes or
+# its result is missing. Its stamp holds the hash of its inputs and is rewritten only when the hash
+# differs, to keep the later stages from rerunning after a stage that found nothing new.
 FLOW_RTL := $(shell cd $(FLOW_ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(EXTRA_VERILOG_FILES) flow/config.mk flow/synth_keep.tcl

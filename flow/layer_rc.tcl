@@ -1,8 +1,9 @@
 # LAYER PARASITICS
-# Fitted to the extraction of run nomerge (Castle-ELP run records, RC correlation), typical values in
-# kohm and pF per um. The platform's values give Metal5 half of the extracted capacitance and every
-# layer five times its resistance, so long nets over the SRAMs looked fast at global route. The slow
-# and fast corners scale capacitance by 1.12 and 0.88, as the sign-off extraction does.
+# Fitted by scripts/fit_layer_rc.py to the extraction of run nomerge (Castle-ELP run records, RC
+# correlation), typical values in kohm and pF per um. The platform's values give Metal5 half of the
+# extracted capacitance and each layer five times its resistance, and long nets over the SRAMs looked
+# fast at global route. The slow and fast corners scale capacitance by 1.12 and 0.88, as the sign-off
+# extraction does.
 set layer_cap {Metal1 1.58e-4 Metal2 1.58e-4 Metal3 1.70e-4 Metal4 1.51e-4 Metal5 1.68e-4}
 set layer_res 4.4e-4
 set via_res {Via1 2.0e-2 Via2 2.0e-2 Via3 2.0e-2 Via4 2.0e-2 TopVia1 4.0e-3 TopVia2 2.2e-3}

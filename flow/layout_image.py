@@ -25,7 +25,7 @@ source.read(args.def_file, options)
 top = source.top_cell()
 
 # SHAPES
-# The picture is redrawn from instance boxes, so it shows placement rather than cell layouts.
+# The picture is redrawn from instance boxes to show placement rather than cell layouts.
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("castle_elp")

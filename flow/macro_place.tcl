@@ -99,7 +99,7 @@ if { $mac_band < $::env(SRAM_CHANNEL) } {
 }
 
 # VERTICAL CHANNELS
-# The channels beside the west column carry the north-south wiring, so their cell density is capped.
+# Cell density is capped in the channels beside the west column, which carry the north-south wiring.
 proc cap_density { x1 y1 x2 y2 density } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,5 +1,5 @@
 # ROUTING TRACKS
-# The platform's tracks miss the cell grid, so every signal layer gets the site pitch in x and the row pitch in y.
+# The platform's tracks miss the cell grid. The signal layers take the site pitch in x and the row pitch in y.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

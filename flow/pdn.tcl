@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
-# The SRAM supply pins run north-south on Metal4 over the whole macro, so east-west Metal5 straps
-# cross every one of them and carry the supply up to TopMetal1.
+# The SRAM supply pins run north-south on Metal4 over the whole macro. East-west Metal5 straps
+# cross them all and carry the supply up to TopMetal1.
 define_pdn_grid -name sram -macro -cells [list $::env(SRAM_2P) $::env(SRAM_1P)] \
   -grid_over_boundary -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0

@@ -3,7 +3,7 @@ foreach lib $::env(PORT_LIBS) {
 }
 
 # DESIGN
-# The block is timed on its own layout, the model through a wrapper that holds one instance of it.
+# The block is timed on its layout, the model through a wrapper that holds one instance of it.
 if {$::env(PORT_VIEW) eq "block"} {
   read_db $::env(PORT_ODB)
   read_spef $::env(PORT_SPEF)
@@ -16,8 +16,8 @@ if {$::env(PORT_VIEW) eq "block"} {
 }
 
 # CONSTRAINTS
-# Port delays are read against the clock port, as the model's arcs are, so the mean-arrival
-# reference pins are left out by reading the SDC as before the tree.
+# Port delays are read against the clock port, as the model's arcs are. The SDC is read as before
+# the tree, which leaves out the mean-arrival reference pins.
 set ::clock_tree_built 0
 read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]

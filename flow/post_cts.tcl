@@ -1,13 +1,13 @@
 # PORT BUDGETS AFTER THE TREE
-# The port delays count from the mean clock arrival, which exists only once the tree is built, so the
-# constraints are read again before timing repair.
+# The constraints are read again before timing repair. The port delays count from the mean clock
+# arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # CLOCK NETS BY LEVEL
-# Every net below a clock port, found through buffers, delay cells, clock gates and muxes. A net whose
+# Nets below a clock port, found through buffers, delay cells, clock gates and muxes. A net whose
 # loads are all registers or SRAMs is a leaf.
 proc clock_nets {} {
   set block [ord::get_db_block]

@@ -5,6 +5,6 @@ if { [file exists $scan_stitch] } {
 }
 
 # RESET TREES
-# Timing-driven global placement buffers the reset nets itself, so the trees are built here, on the
-# positions of the first placement.
+# The trees are built here, on the positions of the first placement, because timing-driven global
+# placement buffers the reset nets itself.
 source $::env(FLOW_DIR)/reset_tree.tcl

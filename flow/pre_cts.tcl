@@ -84,8 +84,8 @@ foreach region $regions {
 
 # REGION ROOTS
 # The kit's clock gate is a size 1 cell, which gave over 1 ns of slew on its region's wire. A strong
-# buffer beside it drives the region instead. Every sink on the link root other than the gates and the
-# enable registers is always on, and its root leaves the trunk at the first tap.
+# buffer beside it drives the region instead. The sinks on the link root other than the gates and the
+# enable registers are always on, and their root leaves the trunk at the first tap.
 foreach region $regions {
   set gated_net [[$gate($region) findITerm GCLK] getNet]
   add_buffer -net [$gated_net getName] -location [list [expr {$tap($region) - 10}] $trunk_y] \
@@ -109,11 +109,10 @@ set region_net(always_on) [[$branch findITerm X] getNet]
 set tap(always_on) $tap($first_region)
 
 # TRUNK BUFFERS
-# Repeaters split the trunk from the root to the westmost tap into equal stages of at most 900 um,
-# and each takes over every trunk load at or west of its own position, so the taps hang on the wire
-# between them. A buffer at every tap and 450 um stages suited the platform's wire model, which gives
-# Metal4 five times its extracted resistance. On the fitted model they put four stages ahead of the
-# reverse gate for 0.3 ns more insertion.
+# Repeaters split the trunk from the root to the westmost tap into equal stages of at most 900 um.
+# Each drives the trunk loads at or west of it, and the taps hang on the wire between them. A buffer
+# at each tap and 450 um stages suited the platform's wire model, which gives Metal4 five times its
+# extracted resistance, and cost 0.3 ns of insertion on the fitted model.
 set ::repeater_distance 900.0
 set load_tap {}
 foreach region $regions {
@@ -145,7 +144,7 @@ foreach point $points {
   incr index
 }
 
-# A mux output is too weak for the trunk wire, so a root buffer sits beside it.
+# A mux output is too weak for the trunk wire. A root buffer sits beside it.
 set root_loads {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm getIoType] eq "INPUT"} {
@@ -183,10 +182,10 @@ proc split_loads {loads span} {
 }
 
 # BRANCH TREE LEVELS
-# The tree builder's H-tree halves a region at every level, so a branch of 700 registers came out
-# 6 buffers deep and took 1.1 ns from its head. Each branch here gets levels of up to 8 loads
-# instead: the registers are grouped by halving until each group spans at most 60 um, and each
-# level's buffers are grouped again until the head drives at most the given number.
+# The tree builder's H-tree halves a region at each level. A branch of 700 registers came out
+# 6 buffers deep and took 1.1 ns from its head. Here the registers are grouped by halving until
+# each group has at most 8 loads within 60 um, and the buffers of each level are grouped again
+# until the head drives at most the given number.
 proc build_tree {net name top} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -222,13 +221,13 @@ proc build_tree {net name top} {
 
 # BRANCHES
 # One tree over a region that spans the die came out 2 ns deep and 0.8 ns wide. Each region is
-# therefore split into cells of 6 columns and 4 rows, and each cell with its own sinks gets a branch
-# from the region root, repeated every 900 um, and a tree of its own. The rows follow the floorplan
-# (the back gap of the west stack, the top of the stacks and the middle of the band above them), so
-# that no branch holds both sides of an SRAM. A cell with fewer than 16 sinks joins the nearest other
-# one in its own row where there is one, as do the smallest while the root would drive more than 8.
-# The SRAM clock pins of a region take a branch of their own with no tree levels, to be delayed after
-# the tree to just ahead of the registers at their pins.
+# split into cells of 6 columns and 4 rows instead, and each cell with sinks gets a branch from the
+# region root, with repeaters at 900 um, and a separate tree. The rows follow the floorplan (the back
+# gap of the west stack, the top of the stacks and the middle of the band above them) to keep both
+# sides of an SRAM off one branch. A cell with fewer than 16 sinks joins the nearest cell in its row
+# where there is one, as do the smallest while the root would drive more than 8. The SRAM clock pins
+# of a region get a branch with no tree levels, which is delayed after the tree to just ahead of the
+# registers at their pins.
 set columns 6
 set cell_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set west_stack {}
@@ -359,9 +358,9 @@ foreach region $regions {
 }
 
 # OTHER CLOCK ROOTS
-# The placer pulls each root mux towards the scan clock's buffer in the middle of the die, so the mux
-# of mac_clk and of rev_clk is placed beside its clock pin, with a strong buffer after it that takes
-# the root's loads. The tree is then built on that buffer's net.
+# The placer pulls each root mux towards the scan clock buffer in the middle of the die. The muxes of
+# mac_clk and rev_clk are placed beside their clock pins instead, each with a strong buffer after it
+# that takes the root's loads. The tree is then built on that buffer's net.
 foreach port {mac_clk rev_clk} {
   set pin_net [[$block findBTerm $port] getNet]
   set pin_box [[$block findBTerm $port] getBBox]
@@ -385,8 +384,8 @@ foreach port {mac_clk rev_clk} {
     continue
   }
 
-  # The mac_clk registers get the same levels as a link branch. Its SRAM clock pins keep one
-  # buffer of their own on the root, which puts them ahead of the registers at their pins.
+  # The mac_clk registers get the same levels as a link branch. Its SRAM clock pins keep a
+  # separate buffer on the root, which puts them ahead of the registers at their pins.
   set levels [build_tree $root_net mac 7]
   utl::info FLW 908 "mac_clk tree with $levels levels."
   set sram_pins {}
@@ -409,15 +408,15 @@ foreach port {mac_clk rev_clk} {
 detailed_placement
 
 # REV_CLK TREE
-# Only the rev_clk root is left to the tree builder, so the link_clk and mac_clk trees stay as built.
+# Only the rev_clk root is left to the tree builder to keep the link_clk and mac_clk trees as built.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]]
 
 # BALANCE AFTER THE TREE
-# The branches are built without regard to one another, so the post-tree hook calls this once the
-# clocks are propagated. Delay cells go in front of each branch until the middle of its
-# register arrivals meets that of the latest branch before balancing. The SRAM branches aim 0.25 ns
-# ahead of it, inside the 0.5 ns lead planned for them, and each enable register is delayed to its
-# region's mean. The delays of the cells are nominal, so the arrivals are measured again each round.
+# The branches are built independently, and the post-tree hook calls this once the clocks are
+# propagated. Delay cells go in front of each branch until the middle of its register arrivals
+# meets that of the latest branch before balancing. The SRAM branches aim 0.25 ns ahead of it,
+# inside their 0.5 ns lead, and each enable register is delayed to the mean of its region. The
+# arrivals are measured again each round because the cell delays are nominal.
 proc balance_link_clock {} {
   set delays {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.30}
     {sg13g2_buf_2 0.10}}

@@ -1,10 +1,8 @@
 # RESET TREES
 # A synchronized reset reaches up to 3,200 flops. repair_design builds such a net from buf_1 stages
-# sized on placement parasitics, which missed recovery by 0.5 ns once extracted, so each large reset
-# net gets a placed tree first: the sinks are split by recursive bisection into groups of at most
-# eight (the Liberty fanout limit), each group is driven by a buffer at its centroid, and the buffers
-# are grouped again level by level up to the synchronizer. repair_design and repair_timing then size
-# the tree with the rest of the design.
+# sized on placement parasitics, which missed recovery by 0.5 ns once extracted. Each large reset net
+# gets a placed tree first, with groups of at most eight sinks (the Liberty fanout limit) each driven
+# by a buffer at its centroid, up to the synchronizer. repair_design and repair_timing size it later.
 set ::reset_tree_min_sinks 64
 set ::reset_tree_group 8
 
@@ -17,7 +15,7 @@ proc reset_tree_split {points} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -real -index $axis $points]
-  # Halves are cut at a multiple of the group size, so every group but one is full.
+  # Halves are cut at a multiple of the group size to leave at most one group part full.
   set groups [expr {([llength $sorted] + $::reset_tree_group - 1) / $::reset_tree_group}]
   set half [expr {($groups / 2) * $::reset_tree_group}]
   return [concat [reset_tree_split [lrange $sorted 0 $half-1]] [reset_tree_split [lrange $sorted $half end]]]
@@ -48,7 +46,7 @@ proc reset_tree_level {net points cell level} {
   return $inputs
 }
 
-# The synchronized resets are the nets named by the top level, since every other reset pin is tied.
+# The synchronized resets are the nets named by the top level, because the other reset pins are tied.
 set reset_nets {}
 foreach net [get_nets *] {
   set sinks {}
@@ -73,7 +71,7 @@ foreach entry $reset_nets {
     incr level
     set points [reset_tree_level $net $points sg13g2_buf_8 $level]
   }
-  # The root buffer stands at the centre of the top level, so the synchronizer drives one wire.
+  # The root buffer stands at the centre of the top level to leave the synchronizer one wire.
   incr level
   reset_tree_level $net $points sg13g2_buf_16 $level
   puts "Reset tree [get_full_name $net]: $driven flops, [expr {$level + 1}] levels"

@@ -2,7 +2,7 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 carries the cell pins and the SRAM pins, so it is derated most to keep detailed routing short.
+# Metal2 carries the cell pins and the SRAM pins and is derated most to keep detailed routing short.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -1,6 +1,5 @@
 # SCAN FLOPS
-# The swap must come before the power grid, because scan_replace fails on this kit once the grid exists.
-# Every flop takes its scan twin under its own name, and the stitch after global placement wires
+# Each flop takes its scan twin under the same name, and the stitch after global placement wires
 # SCD and SCE by location.
 scan_replace
 

@@ -77,8 +77,8 @@ set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 
 # PLACEMENT
-# The stitch follows cell locations. With every pin placed the flow skips the placement
-# without pins, so it is run here in that case.
+# The stitch follows cell locations. The flow skips the placement without pins when all
+# pins are placed, and it is run here in that case.
 set placed 0
 set flops {}
 foreach inst [$block getInsts] {

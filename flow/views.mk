@@ -63,9 +63,9 @@ $(addprefix views-sdc-,func shift): views-sdc-%: views-spef
 
 # Timing models, one session per corner
 # With several corners loaded, the fast model takes the slow corner's clock-to-output. The SDC's
-# driving cell and output load are left out, because write_timing_model counts them into every arc.
+# driving cell and output load are left out, because write_timing_model counts them into each arc.
 # The derates are left out too, because a model keeps one table per arc and would give the late derate
-# to its early paths. The chip derates the models with its own OCV.
+# to its early paths. The chip derates the models with its OCV.
 views-liberty: $(addprefix views-liberty-,$(VIEWS_CORNERS))
 
 $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: views-spef
@@ -80,8 +80,8 @@ $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: views-spef
 
 # SIGN-OFF
 # SIGNOFF_FLAGS passes options to the whole run, such as --record after a change that moves its figures.
-# Every step runs even when an earlier one failed, so that each result is written. The target
-# fails at the end unless every step gave PASS.
+# Each step runs even when an earlier one failed, so that all results are written. The target
+# fails at the end unless all steps gave PASS.
 SIGNOFF_OWN      := $(FLOW_ROOT)/build/signoff/own
 SIGNOFF_VERDICTS := $(FLOW_ROOT)/build/signoff/own_checks.txt
 
@@ -93,7 +93,7 @@ define signoff_step
 	printf '%-18s %s\n' $(1) "$$verdict" | tee -a $(SIGNOFF_VERDICTS)
 endef
 
-# signoff run exits 0 for SIGNOFF OPEN and PARTIAL too, so its step records the word of the verdict line.
+# signoff run also exits 0 for SIGNOFF OPEN and PARTIAL. Its step records the word of the verdict line.
 # signoff_verdict NAME, COMMAND
 define signoff_verdict
 	@cd $(FLOW_ROOT) && { $(2); } 2>&1 | tee $(SIGNOFF_OWN)/$(1).log; \
@@ -104,7 +104,7 @@ define signoff_verdict
 endef
 
 # The sign-off layout is the routed one after ECO_ROUNDS rounds of the post-route ECO. Each round
-# estimates the nets that it changes on global routes, which read optimistic, so one round leaves a
+# estimates the nets that it changes on global routes, which read optimistic, and one round leaves a
 # few of the misses that it repaired.
 ECO_ROUNDS      ?= 2
 SIGNOFF_VARIANT := $(FLOW_VARIANT)_eco$(ECO_ROUNDS)
@@ -121,6 +121,18 @@ eco-rounds: final
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco ECO_FLOW= \
 	    ECO_SOURCE=$$source ECO_VARIANT=$(FLOW_VARIANT)_eco$$round || exit 1; \
 	done
+
+# EXTRA DRC RULES
+# Sign-off leaves out the kit's extra DRC rules at this size, so this target runs them on the sign-off
+# layout from a copy of the configuration with extra_rules on. Run it after make signoff. Above two
+# cores signoff splits the extra deck into parts that run side by side; on two it runs the deck whole.
+.PHONY: drc-extra
+
+drc-extra:
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(BUILD)/castle_elp_extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/castle_elp_extra.toml
+	signoff run $(BUILD)/castle_elp_extra.toml -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --only drc \
+	  --out $(BUILD)/signoff/drc_extra
 
 signoff-layout:
 	@rm -rf $(SIGNOFF_OWN) $(SIGNOFF_VERDICTS) && mkdir -p $(SIGNOFF_OWN)

@@ -4,8 +4,8 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# The SDC comes without driving cell, output load and derates, as views.mk writes it. The model
-# includes source latency, so it is set to zero.
+# views.mk writes the SDC without driving cell, output load and derates. Source latency is set to
+# zero because the model includes it.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]

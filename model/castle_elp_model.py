@@ -309,7 +309,7 @@ def write_lines(path, generator, lines):
 
 
 def forward_cases(rng):
-    """Sealed containers that the bench's own CRC and framing must reproduce."""
+    """Sealed containers that the CRC and framing of the testbench must reproduce."""
     lines = ["%016x" % word for word in ethernet_containers(list(range(60)), 3, 0x21, 0x07)[0]]
     cases = [(1, None), (15, 3), (112, 7), (113, 1), (224, 5), (300, None)]
     seq = 250
@@ -447,6 +447,7 @@ def self_test():
     window.container(2, 1, 1, [3], True)
     window.container(3, 1, 1, [4], True)
     assert window.delivered[-1] == [7] and window.dropped == 2 and window.expected == 7
+
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()

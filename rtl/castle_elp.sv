@@ -1,4 +1,4 @@
-// Ethernet link packetizer of the camera serializer: ingress, transmit and reverse paths.
+// Ethernet link packetizer of the camera serializer.
 module castle_elp #(
   parameter int NUM_CLASSES = 4
 ) (
@@ -115,7 +115,7 @@ module castle_elp #(
   logic [8:0] ack_fifo_data;
   logic       ack_fifo_empty;
 
-  // Scan chains are stitched by the flow, so the RTL only reserves the outputs.
+  // Scan chains are stitched by the flow. The RTL only reserves the outputs.
   assign scan_out = 8'd0;
 
   clock_reset u_clock_reset (

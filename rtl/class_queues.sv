@@ -1,4 +1,4 @@
-// Per-class frame queues with quota admission, head registers and drop counters.
+// Frame queues of the traffic classes.
 module class_queues #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -146,8 +146,8 @@ module class_queues #(
   logic [10:0]           load_length;
 
   // DESCRIPTOR PIPELINE
-  // One descriptor is in flight at a time, so the quota test always sees the held pages of every earlier
-  // frame.
+  // One descriptor is in flight at a time, which lets the quota test see the held pages of all earlier
+  // frames.
   assign pipeline_busy = stage1_valid | stage2_valid | stage3_valid;
   assign desc_pop      = !desc_empty & !pipeline_busy;
 
@@ -221,7 +221,7 @@ module class_queues #(
   // OPERATION SELECT
   // A pop is chosen in one cycle and carried out in the next, which keeps the head mux and the 64:1 link
   // lookup in separate cycles. A commit is always taken. A head drop is chosen only in a cycle without a
-  // commit, a pop or a descriptor waiting to act, so the two users of the page walker never meet.
+  // commit, a pop or a descriptor waiting to act, which keeps the two users of the page walker apart.
   assign commit_index    = commit_class[CLASS_BITS-1:0];
   assign commit_select   = commit_valid & head_loaded[commit_index];
   assign drop_candidates = drop_request & head_loaded & head_stable;
@@ -290,7 +290,7 @@ module class_queues #(
 
   // HEAD FETCH
   // After a pop the next frame's first page is known at once, and its length is read from the pool in the
-  // following two cycles. The page is registered with the class, so the 64:1 read mux has a flop select.
+  // following two cycles. The page is registered with the class to give the 64:1 read mux a flop select.
   always_ff @(posedge clk_ingress or negedge clear_n) begin
     if (!clear_n) begin
       fetch_busy  <= 1'b0;
@@ -357,7 +357,7 @@ module class_queues #(
         settle_first[c]  <= head_change[c];
         settle_second[c] <= settle_first[c];
 
-        // A pop never meets an append or a head load of its own class, so the head fields below are
+        // A pop never meets an append or a head load of its class, and the head fields below are
         // written without regard to it.
         if (pop_here) begin
           head_loaded[c] <= 1'b0;

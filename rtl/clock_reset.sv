@@ -123,7 +123,7 @@ module clock_reset (
   assign egress_clr_mac_n  = ingress_clr_mac_n;
 
   // REGION ENABLES
-  // Requests are registered flags, so each enable register sees only flops.
+  // Each request is a registered flag, which keeps the enable paths flop to flop.
   always_ff @(posedge clk_aon or negedge link_rst_n_q) begin
     if (!link_rst_n_q) begin
       enable_ingress <= 1'b1;

@@ -1,4 +1,4 @@
-// Container builder: commits class heads and reads their pages into the replay write bus.
+// Container builder that reads committed frames from the ingress buffer onto the replay write bus.
 module container_builder #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -64,8 +64,8 @@ module container_builder #(
   logic [3:0]  pipe_bytes [3];
 
   // COMMIT SELECTION
-  // eligible is registered one cycle behind the class queues, and a path clear empties the
-  // queues at once, so a head is taken only while the queue still shows it.
+  // A head is taken only while the queue still shows it. eligible is registered one cycle behind
+  // the class queues, and a path clear empties the queues at once.
   logic        commit_now;
   logic [2:0]  pick_class;
   logic        pick_found;
@@ -151,7 +151,7 @@ module container_builder #(
   assign eth_ready = have_frame;
 
   // INGRESS READ REQUESTS
-  // A container's reads start three cycles before the decision, so they are thrown away and
+  // A container's reads start three cycles before the decision. They are discarded and
   // repeated in the next slot when the decision picks another source.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,8 +211,8 @@ module container_builder #(
     end
   end
 
-  // The page link is registered, so a page must be current for one cycle before the read
-  // pointer leaves it. A container start is always current for at least two cycles.
+  // A page must be current for one cycle before the read pointer leaves it, because the page
+  // link is registered. A container start is always current for at least two cycles.
   assign np_query = ing_rd_page;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Time counter, gate control list cursor and the per-class admission and window tests.
+// Gate control list and frame admission of the traffic classes.
 module gate_control #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -155,8 +155,8 @@ module gate_control #(
 
   // LIST READ PORT
   // One index serves the cursor, the lookahead walk and the longest-window walk, in that order. The entry
-  // is registered after the 32:1 mux and used in the following cycle, so every read is issued two cycles
-  // ahead of its use. Durations under 64 cycles are read as 64, which keeps every walk inside one entry.
+  // is registered after the 32:1 mux and used in the following cycle, and a read is issued two cycles
+  // ahead of its use. Durations under 64 cycles are read as 64 to keep a walk step inside one entry.
   assign read_word     = cfg_gcl[32*read_index +: 32];
   assign read_duration = (read_word[31:14] == 18'd0) ? 24'd64 : read_word[31:8];
 
@@ -243,8 +243,8 @@ module gate_control #(
   end
 
   // CURSOR
-  // The list starts four cycles after the time counter equals BASE_TIME, so the first four cycles of entry 0
-  // read closed, which errs on the safe side.
+  // The list starts four cycles after the time counter equals BASE_TIME. The first four cycles of entry 0
+  // therefore read closed, which errs on the safe side.
   always_ff @(posedge clk_aon or negedge link_rst_n) begin
     if (!link_rst_n) begin
       running   <= 1'b0;
@@ -272,7 +272,7 @@ module gate_control #(
 
   // LOOKAHEAD WALK
   // beyond[c] sums the entries after the running one while gate c stays open, capped at 1024 cycles. It is
-  // rebuilt from zero at every entry change, so the time to close reads low during the walk and never high.
+  // rebuilt from zero at each entry change, and the time to close reads low during the walk, not high.
   assign lookahead_last = lookahead_steps == 5'd1;
 
   for (genvar c = 0; c < NC; c++) begin : g_lookahead
@@ -342,8 +342,8 @@ module gate_control #(
   end
 
   // LONGEST WINDOW WALK
-  // Two passes over the list find runs that wrap past its end. The walk restarts on every list write. The
-  // maximum is taken one cycle behind the run, so the result is valid one cycle after the last step. A class
+  // Two passes over the list find runs that wrap past its end. The walk restarts on each list write. The
+  // maximum is taken one cycle behind the run, and the result is valid one cycle after the last step. A class
   // that meets no closed entry has no window limit, and its head is never dropped by this test.
   for (genvar c = 0; c < NC; c++) begin : g_longest
     logic [11:0] sum;
@@ -410,7 +410,7 @@ module gate_control #(
   end
 
   // ADMISSION
-  // The fit flag and the eligibility register each lag one cycle, so the need is raised by 2 cycles. A head
+  // The need is raised by 2 cycles because the fit flag and the eligibility register each lag one. A head
   // is judged only after it has been stable for two cycles, which keeps both registers on one frame.
   assign remaining_cap = (remaining[23:10] != 14'd0) ? WINDOW_CAP : {1'b0, remaining[9:0]};
 

@@ -1,4 +1,4 @@
-// Ethernet ingress with the MAC receive side, the ingress buffer, the page pool, the class queues and gate control.
+// Ethernet ingress from the MAC receive port to the admitted class heads.
 module ingress #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -177,8 +177,8 @@ module ingress #(
   end
 
   // BUFFER READ PORT
-  // The address register sits beside the macros, and each macro output goes straight into its own
-  // register, so the pair select comes after the registers.
+  // The address register sits beside the macros, and each macro output goes straight into a
+  // register. The pair select comes after the registers.
   always_ff @(posedge clk_ingress or negedge link_rst_n_q) begin
     if (!link_rst_n_q) begin
       read_enable       <= 2'd0;
@@ -292,7 +292,7 @@ module ingress #(
   );
 
   // REGION REQUESTS
-  // These are read by the enable registers, so each is a flop on the ungated clock.
+  // Each is a flop on the ungated clock because the enable registers read it.
   always_ff @(posedge clk_aon or negedge link_rst_n_q) begin
     if (!link_rst_n_q) begin
       wake_ingress         <= 1'b0;

@@ -76,7 +76,7 @@ module mac_rx (
   logic [5:0]            link_store [64];
 
   // INPUT REGISTERS
-  // The beat flag is cleared by mac_rst_n alone, so a beat in flight at a link-side clear still moves the
+  // The beat flag is cleared by mac_rst_n alone. A beat in flight at a link-side clear must still move the
   // in-frame flag.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -163,7 +163,7 @@ module mac_rx (
   end
 
   // PAGE PREFETCH
-  // One page is held ahead, so a frame start or a page boundary takes it without a wait.
+  // One page is held ahead for a frame start or a page boundary to take without a wait.
   assign page_pop        = !page_empty & (!page_valid | page_taken);
   assign page_valid_next = (page_valid & !page_taken) | !page_empty;
 

@@ -114,7 +114,7 @@ module mac_tx (
   end
 
   // FRAME STATE SEEN BY THE MAC
-  // Only mac_rst_n clears this flag, so a frame cut by a link-side clear is still known to be open.
+  // Only mac_rst_n clears this flag. A frame cut by a link-side clear is still known to be open.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       in_frame <= 1'b0;

@@ -58,14 +58,14 @@ module page_manager (
   logic [6:0]  owned_pages;
 
   // LINK LOOKUPS
-  // Transmit uses np_result in the next cycle, so it stays a plain mux from the link flops.
+  // Transmit uses np_result in the next cycle, and it must stay a plain mux from the link flops.
   assign np_result = next_page[6*np_query +: 6];
   assign drop_link = next_page[6*drop_page +: 6];
   assign own_link  = next_page[6*own_page +: 6];
 
   // FREE MAP
   // A page is free when the MAC side does not hold it and transmit does not own it. Ownership survives an
-  // ingress clear, so a frame that transmit has started keeps its pages through a MAC reset.
+  // ingress clear. A frame that transmit has started keeps its pages through a MAC reset.
   assign free_map = ~allocated & ~owned;
   assign any_free = |free_map;
 

@@ -1,4 +1,4 @@
-// Replay window, ACK and NACK handling, replay queue and timer, and the four replay SRAMs.
+// Replay buffer of the last 64 Ethernet containers.
 module replay_buffer (
   input  logic         clk_aon,
   input  logic         clk_build,
@@ -75,7 +75,7 @@ module replay_buffer (
   end
 
   // REPLAY QUEUE
-  // Every queued replay is sent, even after an ACK covers it. A replay wins every decision, so no
+  // A queued replay is sent even after an ACK covers it. Replays win each decision, and no
   // new container can reuse the row block of a queued one.
   logic [2:0] push_index;
 
@@ -163,8 +163,8 @@ module replay_buffer (
   end
 
   // SRAM ACCESS SEQUENCE
-  // Container q lives in SRAM q[1:0] at rows {q[5:2], k}. A slot reads or writes words 0 to 14
-  // in the cycles D+1 to D+15 after its decision, so a macro never sees two accesses in one cycle.
+  // Container q is stored in SRAM q[1:0] at rows {q[5:2], k}. A slot reads or writes words 0 to 14
+  // in the cycles D+1 to D+15 after its decision. A macro never sees two accesses in one cycle.
   logic       access_start;
   logic [5:0] start_seq;
   logic       access_active;
@@ -203,7 +203,7 @@ module replay_buffer (
   end
 
   // REPLAY SRAMS
-  // Each macro has its own address, control and data registers beside it, all loaded from the
+  // Each macro has address, control and data registers beside it, all loaded from the
   // common buses, and its output goes straight into a register.
   logic [3:0]  macro_men;
   logic [3:0]  macro_wen;

@@ -88,7 +88,7 @@ module rev_rx (
   assign nack_first = state == NACK_WAIT ? nack_word : word;
   assign nack_match = nack_armed && rc_valid && rc_data == ~nack_first;
 
-  // An ACK has no check word, so its reserved bits must be 0 to limit what a stray word can acknowledge.
+  // An ACK has no check word. Its reserved bits must be 0 to limit what a stray word can acknowledge.
   assign ack_write  = message_start && word_type == MSG_ACK && word[11:8] == 4'd0;
 
   assign ack_fifo_wr_en   = (nack_match || ack_write) && !ack_fifo_full;

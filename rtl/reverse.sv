@@ -1,4 +1,4 @@
-// Reverse channel subsystem: message receiver, reorder window and MAC egress.
+// Reverse channel path from the receiver to the MAC egress port.
 module reverse #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -7,7 +7,7 @@ module reverse #(
   input  logic           clk_reverse,
   input  logic           clk_mac,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic           rev_rst_q_n,         // every rev_clk flop here belongs to the cleared path
+  input  logic           rev_rst_q_n,         // the rev_clk flops here are on the cleared path
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic           revpath_clr_rev_n,
   input  logic           revpath_clr_link_n,
@@ -86,7 +86,7 @@ module reverse #(
     .rd_empty    (data_rd_empty)
   );
 
-  // Registered on the ungated clock, so it wakes the reverse region while that region is stopped.
+  // Registered on the ungated clock to wake the reverse region while that region is stopped.
   always_ff @(posedge clk_aon or negedge revpath_clr_link_n) begin
     if (!revpath_clr_link_n) begin
       rev_fifo_nonempty <= 1'b0;

@@ -1,4 +1,4 @@
-// Link side of the reverse channel: configuration, reorder window and in-order frame release.
+// Link side of the reverse channel, which returns downstream frames to the MAC in order.
 module reverse_path #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -168,7 +168,7 @@ module reverse_path #(
   assign config_word = entry_valid && entry_tag == TAG_CONFIG;
 
   // HEADER CHECK
-  // A slot that is valid inside the window can only hold the same sequence number, so it marks a duplicate.
+  // A valid slot inside the window can only hold the same sequence number and marks a duplicate.
   assign in_window   = 8'(entry_seq - expected) < 8'd64;
   assign count_legal = entry_count != 6'd0 && entry_count <= 6'd32 && (entry_last || entry_count == 6'd32);
 
@@ -426,7 +426,7 @@ module reverse_path #(
   end
 
   // STATUS COUNTERS
-  // Events are registered first, so the counter carry chains start at flops.
+  // Events are registered first to start the counter carry chains at flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_error_event <= 1'b0;

@@ -36,7 +36,7 @@ module reverse_path_config #(
     return value;
   endfunction
 
-  // Registered write: address decode in one cycle, the wide register bank in the next.
+  // The address is decoded in one cycle and the wide register bank written in the next.
   logic        select_ctrl;
   logic        select_class_map;
   logic        select_untagged_pcp;
@@ -83,7 +83,7 @@ module reverse_path_config #(
   end
 
   // WRITE VALUE LIMITS
-  // Out-of-range values are stored already limited, so every consumer reads a legal setting.
+  // Out-of-range values are stored already limited, to give the consumers a legal setting.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       class_map_value[3*p +: 3] = data[3*p +: 3] & CLASS_MASK;
@@ -159,7 +159,7 @@ module reverse_path_config #(
   end
 
   // GATE UPDATE AND WRITE COUNT
-  // The pulse rises with the new register value, so the gate logic never reads the old one after it.
+  // The pulse rises with the new register value to keep the gate logic from reading the old one after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_gate_update    <= 1'b0;

@@ -13,7 +13,7 @@ module reverse_path_nack_scan (
   logic [63:0]  window;         // slot_valid rotated so that bit 0 is slot expected
   logic [7:0]   window_base;
   logic [6:0]   window_count;
-  logic [6:0]   gap_offset;     // 64 when every slot is valid
+  logic [6:0]   gap_offset;     // 64 when all slots are valid
   logic [7:0]   gap_base;
   logic [6:0]   gap_count;
 
@@ -67,9 +67,9 @@ module reverse_path_nack_scan (
   end
 
   // STAGE 3 ACK AND NACK FIELDS
-  // rev_ack names the first container not held, so a loss with nothing held after it still shows in the
-  // acknowledgment, and the far end's timer resends it. Every slot before the first empty one is valid,
-  // so a count above the offset means a later slot is valid.
+  // rev_ack names the first container not held. A loss with nothing held after it still shows in the
+  // acknowledgment, and the far end's timer resends it. A count above the offset means a later slot is
+  // valid, because the slots before the first empty one are all valid.
   assign hole = gap_base + {1'b0, gap_offset};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,4 +1,4 @@
-// Slot scheduler: source decision, word mux, CRC and the PHY output registers.
+// Slot scheduler that picks the source of each container and drives the PHY port.
 module scheduler (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,8 +51,8 @@ module scheduler (
   localparam logic [3:0] SLOT_FIRST_WORD = 4'd15;
 
   // SLOT COUNTER
-  // The counter leaves reset at the decision cycle, so the first container starts five cycles
-  // after reset and the PHY register shows zeros until then.
+  // The counter leaves reset at the decision cycle. The first container starts five cycles
+  // after reset, and the PHY register shows zeros until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= SLOT_DECISION;
@@ -132,7 +132,7 @@ module scheduler (
   );
 
   // MUX REGISTER
-  // The mux register takes word k at the end of slot cycle k-2, so the source and sequence
+  // The mux register takes word k at the end of slot cycle k-2. The source and sequence
   // number of a container are copied two cycles after its decision and held for its 16 words.
   logic [1:0]  mux_source;
   logic [7:0]  mux_seq;

@@ -10,7 +10,7 @@ module scheduler_crc (
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
   // Each output bit is the XOR of a fixed set of state and data bits. The sets are worked out
-  // here from the serial register, so every bit becomes one balanced XOR tree.
+  // here from the serial register, which makes each bit one balanced XOR tree.
   function automatic logic [95:0] crc_terms(logic [4:0] out_bit, int first_data_bit);
     logic [95:0] state [32];
     logic [95:0] feedback;

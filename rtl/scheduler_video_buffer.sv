@@ -15,7 +15,7 @@ module scheduler_video_buffer (
   localparam logic [4:0] LAST_ENTRY = 5'(DEPTH - 1);
 
   // INPUT REGISTERS
-  // The port is registered with no logic ahead, so a word is stored one cycle after it is
+  // The port is registered with no logic ahead. A word is stored one cycle after it is
   // taken, and vid_tready keeps a word of room for it.
   logic [63:0] input_data;
   logic        input_valid;

@@ -12,7 +12,7 @@ module sram_2p_256x32 (
   output logic [31:0] dout_b
 );
 
-  // Port A is write only and port B read only, so their unused halves are tied off.
+  // Port A writes, port B reads
   // The datasheet asks for A_DLY and B_DLY at 1.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk_a),

@@ -1,4 +1,4 @@
-// Forward transmit path: container builder, replay buffer and slot scheduler.
+// Forward transmit path from the class queues to the PHY port.
 module transmit #(
   parameter int NUM_CLASSES = 8
 ) (
@@ -165,7 +165,7 @@ module transmit #(
   );
 
   // REGION REQUESTS
-  // The PHY port carries a container in every slot, so the sched region never stops.
+  // The sched region never stops because the PHY port carries a container in each slot.
   assign wake_sched = 1'b1;
 
   always_ff @(posedge clk_aon or negedge link_rst_n_q) begin

@@ -17,24 +17,24 @@ flow/pre_cts.tcl now prints each branch's input and middle arrival before balanc
 because timing-free placement had put the class queues (1,541 flops) in the south-east, while the
 registers at the ingress SRAM read ports sit in channels A and B, 1,400 um of branch away. The tree
 builder spanned that with H-trees up to six buffers deep (CTS-0102, path depth 6) whose leaves crossed
-SRAMs, and balancing then raised every tap to that branch with delay cells. mac_clk had an eight-level
+SRAMs, and balancing then raised all taps to that branch with delay cells. mac_clk had an eight-level
 H-tree over sinks spread 1,145 by 534 um from its root at the west pin.
 
 Fixes
 -----
 
 * Each link_clk branch and mac_clk get a separate tree: leaves of at most eight registers within
-  60 um on sg13g2_buf_8, upper levels of at most eight on sg13g2_buf_16, so two or three levels where the
-  tree builder halved. The mac_clk SRAM clock pins hang on a separate buffer. The tree builder
+  60 um on sg13g2_buf_8, upper levels of at most eight on sg13g2_buf_16. That gives two or three levels
+  where the tree builder halved. The mac_clk SRAM clock pins hang on a separate buffer. The tree builder
   builds rev_clk only.
 * Branch rows follow the floorplan. They are cut at the west stack's back gap, the top of the stacks
-  and the middle of the band above, and small clusters merge only within their row, so no branch holds
-  both sides of an SRAM.
-* Trunk repeaters stand in equal stages of at most 900 um instead of at every tap and every 450 um. The
+  and the middle of the band above, and small clusters merge only within their row. No branch therefore
+  holds both sides of an SRAM.
+* Trunk repeaters stand in equal stages of at most 900 um instead of at each tap and each 450 um. The
   450 um spacing came from the platform's wire model, which gives Metal4 five times its extracted
   resistance. The balance target fell from 2.493 to 2.200 ns.
 * The trunk nets carry a non-default rule of double width and spacing on Metal4 and Metal5 (create_ndr
-  clock_trunk). Balancing copied it onto the enable delay-cell nets, so flow/post_cts.tcl takes it off
+  clock_trunk). Balancing copied it onto the enable delay-cell nets, and flow/post_cts.tcl takes it off
   them.
 * flow/post_cts.tcl splits any clock net of more than eight loads or a leaf wider than 120 um before
   balancing. In ``clk10`` it split only the three SRAM branch nets.
@@ -84,17 +84,17 @@ Regions
 -------
 
 runs/regions_nomerge_cts.png and runs/regions_clk10_cts.png show the flops of each region in a separate
-colour (flow/region_image.py). With timing-driven placement the regions gather by themselves, except
+colour (scripts/region_image.py). With timing-driven placement the regions gather by themselves, except
 that the class queues of the ingress region still sit in the south-east beside the builder, which reads
-them. flow/regions.tcl places each region's flops and the logic that only feeds them in a fence where
+them. flow/regions.tcl placed each region's flops and the logic that only feeds them in a fence where
 its data flows (MAC band, ingress channels, band above the stacks, reverse along the north edge, build
 over the centre column, sched in the east band), shown in runs/regions_clk9_fenced_cts.png. Run ``clk9``
 with the fences gave 2.235 / 0.221 ns and mac_clk 1.078 ns, only 0.06 ns better than ``clk10``, and
 cost 3.5 ns of placed setup (-2.475 against +0.983 ns), with three endpoints still missing after the
 repair at the tree. It placed only with routability-driven placement off (GPL-0307 otherwise), and a
-version without the build fence crashed in timing-driven placement (RSZ-2008). The fences are kept in
-flow/regions.tcl but are not sourced.
+version without the build fence crashed in timing-driven placement (RSZ-2008). The fences were not adopted, and
+flow/regions.tcl, which no stage sourced, was removed after release 1.0 (it is in commit e59a906).
 
-Not done: the typical-corner clock slew was only estimated, and the estimate found no pin over 150 ps
-on ``nomerge`` either, where the extraction found 83, so that target rests on the routed run. On
+Not done. The typical-corner clock slew was only estimated, and the estimate found no pin over 150 ps
+on ``nomerge`` either, where the extraction found 83. That target therefore rests on the routed run. On
 ``nomerge`` the estimate read about 0.28 ns below the extracted insertion.

@@ -5,23 +5,23 @@ Run ``nomerge`` (commit 3e580df) ended its repair at global route with +0.008 ns
 the sign-off extraction of the same layout read -1.994 ns at the slow corner. We compared the two on the
 40 worst endpoints of the extracted timing, path by path and net by net, with the global-route database
 (5_1_grt.odb, estimate_parasitics -global_routing) and the routed one (6_final.odb with the sign-off
-SPEF of the slow corner). flow/fit_layer_rc.py fitted the extraction per layer.
+SPEF of the slow corner). scripts/fit_layer_rc.py fitted the extraction per layer.
 
 Findings
 --------
 
 * The router follows the guides. The long nets of the worst paths have about the same length and layers
-  in both databases, so the detours through the column gap and the channel mouths were already in the
-  estimate. For example, the replay address net ``u_transmit/u_replay.address_bus[0]`` has guides of
+  in both databases, and the detours through the column gap and the channel mouths were therefore
+  already in the estimate. For example, the replay address net ``u_transmit/u_replay.address_bus[0]`` has guides of
   848 um on Metal5 and 438 um on Metal4, and was routed with 836 um and 387 um.
 * The estimate's capacitance was low on the long nets, by a factor of about two on those that run on
   Metal5. The platform gives Metal5 0.086 fF/um, and the extraction of this layout gives 0.168 fF/um at
   the typical corner (0.188 fF/um at the slow corner, where sign-off scales capacitance by 1.12). Metal5
-  is the only layer free over the SRAMs and carries the long east-west nets, so their coupling is that of
-  a full layer. Metal2 to Metal4 were within 10% of the platform's values.
-* The estimate's resistance was five times the extraction on every layer (2.5 against 0.44 ohm/um on
-  Metal2), and its via resistance a tenth (2 against 20 ohm), so the estimate's error on weak drivers
-  was mostly capacitance.
+  is the only layer free over the SRAMs and carries the long east-west nets, and their coupling is that
+  of a full layer. Metal2 to Metal4 were within 10% of the platform's values.
+* The estimate's resistance was five times the extraction on each layer (2.5 against 0.44 ohm/um on
+  Metal2), and its via resistance a tenth (2 against 20 ohm). The estimate's error on weak drivers
+  was therefore mostly capacitance.
 * The weak gates of the worst path saw the largest errors, for example the a221oi_1 driving
   ``u_transmit/_04922_`` (638 um, 514 um of it on Metal5) at 75 fF estimated and 165 fF extracted, 1.00
   against 2.05 ns.
@@ -105,12 +105,12 @@ extrapolated.
 Fix
 ---
 
-flow/layer_rc.tcl sets the fitted values for every stage through LAYER_PARASITICS_FILE, with the slow
+flow/layer_rc.tcl sets the fitted values for all stages through LAYER_PARASITICS_FILE, with the slow
 and fast corners scaled by 1.12 and 0.88 as in the sign-off extraction. repair_design keeps 15% of margin
 on slew and capacitance (SLEW_MARGIN, CAP_MARGIN) for the remaining spread. scripts/clock_report.py uses
 the same values when it runs on a database without extraction.
 
-Not done: the fit comes from one layout, and a layout with other congestion can have other coupling.
+Not done. The fit comes from one layout, and a layout with other congestion can have other coupling.
 The next routed run is compared again in a record of that run.
 
 Timing-driven placement
@@ -145,5 +145,5 @@ routed each placement globally with ideal clocks and no repair, to compare the p
      - 0
      - 5 min 23 s
 
-Timing-driven placement is on from here. Both runs' worst paths were recovery paths of the reset
+Timing-driven placement is on from here. The worst paths of both runs were recovery paths of the reset
 nets, which the reset trees now build before repair.

@@ -179,7 +179,7 @@ def main():
         print(f"check_topmetal2: FAIL ({error})")
         return 1
 
-    # TopMetal2 belongs to the chip, so any shape fails even where TM2.bR holds.
+    # Any TopMetal2 shape fails, even where TM2.bR holds, because the layer belongs to the chip.
     passed = shapes == 0 and not markers
     print("check_topmetal2: " + ("PASS" if passed else "FAIL"))
     return 0 if passed else 1

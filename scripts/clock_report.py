@@ -187,8 +187,8 @@ def report(odb, sdc, spef, corners, work, threads, targets):
 
 
 # SELF-TEST
-# The database is judged once more against targets set just beyond each measured figure, and every
-# one of them must then be reported as missed. A missing database must fail as well.
+# The database is judged once more against targets set just beyond its measured figures, and each
+# of them must then be reported as missed. A missing database must fail as well.
 def self_test(args, work):
     failures = []
     misses, _ = report(work / "no_such.odb", args.sdc, None, ["slow"], work, args.threads, TARGETS)
@@ -236,7 +236,7 @@ def main():
             args.spef = RESULTS / "6_final.spef"
     args.odb = args.odb or RESULTS / "4_cts.odb"
 
-    # Any placed database serves the self-test, so it can run before the tree is built.
+    # Any placed database serves the self-test, which can then run before the tree is built.
     if args.self_test:
         if not args.odb.is_file() and args.odb == RESULTS / "4_cts.odb":
             args.odb = RESULTS / "3_place.odb"

@@ -1,7 +1,5 @@
-# Run by clock_report.py with one corner per session, because a session with several corners mixes
-# their clock latencies. Every line it prints for the report starts with CLOCK_REPORT.
-
 # INPUTS
+# One corner per session, because a session with several corners mixes their clock latencies.
 foreach lib $::env(CLOCK_REPORT_LIBS) {
   read_liberty $lib
 }
@@ -20,9 +18,9 @@ if {$::env(CLOCK_REPORT_SPEF) ne ""} {
 }
 
 # CLOCK NETWORK WALK
-# A sink belongs to the first clock gate met on the way back to the root. Buffers and inverters of
-# the tree have one input, so the walk follows that input. It stops at a gate, at the root mux or at
-# a port, and every net's answer is kept for the sinks that share it.
+# A sink belongs to the first clock gate met on the way back to the root. The walk follows the one
+# input of the tree's buffers and inverters and stops at a gate, at the root mux or at a port. The
+# answer of each net is kept for the sinks that share it.
 set block [ord::get_db_block]
 array set net_region {}
 
@@ -75,7 +73,7 @@ proc pin_clocks {pin} {
 
 # SINKS
 # Only edge-triggered sinks count, which leaves the scan lockup latches out. all_registers also lists
-# the other clock pin of a two-port SRAM, so each pin is kept only where the clock reaches it.
+# the other clock pin of a two-port SRAM. A pin is kept only where the clock reaches it.
 foreach clock {link_clk mac_clk} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {$clock ni [pin_clocks $pin]} {

@@ -47,7 +47,7 @@ def simulate(design_path, work, defines):
     (work / "compile.cmd").write_text(" ".join(command) + "\n")
 
     # Icarus declines the kit cells' edge-sensitive specify paths and warns about constant selects in
-    # always_comb with a 'sorry' note. Neither changes the function, so both are left out of the summary.
+    # always_comb with a 'sorry' note. Both are left out of the summary because neither changes the function.
     compiled = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT_S)
     (work / "compile.log").write_text(compiled.stdout + compiled.stderr)
     benign = ("ifnone with an edge-sensitive path", "constant selects in always_* processes")

@@ -32,7 +32,7 @@ module four_state_reset_tb;
   always #(REV_HALF_NS)  rev_clk  = ~rev_clk;
   always #(SCAN_HALF_NS) scan_clk = ~scan_clk;
 
-  // The self-test leaves the link reset pin floating, so the link domain never leaves X.
+  // The self-test leaves the link reset pin floating to keep the link domain at X.
 `ifdef OPEN_LINK_RESET
   assign link_rst_pin = 1'bz;
 `else
@@ -120,7 +120,7 @@ module four_state_reset_tb;
   endtask
 
   // SAMPLING
-  // Outputs are sampled at the falling edge of their own clock, half a cycle after they change.
+  // Outputs are sampled at the falling edge of their clock, half a cycle after they change.
   always @(negedge link_clk) begin
     if (checking) begin
       if (phy_tx_start === 1'b1 && !container_seen) begin

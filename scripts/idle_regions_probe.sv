@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 // REGION MONITOR
-// The clock and enable pins of one region's SRAMs are judged at the falling edge of link_clk, after every
-// rising edge of the region clock has been counted.
+// The clock and enable pins of one region's SRAMs are judged at the falling edge of link_clk, after all
+// rising edges of the region clock have been counted.
 module idle_region_monitor #(
   parameter string NAME        = "",
   parameter int    MACROS      = 1,
@@ -10,7 +10,7 @@ module idle_region_monitor #(
   parameter int    WAKE_PULSES = 0
 ) (
   input wire              link_clk,
-  input wire              running,       // every reset pin high
+  input wire              running,       // all reset pins high
   input wire              idle,          // nothing held or unacknowledged
   input longint           quiet,         // link cycles since the last activity
   input wire [MACROS-1:0] macro_clock,

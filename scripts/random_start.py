@@ -24,7 +24,7 @@ ZEROS = {"zeros": ["+verilator+rand+reset+0"]}
 BUILD_TIMEOUT_S = 300
 RUN_TIMEOUT_S = 120
 
-# Lost reset of the untagged PCP register. Its reset value is 0, so a start from zeros hides it.
+# Lost reset of the untagged PCP register. Its reset value is 0, which a start from zeros hides.
 MUTANT = ("rtl/reverse_path_config.sv", "      cfg_untagged_pcp <= 3'd0;\n", "")
 
 NOTICE = re.compile(r"^- (.*: Verilog \$finish|S i m u l a t i o n   R e p o r t|Verilator: )")
@@ -43,7 +43,7 @@ def build(sources, work, threads):
     includes = {path.parent for path in sources} | {ROOT / path for path in design.get("inc") or []}
     includes |= {ROOT / path for path in design["bench"].get("inc") or []}
 
-    # Every variable without an initializer gets a value from the run's +verilator+rand+reset and seed,
+    # Variables without an initializer get a value from the run's +verilator+rand+reset and seed,
     # flops and SRAM words included. An X assignment draws a new value each time it is taken.
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",

@@ -195,7 +195,7 @@ def write_harness(top, ports, cycles, path):
         connections.append(f"    .{name}({name})")
     lines += ["", f"  {top} dut (", ",\n".join(connections), "  );", ""]
 
-    # Shift mode: scan clock at every root, gates open, resets released
+    # Shift mode: scan clock at each root, gates open, resets released
     held = []
     for name, (direction, bits) in ports.items():
         if direction != "input" or name in ("scan_clk", "scan_in"):

@@ -24,7 +24,7 @@ name = "shift"
 sdc = ["constraints/castle_elp_shift.sdc"]
 
 # SHIFT CLOCKS
-# The shift SDC gives each domain root its own copy of scan_clk, held to the scan clock's limits.
+# The shift SDC gives each domain root a separate copy of scan_clk, held to the scan clock's limits.
 [[timing.clock]]
 name = ["scan_link", "scan_mac", "scan_rev"]
 modes = ["shift"]
@@ -39,7 +39,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # DECKS
-# The main rules run in every sign-off run. The extra rules take over two hours on this die, and a
+# The main rules run in each sign-off run. The extra rules take over two hours on this die, and a
 # release of over 10,000 cells leaves them out too. They run in a separate drc run of the final layout.
 [decks]
 extra_rules = false

@@ -286,7 +286,7 @@ begin
 end;
 
 -- REORDER RELEASE
--- A frame leaves only when every container from its first to its last is held. The test is
+-- A frame leaves only when all containers from its first to its last are held. The test is
 -- repeated after each frame, because the next frame can already be whole behind it and no
 -- further arrival may come to start it.
 function release_frame(): boolean;
@@ -431,8 +431,8 @@ begin
   end;
 end;
 
--- The two directions share only the wires, whose delay and loss are free, so each start state
--- runs the traffic of one direction and the checked space is the sum of both.
+-- The two directions share only the wires, whose delay and loss are free. Each start state
+-- runs the traffic of one direction, and the checked space is the sum of both.
 ruleset direction: traffic_t do
 startstate "reset"
 begin
@@ -628,7 +628,7 @@ begin
   clear_fifo();
 end;
 
--- The port sends nothing in reset, so the far end restarts once its forward wire is empty.
+-- The far end restarts once its forward wire is empty, because the port sends nothing in reset.
 rule "far end restart"
   link_reset & !peer_restarted & fwd_count = 0
 ==>
@@ -662,7 +662,7 @@ begin
   garbage_pending := RESYNC_GARBAGE;
 end;
 
--- A reset empties both windows and a new container can push out a stuck one, so liveness is
+-- A reset empties both windows and a new container can push out a stuck one. Liveness is
 -- checked on paths that take neither, except the far end closing its open frame.
 rule "close traffic"
   !closed

@@ -38,7 +38,7 @@ for model in "$@"; do
     seconds=$(( $(date +%s) - start ))
     states=$(grep -m1 'states, ' "$log" | sed 's/^[[:space:]]*//')
 
-    # the verifier exits 0 only when it reports no error
+    # VERDICT
     if [ $code -eq 124 ]; then
         echo "FAIL $name: time limit of $limit s reached"
         status=1

@@ -152,7 +152,7 @@ begin
 end;
 
 -- ONE EDGE
--- Every register takes its next value from the values before the edge, so the new values are
+-- Each register takes its next value from the values before the edge. The new values are
 -- built in locals and copied at the end.
 procedure clock_edge(nack: boolean; nack_offset: 0..WINDOW-1; ack_step: 0..WINDOW;
                      timer: boolean; video_ready: boolean; eligible: boolean; n: size_t);
@@ -416,9 +416,9 @@ begin
   cycle := (cycle + 1) % 16;
 end;
 
--- The timing check lets every NACK name the oldest container, since the deadline does not
+-- The timing check lets each NACK name the oldest container, because the deadline does not
 -- depend on which one is sent again. The port check lets a NACK name any container and skips
--- the deadline. Each start state runs one of them, so the space checked is their sum.
+-- the deadline. Each start state runs one of them, and the space checked is their sum.
 ruleset mode: check_t do
 startstate "after reset"
 begin
@@ -465,7 +465,7 @@ end;
 end;
 
 -- CLOCK
--- REPLAY_TIMEOUT (1024) is longer than need(14) (896), so the timer adds at most one replay to
+-- REPLAY_TIMEOUT (1024) is longer than need(14) (896). The timer therefore adds one replay at most to
 -- any frame, a pending one from before the commit included. The model keeps that rule and
 -- lets the timer fire at will outside a frame.
 -- One input event per cycle, because the NACK/ACK FIFO gives at most one ACK or NACK per
@@ -499,7 +499,7 @@ begin
   return e = ACK1 | e = ACK2 | e = ACK3 | e = ACK4;
 end;
 
--- The window is read at the commit, at the decision and by a NACK or the timer, so an ACK is
+-- The window is read at the commit, at the decision and by a NACK or the timer. An ACK is
 -- taken only in those cycles. The port check takes a NACK or the timer only in the decision
 -- cycle, the latest one that feeds the same decision, and then at most one NACK per slot
 -- stands for the 22-cycle spacing.
