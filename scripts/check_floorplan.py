@@ -119,6 +119,7 @@ def extract(odb_path, synth_path, out_path):
     facts["supply_layers"] = sorted(supply_layers)
     facts["signal_layers"] = sorted(signal_layers)
     facts["scan_chains"] = count_scan_chains(block)
+    facts["always_on"] = always_on_flops(block, dbu)
     if synth_path:
         start = load(synth_path)
         start_dbu = start.getDbUnitsPerMicron()
@@ -175,6 +176,39 @@ def next_stage(net, end, visited):
     return None
 
 
+def always_on_flops(block, dbu):
+    # Every link_clk flop reached from the root mux without a regional gate is always on. The enable
+    # registers are left out, because the clock tree hook moves them beside their gates at the taps.
+    gate = next((inst for inst in block.getInsts() if inst.getName().startswith("u_clock_reset/u_gate_")
+                 and inst.findITerm("GCLK") is not None), None)
+    if gate is None or gate.findITerm("CLK").getNet() is None:
+        return []
+    flops = []
+    queue = [gate.findITerm("CLK").getNet()]
+    visited = set()
+    while queue:
+        net = queue.pop(0)
+        if net.getName() in visited:
+            continue
+        visited.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = inst.getName()
+            master = inst.getMaster().getName()
+            if name.startswith(("u_clock_reset/u_gate_", "u_clock_reset/enable_")):
+                continue
+            if iterm.getMTerm().getName() == "A" and re.search(r"_(buf|inv|dlygate)", master):
+                following = output_net(inst)
+                if following is not None:
+                    queue.append(following)
+            elif iterm.getMTerm().getName() == "CLK":
+                box = inst.getBBox()
+                flops.append([name, (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu])
+    return flops
+
+
 def output_net(inst):
     for iterm in inst.getITerms():
         if iterm.isOutputSignal() and iterm.getNet() is not None:
@@ -197,6 +231,35 @@ class Report:
 
     def failed(self):
         return [row for row in self.rows if row[1] == "FAIL"]
+
+    def apply_pending(self, listed):
+        """Turn the failures that signoff/pending lists into OPEN, and fail a row that nothing matches."""
+        items = {row[0]: at for at, row in enumerate(self.rows)}
+        for item, reason in sorted(listed.items()):
+            if item not in items:
+                self.add("pending:" + item, "FAIL", "the pending row matches no item: remove it")
+            elif self.rows[items[item]][1] == "FAIL":
+                item, _, detail = self.rows[items[item]]
+                self.rows[items[item]] = (item, "OPEN", detail)
+                print("%-12s %-24s listed in signoff/pending: %s" % ("OPEN", item, reason))
+            else:
+                self.add("pending:" + item, "FAIL", "nothing fails under the pending row: remove it")
+
+
+# PENDING
+# Misses of this script stand in signoff/pending under keys without a colon, floorplan.ITEM with the
+# colon of the item name written as a full stop (floorplan.always_on.east_band).
+
+def read_pending(path):
+    listed = {}
+    if not os.path.exists(path):
+        return listed
+    with open(path) as handle:
+        for line in handle:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("floorplan."):
+                listed[key[len("floorplan."):].replace(".", ":", 1)] = reason.strip()
+    return listed
 
 
 def side_of(box, die):
@@ -328,6 +391,22 @@ def check_layout(facts, settings, report, scan_scripts):
                      "%.0f%% over %.0f x %.0f um" % (b["max_density"], b["box"][2] - b["box"][0], b["box"][3] - b["box"][1])
                      for b in channels) or "none"))
 
+    # Always-on group
+    # The Castle-ELP implementation plan (Floorplan) puts the always-on group in the east band, east of
+    # the replay column, near the link_clk trunk root.
+    flops = facts.get("always_on", [])
+    if flops and groups["replay"]:
+        band = max(m["box"][2] for m in groups["replay"])
+        west = [flop for flop in flops if flop[1] < band - POSITION_TOLERANCE]
+        mean = sum(flop[1] for flop in flops) / len(flops)
+        report.check("always_on:east_band", not west,
+                     "%d flops, mean x %.1f um, %d west of the east band at %.1f um%s" % (
+                         len(flops), mean - core[0], len(west), band - core[0],
+                         " (%s)" % short(min(west, key=lambda flop: flop[1])[0]) if west else ""))
+    else:
+        report.check("always_on:east_band", False, "%d always-on flops, %d replay SRAMs found" % (
+            len(flops), len(groups["replay"])))
+
     # Pins
     wrong = []
     layers = set()
@@ -379,8 +458,8 @@ def short(name):
 
 
 # SELF-TEST
-# A layout built from the settings must pass, and the same layout must fail once the settings copy
-# asks for a mirrored SRAM pin edge.
+# A layout built from the settings must pass. The same layout must fail once the settings copy asks
+# for a mirrored SRAM pin edge, and once one always-on flop is moved to the west edge.
 
 def synthetic_facts(settings):
     core = [10.0, 10.0, 2110.0, 1322.5]
@@ -421,7 +500,10 @@ def synthetic_facts(settings):
             "blockages": [{"box": [10.0, 10.0, 70.0, 800.0], "max_density": 40.0, "soft": False},
                           {"box": [772.8, 10.0, 829.8, 800.0], "max_density": 40.0, "soft": False}],
             "pins": pins, "supply_layers": ["Metal1", "Metal5", "TopMetal1"], "signal_layers": [],
-            "scan_chains": SCAN_CHAINS}
+            "scan_chains": SCAN_CHAINS,
+            "always_on": [["u_clock_reset/u_link_rst.stage2", 2080.0, 660.0],
+                          ["u_transmit/u_replay.timer[0]", 1900.0, 700.0],
+                          ["u_ingress/u_gate_control.state[0]", 1700.0, 720.0]]}
 
 
 def self_test(config, facts):
@@ -432,6 +514,28 @@ def self_test(config, facts):
     check_settings(settings, report)
     check_layout(synthetic_facts(settings), settings, report, True)
     cases.append(("synthetic layout passes", not report.failed()))
+
+    moved = synthetic_facts(settings)
+    moved["always_on"][0][1:] = [moved["core"][0] + 5.0, moved["core"][1] + 5.0]
+    print("-- layout with %s moved to the south-west corner" % moved["always_on"][0][0])
+    report = Report()
+    check_layout(moved, settings, report, True)
+    failed = {row[0] for row in report.failed()}
+    cases.append(("moved always-on flop fails", failed == {"always_on:east_band"}))
+
+    print("-- the same layout with always_on:east_band listed as pending")
+    report = Report()
+    check_layout(moved, settings, report, True)
+    report.apply_pending({"always_on:east_band": "test row"})
+    cases.append(("listed miss stands as OPEN", not report.failed()
+                  and ("always_on:east_band", "OPEN") in {row[:2] for row in report.rows}))
+
+    print("-- layout built from the settings with always_on:east_band and sram:nowhere listed as pending")
+    report = Report()
+    check_layout(synthetic_facts(settings), settings, report, True)
+    report.apply_pending({"always_on:east_band": "test row", "sram:nowhere": "test row"})
+    failed = {row[0] for row in report.failed()}
+    cases.append(("stale pending rows fail", failed == {"pending:always_on:east_band", "pending:sram:nowhere"}))
 
     with open(config) as handle:
         text = handle.read()
@@ -495,6 +599,7 @@ def main():
     parser.add_argument("--odb", default=os.path.join(RESULTS, "3_place.odb"))
     parser.add_argument("--synth-odb", default=os.path.join(RESULTS, "1_synth.odb"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff/pending"))
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--extract")
     args = parser.parse_args()
@@ -514,9 +619,11 @@ def main():
     if facts is None:
         return 1
     check_layout(facts, settings, report, scan_scripts_present())
+    report.apply_pending(read_pending(args.pending))
     failed = report.failed()
-    print("floorplan check: %d passed, %d failed, %d not checked" % (
+    print("floorplan check: %d passed, %d failed, %d open, %d not checked" % (
         sum(1 for row in report.rows if row[1] == "PASS"), len(failed),
+        sum(1 for row in report.rows if row[1] == "OPEN"),
         sum(1 for row in report.rows if row[1] == "NOT CHECKED")))
     return 1 if failed else 0
 
