@@ -14,7 +14,7 @@ Clocks
 ------
 
 Setup uncertainty is 3% of each period, rounded up to the picosecond, and hold uncertainty is
-0.05 ns for every clock.
+0.05 ns for all clocks.
 
 ========== ========== ============ ========== =========== ======
 Clock      Period     Setup unc.   Hold unc.  Root mux    Mode
@@ -28,7 +28,7 @@ scan_clk   40.0 ns    1.2 ns       0.05 ns    all three   shift
 The regional clock gates are not separate clocks. The timer carries link_clk through each
 sg13g2_slgcp_1, and checks its enable against the gate's clock pin with no exception.
 
-Once the clock tree exists (``::clock_tree_built`` set to 1), the files set every clock
+Once the clock tree exists (``::clock_tree_built`` set to 1), the files set all clocks
 propagated and give each port budget a reference pin at the mean clock arrival. The flow must
 therefore read the functional SDC again after clock tree synthesis and before timing repair.
 
@@ -64,16 +64,16 @@ Scan chain 7     rev_clk     mean arrival 20.0 ns    20.0 ns    60.0 ns
 ================ =========== ============ ========== ========== ===============
 
 The MAC ports are mac_rx_* and mac_tx_*. The MAC sets up its inputs 4.5 ns before mac_clk at
-the block pin and needs our outputs valid 4.5 ns after it. Its outside delay is therefore 12.8 - 4.5 = 8.3 ns, which the specification
-rounds to 65% of the period (8.32 ns). The remaining 4.48 ns include the mac_clk insertion delay,
+the block pin and needs our outputs valid 4.5 ns after it. Its outside delay is therefore
+12.8 - 4.5 = 8.3 ns, which the specification rounds to 65% of the period (8.32 ns). The remaining 4.48 ns include the mac_clk insertion delay,
 because these delays take no reference pin.
 
 The PHY output budget leaves 7.142 - 3.2 = 3.94 ns from the link_clk mean arrival to the pin.
 That figure is the last step of the NACK replay latency budget.
 
 The scan ports take 25% of the period of the clock that their chain shifts on. In functional
-mode the chains are ordinary paths between functional flops, so scan_in and scan_out are timed
-against that clock.
+mode the chains are ordinary paths between functional flops, and scan_in and scan_out are
+therefore timed against that clock.
 
 Resets
 ~~~~~~
@@ -82,7 +82,7 @@ link_rst_n, mac_rst_n and rev_rst_n are asserted asynchronously and released thr
 reset synchronizer in each domain that they clear. In functional mode the raw pins reach only
 those synchronizers (directly or through the AND of two pins for a path clear). Each pin has
 ``set_max_delay 7.142 -ignore_clock_latency`` and no hold check. The bound is one period of the
-fastest clock that any of the three pins clears (link_clk). It keeps the release at every
+fastest clock that any of the three pins clears (link_clk). It keeps the release at each
 synchronizer of a path clear within one link cycle of the others.
 
 Clock crossings
@@ -127,7 +127,7 @@ The shift SDC puts a generated copy of scan_clk on the output of each root mux (
 scan_mac and scan_rev, divide by 1). No chain passes from one root to another. What crosses
 between the roots is functional data, which no flop captures while scan_en is high, but whose D
 checks the kit's flops still carry. The three trees are balanced for their functional clocks and
-not against each other, so the hold checks between the roots are cut. Setup between the roots
+not against each other, and the hold checks between the roots are therefore cut. Setup between the roots
 stays timed at 40 ns.
 
 Each port is timed at 25% of the scan period (10 ns, minimum 0 ns) against the mean arrival of
@@ -159,7 +159,7 @@ directions. A region is the set of flops behind one clock gate, or on the ungate
 
 Where a chain passes from one region to another, the stitch inserts a lockup latch
 (sg13g2_dllrq_1, named ``scan_lockup_CHAIN_INDEX``, with RESET_B on a separate sg13g2_tiehi). The
-latch is clocked by the sending region's clock on GATE_N, so it is open while that clock is low
+latch is clocked by the sending region's clock on GATE_N. It is open while that clock is low
 and holds the bit for half a cycle. The receiving flop can then be clocked up to half a period
 later without a hold miss.
 
@@ -183,20 +183,19 @@ Sign-off configuration
 implementation.
 
 - Two modes, func and shift, each with a separate SDC. func is the main mode.
-
 - One more clock entry, which holds the three generated shift clocks to the scan clock's period
   and uncertainty.
 - The two SRAM macros by name, since the kit provides all their views.
-- ``[[inserted]]`` for scan: scan_en is held at 0 in the functional comparison, and scan_in and
-  scan_out are the rewired ports.
+- ``[[inserted]]`` for scan, with scan_en held at 0 in the functional comparison and scan_in and
+  scan_out as the rewired ports.
 - ``[[allow]]`` for the lockup latches.
 - ``[[crossing]]`` entries for the reset pins (functional mode only, since test mode bypasses the
   synchronizers), the Gray pointers (with the binary count's top bit, which synthesis shares with
   the top Gray bit), and the FIFO storage and page links that are read behind the pointers.
 
 The constraints are checked before routing with
-``signoff run signoff/castle_elp.toml --early PLACED.odb``, which reads both modes at every
-corner with ideal clocks.
+``signoff run signoff/castle_elp.toml --early PLACED.odb``, which reads both modes at all
+corners with ideal clocks.
 
 The whole sign-off run of release 1.0 read both files on the routed database with its extraction. The
 checks slack, clocks, sdc, constrained and exceptions passed there, with the port budgets counted from

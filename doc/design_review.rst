@@ -7,7 +7,7 @@ case and fixed in the plan, and the fixes are part of the Castle-ELP implementat
 specification.
 
 The last column names the test or run that covers each finding: a testbench run (its plusargs from
-design.json), a sign-off check, one of our own scripts, a protocol model of ``make model`` or a run record.
+design.json), a sign-off check, one of the project scripts, a protocol model of ``make model`` or a run record.
 Where nothing covers a finding, or covers only part of it, the column says "no test". Results are given
 only where a run record holds them. All ten testbench runs passed at the RTL freeze (commit b59e150,
 RTL freeze record) and in the sign-off run of release 1.0 at commit dd954f6 (run records, Release 1.0),
@@ -47,8 +47,8 @@ First review
      - A new container written into the single-port replay SRAM as it is sent still writes words 14 and 15
        when the next slot's replay of a container in the same macro reads words 0 and 1.
      - serious
-     - New containers are written in the same pipeline position as replay reads, so each SRAM makes one
-       access per cycle.
+     - New containers are written in the same pipeline position as replay reads, and each SRAM then makes
+       one access per cycle.
      - +test=replay +seed=4 (a replay in the same SRAM as the container sent before it, and the row
        block case), slot_pipeline.m
    * - 4
@@ -70,13 +70,13 @@ First review
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
      - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns. Release 1.0:
-       323.9 ns. The latency bound is checked in the workload only, so for NACKs during
-       video-only traffic (+test=video +seed=2 checks their replays) it has no test.
+       323.9 ns. The latency bound is checked in the workload only, and for NACKs during
+       video-only traffic (+test=video +seed=2 checks their replays) it therefore has no test.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.
      - serious
-     - Gate state and time to close of each class are in the always-on group, updated at every cursor step.
+     - Gate state and time to close of each class are in the always-on group, updated at each cursor step.
      - +test=gates +seed=5 and +test=gates +seed=3 (a video-only gate-list entry, lists of 4, 12 and 32
        entries), scripts/clock_report.py. Release 1.0: 94.3% of link_clk flops behind a regional gate.
    * - 7
@@ -94,7 +94,7 @@ First review
      - serious
      - Enable registers are clocked from an ungated branch delayed to the region's flop arrival, leaving
        about 4.4 ns of slack on the enable.
-     - scripts/clock_report.py (skew over every region with the enable registers) and the sign-off slack
+     - scripts/clock_report.py (skew over all regions with the enable registers) and the sign-off slack
        check (gating, both corners). Release 1.0: link_clk skew 0.563 ns slow, enables +2.528 ns setup and
        +2.379 ns hold slow, slack passes.
    * - 9
@@ -108,8 +108,10 @@ First review
      - The always-on group was placed both at the trunk root and at the taps.
      - minor
      - Enable registers beside their gates at the taps, the rest of the always-on group near the root.
-     - no test. scripts/check_floorplan.py has no item for the always-on group, and run base records
-       its flops at a mean x of about 1,530 um, not near the trunk root (link_clk trunk record).
+     - scripts/check_floorplan.py item always_on:east_band. It fails on the placement of release 1.0
+       (459 flops at a mean x of 1,476 um, 291 west of the east band) and stands OPEN in
+       signoff/pending. The enable registers beside their gates are not checked, since they reach
+       their taps only at the clock tree stage.
 
 The link_clk insertion to the far end of the ingress channels, estimated at 2.5 ns against the 2.7 ns
 target, was noted as a risk without a fault. The trunk is planned by hand and measured by
@@ -143,7 +145,7 @@ Second review
        every 16 cycles.
      - serious
      - The drop test adds 48 cycles to need(n), which leaves at least one commit point in the window with
-       one commit per slot, and the test is repeated at the queue head after every gate-list change.
+       one commit per slot, and the test is repeated at the queue head after each gate-list change.
      - +test=gates +seed=5 and +test=gates +seed=3 (frames near the window limit of their class),
        slot_pipeline.m
    * - S4
@@ -182,15 +184,15 @@ Found while writing the specification
    * - P1
      - rev_nack was set only when the slot at expected was empty. With the first container of a frame at
        expected and a later container of it lost, no NACK is sent, rev_ack does not move and the far end's
-       timer replays only the container we already hold, so the reorder window stops.
+       timer replays only the container we already hold. The reorder window then stops.
      - serious
      - rev_nack_seq is the lowest empty slot in the window below a valid one, extended by M1.
      - +test=reverse +seed=3 (containers held back and lost inside frames), +test=video +seed=2 (the last
        container of a frame held back)
    * - P2
-     - A full replay queue made the NACK/ACK FIFO wait, which also held every ACK behind the NACK.
+     - A full replay queue made the NACK/ACK FIFO wait, which also held all ACKs behind the NACK.
      - minor
-     - The FIFO is read in every cycle. A NACK that finds the queue full is dropped and counted.
+     - The FIFO is read in each cycle. A NACK that finds the queue full is dropped and counted.
      - no test for the drop on a full queue, which the reverse port cannot reach at the minimum NACK
        spacing. link_messages.m covers the recovery of a lost NACK through the replay timer.
 
@@ -210,26 +212,26 @@ counterexample, of a model or of a one-rule change to it, and both models pass w
      - Fix
      - Test or run
    * - M1
-     - rev_ack named the release point. Downstream frame {4 first, 5 last} with 5 lost and nothing more to
-       send: slot 4 is held, so rev_nack stays 0 and rev_ack stays 4, and the far end's timer resends 4 for
-       ever.
+     - rev_ack named the release point. Take downstream frame {4 first, 5 last} with 5 lost and nothing
+       more to send. Slot 4 is held, rev_nack therefore stays 0 and rev_ack stays 4, and the far end's
+       timer resends 4 for ever.
      - serious
      - rev_ack is the first sequence number at or after expected whose slot is not held, and rev_nack_seq
        names it when a later slot is held. A container beyond expected+63 is dropped and sent again later.
      - link_messages.m (liveness), +test=video +seed=2 at the ports
    * - M2
      - The release was tried only when a container arrived. Lose 5, hold 6 (both one-container frames),
-       then the replay of 5: releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
+       then the replay of 5. Releasing 5 leaves frame 6 whole at the head, and it waits for unrelated
        traffic.
      - serious
-     - The head of the reorder window is examined again after every release or drop.
+     - The head of the reorder window is examined again after each release or drop.
      - link_messages.m (liveness), +test=video +seed=2 at the ports
    * - M3
      - A replay acknowledged after it was queued could be cancelled. Full window at ack_seq q, a timer
-       replay and a NACK of q queued, then an ACK of q+1: cancelling the head grants new container q+64
+       replay and a NACK of q queued, then an ACK of q+1. Cancelling the head grants new container q+64
        over the rows of q, and the second entry sends q+64's payload under sequence number q.
      - serious
-     - Every queued replay is sent. While the queue holds q no new container is granted.
+     - Each queued replay is sent. While the queue holds q no new container is granted.
      - slot_pipeline.m, link_messages.m, +test=replay +seed=4 at the ports (full window)
    * - M4
      - The ACK has no check word. With rev_rst_n released inside a CONTAINER message whose next payload
@@ -264,9 +266,9 @@ Found at integration
    * - I1
      - The plan's sched enable (phy_link_up, sched busy or build enabled) stops the sched region with the
        link down and no Ethernet. phy_tx_start then misses its 16-cycle period, and vid_tready stays at 1
-       while the buffer is stopped, so the video words offered then are lost.
+       while the buffer is stopped, and the video words offered then are lost.
      - serious
-     - wake_sched is tied to 1, so the sched region never stops in func mode. Only ingress, build and
+     - wake_sched is tied to 1, and the sched region does not stop in func mode. Only ingress, build and
        reverse stop in video-only operation.
      - +test=video +seed=2 (link-down phase with the buffer filling to 28 words)
    * - I2
@@ -288,11 +290,11 @@ Found at integration
      - minor
      - NUM_CLASSES = 4 (34,696 cells). The class field keeps 3 bits, GCL gate bits 7:4 are ignored and QUOTA
        exists for classes 0 to 3. The CLASS_MAP reset maps PCP p to class p/2.
-     - the sign-off size check, and every testbench run at 4 classes (Sizing of NUM_CLASSES record)
+     - the sign-off size check, and all testbench runs at 4 classes (Sizing of NUM_CLASSES record)
    * - I5
-     - A class open in every gate-list entry has no window limit, but the longest-window walk summed two
+     - A class open in all gate-list entries has no window limit, but the longest-window walk summed two
        passes over the list and capped the sum. With GCL_LENGTH 0 and entry 0 at 64 cycles the class got a
-       window of 128 cycles, so every head frame with need(n) + 48 above it was dropped.
+       window of 128 cycles, and each head frame with need(n) + 48 above it was dropped.
      - serious
      - The walk marks each class that meets a closed entry, and the window test drops a head only for a
        marked class.
@@ -323,7 +325,7 @@ and kept the 117 um gap.
      - run ``west53``, global route with no overflow and scripts/check_floorplan.py with 30 items passing
        (West channel at 53% record)
    * - F2
-     - The evidence for the change was all at 51.5%, so none covered a version that meets the requirement,
+     - The evidence for the change was all at 51.5%, and none of it covered a version that meets the requirement,
        and only the overflow was reported, with no clock or slack figures.
      - moderate
      - The 53% version was run through the clock tree and global route, with its slack and clock figures

@@ -9,8 +9,8 @@ interface specification, and how the block is built in the Castle-ELP implementa
 
 Each figure below comes from the release run of release 1.0, which is ``make signoff`` on a clean
 checkout of commit dd954f6, routed variant base_eco2 of that build (Castle-ELP run records, Release 1.0).
-The tables name that run "release 1.0". Its sign-off run gave SIGNOFF PASS, so the block is signed off
-at that commit.
+The tables name that run "release 1.0". The block is signed off at that commit, because its sign-off
+run gave SIGNOFF PASS.
 
 Outline
 -------
@@ -37,7 +37,8 @@ Outline
 
 Coordinates in these notes are in um from the die's south-west corner, as in the abstract LEF. The block
 uses Metal1 to Metal5 for its cells and signals and TopMetal1 for its grid. The abstract obstructs Metal1
-to TopMetal1 over the whole die, so TopMetal2 is the only layer that the chip can route over the block.
+to TopMetal1 over the whole die, and TopMetal2 is therefore the only layer that the chip can route over
+the block.
 
 Pins
 ----
@@ -210,7 +211,7 @@ Clock latency
 
 Each clock has a separate tree inside the block. The table gives the latency from the clock pin to the
 register clock pins, propagated on the sign-off extraction with no source latency. The clock report
-(scripts/clock_report.py, runs/clock_report_release_1_0_slow.txt and _fast.txt) covers every flop of
+(scripts/clock_report.py, runs/clock_report_release_1_0_slow.txt and _fast.txt) covers all flops of
 link_clk and mac_clk. The sign-off clock check gives the mean arrival at the port registers, which is
 the point that the port budgets count from. For scan_clk it gives the mean arrival of scan_clk through
 each root mux in shift mode.
@@ -226,7 +227,7 @@ each root mux in shift mode.
      - Fast
      - Source
    * - link_clk
-     - every flop, earliest to latest
+     - all flops, earliest to latest
      - 2.113 to 2.676
      - not measured
      - 0.920 to 1.313
@@ -238,7 +239,7 @@ each root mux in shift mode.
      - 0.950
      - signoff clocks
    * - mac_clk
-     - every flop, earliest to latest
+     - all flops, earliest to latest
      - 1.029 to 1.300
      - not measured
      - 0.443 to 0.624
@@ -250,7 +251,7 @@ each root mux in shift mode.
      - 0.493
      - signoff clocks
    * - rev_clk
-     - every flop, earliest to latest
+     - all flops, earliest to latest
      - no figure
      - no figure
      - no figure
@@ -262,7 +263,7 @@ each root mux in shift mode.
      - 0.794
      - signoff clocks
    * - scan_clk
-     - every flop, earliest to latest
+     - all flops, earliest to latest
      - no figure
      - no figure
      - no figure
@@ -345,7 +346,7 @@ clocked pin. The block is timed with sg13g2_buf_4 driving each input and 20 fF o
      - mean rev_clk arrival
      - 20 ns in and out
      - 60 ns
-   * - Every timed port, shift mode
+   * - All timed ports, shift mode
      - scan_clk
      - mean arrival of the root that the port's logic sits on
      - 10 ns in and out
@@ -354,9 +355,9 @@ clocked pin. The block is timed with sg13g2_buf_4 driving each input and 20 fF o
      - none
      - the reset pin
      - asynchronous
-     - 7.142 ns to every synchronizer, no hold check
+     - 7.142 ns to each synchronizer, no hold check
 
-The block meets these budgets at every corner in both modes.
+The block meets these budgets at all corners in both modes.
 
 .. list-table:: Block timing, signoff slack, release 1.0
    :header-rows: 1
@@ -380,7 +381,7 @@ The block meets these budgets at every corner in both modes.
    * - Output setup, func, slow corner
      - +2.137 ns
      - signoff slack
-   * - Hold, func and shift, every corner
+   * - Hold, func and shift, all corners
      - +0.050 ns (fast)
      - signoff slack
    * - Output hold, fast corner
@@ -632,6 +633,51 @@ TopMetal2 lines of the chip over the block. It requires 5 um between TopMetal2 l
 than 5 um and they run side by side for more than 50 um. The rule holds for the chip power straps and
 rings over the block too, and the chip checks it in the chip layout.
 
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Metal fill and the density rules of the kit belong to the chip. The block GDS holds the filler cells of
+its rows and no fill shape on any layer, and the density rules were not run on the block (signoff drc of
+release 1.0 notes "density was not checked"). The chip fills the merged layout and checks density there.
+
+What the block leaves to the chip's fill:
+
+* TopMetal2 is free over the whole block.
+* The block draws no fill-exclusion shapes, and the kit's SRAM layouts have none either. Fill may
+  therefore enter the gaps of Metal1 to TopMetal1 anywhere inside the block unless the chip blocks it.
+* We ask the chip to keep fill on Metal1 to Metal4 out of the nine SRAM outlines below. The kit's SRAM
+  layouts use those four layers, and the SRAM Liberty was not characterized with fill beside their
+  bit lines. Metal5 over the SRAMs carries the block's grid straps (2 um wide, 20 um pitch), and fill
+  between them is allowed.
+* Block timing was extracted without fill. Fill adds coupling capacitance, so the chip times the block
+  again with its fill in the extraction. Release 1.0 leaves setup +0.416 ns at the slow corner and hold
+  +0.050 ns at the fast corner.
+
+.. list-table:: SRAM outlines, release 1.0 database (um)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Instance
+     - x min
+     - y min
+     - x max
+     - y max
+   * - u_ingress/g_buffer[0..3] (2P 256x32)
+     - 70.08
+     - 11.34, 260.82, 419.58, 669.06
+     - 772.91
+     - 148.31, 397.79, 556.55, 806.03
+   * - u_transmit/u_replay.g_macro[0..3] (1P 256x64)
+     - 829.92
+     - 11.34, 241.92, 381.78, 612.36
+     - 1,614.40
+     - 130.12, 360.70, 500.56, 731.14
+   * - u_reverse/u_reverse_path.u_reorder_sram (1P 256x64)
+     - 10.08
+     - 1,292.76
+     - 794.56
+     - 1,411.54
+
 Hand-off views
 --------------
 
@@ -687,7 +733,7 @@ Timing models
 ~~~~~~~~~~~~~
 
 A model's arcs count from the block's clock pins, with the insertion delay inside each arc. The write
-leaves out the SDC's driving cell and output load, because write_timing_model counts them into every arc.
+leaves out the SDC's driving cell and output load, because write_timing_model counts them into each arc.
 It leaves out the derates too, because a model keeps one table per arc and would give the late derate to
 its early paths. The model of each corner is written in a separate session, because with several corners
 loaded the fast model takes the clock-to-output of the slow corner.

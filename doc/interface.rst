@@ -630,7 +630,7 @@ cycle to a time counter value.
      - 31:24
      - free pages
      - 64 less the pages of frames whose descriptor has reached the link side and that are not freed
-       yet, so 64 whenever traffic has stopped
+       yet (64 whenever traffic has stopped)
    * - 4
      - 63:32
      - time
@@ -693,7 +693,7 @@ pages go back to the pool:
    * - no free page at a page boundary, the first word included (tready stays 1 through tlast)
      - mac_rx
      - frames_dropped_mac
-   * - held pages of its class plus its own pages exceed QUOTA at descriptor arrival
+   * - held pages of its class plus the frame's pages exceed QUOTA at descriptor arrival
      - class queues
      - frames_dropped_quota
    * - window test at the head of its queue (below)
@@ -1056,7 +1056,7 @@ cycles and NACKs at least 160 ns apart.
 
 The decision reads registered flags only. A NACK that reaches the head of the replay queue at the
 decision edge itself is not seen by that decision and waits a whole slot of 16 cycles. In RTL simulation
-the output path does not appear, so the testbench reads at most 324.3 ns. Because NACKs come at least
+the output path does not appear, and the testbench therefore reads at most 324.3 ns. Because NACKs come at least
 160 ns apart, more than one slot, a NACK does not wait behind another replay.
 
 Concurrent requests

@@ -43,8 +43,8 @@ Checked properties:
   downstream containers are released (liveness).
 
 The two directions share only the wires, and the delay and loss of a wire are free. Each start
-state therefore runs the traffic of one direction, and the space checked is the sum of both. Sizes are cut so
-that requests still collide:
+state therefore runs the traffic of one direction, and the space checked is the sum of both. Sizes
+are cut only as far as requests still collide:
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,8 @@ The model has one rule, a link_clk edge, with all registers computed from their 
 edge. It contains the replay queue, the window (next_seq, ack_seq), the decision at the end of slot
 cycle 11, the replay SRAM address, output, mux and PHY registers, the write register and its two
 delays, the ingress read pipeline of the builder with its prefetch from D-2, and the row blocks of
-the replay SRAMs. The timeline is the one in the interface specification (Slot sources and timeline). Each edge
-takes one input event (an ACK, a NACK of one container, a timer expiry or none) and, in the cycles
+the replay SRAMs. The timeline is the one in the interface specification (Slot sources and
+timeline). Each edge takes one input event (an ACK, a NACK of one container, a timer expiry or none) and, in the cycles
 where it acts, a video-ready flag or an eligible frame of one or two containers.
 
 Checked properties:
@@ -99,8 +99,8 @@ Checked properties:
 Slot timing, LEAD, r(n) and the NACK spacing are kept at full size. NACKs leave the FIFO at least 22
 link cycles apart (160 ns at 7.142 ns, rounded down). REPLAY_TIMEOUT (1024 cycles) is longer than
 need(14) (896 cycles). The timer therefore adds at most one replay to a frame, counting a timer replay
-still queued at the commit. The model keeps that rule and lets the timer fire at will outside a frame. The
-window and the row blocks are cut by sixteen, the sequence space to twice the window:
+still queued at the commit. The model keeps that rule and lets the timer fire at will outside a
+frame. The window and the row blocks are cut by sixteen, and the sequence space to twice the window:
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +239,13 @@ The models fix these points, which the interface specification must state:
    * - Point
      - Reading
    * - next_seq update
-     - at D+1 with the write of word 0, with the write address held from D
+     - at the decision edge D that grants the container, together with the SRAM address of word 0,
+       which is written at D+1
    * - builder commit
-     - eligible sampled at the end of slot cycle 7, eth_ready held from cycle 8 to D
+     - eligible sampled at the edge at the end of slot cycle 6, eth_ready held from cycle 7 to D
    * - admission reference
-     - ttc of slot cycle 6, which loads the eligible register sampled at the commit
+     - ttc of slot cycle 6. The RTL compares ttc of slot cycle 4 with need(n) + 2, because the fit flag
+       and the eligible register each lag one cycle.
    * - NACK/ACK FIFO pop
      - one entry per link cycle, held while the replay queue is full. The RTL drops and counts such a
        NACK instead, which the message model covers as a lost NACK recovered by the timer.
@@ -258,3 +260,8 @@ The models fix these points, which the interface specification must state:
      - only between reverse messages
    * - link reset
      - the far end restarts while link_rst_n is asserted
+
+The slot-pipeline model was written before the RTL and places two of these points one cycle later. It
+samples eligible at the end of slot cycle 7 (eth_ready from cycle 8) and moves next_seq at D+1 with the
+write of word 0. Its admission deadline and its decision edge D are those of the RTL. The model has not
+been run with the commit cycle and the next_seq edge of the RTL.

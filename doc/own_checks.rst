@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, and we check them with seven short scripts in scripts/. Each prints a table, ends with a line
+its reach, and we check them with eight short scripts in scripts/. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
 mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
@@ -14,6 +14,9 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - Script
      - Checks
      - Reads
+   * - check_floorplan.py
+     - utilization, outline, SRAM columns and orientation, keep-outs, pins, layers and scan chains
+     - 3_place.odb and 1_synth.odb of the flow, the flow settings
    * - four_state_reset.py
      - no control output is X or Z after reset
      - design.json, the RTL, the PDK's cell and SRAM models
@@ -35,6 +38,43 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - check_views.py
      - the abstract's layers and pins, and the timing models' port slacks against the block's
      - the views of ``make views``, 6_final.odb, the functional SDC
+
+Floorplan
+---------
+
+``python3 scripts/check_floorplan.py`` runs in CI through ``make check-floorplan``, after global
+placement, and the same target then runs its self-test on that database. It reads flow/config.mk for the
+settings, and reads the placed database (3_place.odb) and the synthesized one (1_synth.odb) through
+``openroad -python``, with the facts passed back in a temporary file. Each item prints one line, and the
+last line gives the count of items by result. The script exits nonzero if any item fails, if the placed
+database is missing or if the extraction fails. The items are:
+
+* settings: SRAM orientations R0 or MX only, with the pin edges of each pair facing and RO's pins facing
+  south, signals on Metal2 to Metal5, and a column gap and a west channel of at least 40 um,
+* utilization: the synthesized cells and SRAMs within 1.5 points of UTILIZATION_TARGET (53%) of the core,
+  the placed design between 51.5% and 63%, and a core of 1.6:1 within 0.02,
+* SRAMs: nine, fixed, four ingress and four replay SRAMs in columns at the set x positions (within 4 um),
+  MX and R0 in turn from the south, each pair around a channel of 110 to 114 um, an east band of at least
+  EAST_BAND_MIN (300 um), and RO on the north edge at x 0,
+* keep-outs: no row or cell inside the 20 um SRAM halo, and a density cap in each vertical channel,
+* pins: each signal port on its edge (MAC west, PHY, reverse channel and link_clk east, video north,
+  test south), on Metal2 to Metal5, link_clk within 5% of the die height of the middle of the east edge,
+  and the supply pins on TopMetal1 alone,
+* layers: the grid on Metal5 and TopMetal1 without TopMetal2, and signal wires on Metal1 to Metal5,
+* scan: eight chains traced from scan_in to scan_out through the scan data pins and lockup latches,
+* always-on group: every flop on the ungated link_clk east of the replay column, in the east band where
+  the trunk root is (Castle-ELP design review, finding 10).
+
+A miss that the layout cannot mend in the current release stands in signoff/pending under a key
+without a colon, floorplan.ITEM with the item's colon written as a full stop. The script then prints
+OPEN for that item and does not fail on it. A row that matches no item, or under which the item passes,
+fails the check.
+
+The self-test builds a layout from the settings, which must pass. The same layout with one always-on
+flop moved to the south-west corner must fail always_on:east_band alone, must show it as OPEN when that
+item is listed, and must fail on stale rows. A copy of the settings with SRAM_ORIENT_LOWER = R180 must
+then fail settings:orientation and sram:orientation on that layout, and the placed database judged
+against the same copy must fail settings:orientation and sram:ingress_column.
 
 Four-state reset simulation
 ---------------------------
@@ -94,7 +134,7 @@ the sink always-on. Arrivals are the late rising arrivals that timing uses, dera
      - latest arrival at any link_clk flop
      - at most 2.7 ns
    * - link_skew_ns
-     - latest less earliest arrival over the flops of every region, always-on included
+     - latest less earliest arrival over the flops of all regions, always-on included
      - at most 0.6 ns
    * - link_gated_share_pct
      - link_clk flops behind a regional gate, over all link_clk flops
@@ -149,7 +189,7 @@ TopMetal2
 ---------
 
 ``python3 scripts/check_topmetal2.py [GDS]`` reads the final GDS (6_final.gds by default) with the
-KLayout Python module. The layer numbers come from the PDK's KLayout layer map: TopMetal2 is layer 134,
+KLayout Python module. The layer numbers come from the PDK's KLayout layer map. TopMetal2 is layer 134,
 drawn on datatype 0, and inductor areas (27/0) are left out of the spacing rule, as in the kit's deck.
 
 TopMetal2 belongs to the chip, and the check fails on any shape of layer 134 under the top cell, at any
@@ -184,8 +224,8 @@ Idle regions
 ``python3 scripts/idle_regions.py`` builds the testbench with Verilator (``--binary --timing``, at most
 three threads) under the wrapper top idle_regions_top in scripts/idle_regions_probe.sv. The wrapper
 instantiates castle_elp_tb unchanged and reads the design by hierarchical reference. The testbench
-therefore stays at the ports, as the design check of the sign-off requires. The RTL comes from design.json and the
-models from the PDK, as in the four-state reset simulation. The C++ is compiled at -O0, because the
+therefore stays at the ports, as the design check of the sign-off requires. The RTL comes from
+design.json and the models from the PDK, as in the four-state reset simulation. The C++ is compiled at -O0, because the
 compile takes most of the time and the run lasts well under a second. The check then runs
 ``+test=video +seed=2``, whose video-only stretches let the regions stop before a dropped 1536-byte frame,
 an Ethernet frame, a downstream frame and the ACK of the frame.
@@ -229,7 +269,7 @@ The check fails on any late pulse, enable while stopped or early enable. It also
 not pass its bound while idle or was not enabled after a restart, because the run would then not have
 tested the rule, and if the testbench does not end with BENCH PASS or the wrapper's lines are missing.
 
-The self-test copies the RTL to build/scripts/idle_regions/self_test and applies, by exact text
+The self-test copies the RTL to build/scripts/idle_regions/self_test and applies, by text
 substitution, each of the three mutants that survive the sign-off's mutant check at the ports. A
 substitution that does not match exactly once fails the self-test. The three copies are built in
 parallel with one thread each, and the self-test passes only if the check fails on all three.
@@ -294,7 +334,7 @@ Each run begins with all three resets held together for the minimum length of 32
 first reset that meets the random state is therefore a minimum-length reset of all three domains together.
 
 The self-test copies the RTL to build/scripts/random_start/self_test and removes the reset of
-cfg_untagged_pcp in reverse_path_config.sv by exact text substitution, which must match once. Its reset
+cfg_untagged_pcp in reverse_path_config.sv by text substitution, which must match once. Its reset
 value is 0, and a start from zeros hides the lost reset. The clean RTL and the copy are built side by side
 with one compile thread each, and the copy is also run from zeros, for the report only. The self-test
 passes only if the clean RTL passes all runs and the copy fails at least one.
@@ -336,15 +376,15 @@ The self-test feeds the parsers and the comparison a LEF with a TopMetal2 shape,
 supply on Metal5, and port tables with a 0.2 ns difference, a missing check, a missing port and an
 unparsed line. The first real run also failed. Its models had been written with the SDC's output load
 of 0.02 pF, which write_timing_model counts into each output arc. The clock-to-output of the model was
-therefore up to 0.10 ns longer than that of the block at the slow corner. Since then the models are written without the
-load.
+therefore up to 0.10 ns longer than that of the block at the slow corner. Since then the models are
+written without the load.
 
 What has been run
 -----------------
 
-Each script runs as a step of ``make signoff``, and its self-test runs in ``make test``. The table gives
-the results of the release run of release 1.0 (``make signoff`` on a clean checkout of commit dd954f6,
-Castle-ELP run records, Release 1.0). The self-tests passed in ``make test`` on a clean checkout.
+Each script except check_floorplan.py runs as a step of ``make signoff``, and its self-test runs in
+``make test``. The table gives the results of the release run of release 1.0 (``make signoff`` on a clean
+checkout of commit dd954f6, Castle-ELP run records, Release 1.0). The self-tests passed in ``make test`` on a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +416,11 @@ Castle-ELP run records, Release 1.0). The self-tests passed in ``make test`` on 
      - the views of the release run
      - PASS, largest difference +0.013, +0.015 and +0.016 ns (slow, typical, fast, scan_out[6] setup),
        derates move a port slack by up to -0.407 ns (slow, rc_data[12] setup)
+
+check_floorplan.py is not a step of ``make signoff``, so the release run did not run it. The script and
+settings of dd954f6 were run afterwards on the placed database of the release build (3_place.odb and
+1_synth.odb of variant base). All 30 items passed (53.6% at the start, 59.8% placed, core 2,250.7 by
+1,402.4 um, east band 646.4 um, eight chains), and its self-test passed its three cases. The script with
+the always-on item, run on the same database, passed the 30 items and failed always_on:east_band (459
+flops at a mean x of 1,476.2 um, 291 west of x 1,604.3 um), which signoff/pending lists. Its self-test
+passed its six cases.

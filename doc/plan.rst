@@ -109,8 +109,9 @@ the builder needs far fewer cells than planned.
 Sizing
 ~~~~~~
 
-NUM_CLASSES was set from the first synthesis, a flat yosys run mapped to the slow library. The cell counts
-include the nine SRAM instances.
+NUM_CLASSES was set from the first synthesis, a flat yosys run mapped to the slow library (Castle-ELP run
+records, Sizing of NUM_CLASSES). The cell counts include the nine SRAM instances as one cell each, and
+the SRAM area is not counted.
 
 .. list-table:: First synthesis
    :header-rows: 1
@@ -141,7 +142,7 @@ Clocks, modes and regional clock gating
 
 The clocks, their periods and the two modes are given in the interface specification. Each domain root has
 a clock mux (clock_mux) that selects scan_clk when test_mode is 1. The reset synchronizers pass the raw pin
-in test_mode, so that scan controls every reset.
+in test_mode, so that scan controls all resets.
 
 The link_clk flops are split into an always-on group and four regions, each behind one regional clock gate
 (sg13g2_slgcp_1, with SCE driven by scan_en).
@@ -179,7 +180,7 @@ regions may read them. The FIFOs take the ungated clock of each side for their p
 Their empty and full flags therefore stay true while a region is stopped.
 
 The sched enable is tied to 1 (wake_sched), and the sched gate does not stop its region in func mode. The PHY
-port needs a container in every slot, idle ones included while phy_link_up is 0, and a stopped sched region
+port needs a container in each slot, idle ones included while phy_link_up is 0, and a stopped sched region
 would also hold vid_tready at 1 and lose the video words offered. Its flops stay behind their regional gate,
 which keeps the tree and the shift mode alike for all regions. In video-only operation the ingress, build
 and reverse regions stop, and only sched and the always-on group run. The build region stays on while any
@@ -397,9 +398,12 @@ face-to-face pairs around a 110 um logic channel. Only Metal5 is free over an SR
 No signal crosses an SRAM north to south, and columns are separated by vertical channels of at least
 40 um.
 
-
-The flow's core is 2,240.6 by 1,398.6 um (run ``west53``). The columns are measured from the core's west
-edge:
+The table gives the columns of release 1.0, on the pinned core of 2,250.7 by 1,402.4 um (CORE_AREA of the
+flow, and the log of the macro placer in the release run). Positions are measured from the core's west
+edge. The column positions do not depend on the core size, which moves only the east edge of the east
+band and the top of the north-west band. Run ``west53`` sized its core at 53% of its own netlist, before
+the outline was pinned, and had a core of 2,240.6 by 1,398.6 um, an east band of 636.3 um and a
+north-west band of 482.9 um.
 
 .. list-table::
    :header-rows: 1
@@ -428,18 +432,19 @@ edge:
      - RP0 MX and RP1 R0 around channel C at the south edge, RP2 MX and RP3 R0 around channel D, with the
        builder, class queues, page manager and gate list above them
    * - east band
-     - x 1,604 to 2,241
+     - x 1,604 to 2,251
      - scheduler, PHY output registers at the east edge, video input at the north-east, rev_rx at the east
        edge, always-on group near the trunk root
 
-The sizes follow from the macros:
+The sizes follow from the macros, with the figures of release 1.0:
 
-* The ingress stack is 4 x 136.97 + 2 x 110 = 768 um high, which leaves 483 um below RO for the north-west
-  band. RO is 784.48 um wide and, placed at x 0, ends 35 um short of the centre column.
-* The replay stack is 4 x 118.78 + 2 x 110 = 695 um high, which leaves about 700 um above it for the
-  centre logic. The centre column is 785 um wide for 784.48 um macros.
+* The ingress stack is 4 x 136.97 + 2 x 110 um, plus the 20 um gap between its pairs and the rounding of
+  each SRAM to the row grid, 794.7 um high. That leaves 486.7 um below RO for the north-west band. RO is
+  784.48 um wide and, placed at x 0, ends 35 um short of the centre column.
+* The replay stack is 4 x 118.78 + 2 x 110 + 20 um, 719.8 um high on the row grid, which leaves 682.6 um
+  above it for the centre logic. The centre column is 785 um wide for 784.48 um macros.
 * The west channel is 60 um and the column gap 57 um, both above the 40 um minimum, and the east band is
-  636 um wide.
+  646.4 um wide.
 
 The first floorplan put the west column on the core's west edge with a 117 um gap. The west ends of
 channels A and B were then dead ends. Port B read data, the port A write side and the mac_clk tree all
@@ -473,8 +478,8 @@ delayed to the arrival of the flops of the region, so that it stays inside the s
 then has the period less the subtree latency and setup of the gate, about 4.4 ns of slack, instead of losing
 the whole trunk insertion. Each enable meets setup and hold at both corners with no exception.
 
-SRAM clock pins take the clock from a higher level of the tree of their region, so that they see it up to 0.5 ns
-before the registers at their pins. This offset absorbs most of the SRAM input hold. It is planned and
+SRAM clock pins take the clock from a higher level of the tree of their region, so that they see it up to
+0.5 ns before the registers at their pins. This offset absorbs most of the SRAM input hold. It is planned and
 reported, and skew is stated over flip-flop clock pins with the SRAM offsets listed apart.
 
 mac_clk has a compact tree from the west edge over the MAC band and the ingress channels, aimed at 1.5 ns of
@@ -489,15 +494,15 @@ The grid uses Metal1 rails under the standard cell rows, Metal5 straps that also
 pins of each SRAM, and TopMetal1 straps, which are the supply pins of the block. Static IR drop must stay
 within 2% of the 1.2 V supply (24 mV) on VDD and on VSS, counted at the chip from its supply to each cell.
 The block has no hardened partitions, and its share is not divided further inside it. The drop of the
-chip grid to the TopMetal1 pins of the block adds to the drop inside the block, and the Castle-ELP integration notes (Power) say how the two
-share the limit.
+chip grid to the TopMetal1 pins of the block adds to the drop inside the block, and the Castle-ELP
+integration notes (Power) say how the two share the limit.
 
 Scan
 ----
 
 Full scan uses 8 chains (6 on link_clk, 1 on mac_clk and 1 on rev_clk), so that no chain crosses a clock
-domain. Chains are stitched by placement, and no chain ends on the first stage of a synchronizer. A lockup latch
-(sg13g2_dllrq_1) is added where a chain crosses regions of different clock arrival. The clock gates are open
+domain. Chains are stitched by placement, and no chain ends on the first stage of a synchronizer. A lockup
+latch (sg13g2_dllrq_1) is added where a chain crosses regions of different clock arrival. The clock gates are open
 in shift mode through their test enable.
 
 Verification and sign-off
@@ -509,8 +514,8 @@ RTL is written, and make model runs them outside CI. Their findings are rules of
 specification (Replay, Reverse channel and Downstream frames), and the Castle-ELP design review lists the
 testbench run that replays each counterexample.
 
-The self-checking SystemVerilog testbench is written from the specification by an author other than the
-RTL's. It has at most 12 runs under 40 s in all, and its sustained workload (+test=workload) offers
+The self-checking SystemVerilog testbench is written from the specification, independently of the RTL.
+It has at most 12 runs under 40 s in all, and its sustained workload (+test=workload) offers
 back-to-back Ethernet at one word per mac_clk cycle, 113-byte frames included, with video always valid and
 NACKs injected. It prints these figures:
 
@@ -558,8 +563,8 @@ Changes from the original plan
      - The egress FIFO from the link side to mac_tx is separate from the reverse data FIFO, so that a
        downstream frame can leave the reorder window at link rate while mac_tx drains it at the rate of the MAC.
    * - CRC computed in the scheduler, not in the builder
-     - A replay carries the current rev_ack, rev_nack and rev_nack_seq, which change the header, so the CRC
-       must be computed after those fields are inserted. Word 15 is then not stored.
+     - A replay carries the current rev_ack, rev_nack and rev_nack_seq, which change the header. The CRC
+       must therefore be computed after those fields are inserted. Word 15 is then not stored.
    * - video buffered by whole containers
      - A gap in vid_tvalid during a video slot would otherwise leave a container short. A video slot starts
        only with 14 words held, and the buffer holds two containers.
@@ -578,19 +583,18 @@ Changes from the original plan
        window test could stay ineligible forever.
    * - downstream ACK at the first container not held
      - With rev_ack at the release point, a frame whose last container is lost with nothing behind it was
-       never named, and the far end resent only containers already held. rev_ack and rev_nack_seq now name
+       not named, and the far end resent only containers already held. rev_ack and rev_nack_seq now name
        the first slot not held, and the release is tried again after each frame.
-
    * - queued replays always sent
      - Cancelling a replay acknowledged after it was queued let a new container overwrite its rows while a
        second entry for the same number was still queued.
    * - ACK reserved bits checked, resets released between messages
-     - The ACK has no check word, so rev_rx takes an ACK only with bits 11:8 at 0, and the far end must
+     - The ACK has no check word. rev_rx therefore takes an ACK only with bits 11:8 at 0, and the far end must
        release rev_rst_n only between messages and restart its numbers during link_rst_n.
    * - one commit point per slot
-     - The builder commits at one fixed cycle of each slot (the end of slot cycle 6), which the
-       slot-pipeline model checks against the gate deadline. The 48 cycles added by the window test cover
-       the 16-cycle period.
+     - The builder commits at one fixed cycle of each slot (the end of slot cycle 6). The slot-pipeline
+       model checks a commit one cycle later against the same gate deadline (Castle-ELP protocol models,
+       Decisions). The 48 cycles added by the window test cover the 16-cycle period.
    * - commit needs head_valid as well as eligible
      - eligible is registered one cycle behind the class queues, and a path clear by mac_rst_n alone empties
        the queues at once. A commit on eligible alone took a cleared head and sent a frame of 16 bogus
@@ -599,8 +603,8 @@ Changes from the original plan
      - The first synthesis gave 37,758 cells with 8 classes, and 4 classes come nearest the 32,000 cells of
        the requirements (see Sizing).
    * - sched region always enabled
-     - The PHY port needs a container every 16 cycles, also with the link down, so the sched enable is tied
-       to 1. Only ingress, build and reverse stop in video-only operation.
+     - The PHY port needs a container every 16 cycles, also with the link down, and the sched enable is
+       therefore tied to 1. Only ingress, build and reverse stop in video-only operation.
    * - one more cycle in the NACK budget
      - A NACK that reaches the queue head at a decision edge waits for the next decision, 16 cycles. The
        budget in the interface specification (Throughput and latency) counts that wait and stays inside

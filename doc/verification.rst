@@ -26,7 +26,7 @@ with its release rules. ``python3 model/castle_elp_model.py --cases tests/cases`
    * - File
      - Contents
    * - forward_containers.hex
-     - 13 sealed containers (Ethernet, video, idle), used to check the bench's own CRC and framing
+     - 13 sealed containers (Ethernet, video, idle), used to check the CRC and framing checks of the bench
    * - reverse_stream.hex
      - reverse-channel words with message starts and the model's rev_ack after each word
    * - reverse_beats.hex
@@ -83,7 +83,7 @@ Ethernet:
 
 Reverse channel and MAC transmit:
 
-* Downstream frames leave on mac_tx in sequence order and match the expected words exactly.
+* Downstream frames leave on mac_tx in sequence order and match the expected words.
 * tvalid has no gap inside a frame, an offered word holds while tready is low, and tkeep is all ones
   before tlast and contiguous on it.
 * After a link reset that cuts a frame, the first word is the null word (tlast = 1, tkeep = 0), and no
@@ -145,7 +145,7 @@ Runs
        frame must leave with at least need(n) less 48 cycles to the gate's close, plus 16 for each replay
        granted just before it. Last, the list is stopped and started again from a new BASE_TIME with twelve
        entries, in which only entry 11 (300 cycles) opens class 3, and six short class 3 frames must all
-       leave in that entry. Then the list is started again with GCL_LENGTH = 40, which runs 32 entries, so
+       leave in that entry. Then the list is started again with GCL_LENGTH = 40, which runs 32 entries, and
        entries 12 to 31 take part with their reset value.
    * - +test=open_list +seed=9
      - Two short lists that open all classes in all entries, GCL_LENGTH = 0 with entry 0 at 64 cycles and
@@ -229,8 +229,8 @@ The workload run prints three figures over a window of 40 us after a warm-up.
 Results
 -------
 
-The testbench was run with Verilator 5.046 on the RTL as it stood when this note was written. The ten runs
-take about 2 s of wall time together, without the build.
+The table gives the bench step of release 1.0 (``make signoff`` at commit dd954f6), which ran the ten runs
+with Verilator 5.046. They took 1.2 s of simulation together, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,8 @@ take about 2 s of wall time together, without the build.
      - Note
    * - +test=workload +seed=1
      - pass
-     - link_cycles_per_container 16.000, ingress_cycles_per_word 1.0000, nack_replay_ns about 310 to 324,
-       shortest NACK to replay 218.2 ns against the floor of 195.7 ns
+     - link_cycles_per_container 16.000, ingress_cycles_per_word 1.0000, nack_replay_ns 323.9,
+       shortest NACK to replay 212.4 ns against the floor of 195.7 ns
    * - +test=video +seed=2
      - pass
      - M1 and M2 replayed, rev_ack names the hole in both
@@ -255,7 +255,8 @@ take about 2 s of wall time together, without the build.
        replay and both NACK replays of q leave back to back, and q+64 follows them.
    * - +test=gates +seed=5
      - pass
-     - smallest time to close at word 0 less need(n) is -2 cycles over seeds 1 to 16
+     - smallest time to close at word 0 less need(n) is 30 cycles. Over seeds 1 to 16 on an RTL before
+       the gate_control fix it was -2 cycles.
    * - +test=gates +seed=3
      - pass
      - failed on an earlier RTL with a zero payload and two lost pages after back-to-back commits of one
@@ -271,14 +272,15 @@ take about 2 s of wall time together, without the build.
      -
    * - +test=open_list +seed=9
      - pass
-     - failed on an earlier RTL: every frame whose need(n) + 48 exceeded two passes over the list was
-       dropped by the window test, because the longest-window walk did not treat a class open in every
-       entry as unlimited (Castle-ELP design review, I5)
+     - failed on an earlier RTL. Each frame whose need(n) + 48 exceeded two passes over the list was
+       dropped by the window test, because the longest-window walk did not treat a class open in all
+       entries as unlimited (Castle-ELP design review, I5).
 
 The eight other tests passed with seeds 1 to 12 on the RTL before the gate_control fix, and that sweep
-was not repeated after it. The mutant check
-catches 25 of the 30 mutants drawn over all modules (the bar is 26, which is 85%) and 19 of the 20 control
-mutants (the bar is 14). The result depends on the ingress read enable mutant below. The mutant check
+was not repeated after it. In release 1.0 (``make signoff`` at commit dd954f6) the mutant check caught 26
+of the 30 mutants drawn over all modules (the bar is 26, which is 85%) and 19 of the 20 control mutants
+(the bar is 14), with mutant 27 set aside in that run. The result depends on the ingress read enable
+mutant below. The mutant check
 sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
 happened in two of five runs. With it set aside the count is 26 of 30. In the sign-off run of lock,
 design, bench, coverage and mutants on the testbench with the idle-region step of the video run, the
@@ -308,16 +310,17 @@ No run of the testbench can therefore catch them.
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open. It is therefore a power mutant like the first one.
 
-Coverage of all ten runs reaches 99.2% of lines (1,412 of 1,424) and 99.3% of branches (608 of 612) in
-that run, after seven exclusions in signoff/castle_elp.toml. They cover counter saturation, the test_mode
-select
-of the reset synchronizers, two defensive state defaults, the GCL_LENGTH limit in the gate control (the
-register already stores it limited) and the NACK_SKIP state without a word, none of which the ports can
-reach. Three branches of the page owner walk in the page manager, a commit that arrives while the
-previous frame's pages are still being walked, are not reached. Nor is a second gap cycle between the two
-words of a NACK (the NACK_WAIT state of rev_rx with rc_valid at 0), which the NACKs with gaps in the video
-run reach only for some random sequences. The idle-region step before them changed that sequence, and the
-branch, which the earlier runs reached, was not reached in that run.
+In release 1.0 (``make signoff`` at commit dd954f6) coverage of all ten runs reaches 98.9% of lines
+(1,409 of 1,424) and 99.2% of branches (607 of 612), after seven exclusions in signoff/castle_elp.toml.
+They cover counter saturation, the test_mode select of the reset synchronizers, two defensive state
+defaults, the GCL_LENGTH limit in the gate control (the register already stores it limited) and the
+NACK_SKIP state without a word, none of which the ports can reach. Three branches of the page owner walk
+in the page manager, a commit that arrives while the previous frame's pages are still being walked, are
+not reached. Nor are two branches of the release walk in the reverse path: a whole frame at the head of
+the reorder window while the egress path is closed, and a clear of the egress path during a release. The
+report names the four lines of the page owner walk among the 15 lines not covered, and does not list the
+other eleven. A second gap cycle between the two words of a NACK (the NACK_WAIT state of rev_rx with
+rc_valid at 0), which an earlier run missed, was reached in the release run.
 
 Idle regions
 ------------
@@ -330,7 +333,7 @@ at the ports. Its video run makes the regions stop and checks that the traffic a
 The project check builds the same testbench under a wrapper top that reads the clock and enable pins of the 13 SRAM
 macro ports, and judges the rule on that run.
 
-.. list-table:: Idle regions on the RTL, project check on +test=video +seed=2
+.. list-table:: Idle regions, project check on +test=video +seed=2 in make signoff of release 1.0 (dd954f6)
    :header-rows: 1
    :widths: 16 24 12 24 24
 
@@ -350,14 +353,15 @@ macro ports, and judges the rule on that run.
      - 6 (at least 2)
      - 0
    * - reverse
-     - 23
+     - 16
      - 26
      - 2 (at least 1)
      - 0
 
 An earlier sweep with a probe bound into the SRAM models, which is not kept, ran seeds 1 to 60 of all
 nine tests (540 runs) within the same bounds. It found at most 36, 18 and 23 cycles and at least 4, 6 and
-1 pulses.
+1 pulses. It was recorded with commit 7aabac7, whose RTL is that of the table but whose testbench still
+held the first reset for 400 ns, and its figures are maxima over all runs, not those of the video run.
 
 The mutant check of the sign-off sees only the ports. Three of its survivors, which change nothing but
 these pins and the region clocks, therefore cannot be caught there. The self-test of the project check
@@ -397,9 +401,8 @@ Limits of the bench
   after a reset. A frame that has started on the PHY port when mac_rst_n alone hits must still be whole.
 * The replay queue cannot be filled from the reverse port at the minimum NACK spacing. The full-queue
   drop is therefore not reached.
-
 * Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
   writes are made only while GATE_ENABLE is 0, before the list is started again.
 * The link-side clear of the reverse path and the replay timer count are checked only through outcomes
-  that the specification fixes. The cycle in which an ACK leaves the NACK/ACK FIFO is not specified, so
-  a clear that comes one cycle late cannot be told apart at the ports.
+  that the specification fixes. The cycle in which an ACK leaves the NACK/ACK FIFO is not specified, and
+  a clear that comes one cycle late therefore cannot be told apart at the ports.

@@ -2,14 +2,14 @@ Routed candidates of the closure flow
 =====================================
 
 Two layouts were built to GDS from a clean results folder with make final, each in a copy of the
-repository, and judged by signoff run (every check but drc, coverage and mutants, which ran on the RTL
+repository, and judged by signoff run (all checks but drc, coverage and mutants, which ran on the RTL
 in separate runs) and by the DRC deck of the kit in a separate run.
 
 * Candidate ``A``: commit 40309fb (fitted wire model, repair margins, timing-driven placement, pinned
   outline), 6 threads. Its reset trees were not built, because the placer had already buffered the
   reset nets when PRE_RESIZE ran (fixed in a363fe4). Clock tree of commit 3e580df.
 * Candidate ``B``: commit ff31a52, 8 threads, which adds the reset trees after the first placement and
-  the fanout-8 branch and mac_clk trees (Castle-ELP run records, clock branches).
+  the fanout-8 branch and mac_clk trees (Castle-ELP run records, Clock branches, regions and mac_clk).
 
 Sign-off before any ECO
 -----------------------
@@ -41,7 +41,7 @@ Sign-off before any ECO
      - 83 pins, 318.8 ps
      - 269 pins, 795.6 ps
      - none
-   * - link_clk insertion and skew, slow (own clock report)
+   * - link_clk insertion and skew, slow (project clock report)
      - 3.136 and 0.614 ns
      - not run
      - 2.838 and 0.708 ns
@@ -71,14 +71,14 @@ Sign-off before any ECO
      - pass (the same list)
 
 The wire model now predicts the routed timing. Candidate A's worst slack at global route was +0.26 ns
-(recovery) and its extracted worst setup slack +0.304 ns; run nomerge read +0.008 and -1.994 ns.
+(recovery) and its extracted worst setup slack +0.304 ns. Run nomerge read +0.008 and -1.994 ns.
 
 The clock report of candidate B at the slow corner missed link_clk insertion and skew in one branch.
-Every region's latest flop arrived by 2.42 ns except the build branch clk_build_3_1, whose flops came
+The latest flop of each region arrived by 2.42 ns except the build branch clk_build_3_1, whose flops came
 at up to 2.838 ns. Its path from the build gate runs through a delay cell that balancing inserted on
 placement estimates (dlygate4sd2_1, 0.49 ns extracted), a buf_16 at (1297, 586) um and a buf_16 of
 six loads at (1208, 752) um, each slower than estimated. The post-route ECO now swaps the delay cells
-of a branch whose extracted latest sink is past 2.5 ns; on B's extraction that took the latest sink to
+of a branch whose extracted latest sink is past 2.5 ns. On B's extraction that took the latest sink to
 2.660 ns.
 
 ECO rounds on candidate B
@@ -88,7 +88,7 @@ make eco ran twice on candidate B (variants ``base_eco1`` and ``base_eco2``, 6 t
 ran flow/eco.tcl of commit 117d949, which sizes up the drivers that repair_design leaves over their
 limits. Round two ran the committed flow/eco.tcl, which also swaps the delay cells of late clock
 branches (commit 65e9754, moved ahead of the incremental global route in the next commit after it
-stopped with EST-0104). make signoff runs both rounds with the committed script, so a rebuild puts the
+stopped with EST-0104). make signoff runs both rounds with the committed script, and a rebuild therefore puts the
 delay-cell swaps into round one.
 
 .. list-table:: Candidate B through the ECO, OpenSTA on the extraction of each layout
@@ -128,9 +128,9 @@ delay-cell swaps into round one.
 
    * - Check
      - Result
-   * - signoff run, every check but drc (--record, runs/signoff.csv)
-     - SIGNOFF PARTIAL, 28 passed, drc not run; slack, electrical, clocks, lvs, ir (0.09%), power
-       (75.8 mW), mutants (this run's set-aside finished) and coverage all pass
+   * - signoff run, all checks but drc (--record, runs/signoff.csv)
+     - SIGNOFF PARTIAL, 28 passed, drc not run. Slack, electrical, clocks, lvs, ir (0.09%), power
+       (75.8 mW), mutants (the set-aside of this run finished) and coverage all pass
    * - link_clk insertion and skew, slow (scripts/clock_report.py on the sign-off SPEF)
      - 2.658 and 0.544 ns (build 2.371 to 2.658, ingress 2.113 to 2.370, reverse 2.186 to 2.335,
        sched 2.162 to 2.412, always-on 2.220 to 2.373)

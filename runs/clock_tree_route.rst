@@ -2,9 +2,8 @@ Clock tree and global route
 ===========================
 
 The first clock tree on the ``base`` placement was followed by a global route that did not converge
-(overflow 12,412 after 20 iterations). This note covers the diagnosis, the runs that isolated the two
-causes, and the runs ``west`` and ``west2`` that carry both fixes. Every figure is at the slow corner
-(1.08 V, 125 C) unless marked.
+(overflow 12,412 after 20 iterations). The runs below isolated two causes, and runs ``west`` and
+``west2`` carry both fixes. Figures are at the slow corner (1.08 V, 125 C) unless marked.
 
 Diagnosis
 ---------
@@ -21,13 +20,13 @@ that is, on wires drawn straight across an SRAM, where Metal2 to Metal4 are obst
 
 One net takes 200 tracks of one edge, against a capacity of about 20 in a channel. Both are upper-level
 clock nets, which the tree builder gives its default non-default rule, and the global router counted
-each of them at that width. No detour can fit such a net, so the router left it on the shortest path
+each of them at that width. No detour can fit such a net. The router left it on the shortest path
 across the macros, and the overflow could not fall. The driver and load of each net lie on opposite
-sides of an SRAM: a latency-balancing buffer above the west column feeds one at the west end of channel
+sides of an SRAM. A latency-balancing buffer above the west column feeds one at the west end of channel
 B (x = 10 um), and the build clock gate in channel D feeds a buffer above the replay column.
 
-The second cause is the floorplan. The west column stood on the core's west edge, so the west ends of
-channels A and B were dead ends. Port B read data, the port A write side and the mac_clk tree all had to
+The second cause is the floorplan. The west column stood on the core's west edge, and the west ends of
+channels A and B were therefore dead ends. Port B read data, the port A write side and the mac_clk tree all had to
 leave through the 117 um channel between the columns, and the tree builder, which plans its wires
 straight across the macros, placed buffers at the dead ends.
 
@@ -148,8 +147,8 @@ and none after iteration 19, with 4.55 m of wire:
 
 The flow then repairs antennas after global routing, in up to five rounds of ``repair_antennas`` and
 incremental routing. On this design that step ran on one thread for more than 30 minutes
-and was stopped, so ``5_1_grt.odb`` was not written, and detailed routing, fill and the GDS were not
-reached. The zero-overflow result above is the final report of the router before that step.
+and was stopped. ``5_1_grt.odb`` was therefore not written, and detailed routing, fill and the GDS were
+not reached. The zero-overflow result above is the final report of the router before that step.
 
 .. image:: west_placement.png
    :width: 600
@@ -164,9 +163,9 @@ Not done or not checked
   (``MAX_REPAIR_ANTENNAS_ITER_GRT``) and leave the rest to the repair after detailed routing.
 * Timing at global route was not read, since the report comes after the antenna step.
 * The link_clk trunk of the clock plan is not built. The stock tree builder is used with clusters of 8
-  and 100 um between buffers, and the regional gates sit where placement put them. In ``west`` the tree
-  step's own report reads 4.70 ns of latency at ``enable_ingress`` against 1.46 ns at its gate, so the
-  gate enables are the first thing the planned trunk must fix.
+  and 100 um between buffers, and the regional gates sit where placement put them. In ``west`` the report
+  of the tree step reads 4.70 ns of latency at ``enable_ingress`` against 1.46 ns at its gate. The gate
+  enables are therefore the first thing the planned trunk must fix.
 * Less Metal2 derating inside the vertical channels was not tried. The global router's regional
   adjustment can only lower a capacity that the layer adjustment has already set.
 * ``channels``, ``nondr`` and ``west2`` were run from the ORFS makefile directly on an existing or

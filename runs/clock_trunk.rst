@@ -11,9 +11,9 @@ What the hook builds
 The root mux moves beside the east pin with a strong buffer, because the mux alone cannot drive the trunk
 wire. The trunk runs west 30 um above the taller south SRAM stack with a buffer at each tap and repeaters
 where taps lie more than 450 um apart. Each regional gate and its enable register sit at their tap, and a
-buffer after each gate drives the region, because the size 1 gate gave over 1 ns of slew on its own. Each
+buffer after each gate drives the region, because the size 1 gate alone gave over 1 ns of slew. Each
 region is split by a 6 x 3 grid into branches that the tree builder completes, and each region's SRAM clock
-pins take a separate branch. After the tree, delay cells line every branch up with the latest one, the
+pins take a separate branch. After the tree, delay cells line each branch up with the latest one, the
 SRAM branches 0.25 ns ahead of it, and each enable register at its region's mean arrival.
 
 The tap positions follow the mean x of each region's sinks, from the lines of the hook:
@@ -28,7 +28,8 @@ The tap positions follow the mean x of each region's sinks, from the lines of th
    [INFO FLW-0904] Clock balance round 3: target 2.655 ns, worst offset 0.069 ns, 1 delay cells.
 
 The placer spreads the ingress region's logic east of the build region (the gate list and page manager sit
-above the centre column), so the ingress tap comes before the build tap, against the plan's order.
+above the centre column), and the ingress tap therefore comes before the build tap, against the
+plan's order.
 
 Results
 -------
@@ -65,8 +66,8 @@ Results
      - 438
      -
 
-The gate enables keep most of the period. In trial run ``trunk``, the same hook on a copy of the ``west`` placement, the enable
-to gate setup slack was 2.45 to 3.88 ns at the slow corner, against 4.70 ns of clock latency at
+The gate enables keep most of the period. In trial run ``trunk``, the same hook on a copy of the
+``west`` placement, the enable to gate setup slack was 2.45 to 3.88 ns at the slow corner, against 4.70 ns of clock latency at
 enable_ingress for a gate at 1.46 ns in the stock tree.
 
 Global route
@@ -102,4 +103,4 @@ Open
 * The always-on flops stay where the placer put them (mean x about 1,530 um), not near the trunk root.
 * The trunk has no double-width rule, since the tree is built with ``-apply_ndr none``.
 * The tree step prints about 900 CTS-0179 warnings (no timing paths found for a clock pin of a trunk
-  branch); the tree is built in full.
+  branch). The tree is built in full.

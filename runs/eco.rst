@@ -10,8 +10,8 @@ Cause
 -----
 
 The first version ran OpenRCX in the same session as detailed_route. OpenRCX rewrites each net's wire
-as one ordered path from the driver to its loads, and the router reads two points a segment, so a turn
-on one layer with no via reads as a diagonal. On this layout that happens where Metal2 jogs to an
+as one ordered path from the driver to its loads, and the router reads two points a segment. A turn
+on one layer with no via therefore reads as a diagonal. On this layout that happens where Metal2 jogs to an
 off-grid SRAM pin and at the ports. Net net116 before and after extract_parasitics in one session:
 
 ::
@@ -28,8 +28,8 @@ Fix
 
 * The source is extracted in a separate session (flow/extract.tcl), and the repair reads the SPEF
   for the slow and fast corners, ahead of the SDC as sign-off does.
-* The repair session routes every net globally from scratch, so that the nets it changes go round the
-  SRAMs, and reads the SPEF after that route, so that every net it leaves alone keeps its extraction.
+* The repair session routes all nets globally from scratch, so that the nets it changes go round the
+  SRAMs. It reads the SPEF after that route, so that each net it leaves alone keeps its extraction.
   It runs repair_design, setup repair with 0.1 ns of margin and hold repair with 0.05 ns, legalizes
   with the other cells locked, and writes its changes as a script.
 * flow/eco_route.tcl applies the changes to the untouched routed database, destroys wires only on nets
@@ -71,8 +71,8 @@ Fix
      - 23 buffers added, 4 resized, 1 removed, 32 wires destroyed
    * - Router violations by pass, antenna
      -
-     - 2,453, 196, 153, 0; antennas 13 nets, then 0
-     - 328, 13, 6, 0; no antenna repair needed
+     - 2,453, 196, 153, 0. Antennas on 13 nets, then 0
+     - 328, 13, 6, 0. No antenna repair needed
    * - Run time at 6 threads
      -
      - 43 min (route 31 min)
@@ -80,5 +80,5 @@ Fix
 
 The repair predicted +0.067 and +0.102 ns where the extraction gave -0.161 and -0.037 ns. Legalization
 moved one new buffer 231 um in round one. Neither round was judged by signoff run, by the kit's DRC deck
-or by the clock report; the routed candidate of the current flow is (Castle-ELP run records, sign-off of
-the candidate).
+or by the clock report. The routed candidates of the current flow are judged in the run record
+Routed candidates of the closure flow.

@@ -14,9 +14,11 @@ logic channels between the faces of each pair.
 Synthesis script
 ----------------
 
-The closing notes for this kit expect the ABC area script to give faster logic. We synthesized the
-same sources with both scripts in one go and placed both. On this design the speed script gave fewer
-cells at the same area, and better slack before and after repair, so ``ABC_AREA`` is 0.
+The help of the sign-off command (``signoff help closing``, IHP SG13G2 at size) reports that the ABC
+area script (``ABC_AREA = 1``) gave faster logic than the default one on another design with this PDK.
+We synthesized the same sources with both scripts in one go and placed both. On this design the speed
+script gave fewer cells at the same area, and better slack before and after repair. ``ABC_AREA`` is
+therefore 0.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +64,7 @@ count went to four:
    worst max slack at slow: -0.193 ns
    failing endpoints at slow: 7, total negative slack -0.335 ns
 
-Detailed placement gives back about 0.16 ns. Every failing endpoint is inside ``class_queues``, where
+Detailed placement gives back about 0.16 ns. All failing endpoints are inside ``class_queues``, where
 ``pop`` and ``stage3_first`` are decoded into per-entry write enables in the same cycle, and
 ``fetch_index`` drives a 64-to-1 read mux. Write enables registered one cycle earlier would remove
 these paths.
@@ -121,8 +123,8 @@ Clock tree and global route
 ---------------------------
 
 A first ``make grt`` on the same placement built the tree and repaired timing after it
-(``flow/post_cts.tcl``): worst setup -0.058 ns, TNS -0.2 ns, and 976 hold buffers to a hold margin of
-0.1 ns. Global routing then did not converge. After 20 iterations the overflow was 12,412, almost all
+(``flow/post_cts.tcl``), with worst setup -0.058 ns, TNS -0.2 ns and 976 hold buffers to a hold margin
+of 0.1 ns. Global routing then did not converge. After 20 iterations the overflow was 12,412, almost all
 of it vertical, in the band y = 600 to 800 um from x = 0 to 1,300 um, which is the row of the north
 SRAM of each pair and the channels under them. The only way north from the ingress channels is the
 117 um channel between the columns, because the west column sits on the core's west edge. The run
@@ -131,5 +133,5 @@ between the west column and the core edge, a wider column channel, and less Meta
 those channels.
 
 Not checked at this stage: clock latency and skew, detailed routing and DRC, antennas and IR drop.
-The placed slack is read with ideal clocks, so the SRAM clock offsets planned for the tree are not in
-those figures.
+The placed slack is read with ideal clocks, and the SRAM clock offsets planned for the tree are
+therefore not in those figures.

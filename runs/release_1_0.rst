@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Castle-ELP is commit dd954f6. Its layout was built by one ``make signoff THREADS=8`` on a
 clean checkout of that commit, with build/ empty: synthesis, floorplan, placement, the clock tree,
 routing, two rounds of the post-route ECO, the hand-off views, the whole ``signoff run`` and the project
-checks. The routed variant is base_eco2 of that build, and every figure of the README and of the
-integration notes is taken from it.
+checks. The routed variant is base_eco2 of that build, and the figures of the README and of the
+integration notes are taken from it.
 
 The release run
 ---------------
@@ -61,7 +61,7 @@ exit status was 0. The sign-off run inside it ended with::
      - die 3,241,160 um2. The 16 recorded figures of runs/signoff.csv were met within their tolerance
    * - lock, frozen, rebuilt, levels, faults
      - N/A
-     - The clean checkout has no copy of the locked limits beside it, so the lock check compared
+     - The clean checkout has no copy of the locked limits beside it, and the lock check compared
        nothing there. The lock check passes in ``make test`` of the project checkout. The other four
        have nothing to judge in this configuration.
 
@@ -109,7 +109,7 @@ because the first build and a run of ``make test`` failed the same check with mu
 
 The clock reports are committed as runs/clock_report_release_1_0_slow.txt and _fast.txt, and the
 layout and congestion pictures of the release run as runs/release_layout.png and
-runs/release_congestion.png. Every figure of the release run equals that of the first build, except for
+runs/release_congestion.png. All figures of the release run equal those of the first build, except for
 the mutant count and the simulation time.
 
 Gate enables and exceptions
@@ -129,7 +129,7 @@ against link_clk, not a path delay of set_max_delay::
   gate sched setup 3.589 check link_clk
   gate sched hold 2.847 check link_clk
 
-The slacks equal those of the clock report, so no timing exception covers a gate enable path. The
+The slacks equal those of the clock report. No timing exception therefore covers a gate enable path. The
 script was run at the slow corner only.
 
 Release bars
@@ -147,7 +147,7 @@ First build, commit 29e0934
 ---------------------------
 
 The first release build ran from a clean checkout of commit 29e0934 (14:00 to 16:12 UTC, 2 h 12 min).
-The flow, the ECO rounds, the views and every project check passed, and ``signoff run`` ended with::
+The flow, the ECO rounds, the views and all project checks passed, and ``signoff run`` ended with::
 
   SIGNOFF FAIL castle_elp (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, rebuilt, levels, faults
 
@@ -176,10 +176,11 @@ Its mutant check set mutant 27 aside and passed with 26 of 30.
 What was not checked
 --------------------
 
-- The extra rules of the DRC deck of the kit are left out of every sign-off run by
+- The extra rules of the DRC deck of the kit are left out of all sign-off runs by
   ``[decks] extra_rules = false``, as ``--release`` does for a design of over 10,000 cells. They ran on
-  the earlier base_eco2 layout in a separate ``signoff run --only drc`` (started at 13:27 UTC and not finished after five hours, when this record was written). They were not run
-  on the layout of release 1.0.
+  the earlier base_eco2 layout in a separate ``signoff run --only drc`` (started at 13:27 UTC and not
+  finished after five hours, when this record was written). They were not run on the layout of
+  release 1.0.
 - DRC density rules were not checked (the check prints "density was not checked").
 - The lock check is N/A in both release builds, since their clean checkouts have no copy of the locked
   limits beside them.

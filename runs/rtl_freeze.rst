@@ -6,7 +6,7 @@ this commit on, a change under rtl/ needs a reason from a report, a review findi
 the commit that makes it names that reason.
 
 The freeze follows the last RTL change that the runs called for. The bench's new run
-``+test=open_list +seed=9`` showed that a class open in every gate-list entry got a finite window, and
+``+test=open_list +seed=9`` showed that a class open in all gate-list entries got a finite window, and
 gate_control was corrected in that commit (Castle-ELP design review, I5).
 
 State at the freeze, from ``signoff run signoff/castle_elp.toml --only coverage,mutants`` and
@@ -21,7 +21,7 @@ State at the freeze, from ``signoff run signoff/castle_elp.toml --only coverage,
      - 10 runs, all pass (16 items)
    * - coverage
      - 99.2% of lines (1,412 of 1,424) and 99.5% of branches (609 of 612), after seven exclusions with
-       reasons in signoff/castle_elp.toml (19 points); the rest missed are page_manager branches where a
+       reasons in signoff/castle_elp.toml (19 points). The rest missed are page_manager branches where a
        commit arrives while the previous frame's pages are still walked
    * - mutants, all modules
      - 25 of 30 caught, against 26 (signoff/pending, castle_elp:mutants:all)

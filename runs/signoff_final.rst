@@ -3,13 +3,13 @@ Sign-off of run nomerge
 
 Run ``nomerge`` is the routed block that the committed flow builds, from commit 9b7f8d8. It was built
 with ``make final FLOW_VARIANT=nomerge`` at 8 threads, and its settings are now the defaults of
-flow/config.mk, so ``make signoff`` rebuilds it as variant ``base``. Against the first routed run
-(``base``, Castle-ELP run records, First whole sign-off run) it keeps every register whole in synthesis, repairs again on
-global-route parasitics, roots mac_clk and rev_clk at their pins, builds the tree with 100 um between
+flow/config.mk, and ``make signoff`` rebuilds it as variant ``base``. Against the first routed run
+(``base``, Castle-ELP run records, First whole sign-off run) it keeps all registers whole in synthesis,
+repairs again on global-route parasitics, roots mac_clk and rev_clk at their pins, builds the tree with 100 um between
 buffers, and holds the resets inactive in shift mode.
 
 The sign-off was run as ``signoff run signoff/castle_elp.toml -D variant=nomerge -j 6 --record`` with
-every check but drc, and drc alone beside it (``--only drc``), because the kit's deck takes over an hour
+all checks but drc, and drc alone beside it (``--only drc``), because the kit's deck takes over an hour
 on this layout. The project scripts ran on the same database with the SPEF of ``make views``.
 
 Flow
@@ -36,7 +36,7 @@ Results
      - PASS
    * - slack
      - FAIL, setup -9.170 ns, hold -0.696 ns, output setup -0.652 ns, shift removal -1.458 ns
-     - FAIL, setup -1.994 ns (102 endpoints), recovery -0.512 ns (31 endpoints), every hold met
+     - FAIL, setup -1.994 ns (102 endpoints), recovery -0.512 ns (31 endpoints), all hold checks met
    * - electrical
      - FAIL, 191 slew pins at slow, fanout 32
      - FAIL, 62 slew and 24 capacitance pins at slow, fanout 16 on two clock buffers
@@ -49,13 +49,13 @@ Results
    * - drc
      - see below
      - see below
-   * - every other check
+   * - all other checks
      - PASS
      - PASS (lock, design, bench, coverage, gatesim, size, equiv, structure, crossings, placement,
        macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc, constrained,
        exceptions, goals)
 
-The tool's own lines for the misses:
+The tool's lines for the misses:
 
 ::
 
@@ -70,17 +70,33 @@ The tool's own lines for the misses:
            fail slew/func/typ_1p20V_25C: 318.84 ps (at most 150), u_ingress/read_data[1][23]$_DFF_P_/CLK; 83 of 9597 pins over
 
 Setup is met at the typical (+1.822 ns) and fast (+2.591 ns) corners and in shift mode, and hold at
-every corner and in both modes (worst +0.033 ns, fast corner, func). The slow-corner setup misses run
-through weak gates on wires that detailed routing took round the replay column: an a221oi_1 takes
+all corners and in both modes (worst +0.033 ns, fast corner, func). The slow-corner setup misses run
+through weak gates on wires that detailed routing took round the replay column. An a221oi_1 takes
 1.85 ns and an a21oi_2 2.17 ns into u_transmit/u_replay.macro_addr[0][4]. The repair at global route had
-met setup on global-route parasitics, so the remaining misses need a repair on the routed layout.
+met setup on global-route parasitics, and the remaining misses need a repair on the routed layout.
 
-Figures of the run: power 94.0 mW on the workload (clock 49.1 mW), static IR drop 0.22% (2.6 mV, limit 2%),
-3.52 m of signal wire, no router violation, setup slack -1.994 ns, hold slack +0.033 ns. runs/signoff.csv
-holds the recorded figures, as written by ``signoff run --record``.
+.. list-table:: Figures of run nomerge
+   :header-rows: 1
 
-Own scripts
------------
+   * - Figure
+     - Value
+   * - power on the workload
+     - 94.0 mW (clock 49.1 mW)
+   * - static IR drop
+     - 0.22% (2.6 mV, limit 2%)
+   * - signal wire
+     - 3.52 m
+   * - router violations
+     - none
+   * - setup slack
+     - -1.994 ns
+   * - hold slack
+     - +0.033 ns
+
+runs/signoff.csv holds the recorded figures, as written by ``signoff run --record``.
+
+Project scripts
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +104,10 @@ Own scripts
    * - Script
      - Result
    * - scripts/clock_report.py, slow corner
-     - FAIL: link_clk insertion 3.136 ns (target 2.7), skew over the regional taps 0.614 ns (0.6),
+     - FAIL, link_clk insertion 3.136 ns (target 2.7), skew over the regional taps 0.614 ns (0.6),
        mac_clk insertion 2.773 ns (2.7), mac_clk skew 0.229 ns, gated share 94.3%
    * - scripts/clock_report.py, fast corner
-     - PASS: link_clk 1.448 ns and 0.342 ns, mac_clk 1.187 ns and 0.120 ns
+     - PASS, link_clk 1.448 ns and 0.342 ns, mac_clk 1.187 ns and 0.120 ns
    * - scripts/scan_shift.py on the final netlist
      - PASS, eight chains flushed with no wrong or unknown bit
    * - scripts/four_state_reset.py
@@ -119,7 +135,7 @@ Post-route repair
 ``flow/eco.tcl`` is a first scripted repair on the routed database: extraction, repair_design,
 repair_timing for setup and hold, legalization of the new and resized cells only, incremental global
 route and detailed route. Its one complete pass before routing took the slow-corner setup from -1.994 ns
-(TNS -45.7 ns on its own extraction) to +0.003 ns on estimated parasitics with 65 buffers, 30 resized
+(TNS -45.7 ns on its extraction) to +0.003 ns on estimated parasitics with 65 buffers, 30 resized
 cells and 18 hold buffers. Detailed routing then stopped with the router error on a net that the
 repair had not touched:
 
@@ -128,8 +144,8 @@ repair had not touched:
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2270.4, 615.72) end=(2270.88, 616.14), layer Metal3 on net phy_tx_data[63]
 
 The router could not read back the flow's wires at off-grid SRAM pins and at ports (65 nets). The script
-now also rips up the wires of every net on an SRAM pin or a port and keeps their guides. In that second pass, ripping up 3,374 nets left detailed routing with 456,712 violations
-after its first iteration and 453,049 after its second, and it had not ended when this record was
+now also rips up the wires of all nets on an SRAM pin or a port and keeps their guides. In that second
+pass, ripping up 3,374 nets left detailed routing with 456,712 violations after its first iteration and 453,049 after its second, and it had not ended when this record was
 written. The sign-off above is of the layout before any repair on routed parasitics. The next pass should
 rip up only the nets that the repair changed and route the SRAM-pin nets from their old guides.
 

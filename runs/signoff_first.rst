@@ -3,8 +3,7 @@ First whole sign-off run
 
 The first routed block, run ``base``, was built by ``make final`` at commit 1b76d65 (link_clk trunk,
 west channel at 53%, no repair at global route) and judged by the whole ``signoff run`` through
-``make signoff`` (``signoff run signoff/castle_elp.toml -j 6 --record``). This note keeps the tool's own
-lines for each check that failed, the diagnosis, and what the next run changed.
+``make signoff`` (``signoff run signoff/castle_elp.toml -j 6 --record``).
 
 Layout
 ------
@@ -37,8 +36,8 @@ Failures and their causes
 
 Synthesis had folded equal registers into one flop: the top bit of each FIFO's binary count into its
 Gray count, the four copies of the replay SRAM input registers into one set, and equal words in rev_rx and
-the builder. The check could not pair them, and every register behind them went unmatched. With every
-flop kept in synthesis (``flow/synth_keep.tcl``) the check passed all 7 items on the synthesized netlist,
+the builder. The check could not pair them, and all registers behind them went unmatched. With all
+flops kept in synthesis (``flow/synth_keep.tcl``) the check passed all 7 items on the synthesized netlist,
 for 1.5% more cells.
 
 ``slack`` and ``electrical`` failed on a few detoured nets:
@@ -57,7 +56,7 @@ repair again at global route. The next run repairs at global route.
 
    fail fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_0_u_reverse/clk_reverse_0_114921/X 32 (at most 8), ...
 
-With 200 um between tree buffers the tree builder gave small branches no upper levels, so a branch root
+With 200 um between tree buffers the tree builder gave small branches no upper levels, and a branch root
 drove 32 cluster buffers. The next run keeps 100 um.
 
 ::
@@ -84,7 +83,7 @@ left to the repair at global route.
    fail hold/shift/typ_1p20V_25C: -0.15345 ns (at least 0), u_ingress/u_class_queues.next_frame[58][4]$_DFFE_PP_/Q to u_ingress/u_class_queues.next_frame[60][4]$_DFFE_PP_/SCD; 20 of 19232 endpoints miss, by 1.515 ns
 
 In shift mode the raw reset pins reached the reset synchronizers against a 2.5 ns tree. The tester holds
-the resets high through a shift, so the shift SDC now holds them by case analysis. The shift hold misses
+the resets high through a shift, and the shift SDC now holds them by case analysis. The shift hold misses
 between neighbours of one chain remain, since the flow repairs hold in functional mode only.
 
 ::
@@ -109,9 +108,25 @@ checked:
    PASS  drc          3 of 3 items passed, 8400 s
    SIGNOFF FAIL castle_elp (not signed off): 24 passed; failed: rtl, slack, clocks, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-The project scripts of ``make signoff`` on this layout: clock report at the slow corner FAIL (link_clk
-insertion 3.394 ns, skew 0.891 ns, mac_clk insertion 3.659 ns), at the fast corner PASS, scan shift on
-the final netlist PASS, four-state reset PASS, utilization 63.2%, TopMetal2 PASS.
+The project scripts of ``make signoff`` gave these results on this layout.
 
-Not run on this layout: a repair on routed parasitics. ``rtl``, ``slack``, ``electrical`` and ``clocks``
-failed, ``mutants`` stands open, and every other check passed, DRC and LVS included.
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - clock report, slow corner
+     - FAIL, link_clk insertion 3.394 ns, skew 0.891 ns, mac_clk insertion 3.659 ns
+   * - clock report, fast corner
+     - PASS
+   * - scan shift on the final netlist
+     - PASS
+   * - four-state reset
+     - PASS
+   * - utilization
+     - 63.2%
+   * - TopMetal2
+     - PASS
+
+No repair on routed parasitics was run on this layout. ``rtl``, ``slack``, ``electrical`` and ``clocks``
+failed, ``mutants`` stands open, and all other checks passed, DRC and LVS included.

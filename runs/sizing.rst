@@ -3,8 +3,9 @@ Sizing of NUM_CLASSES
 
 The plan sets the class count after the first synthesis, to the value that comes nearest 32,000 cells.
 We synthesized the full RTL flat against the slow library with ``scripts/count_cells.sh N`` (Yosys
-``synth -flatten``, ``dfflibmap`` and ``abc`` with the sg13g2 slow Liberty; SRAMs are not counted) at
-commit 414130a plus the transmit units, for three class counts.
+``synth -flatten``, ``dfflibmap`` and ``abc`` with the sg13g2 slow Liberty) at commit 414130a plus the
+transmit units, for three class counts. The SRAMs are read as black boxes from their Liberty views, and
+the cell counts of Yosys include the nine SRAM instances as one cell each, without their area.
 
 .. list-table::
    :header-rows: 1

@@ -13,14 +13,14 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 
 **Release 1.0 is commit dd954f6, and it is signed off.** One `make signoff` on a clean checkout of that
 commit (8 threads, 2 h 15 min) built the layout, ran two rounds of the post-route ECO, wrote the hand-off
-views and ended with `SIGNOFF PASS castle_elp: 29 passed` and every project check passing
-(runs/release_1_0.rst). `signoff run --release` on that build also gave SIGNOFF PASS,
-29 passed. The chip integration notes are in doc/integration.rst.
+views and ended with `SIGNOFF PASS castle_elp: 29 passed`, with all project checks passing (run record
+"Release 1.0"). `signoff run --release` on that build also gave SIGNOFF PASS, 29 passed. Chip
+integration is described in the Castle-ELP integration notes.
 
 ## Targets and results
 
-Every figure comes from the release run: `make signoff THREADS=8` on a clean checkout of commit
-dd954f6, routed variant base_eco2 of that build (runs/release_1_0.rst), unless the row names another run.
+The figures come from the release run, which is `make signoff THREADS=8` on a clean checkout of commit
+dd954f6 with routed variant base_eco2 (run record "Release 1.0"), unless the row names another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -45,27 +45,27 @@ dd954f6, routed variant base_eco2 of that build (runs/release_1_0.rst), unless t
 | Utilization | 53% at the start | 53.6% at the start, 62.5% final | scripts/check_floorplan.py, flow/utilization.tcl |
 | Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size |
 | Line and branch coverage | 90% each | 98.9% and 99.2% | signoff coverage |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 19 of 20; the `tool:` row stands | signoff mutants |
+| Mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 19 of 20, with the `tool:` row standing | signoff mutants |
 | Liberty models against the block, port slacks | within 0.05 ns | +0.013 / +0.015 / +0.016 ns (slow / typical / fast) | scripts/check_views.py |
 | LVS | clean | clean, 294,926 instances | signoff lvs |
 | DRC, main rules of the kit's deck | clean, no waiver | 590 rules, no marker | signoff drc |
-| DRC, extra rules of the kit's deck | clean, no waiver | not run on release 1.0; on the earlier base_eco2 not finished after five hours | signoff drc, separate run |
+| DRC, extra rules of the kit's deck | clean, no waiver | not run on release 1.0, and not finished after five hours on the earlier base_eco2 | signoff drc, separate run |
 | TopMetal2 on the block, TM2.bR | none | no shape, no break | scripts/check_topmetal2.py |
 
 ## Status
 
 Closed:
-- Specification (doc/interface.rst), plan (doc/plan.rst), review table (doc/design_review.rst),
-  constraints notes (doc/constraints.rst) and integration notes (doc/integration.rst).
+- Interface specification, implementation plan, design review table, constraints notes and
+  integration notes (all in doc/).
 - Two Murphi models of the replay, reorder and slot protocol, which pass (`make model`, outside CI).
-- Full RTL with four traffic classes, frozen at commit b59e150 (runs/rtl_freeze.rst), and a
+- Full RTL with four traffic classes, frozen at commit b59e150 (run record "RTL freeze"), and a
   self-checking testbench of ten runs that replays the counterexamples of the models. The reset runs
   also pass from random start states (scripts/random_start.py).
 - Scan with eight chains and lockup latches, a pinned outline with a west channel at 53%
-  (runs/west_channel.rst), the link_clk trunk with four regional taps and fanout-8 branch trees
-  (runs/clock_trunk.rst, runs/clock_regions.rst), a wire model fitted to the extraction
-  (runs/rc_correlation.rst), placed reset trees, routing, antennas, fill and GDS, and a post-route ECO
-  in two rounds (runs/eco.rst).
+  ("West channel at 53%"), the link_clk trunk with four regional taps and fanout-8 branch trees
+  ("link_clk trunk" and "Clock branches, regions and mac_clk"), a wire model fitted to the extraction
+  ("RC correlation, global route against extraction"), placed reset trees, routing, antennas, fill and
+  GDS, and a post-route ECO in two rounds ("Post-route ECO").
 - Hand-off views with Liberty models checked against the block (scripts/check_views.py) and the clock
   report of the release (runs/clock_report_release_1_0_slow.txt, _fast.txt).
 
@@ -76,9 +76,9 @@ Open or not checked:
 - The extra rules of the DRC deck of the kit are left out of sign-off (`[decks] extra_rules = false`), as
   a release of over 10,000 cells leaves them out. They ran on the earlier base_eco2
   layout from 13:27 UTC and had not finished when release 1.0 was recorded, over five hours later
-  (runs/release_1_0.rst).
+  (run record "Release 1.0").
 - No power figure exists for video-only operation, and DRC density rules were not checked.
-- Findings without a test are listed in doc/design_review.rst (three rows say "no test").
+- Findings without a test are listed in the design review table (three rows say "no test").
 - The RTL and scripts were scanned for style (first lines, headers, comments under section labels) after
   the release commit, not read in full, and the items found were left as built.
 
@@ -87,10 +87,10 @@ Open or not checked:
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS counts as signed off),
 Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit
 (`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and, for
-`make model`, Debian's rumur. No other package stood in for one that the requirements name. Where
+`make model`, Debian's rumur. No substitute was installed for any of these. Where
 `signoff` cannot serve the design, the item stays open in signoff/pending with a reason that starts with
-`tool:`. One such row stands: the mutant check sets mutant 27 aside by its rule in some runs and not in
-others, so its verdict follows the load of the machine. The project check scripts/idle_regions.py, which
+`tool:`. One such row stands. The mutant check sets mutant 27 aside by its rule in some runs and not in
+others, and its verdict therefore follows the load of the machine. The project check scripts/idle_regions.py, which
 reads the SRAM pins and region clocks, catches mutants 1, 3 and 27 and stands in for that part.
 
 | Command | What it does |
@@ -104,7 +104,7 @@ reads the SRAM pins and region clocks, catches mutants 1, 3 and 27 and stands in
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-Pin `THREADS` (default 8): runs repeat exactly only at a fixed thread count. `make test` took 19 minutes
+Pin `THREADS` (default 8), because a run repeats only at a fixed thread count. `make test` took 19 minutes
 (1,150 s) on a clean clone at commit ef7bdc1 (.ci/run with an empty HOME, 8 threads, one single-thread
 DRC run beside it). Its mutant check read 25 of 30 there and stood open under the `tool:` row. `make signoff` took 2 h 15 min on a clean checkout. Results go to `build/`,
 which is best made a link to a folder outside the checkout.
