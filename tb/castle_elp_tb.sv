@@ -69,7 +69,6 @@ module castle_elp_tb;
     .vid_tready    (vid_tready)
   );
 
-  // The link clock follows +period_ns, so every figure in link cycles scales with it.
   initial begin
     real requested;
     if ($value$plusargs("period_ns=%f", requested))
@@ -163,8 +162,7 @@ module castle_elp_tb;
   localparam int KIND_RAW = 5;
 
   // CONFIGURATION MODEL
-  // The block is built with four traffic classes, so class fields and CLASS_MAP entries are 0 to 3.
-  localparam int NUM_CLASSES = 4;
+  localparam int NUM_CLASSES = 4;  // as built
 
   logic [1:0]  cfg_ctrl = 2'b10;
   logic [23:0] cfg_class_map = '0;
@@ -187,7 +185,7 @@ module castle_elp_tb;
       cfg_quota[c] = 24;
   endfunction
 
-  // PCP p goes to class p * NUM_CLASSES / 8, or to the reverse order when mirrored.
+  // PCP to class map
   function automatic logic [23:0] class_map_for(bit mirrored);
     logic [23:0] map;
     for (int p = 0; p < 8; p++) begin
@@ -231,7 +229,7 @@ module castle_elp_tb;
     return 1'b0;
   endfunction
 
-  // Cycles from a time counter value until the gate closes, following open entries across the list.
+  // cycles until the gate closes
   function automatic longint cycles_to_close(int cls, longint when);
     longint cycle_length;
     longint position;
@@ -263,7 +261,7 @@ module castle_elp_tb;
     return 64'd1 << 40;
   endfunction
 
-  // Longest cyclic run of open entries, -1 when the gate is open in every entry.
+  // longest open window, -1 if never closed
   function automatic longint longest_window(int cls);
     longint best;
     longint run;
@@ -294,7 +292,6 @@ module castle_elp_tb;
   endfunction
 
   // RESET STATE
-  // Each flag is high from a reset pin's fall until its logic has left the clear.
   bit link_in_reset = 1'b1;
   bit mac_in_reset = 1'b1;
 
@@ -338,6 +335,8 @@ module castle_elp_tb;
   longint timer_seen_cycle = -1;
   longint replay_any_until = 0;
   longint window_start_cycle = 0;
+  longint window_first_word = 0;
+  bit timer_start_check = 1'b0;
 
   // status words of the latest idle container
   logic [63:0] status[5];
@@ -585,8 +584,10 @@ module castle_elp_tb;
       $display("%0.1f new %0d class %0d first %0d last %0d count %0d", $realtime, seq, cls, first, last, count);
     if (seq != next_rx)
       error($sformatf("new container seq %0d, expected %0d", seq, next_rx));
-    if (next_rx == last_ack_sent)
+    if (next_rx == last_ack_sent) begin
       window_start_cycle = link_cycle - 24;
+      window_first_word = container_cycle[0];
+    end
     if (8'(seq - last_ack_sent) >= 8'd64)
       error($sformatf("container %0d sent with the window full (last ACK %0d)", seq, last_ack_sent));
     for (int w = 0; w < 15; w++)
@@ -652,8 +653,7 @@ module castle_elp_tb;
     end
   endfunction
 
-  // Word 0 leaves at most LEAD plus one slot after the commit, later only by the replays granted in
-  // between, and the commit needs need(n) <= ttc.
+  // Word 0 leaves at most LEAD plus one slot after the commit, later only by the replays in between.
   longint admission_slack = 64'd1 << 40;
   int replay_run = 0;
   int replay_run_next = 0;
@@ -668,15 +668,20 @@ module castle_elp_tb;
       admission_slack = slack;
   endfunction
 
-  // A timer replay names ack_seq after 1024 cycles without an ACK, or the value an ACK has just replaced.
-  // The timer also restarts while the window is empty, which ends about 24 cycles before the bench
-  // sees the first container of a new window. A timer replay that was pending when an ACK arrived
-  // sends the new ack_seq, or the old one if its decision came first.
+  // REPLAY TIMER
+  localparam int REPLAY_TIMEOUT = 1024;
+
+  // The window opens at the decision D of its first container. The expiry at D+1024 is itself a decision
+  // edge, which reads the flags of the cycle before, so the replay takes the slot after it.
+  localparam int TIMER_FIRST_REPLAY = REPLAY_TIMEOUT + 16;
+
+  // A timer replay may also name the ack_seq that an ACK has just replaced, if its decision came first.
   function automatic bit timer_replay_allowed(logic [7:0] seq);
-    if (seq == last_ack_sent && link_cycle - last_ack_cycle >= 1024 && link_cycle - window_start_cycle >= 1024)
+    if (seq == last_ack_sent && link_cycle - last_ack_cycle >= REPLAY_TIMEOUT &&
+        link_cycle - window_start_cycle >= REPLAY_TIMEOUT)
       return 1'b1;
     return (seq == previous_ack || seq == last_ack_sent) && link_cycle - last_ack_cycle < 200 &&
-           last_ack_cycle - previous_ack_cycle >= 1024;
+           last_ack_cycle - previous_ack_cycle >= REPLAY_TIMEOUT;
   endfunction
 
   function automatic void check_replay(logic [7:0] seq, logic first, logic last, logic [2:0] cls, logic [6:0] count);
@@ -705,8 +710,9 @@ module castle_elp_tb;
       latency = container_launch - launch;
       if (nack_measure && latency > nack_latency_worst)
         nack_latency_worst = latency;
-      if (nack_measure && latency > 331.4)
-        error($sformatf("replay of %0d came %0.1f ns after its NACK", seq, latency));
+      if (nack_measure && latency > nack_latency_limit())
+        error($sformatf("replay of %0d came %0.1f ns after its NACK, limit %0.1f ns", seq, latency,
+                        nack_latency_limit()));
       if (nack_floor && latency < nack_latency_floor())
         error($sformatf("replay of %0d came %0.1f ns after its NACK, before the NACK could have crossed", seq,
                         latency));
@@ -717,17 +723,25 @@ module castle_elp_tb;
     end else if (timer_replay_allowed(seq)) begin
       timer_replays_seen++;
       ack_again = 1'b1;
-      if (timer_seen_cycle >= 0 && link_cycle - timer_seen_cycle < 1024)
+      if (timer_seen_cycle >= 0 && link_cycle - timer_seen_cycle < REPLAY_TIMEOUT)
         error($sformatf("timer replays %0d cycles apart", link_cycle - timer_seen_cycle));
+      if (timer_start_check && container_cycle[0] - window_first_word != TIMER_FIRST_REPLAY)
+        error($sformatf("first timer replay of a new window %0d cycles after its first container, expected %0d",
+                        container_cycle[0] - window_first_word, TIMER_FIRST_REPLAY));
+      timer_start_check = 1'b0;
       timer_seen_cycle = link_cycle;
     end else begin
       error($sformatf("replay of %0d that no NACK or timer asked for", seq));
     end
   endfunction
 
-  // The second NACK word is sampled at the second rising rev_clk edge after the launch. The budget then has
-  // three link cycles to the queue head and four from the decision to the PHY register, less two for the
-  // phase of the clocks.
+  // NACK to replay limit
+  function automatic real nack_latency_limit();
+    return 2.0 * rev_period + 24.0 * link_period;
+  endfunction
+
+  // The second NACK word is sampled at the second rev_clk edge after the launch. Three link cycles to the
+  // queue head and four to the PHY register follow, less two for the phase of the clocks.
   function automatic real nack_latency_floor();
     return 2.0 * rev_period + 5.0 * link_period;
   endfunction
@@ -827,7 +841,7 @@ module castle_elp_tb;
     end
   end
 
-  // One edge of grace after a pin falls, since the clear reaches the port flops asynchronously.
+  // one edge of grace after a pin falls
   bit mac_clear_previous = 1'b0;
 
   always @(posedge mac_clk) begin
@@ -841,8 +855,7 @@ module castle_elp_tb;
   end
 
   // MAC TRANSMIT MONITOR
-  // Each expected word is {frame number, tlast, tkeep, tdata}.
-  logic [52:0] egress_queue[$];
+  logic [52:0] egress_queue[$];  // {frame number, tlast, tkeep, tdata}
   int egress_frame_count = 0;
   bit egress_optional[int];
   rev_message egress_last_message[int];
@@ -1024,7 +1037,7 @@ module castle_elp_tb;
 
   bit rev_pause = 1'b0;
 
-  // A paused channel drops the message in progress, as a reset at the far end would.
+  // a pause drops the message
   always @(posedge rev_clk) begin
     if (rev_pause && current_message != null) begin
       current_message.sent = 1'b1;
@@ -1074,7 +1087,6 @@ module castle_elp_tb;
     end
   end
 
-  // Messages queued before a link reset name sequence numbers that no longer exist.
   function automatic void drop_queued_messages();
     foreach (urgent_queue[i])
       urgent_queue[i].sent = 1'b1;
@@ -1131,7 +1143,7 @@ module castle_elp_tb;
   logic [7:0] down_seq = 8'd0;
   rev_message down_sent[256];
 
-  // The containers of one downstream frame, with the frame's words expected on mac_tx.
+  // containers of one downstream frame
   task automatic make_down_frame(int length, output rev_message pieces[$]);
     byte unsigned frame[$];
     int count;
@@ -1218,7 +1230,6 @@ module castle_elp_tb;
       error($sformatf("downstream frames not delivered: %0d words still expected", egress_queue.size()));
   endtask
 
-  // Ask for ACK of everything received and wait until the window is empty at the port.
   task automatic ack_everything();
     wait_reverse_idle();
     if (next_rx != last_ack_sent)
@@ -1232,7 +1243,7 @@ module castle_elp_tb;
       error($sformatf("status %s is %0d, expected %0d", name, actual, expected));
   endtask
 
-  // Checks of a quiet port: no traffic in flight, every container acknowledged.
+  // counters of a quiet port
   task automatic check_quiet_status();
     wait_status();
     check_field("free pages", status[4][31:24], 64);
@@ -1271,7 +1282,7 @@ module castle_elp_tb;
     mac_pending.push_back(frame);
   endtask
 
-  // A source held back by mac_rx_tready is already reported, so the wait gives up after its check.
+  // A source held back by mac_rx_tready is already reported, so the wait gives up after that check.
   task automatic wait_mac_idle();
     while ((mac_pending.size() > 0 || mac_frame != null) && mac_wait_cycles < 4000)
       @(posedge mac_clk);
@@ -1327,7 +1338,7 @@ module castle_elp_tb;
     link_rst_n = 1'b0;
     mac_rst_n = 1'b0;
     rev_rst_n = 1'b0;
-    // The first reset meets the start state, so it is held for the minimum length alone.
+    // minimum reset length
     #320.0;
     @(posedge link_clk);
     link_rst_n <= 1'b1;
@@ -1409,7 +1420,7 @@ module castle_elp_tb;
              frames_delivered, eth_containers_new, eth_containers_replay, video_containers, egress_frames_seen);
   endtask
 
-  // NACKs of received containers at or after the last ACK, so every one is in the window.
+  // NACKs inside the window
   task automatic inject_nacks(int count);
     rev_message message;
     for (int k = 0; k < count; k++) begin
@@ -1427,7 +1438,7 @@ module castle_elp_tb;
     hold_acks_after(message);
   endtask
 
-  // Hold ACKs until the replays are out, so no replay is cancelled by an ACK.
+  // hold ACKs until the replays are out
   task automatic hold_acks_after(rev_message message);
     ack_hold++;
     fork
@@ -1450,7 +1461,7 @@ module castle_elp_tb;
       wait_link_cycles(random_range(100, 300));
     end
 
-    // link down: only idle containers, and the buffer fills to its 28 words
+    // link down with video waiting
     video_valid_percent = 100;
     phy_link_up <= 1'b0;
     wait_link_cycles(400);
@@ -1459,7 +1470,7 @@ module castle_elp_tb;
       error($sformatf("%0d video words held with the link down, expected 28", held));
     phy_link_up <= 1'b1;
 
-    // video with gaps under Ethernet, which goes first
+    // video gaps under Ethernet
     for (int i = 0; i < 12; i++)
       offer(make_frame(random_range(1, 400), int'($urandom % 8)));
     for (int phase = 0; phase < 10; phase++) begin
@@ -1479,21 +1490,22 @@ module castle_elp_tb;
     downstream_frame_too_long();
     if (video_containers < 100)
       error($sformatf("only %0d video containers", video_containers));
-    $display("video: %0d words in, %0d out in %0d containers", video_words_in, video_words_out, video_containers);
+    $display("video: %0d words in, %0d out in %0d containers, longest NACK to replay %0.1f ns", video_words_in,
+             video_words_out, video_containers, nack_latency_worst);
   endtask
 
   always @(posedge link_clk)
     if (video_queue.size() > 42)
       error($sformatf("%0d video words accepted and not sent", video_queue.size()));
 
-  // Video alone lets the ingress, build and reverse clocks stop. Each wait below is longer than any region
-  // takes to stop, so every frame after it meets stopped regions and must wake them.
+  // Video alone lets the ingress, build and reverse clocks stop. Each wait below outlasts the stop, so
+  // every frame after it must wake stopped regions.
   task automatic regions_idle_during_video();
     eth_frame frame;
     video_valid_percent = 100;
     wait_link_cycles(100);
 
-    // a bad frame of the longest length, whose 24 pages are freed on the link side
+    // longest bad frame
     frame = make_frame(1536, int'($urandom % 8));
     frame.tuser = 1'b1;
     offer(frame);
@@ -1513,8 +1525,9 @@ module castle_elp_tb;
     check_field("frames_dropped_mac after the bad frame", status[1][31:16], 1);
   endtask
 
-  // NACKs with gaps between their words while the port carries only video. Each replay takes a slot
-  // from video, whose words stay in order.
+  // NACKS DURING VIDEO
+  // Each replay takes a slot from video, whose words stay in order. The latency limit holds only for
+  // NACKs whose two words come back to back, so the NACKs with gaps are not measured.
   task automatic nacks_during_video();
     ack_auto = 1'b0;
     nack_gaps = 1'b1;
@@ -1526,14 +1539,20 @@ module castle_elp_tb;
     wait_ethernet_drained(20000);
     video_valid_percent = 100;
     wait_link_cycles(100);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 12; i++) begin
+      if (i == 6) begin
+        wait_reverse_idle();
+        wait_link_cycles(300);
+        nack_gaps = 1'b0;
+        nack_measure = 1'b1;
+      end
       nack_now(last_ack_sent + 8'($urandom % 8'(next_rx - last_ack_sent)), 1'b1);
       wait_link_cycles(random_range(30, 120));
     end
     wait_reverse_idle();
     wait_link_cycles(300);
+    nack_measure = 1'b0;
     video_valid_percent = 0;
-    nack_gaps = 1'b0;
     rc_gap_percent = 0;
     if (nack_replays_seen != nacks_expected_replayed)
       error($sformatf("%0d NACKs during video gave %0d replays", nacks_expected_replayed, nack_replays_seen));
@@ -1543,8 +1562,7 @@ module castle_elp_tb;
     check_field("nack_replays", status[2][15:0], nack_replays_seen);
   endtask
 
-  // Downstream containers held back with nothing sent behind them. First the last container of a
-  // two-container frame is held, then a one-container frame ahead of a complete one.
+  // held downstream containers
   task automatic downstream_lost_containers();
     rev_message pieces[$];
     rev_message lost[$];
@@ -1585,8 +1603,7 @@ module castle_elp_tb;
     rev_nack_allowed = 1'b0;
   endtask
 
-  // Forty-eight containers from a first with no last can never form a frame, so all are dropped and
-  // the frame after them is released.
+  // forty-eight containers with no last
   task automatic downstream_frame_too_long();
     int dropped_before;
     int frames_before;
@@ -1646,7 +1663,7 @@ module castle_elp_tb;
     mac_ready_percent = 60;
     send_bulk(stream);
 
-    // some forward traffic so that ACKs run beside the downstream stream
+    // forward traffic beside it
     ack_auto = 1'b1;
     ack_interval = 400;
     for (int i = 0; i < 6; i++)
@@ -1718,7 +1735,7 @@ module castle_elp_tb;
       offer(make_frame(chance(50) ? 113 : random_range(1, 500), int'($urandom % 8)));
     wait_received(6);
 
-    // back-to-back pairs, the second often in the SRAM of the container sent just before its replay
+    // back-to-back NACK pairs
     nack_floor = 1'b1;
     for (int round = 0; round < 12; round++) begin
       logic [7:0] room;
@@ -1731,8 +1748,7 @@ module castle_elp_tb;
     end
     wait_link_cycles(300);
 
-    // containers q to q+3 fill one row block across the four replay SRAMs, and the older ones are
-    // replayed after the block is complete and again after three more blocks
+    // row block q to q+3 across the four replay SRAMs
     ack_hold++;
     for (int i = 0; i < 12; i++)
       offer(make_frame(200, int'($urandom % 8)));
@@ -1752,7 +1768,7 @@ module castle_elp_tb;
     wait_link_cycles(300);
     ack_hold--;
 
-    // NACKs outside the window, a bad NACK, ACKs outside the window and a repeated ACK
+    // stray and bad messages
     wait_reverse_idle();
     nack_now(next_rx + 8'd100, 1'b0);
     if (last_ack_sent != 8'd0)
@@ -1767,7 +1783,7 @@ module castle_elp_tb;
     wait_reverse_idle();
     wait_link_cycles(200);
 
-    // counters with everything sent and acknowledged
+    // counters when quiet
     wait_mac_idle();
     wait_ethernet_drained(40000);
     video_valid_percent = 0;
@@ -1780,7 +1796,7 @@ module castle_elp_tb;
     if (nack_replays_seen != nacks_expected_replayed)
       error($sformatf("%0d NACKs in the window gave %0d replays", nacks_expected_replayed, nack_replays_seen));
 
-    // lost ACKs: the timer replays ack_seq every 1024 cycles; a NACK lost in a reverse reset changes nothing
+    // lost ACKs and a NACK lost in a reverse reset
     nack_floor = 1'b0;
     ack_auto = 1'b0;
     timer_before = timer_replays_seen;
@@ -1808,8 +1824,7 @@ module castle_elp_tb;
     replay_full_window();
     reverse_reset_inside_container();
 
-    // NACK during a link reset: the cleared window must not replay it, and the timer, which ran for
-    // 600 cycles before the reset, starts again from 0
+    // NACK during a link reset, then the timer from 0
     ack_auto = 1'b0;
     for (int i = 0; i < 3; i++)
       offer(make_frame(300, 5));
@@ -1824,9 +1839,11 @@ module castle_elp_tb;
     wait_link_cycles(4);
     link_in_reset = 1'b0;
     timer_before = timer_replays_seen;
+    timer_start_check = 1'b1;
     offer(make_frame(200, 2));
     wait_received(2);
     wait_link_cycles(1300);
+    timer_start_check = 1'b0;
     if (timer_replays_seen - timer_before != 1)
       error($sformatf("%0d timer replays in the 1300 cycles after a link reset, expected 1",
                       timer_replays_seen - timer_before));
@@ -1926,9 +1943,8 @@ module castle_elp_tb;
     ack_everything();
   endtask
 
-  // An ACK and a NACK in the NACK/ACK FIFO at a link reset alone. The reset clears both sides, so
-  // neither may act on the new window or be counted after it. The reset falls 0 to 22 link cycles
-  // after the last word is sampled, which covers the FIFO's crossing for either order.
+  // An ACK and a NACK in the NACK/ACK FIFO at a link reset alone. The reset falls 0 to 22 link cycles
+  // after the last word is sampled, which covers the crossing for either order.
   task automatic link_reset_with_messages_queued();
     ack_auto = 1'b0;
     for (int offset = 0; offset < 24; offset += 2) begin
@@ -2025,7 +2041,7 @@ module castle_elp_tb;
     if (link_cycle + time_offset >= start_time)
       error("gate list programmed too late for its start");
 
-    // every class, paced so that waiting frames never fill the buffer; video fills the closed periods
+    // every class, with video in the closed periods
     video_valid_percent = 100;
     nack_storm = 1'b1;
     for (int step = 0; step < 48; step++) begin
@@ -2033,8 +2049,7 @@ module castle_elp_tb;
       offer(gate_frame(pattern[step % 6], step % 24 < 2));
       #(random_range(1800, 2800) * 1.0);
 
-      // entries 0, 1 and 3 open class 3 for the first time while the list runs, and entry 3 closes
-      // class 0, which leaves it a 600-cycle window
+      // open class 3 while the list runs
       if (step == 23) begin
         wait_mac_idle();
         wait_ethernet_drained(20000);
@@ -2055,7 +2070,7 @@ module castle_elp_tb;
     if (gate_checked_class[3] == 0)
       error("no class 3 frame sent after the list opened class 3");
 
-    // a new list of twelve entries with class 3 open in entry 11 alone, started again from BASE_TIME
+    // class 3 in entry 11 alone
     gate_check = 1'b0;
     config_write(12'h000, 32'h2);
     for (int e = 0; e < 11; e++)
@@ -2082,7 +2097,7 @@ module castle_elp_tb;
       error($sformatf("%0d of 6 class 3 frames sent in entry 11 of the list",
                       gate_checked_class[3] - class_three_before));
 
-    // GCL_LENGTH 40 runs 32 entries, and entries 12 to 31 keep their reset value (all open, 1024 cycles)
+    // GCL_LENGTH 40 runs 32 entries
     restart_list(32'd40);
     for (int i = 0; i < 8; i++) begin
       offer(gate_frame(i % NUM_CLASSES, i < 2));
@@ -2107,7 +2122,7 @@ module castle_elp_tb;
     $display("gates: smallest time to close at word 0 less need(n): %0d cycles", admission_slack);
   endtask
 
-  // The list is stopped while its length changes, then started again from a new BASE_TIME.
+  // new length and BASE_TIME
   task automatic restart_list(logic [31:0] length);
     longint start_time;
     gate_check = 1'b0;
@@ -2125,8 +2140,7 @@ module castle_elp_tb;
   endtask
 
   // OPEN LIST RUN
-  // Short lists that open every class in every entry. Such a class has no window limit, so no frame may
-  // be dropped by the window test, the longest frames included.
+  // Every class is open in every entry, so the window test may drop no frame.
   task automatic test_open_list();
     start_up();
     ack_auto = 1'b1;
@@ -2174,7 +2188,7 @@ module castle_elp_tb;
     ack_auto = 1'b1;
     ack_interval = 200;
 
-    // class map and untagged PCP, tvalid gaps, every tkeep
+    // class map, untagged PCP and tkeep
     config_write(12'h001, 32'(class_map_for(1'b1)));
     config_write(12'h002, 32'd5);
     mac_gap_percent = 20;
@@ -2191,7 +2205,7 @@ module castle_elp_tb;
     frame.data[13] = 8'h00;
     offer(frame);
 
-    // bad frames among good ones, and the longest frames
+    // bad and longest frames
     for (int i = 0; i < 3; i++) begin
       frame = make_frame(random_range(1, 300), 2);
       frame.tuser = 1'b1;
@@ -2211,8 +2225,7 @@ module castle_elp_tb;
     check_field("frames_dropped_mac", status[1][31:16], 6);
     config_write(12'h001, 32'(class_map_for(1'b0)));
 
-    // one-word frames back to back
-    // They are all untagged, so their 20 pages stay within the quota of one class.
+    // untagged one-word frames back to back
     for (int i = 0; i < 20; i++)
       offer(make_frame(random_range(1, 4), -1));
     wait_mac_idle();
@@ -2221,7 +2234,7 @@ module castle_elp_tb;
     check_quiet_status();
     check_field("frames_dropped_mac", status[1][31:16], 6);
 
-    // closed Ethernet: quota drops in class 0, then the pool runs out in class 1
+    // quota drops, then an empty pool
     config_write(12'h000, 32'h0);
     config_write(12'h010, 32'd6);
     config_write(12'h011, 32'd64);
@@ -2289,7 +2302,7 @@ module castle_elp_tb;
     traffic_process();
   endtask
 
-  // Stop every source, let the port drain and check that no page leaked.
+  // drain and count pages
   task automatic traffic_quiet();
     traffic_running = 1'b0;
     wait_mac_idle();
@@ -2316,7 +2329,7 @@ module castle_elp_tb;
     egress_stalled = 1'b0;
   endfunction
 
-  // Downstream containers that a reverse clear may have lost are sent again from rev_ack.
+  // resend downstream from rev_ack
   task automatic resend_downstream();
     logic [7:0] seq;
     wait_link_cycles(100);
@@ -2335,9 +2348,8 @@ module castle_elp_tb;
     end
   endtask
 
-  // One reset pulse of the given pins, with the bench's models following the specification.
-  // The pins fall half a nanosecond after the edge that brought the task here, so every monitor has
-  // taken that edge's transfers before the bench's models follow the reset.
+  // The pins fall half a nanosecond after the calling edge, so every monitor has taken that edge's
+  // transfers before the models follow the reset.
   task automatic pulse_resets(bit link, bit mac, bit rev, realtime length);
     #0.5;
     if (link || rev)
@@ -2365,7 +2377,7 @@ module castle_elp_tb;
     link_in_reset = 1'b0;
     mac_in_reset = 1'b0;
     if (link || rev) begin
-      // an ACK in the first cycle after the clear, which may be lost
+      // an ACK that may be lost
       @(posedge rev_clk);
       rev_pause = 1'b0;
       send_urgent(raw_message({4'h1, 4'h0, next_rx}, 16'h0, 1));
@@ -2385,7 +2397,7 @@ module castle_elp_tb;
     traffic_start();
     wait_link_cycles(600);
 
-    // each reset alone in mid-traffic, then all three, each at the minimum length
+    // each reset alone, then together
     for (int scenario = 0; scenario < 5; scenario++) begin
       delivered_before = frames_delivered;
       down_before = egress_frames_seen;
@@ -2412,8 +2424,7 @@ module castle_elp_tb;
              frames_skipped, egress_frames_seen, egress_null_words);
   endtask
 
-  // A reset in each cycle of the transfers between clocks: the NACK and the reverse data FIFOs (rev to
-  // link), the descriptor FIFO (mac to link) and the egress FIFO (link to mac).
+  // a reset in each cycle of each crossing
   task automatic test_crossings();
     int delivered_before;
     start_up();
@@ -2460,8 +2471,56 @@ module castle_elp_tb;
     traffic_quiet();
     if (frames_delivered == delivered_before)
       error("no Ethernet frame after the crossing resets");
+    nack_at_reverse_reset();
     $display("crossings: %0d frames delivered, %0d skipped, %0d downstream frames, %0d null words", frames_delivered,
              frames_skipped, egress_frames_seen, egress_null_words);
+  endtask
+
+  // NACK AT A REVERSE RESET
+  // The NACK is written at the rev_clk edge that samples its second word, and the third link_clk edge
+  // after that reads it into the replay queue. rev_rst_n falling before that edge loses the NACK.
+  localparam int NACK_READ_EDGE = 3;
+
+  task automatic nack_at_reverse_reset();
+    ack_auto = 1'b0;
+    replay_any_until = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      rev_message message;
+      logic [7:0] seq;
+      int replays_before;
+      int expected;
+      ack_everything();
+      offer(make_frame(200, 2));
+      wait_mac_idle();
+      wait_received(2);
+      seq = last_ack_sent;
+      expected = (offset >= NACK_READ_EDGE) ? 1 : 0;
+      nack_pending[seq] = expected;
+      replays_before = eth_containers_replay;
+      message = nack_message(seq);
+      send_urgent(message);
+      wait_sent(message);
+
+      #(message.last_word_time + rev_period - $realtime);
+      wait_link_cycles(offset);
+      #0.5;
+      rev_pause = 1'b1;
+      rev_rst_n <= 1'b0;
+      #320.0;
+      rev_rst_n <= 1'b1;
+      repeat (5) @(posedge rev_clk);
+      rev_pause = 1'b0;
+
+      wait_link_cycles(200);
+      if (eth_containers_replay - replays_before != expected)
+        error($sformatf("%0d replays of a NACK cut by rev_rst_n %0d link cycles after it was written, expected %0d",
+                        eth_containers_replay - replays_before, offset, expected));
+      nack_pending[seq] = 0;
+      nack_launch[seq].delete();
+    end
+    ack_auto = 1'b1;
+    ack_everything();
+    check_quiet_status();
   endtask
 
   task automatic wait_egress_start();
