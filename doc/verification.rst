@@ -111,8 +111,9 @@ Runs
        leave and the buffer must fill to 28 words, then video under Ethernet. Then, with video alone, the
        regions are given time to stop before each of these: a 1536-byte frame with tuser set, which must be
        counted in frames_dropped_mac, an Ethernet frame and a downstream frame, which must be delivered, and
-       the ACK of the Ethernet frame. Then NACKs with gaps between
-       their two words while only video flows, and two downstream cases with nothing sent after them. In
+       the ACK of the Ethernet frame. Then six NACKs with gaps between their two words while only video
+       flows, and six with back-to-back words, whose replays are held to the NACK latency limit as in the
+       workload run. Then two downstream cases with nothing sent after them. In
        the first, the last container of a two-container frame is held back, and rev_ack must name it with
        rev_nack at 0 until it is sent. In the second, a one-container frame is held back behind a complete
        one, and rev_ack and rev_nack_seq must name the hole, and its late arrival must release both frames.
@@ -132,7 +133,8 @@ Runs
        them. Then rev_rst_n is pulsed inside a CONTAINER message whose remaining words look like ACKs of the
        window with bits 11:8 set, and ack_seq and acks_ignored must not move. Last come a NACK presented
        during a link reset, which must not be replayed, the first timer replay after a link reset that cut
-       a running timer, and twelve link resets that fall 0 to 22 link cycles after an ACK and a NACK have
+       a running timer, which must leave exactly 1,040 cycles (REPLAY_TIMEOUT and one slot) after word 0 of
+       the container that opens the new window, and twelve link resets that fall 0 to 22 link cycles after an ACK and a NACK have
        been sampled. After each of these resets acks_ignored, nacks_dropped, nack_replays and ack_seq must
        be 0.
    * - +test=gates +seed=5, +test=gates +seed=3
@@ -165,7 +167,10 @@ Runs
    * - +test=crossings +seed=8
      - Resets of 320 ns in each link cycle after a NACK's second word is sampled, after a downstream
        container's last word is sampled, in each mac_clk cycle after a frame's tlast and in each mac_clk
-       cycle after a downstream frame's first word, alternating the reset that hits.
+       cycle after a downstream frame's first word, alternating the reset that hits. Last, rev_rst_n alone
+       falls 0 to 5 link edges after the edge that writes a NACK into the NACK/ACK FIFO. The NACK must be
+       replayed when the reset falls at or after the third edge, which reads it into the replay queue, and
+       lost before it.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +228,8 @@ The workload run prints three figures over a window of 40 us after a warm-up.
      - at most 1.0
    * - nack_replay_ns
      - worst time from the rev_clk edge that launches a NACK's first word to the link_clk edge that launches
-       word 0 of its replay
+       word 0 of its replay, in the workload run. The NACKs with back-to-back words of the video run are
+       held to the same bound.
      - at most 331.4 ns
 
 Results
@@ -277,16 +283,16 @@ with Verilator 5.046. They took 1.2 s of simulation together, without the build.
        entries as unlimited (Castle-ELP design review, I5).
 
 The eight other tests passed with seeds 1 to 12 on the RTL before the gate_control fix, and that sweep
-was not repeated after it. In release 1.0 (``make signoff`` at commit dd954f6) the mutant check caught 26
-of the 30 mutants drawn over all modules (the bar is 26, which is 85%) and 19 of the 20 control mutants
-(the bar is 14), with mutant 27 set aside in that run. The result depends on the ingress read enable
-mutant below. The mutant check
-sets it aside by its rule for unused RAM reads only when its analysis finishes within its limit, which
-happened in two of five runs. With it set aside the count is 26 of 30. In the sign-off run of lock,
-design, bench, coverage and mutants on the testbench with the idle-region step of the video run, the
-analysis set nothing aside, and the counts were 25 of 30 and 19 of 20 with the same survivors. The
-first, second and fifth survivors below change only what the idle-region probe sees (see Idle regions).
-No run of the testbench can therefore catch them.
+was not repeated after it.
+
+The mutant check draws 30 mutants over all modules (the bar is 26, which is 85%) and 20 in control logic
+(the bar is 14). With the testbench of commit 82f9f44 it caught 26 of 30 and 19 of 20 in a run beside the
+extra DRC run (Castle-ELP run records, Mutant verdict). The crossings run now catches the late link-side
+clear of the reverse path (mutant 21), which survived in release 1.0. Mutant 27, the ingress read enable
+held high, is set aside by the check's rule for unused RAM reads only when its proof ends inside a CPU
+limit of 23 s. That proof takes about 20 s of CPU, so the count is 27 of 30 in some runs and 26 of 30 in
+others, and both meet the bar. The first, second and fourth survivors below change only what the
+idle-region probe sees (see Idle regions), and no run of the testbench can catch them.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -298,14 +304,13 @@ No run of the testbench can therefore catch them.
      - the gate stays open longer, which costs power only
    * - replay SRAM enable stuck at 1
      - write and read enables stay per macro, and an enabled macro with both at 0 does nothing
-   * - link-side clear of the reverse path one link cycle late
-     - a NACK read in that cycle may be kept or lost under the specification
    * - ingress SRAM 3 write clock inverted
      - not visible in zero-delay simulation
    * - ingress read enable held high outside the builder's requests
      - the extra reads go to the read port of the buffer only, and their data is not used
    * - replay timer count not reset (control)
-     - the timer restarts at 0 while the window is empty, and the window is empty after a link reset
+     - the count loads 0 on each link edge while the window is empty, and a link reset empties the
+       window, so the count is 0 when the window opens again
 
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open. It is therefore a power mutant like the first one.
@@ -403,6 +408,7 @@ Limits of the bench
   drop is therefore not reached.
 * Only a gate-bit write to an entry of the running list is exercised. Duration, length and BASE_TIME
   writes are made only while GATE_ENABLE is 0, before the list is started again.
-* The link-side clear of the reverse path and the replay timer count are checked only through outcomes
-  that the specification fixes. The cycle in which an ACK leaves the NACK/ACK FIFO is not specified, and
-  a clear that comes one cycle late therefore cannot be told apart at the ports.
+* Outside the last step of the crossings run, the bench accepts any replay for 4,000 cycles after a
+  reverse reset, so the timing of replays inside those windows is not judged.
+* The NACKs of the video run whose two words come with gaps are not held to the latency limit, which
+  the specification gives for back-to-back words only.

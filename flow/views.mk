@@ -149,6 +149,9 @@ signoff-layout:
 	$(call signoff_step,views_check,python3 scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) \
 	  --libs "$(VIEWS_LIBS_slow)" "$(VIEWS_LIBS_typ)" "$(VIEWS_LIBS_fast)" --threads $(THREADS) --work $(SIGNOFF_OWN)/views)
 	$(call signoff_step,random_start,python3 scripts/random_start.py --work $(SIGNOFF_OWN)/random_start)
+	$(call signoff_step,video_power,python3 scripts/video_power.py --variant $(FLOW_VARIANT) \
+	  --threads $(THREADS) --work $(SIGNOFF_OWN)/video_power && python3 scripts/video_power.py \
+	  --variant $(FLOW_VARIANT) --work $(SIGNOFF_OWN)/video_power --self-test)
 	$(call signoff_step,utilization,UTILIZATION_ODB=$(VIEWS_ODB) $(VIEWS_OPENROAD) flow/utilization.tcl)
 	$(call signoff_step,topmetal2,python3 scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds \
 	  --work $(SIGNOFF_OWN)/topmetal2)

@@ -1,6 +1,8 @@
 include = "signoff/castle_elp.limits.toml"
 design = "design.json"
 # The flat netlist of about 32,000 cells and nine SRAMs takes the tools longer than their default time-outs.
+# Patience does not lengthen the CPU limit of the mutant check's spread proofs (23 s here, at patience 2
+# and 4). The proof that sets mutant 27 aside takes about 20 s of CPU, so it ends in some runs only.
 patience = 2
 
 name = "castle_elp"
