@@ -69,9 +69,9 @@ First review
      - Address loaded with the grant, replay queue always on, build region on while any container is
        unacknowledged. The budget, corrected by I2, is in the interface specification (Throughput and
        latency).
-     - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns. Release 1.0:
-       323.9 ns. The latency bound is checked in the workload only, and for NACKs during
-       video-only traffic (+test=video +seed=2 checks their replays) it therefore has no test.
+     - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns, and +test=video
+       +seed=2 (six NACKs with back-to-back words while only video flows, held to the same bound).
+       Testbench of commit 82f9f44: 323.9 ns in the workload, 320.7 ns at most in the video run.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.

@@ -576,25 +576,52 @@ RTL by scripts/idle_regions.py.
 While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
-.. list-table:: Power, signoff power, release 1.0
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.0 layout
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 14 38
 
    * - Figure
-     - Value
-     - Conditions
-   * - Total power on the workload
+     - Workload
+     - Video run
+     - Source
+   * - Total
      - 72.4 mW
-     - signoff power, typical corner (1.20 V, 25 C), bench workload (+test=workload +seed=1)
+     - 45.4 mW
+     - signoff power (workload), scripts/video_power.py (both)
    * - Clock network
      - 29.7 mW
-     - the same run
-   * - Power in video-only operation
-     - no figure
-     - not measured
+     - 19.8 mW
+     - scripts/video_power.py
+   * - Clock trees of the ingress, build and reverse regions
+     - 13.25 mW
+     - 3.40 mW
+     - scripts/video_power.py
+   * - Clock tree of the sched region
+     - 10.69 mW
+     - 10.69 mW
+     - scripts/video_power.py
+   * - Ungated trunk, mac_clk and rev_clk trees
+     - 5.72 mW
+     - 5.72 mW
+     - scripts/video_power.py
+   * - SRAM macros (estimate, SRAM Liberty alone)
+     - 3.41 mW
+     - 0.15 mW
+     - scripts/video_power.py
 
-The workload offers back-to-back Ethernet with video always valid and NACKs injected, and all regions
-run through it. No power figure of video-only operation exists.
+The workload (+test=workload +seed=1) offers back-to-back Ethernet with video always valid and NACKs
+injected, and all regions run through it. The video run (+test=video +seed=2) carries video throughout,
+with Ethernet frames, NACKs and downstream frames at intervals. Those wake the stopped regions, which are
+clocked in 13 to 14% of its cycles (ingress 13.7%, build 12.7%, reverse 13.1%). The figure of that run is
+therefore an upper bound for video alone, which no bench run gives.
+
+scripts/video_power.py simulates the routed netlist with the testbench in Verilator and reads the
+activity of each pin into OpenROAD with the typical Liberty and the sign-off parasitics. On the workload
+it gives 72.416 mW, 0.03% under signoff power. Against the workload, the three region trees take 9.85 mW
+less in the video run (13.6% of the workload's total), and their registers and SRAMs 14.67 mW less. The
+figures come from the script on the release-1.0 layout with the testbench of commit 82f9f44 (Castle-ELP
+run records, Power in video-only operation). Glitch power is not included, since the netlist is
+simulated without delays, and no other corner was run.
 
 Static IR drop
 ~~~~~~~~~~~~~~

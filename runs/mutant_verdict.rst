@@ -107,25 +107,27 @@ Better tests
 Runs after the change
 ---------------------
 
-.. list-table:: Mutant check with the testbench of commit 82f9f44
+.. list-table:: Mutant check, ``signoff run --only mutants -j 8`` on clean checkouts
    :header-rows: 1
-   :widths: 30 26 14 14 16
+   :widths: 26 30 14 14 16
 
    * - Run
-     - Load on the machine
+     - Load on the machine (1-minute average)
      - Full draw
      - Control
      - Mutant 27
-   * - 1, ``--only mutants -j 8``, 23:15 to 23:21 UTC
-     - 9.6 to 15.2 (extra DRC run, hand proofs)
-     - 26 of 30, pass
-     - 19 of 20, pass
-     - survivor
-   * - 2
-     - 
-     - 
-     - 
-     - 
+   * - 1, commit 82f9f44, 23:15 to 23:21 UTC
+     - 9.6 to 15.2, beside the extra DRC run (four KLayout processes) and three hand proofs
+     - 26 of 30 (86.7%), pass
+     - 19 of 20 (95%), pass
+     - survivor, its proof cut off
+   * - 2, commit 0207b0d, 23:45 to 23:50 UTC
+     - 9.2 to 17.4, beside two flow runs (the release build of 1.0.1 and a CI run of ``make test``, both in
+       synthesis and placement) and the extra DRC run
+     - 27 of 30 (90%), pass
+     - 19 of 20 (95%), pass
+     - set aside, its proof ended at 16.5 s
 
-The tool row of signoff/pending, which held the mutant check open, is removed, since nothing fails under
-it with mutant 21 caught.
+Both runs meet both bars. Mutant 27 was set aside in the more loaded run and not in the other, so the
+load average alone does not decide it. With mutant 21 caught, the bar holds either way. The tool row of
+signoff/pending, which held the mutant check open, is removed, since nothing fails under it.
