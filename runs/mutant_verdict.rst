@@ -55,16 +55,30 @@ ran the copies by hand with a limit of 1,500 s. The machine carried a load of ab
      - first, third
      - 0.5 s, 6.0 s
      - goes on
+   * - 3
+     - second, fourth
+     - over 1,500 s
+     - no answer
    * - 24
      - first
      - 0.01 s (ABC)
      - may show (frame 0)
-   * - 1, 101
+   * - 1
      - first
      - over 1,500 s
      - no answer
+   * - 1
+     - second
+     - 143 s
+     - may show (frame 19)
+   * - 101
+     - first, second
+     - over 1,500 s
+     - no answer
 
-The second proof of mutant 27 needs about 20 s of CPU against the limit of 23 s. When it ends inside the
+Only mutant 27 has a proof that could set it aside near the limit. Mutants 1, 21 and 24 may show at an
+output, and the proofs of 3 and 101 found no answer in 25 minutes. The second proof of mutant 27 needs
+about 20 s of CPU against the limit of 23 s. When it ends inside the
 limit the mutant is set aside. When the machine is loaded, the same work takes more CPU time, the proof is
 cut off, the fourth proof cannot end inside the limit either, and the mutant stays a survivor.
 
