@@ -10,7 +10,8 @@ The last column names the test or run that covers each finding: a testbench run 
 design.json), a sign-off check, one of the project scripts, a protocol model of ``make model`` or a run record.
 Where nothing covers a finding, or covers only part of it, the column says "no test". Results are given
 only where a run record holds them. All ten testbench runs passed at the RTL freeze (commit b59e150,
-RTL freeze record) and in the sign-off run of release 1.0 at commit dd954f6 (run records, Release 1.0),
+RTL freeze record), in the sign-off run of release 1.0 at commit dd954f6 (run records, Release 1.0) and
+in that of release 1.0.1 at commit 0207b0d (run records, Release 1.0.1),
 which also recorded the workload figures and the layout figures quoted below. The model results are in the Castle-ELP
 protocol models (Results).
 
@@ -71,7 +72,7 @@ First review
        latency).
      - +test=workload +seed=1 (NACKs one or two at a time), FIGURE nack_replay_ns, and +test=video
        +seed=2 (six NACKs with back-to-back words while only video flows, held to the same bound).
-       Testbench of commit 82f9f44: 323.9 ns in the workload, 320.7 ns at most in the video run.
+       Release 1.0.1: 323.9 ns in the workload, 320.7 ns at most in the video run.
    * - 6
      - Per-class gate close times sat in the ingress region. After video-only traffic across gate-list
        entries the stored close time is stale, and two wake cycles cannot walk 32 entries.

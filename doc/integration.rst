@@ -9,8 +9,9 @@ interface specification, and how the block is built in the Castle-ELP implementa
 
 Each figure below comes from the release run of release 1.0, which is ``make signoff`` on a clean
 checkout of commit dd954f6, routed variant base_eco2 of that build (Castle-ELP run records, Release 1.0).
-The tables name that run "release 1.0". The block is signed off at that commit, because its sign-off
-run gave SIGNOFF PASS.
+The tables name that run "release 1.0". Release 1.0.1 (commit 0207b0d) has the same layout, and its
+release run repeated these figures and gave SIGNOFF PASS (Castle-ELP run records, Release 1.0.1). The
+figures that it changed or added, the idle-region stop times and the power of the video run, name it.
 
 Outline
 -------
@@ -546,7 +547,7 @@ RTL by scripts/idle_regions.py.
      - Flops (clock report, release 1.0)
      - Clock in video-only operation
      - Stops within (link_clk cycles)
-     - Measured (RTL)
+     - Measured (RTL, release 1.0.1)
    * - always-on
      - 463
      - runs
@@ -571,12 +572,12 @@ RTL by scripts/idle_regions.py.
      - 2,746
      - stopped
      - 26
-     - 16
+     - 17
 
 While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.0 layout
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.0.1
    :header-rows: 1
    :widths: 34 14 14 38
 
@@ -619,8 +620,8 @@ scripts/video_power.py simulates the routed netlist with the testbench in Verila
 activity of each pin into OpenROAD with the typical Liberty and the sign-off parasitics. On the workload
 it gives 72.416 mW, 0.03% under signoff power. Against the workload, the three region trees take 9.85 mW
 less in the video run (13.6% of the workload's total), and their registers and SRAMs 14.67 mW less. The
-figures come from the script on the release-1.0 layout with the testbench of commit 82f9f44 (Castle-ELP
-run records, Power in video-only operation). Glitch power is not included, since the netlist is
+figures come from the step video_power of the release run of release 1.0.1 (Castle-ELP run records,
+Power in video-only operation). Glitch power is not included, since the netlist is
 simulated without delays, and no other corner was run.
 
 Static IR drop

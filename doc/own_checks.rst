@@ -2,7 +2,8 @@ Project checks
 ==============
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, and we check them with eight short scripts in scripts/. Each prints a table, ends with a line
+its reach, and we check them with eight short scripts in scripts/. A ninth, video_power.py, measures
+the power of the video run, which signoff power does not. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
 mode that feeds it a bad input and passes only if the check catches it. Work files go to build/scripts/.
@@ -38,6 +39,9 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - check_views.py
      - the abstract's layers and pins, and the timing models' port slacks against the block's
      - the views of ``make views``, 6_final.odb, the functional SDC
+   * - video_power.py
+     - power of the workload and the video run on the routed netlist (a measurement, no bound)
+     - 6_final.odb, sign-off's typical SPEF, the testbench, the typical Liberty
 
 Floorplan
 ---------
@@ -379,12 +383,25 @@ of 0.02 pF, which write_timing_model counts into each output arc. The clock-to-o
 therefore up to 0.10 ns longer than that of the block at the slow corner. Since then the models are
 written without the load.
 
+Video-run power
+---------------
+
+``python3 scripts/video_power.py`` runs as a step of ``make signoff``, after the sign-off run whose
+typical SPEF and report it reads. It writes the routed netlist from 6_final.odb, simulates it with the
+testbench in Verilator for +test=workload +seed=1 and +test=video +seed=2, and sets the toggle rate and
+duty of each pin in OpenROAD from the SAIF before report_power at the typical corner. It splits the
+clock network at the four regional gates and prints each region's tree and sinks. The figures and their
+check against signoff power are in the run record "Power in video-only operation". The script fails
+on a missing input, a tool that stops, or activity on a pin that the database lacks, and its
+``--self-test`` provokes the first and the last.
+
 What has been run
 -----------------
 
 Each script except check_floorplan.py runs as a step of ``make signoff``, and its self-test runs in
-``make test``. The table gives the results of the release run of release 1.0 (``make signoff`` on a clean
-checkout of commit dd954f6, Castle-ELP run records, Release 1.0). The self-tests passed in ``make test`` on a clean checkout.
+``make test``. The table gives the results of the release run of release 1.0.1 (``make signoff`` on a
+clean checkout of commit 0207b0d, Castle-ELP run records, Release 1.0.1). The self-tests passed in
+``make test`` on a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -402,20 +419,23 @@ checkout of commit dd954f6, Castle-ELP run records, Release 1.0). The self-tests
      - PASS
    * - clock_report.py
      - 6_final.odb and the SPEF of the views, slow and fast corners in separate runs
-     - PASS at both corners (runs/clock_report_release_1_0_slow.txt and _fast.txt)
+     - PASS at both corners, equal to runs/clock_report_release_1_0_slow.txt and _fast.txt
    * - check_topmetal2.py
      - the final GDS
      - PASS, no TopMetal2 shape
    * - idle_regions.py
      - the RTL of design.json, ``+test=video +seed=2``
-     - PASS, last pulse 36, 16 and 16 cycles after the last activity (ingress, build, reverse), 39 s
+     - PASS, last pulse 36, 16 and 17 cycles after the last activity (ingress, build, reverse), 39 s
    * - random_start.py
      - the RTL of design.json, the three reset runs from four start states
-     - PASS, 12 of 12 runs, 49 s
+     - PASS, 12 of 12 runs, 60 s
    * - check_views.py
      - the views of the release run
      - PASS, largest difference +0.013, +0.015 and +0.016 ns (slow, typical, fast, scan_out[6] setup),
        derates move a port slack by up to -0.407 ns (slow, rc_data[12] setup)
+   * - video_power.py
+     - the release layout, sign-off's typical SPEF
+     - PASS, workload 72.416 mW (signoff power 72.439 mW), video run 45.447 mW, self-test PASS
 
 check_floorplan.py is not a step of ``make signoff``, so the release run did not run it. The script and
 settings of dd954f6 were run afterwards on the placed database of the release build (3_place.odb and

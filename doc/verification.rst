@@ -235,8 +235,8 @@ The workload run prints three figures over a window of 40 us after a warm-up.
 Results
 -------
 
-The table gives the bench step of release 1.0 (``make signoff`` at commit dd954f6), which ran the ten runs
-with Verilator 5.046. They took 1.2 s of simulation together, without the build.
+The table gives the bench step of release 1.0.1 (``make signoff`` at commit 0207b0d), which ran the ten
+runs with Verilator 5.046. They took 1.0 s of simulation together, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,8 @@ with Verilator 5.046. They took 1.2 s of simulation together, without the build.
        shortest NACK to replay 212.4 ns against the floor of 195.7 ns
    * - +test=video +seed=2
      - pass
-     - M1 and M2 replayed, rev_ack names the hole in both
+     - M1 and M2 replayed, rev_ack names the hole in both. Longest NACK to replay of the back-to-back
+       NACKs 320.7 ns
    * - +test=reverse +seed=3
      - pass
      - counters and rev_ack equal the model's
@@ -286,8 +287,9 @@ The eight other tests passed with seeds 1 to 12 on the RTL before the gate_contr
 was not repeated after it.
 
 The mutant check draws 30 mutants over all modules (the bar is 26, which is 85%) and 20 in control logic
-(the bar is 14). With the testbench of commit 82f9f44 it caught 26 of 30 and 19 of 20 in a run beside the
-extra DRC run (Castle-ELP run records, Mutant verdict). The crossings run now catches the late link-side
+(the bar is 14). With the testbench of release 1.0.1 it caught 26 of 30 and 19 of 20 in the release run,
+and 26 or 27 of 30 and 19 of 20 in four other runs (Castle-ELP run records, Mutant verdict, and
+Release 1.0.1). The crossings run now catches the late link-side
 clear of the reverse path (mutant 21), which survived in release 1.0. Mutant 27, the ingress read enable
 held high, is set aside by the check's rule for unused RAM reads only when its proof ends inside a CPU
 limit of 23 s. That proof takes about 20 s of CPU, so the count is 27 of 30 in some runs and 26 of 30 in
@@ -315,7 +317,7 @@ idle-region probe sees (see Idle regions), and no run of the testbench can catch
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open. It is therefore a power mutant like the first one.
 
-In release 1.0 (``make signoff`` at commit dd954f6) coverage of all ten runs reaches 98.9% of lines
+In release 1.0.1 (``make signoff`` at commit 0207b0d), as in release 1.0, coverage of all ten runs reaches 98.9% of lines
 (1,409 of 1,424) and 99.2% of branches (607 of 612), after seven exclusions in signoff/castle_elp.toml.
 They cover counter saturation, the test_mode select of the reset synchronizers, two defensive state
 defaults, the GCL_LENGTH limit in the gate control (the register already stores it limited) and the
@@ -338,7 +340,7 @@ at the ports. Its video run makes the regions stop and checks that the traffic a
 The project check builds the same testbench under a wrapper top that reads the clock and enable pins of the 13 SRAM
 macro ports, and judges the rule on that run.
 
-.. list-table:: Idle regions, project check on +test=video +seed=2 in make signoff of release 1.0 (dd954f6)
+.. list-table:: Idle regions, project check on +test=video +seed=2 in make signoff of release 1.0.1 (0207b0d)
    :header-rows: 1
    :widths: 16 24 12 24 24
 
@@ -358,7 +360,7 @@ macro ports, and judges the rule on that run.
      - 6 (at least 2)
      - 0
    * - reverse
-     - 16
+     - 17
      - 26
      - 2 (at least 1)
      - 0

@@ -86,8 +86,9 @@ Its deck item reads "ran 862 KLayout rules", with no marker, and the GDS held ea
 the database. The wall time is that of the largest part (the 181 other rules, 7,234 s) plus the export,
 so more cores would not shorten it. The main deck's parts ran beside the extra ones.
 
-Release 1.0.1 has the same layout: its build at commit 0207b0d gave a sign-off GDS with the same
-sha256 as release 1.0 (run record "Release 1.0.1"), so this result stands for it.
+Release 1.0.1 has the same layout: its build at commit 0207b0d gave the same routed database as
+release 1.0, byte for byte, and a GDS that differs only in time stamps (run record "Release 1.0.1"), so
+this result stands for it.
 
 Not checked
 -----------

@@ -28,3 +28,5 @@ base_eco1,eco round 1 on B,,,,0.256,0.0,0.044,,0,candidates.rst
 base_eco2,eco round 2 on B (final; signoff PARTIAL without drc),,,62.5,0.256,0.0,0.073,,,candidates.rst
 release_1_0_first,make signoff at commit 29e0934 (SIGNOFF FAIL: mutants and record),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0.rst
 release_1_0,make signoff on a clean checkout of commit dd954f6 (variant base_eco2; SIGNOFF PASS),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0.rst
+release_1_0_1,make signoff on a clean checkout of commit 0207b0d beside the locked limits (variant base_eco2; SIGNOFF PASS; same routed database as release_1_0),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0_1.rst
+drc_extra_release_1_0,signoff drc with the extra rules on the layout of release_1_0 (862 rules; PASS; 2 h 5 min at 8 cores),,,,,,,,0,drc_extra_rules.rst

@@ -4,18 +4,22 @@ Power in video-only operation
 In video-only operation the ingress, build and reverse regions of link_clk stop, and only the sched
 region, the always-on trunk group, mac_clk and rev_clk stay clocked, as the camera housing's thermal
 budget requires. Sign-off power measures only the workload run, so we measured the video run on the final
-layout of release 1.0 (variant base_eco2) with scripts/video_power.py, after checking the script on the
-workload run against sign-off power.
+layout (variant base_eco2) with scripts/video_power.py, after checking the script on the workload run
+against sign-off power. The figures below come from the release run of release 1.0.1, in which
+``make signoff`` runs the script as its step video_power (run record "Release 1.0.1"). That layout is the
+layout of release 1.0.
 
 The run
 -------
 
-The script ran from the project root on the release-1.0 build, with 4 threads::
+make signoff runs::
 
-  python3 scripts/video_power.py --checkout /var/cache/castle_elp/rel --work /var/cache/castle_elp/h_power/run
+  python3 scripts/video_power.py --variant base_eco2 --threads 8 --work build/signoff/own/video_power
+  python3 scripts/video_power.py --variant base_eco2 --work build/signoff/own/video_power --self-test
 
-It took 9 min 20 s on a machine shared with other runs. The Verilator build of the gate-level bench
-took 6.7 min, and each run then took about 15 s to simulate and about 1 min for its power. The steps are:
+In the release run the first took 450 s and the self-test 47 s. Most of the time goes to the Verilator
+build of the gate-level bench. Each run then takes about 15 s to simulate and about a minute for its
+power. The steps are:
 
 * The netlist is written from 6_final.odb without fill and decap cells (it matches the netlist view).
   Cell models come from the typical Liberty through yosys read_liberty, and the clock gate, whose Liberty
@@ -66,43 +70,43 @@ Figures
      - test=video,seed=2
    * - Total
      - 72.416
-     - 44.711
+     - 45.447
    * - Internal
      - 56.970
-     - 35.434
+     - 35.978
    * - Switching
      - 15.430
-     - 9.261
+     - 9.452
    * - Leakage
      - 0.016
      - 0.016
    * - Clock network
      - 29.660
-     - 19.493
+     - 19.812
    * - Registers
      - 34.117
-     - 22.611
+     - 22.922
    * - Other logic
      - 5.226
-     - 2.458
+     - 2.563
    * - SRAM macros (estimate)
      - 3.412
-     - 0.149
+     - 0.148
    * - Clock tree, trunk
      - 2.949
      - 2.949
    * - Clock tree, ingress
      - 8.624
-     - 1.074
+     - 1.342
    * - Clock tree, build
      - 3.456
-     - 0.401
+     - 0.512
    * - Clock tree, sched
      - 10.692
      - 10.692
    * - Clock tree, reverse
      - 1.172
-     - 1.609
+     - 1.551
    * - Clock tree, mac_clk
      - 2.457
      - 2.457
@@ -111,10 +115,10 @@ Figures
      - 0.310
    * - Registers and SRAMs, ingress, build and reverse
      - 19.025
-     - 4.000
+     - 4.357
    * - Clocked cycles, ingress / build / reverse (%)
      - 88.1 / 85.9 / 9.9
-     - 10.9 / 9.9 / 13.6
+     - 13.7 / 12.7 / 13.1
 
 The SRAM figures, and the sinks figures that contain SRAMs, rest on the SRAM Liberty alone and are
 estimates.
@@ -122,17 +126,21 @@ estimates.
 Stopped regions
 ---------------
 
-The video run moves 4,221 video words, but it is not video alone. Between its video phases it offers
-Ethernet frames, NACKs and downstream frames, and each of these wakes the regions that it needs. The
-ingress and build regions are therefore clocked in 10 to 11 % of the cycles, and the reverse region in
-13.6 %, against 86 to 88 % for ingress and build on the workload. The sched region and the trunk run in
-every cycle in both runs, and their tree power does not change.
+The video run is not video alone. Between its video phases it offers Ethernet frames, NACKs and
+downstream frames, and each of these wakes the regions that it needs. The ingress, build and reverse
+regions are therefore clocked in 12.7 to 13.7 % of the cycles, against 86 to 88 % for ingress and build
+on the workload. The sched region and the trunk run in every cycle in both runs, and their tree power
+does not change.
 
-The trees of the three stopped regions take 3.08 mW in the video run against 13.25 mW on the workload,
-10.17 mW (14.0 % of the workload's total) less. Their registers and SRAMs take 15.03 mW less. The reverse
-tree is the one that rises, from 1.17 to 1.61 mW, because the workload has little reverse traffic. A tree's
-power follows the rate of its gated clock, so the three trees would take about 25.7 mW if they never
-stopped in the video run. That figure is scaled and not simulated.
+The trees of the three stopped regions take 3.40 mW in the video run against 13.25 mW on the workload,
+9.85 mW (13.6 % of the workload's total) less. Their registers and SRAMs take 14.67 mW less. The reverse
+tree is the one that rises, from 1.17 to 1.55 mW, because the workload has little reverse traffic. A
+tree's power follows the rate of its gated clock, so the three trees would take about 25.7 mW if they
+never stopped in the video run. That figure is scaled and not simulated.
+
+The first run of the script, on the release-1.0 build with the testbench of release 1.0, gave 44.711 mW
+for the video run (clock 19.493 mW), and the same workload figures. The testbench of release 1.0.1
+sends six more NACKs in the video run, which wake the regions more often.
 
 Not checked
 -----------
