@@ -25,7 +25,9 @@ That is 4 h 46 min for 862 rules, with no marker, on a layout that is not the re
 layers that they use, and runs four at a time, each on one thread. The latch-up rules get copies of
 their own. The project's fix is to run the extra rules at the pinned thread count: ``make drc-extra``
 (flow/views.mk) writes a copy of the configuration with extra_rules on and runs
-``signoff run --only drc -j $(THREADS)`` on the sign-off layout.
+``signoff run --only drc -j $(THREADS)`` on the sign-off layout. The run below used the same command by
+hand, in the release-1.0 checkout, which has no such target. ``make drc-extra`` itself was only run with
+``make -n``.
 
 The run on release 1.0
 ----------------------

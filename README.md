@@ -12,12 +12,12 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 <img src="runs/release_layout.png" alt="Routed layout of release 1.0" width="480">
 
 **Release 1.0.1 is commit 0207b0d, and it is signed off.** One `make signoff` on a clean checkout of
-that commit, with the locked limits beside it so that the lock check ran (8 threads, 2 h 29 min), built the layout, ran two rounds of
-the post-route ECO, wrote the hand-off views and ended with `SIGNOFF PASS castle_elp: 30 passed`, with all project checks passing
-(run record "Release 1.0.1"). `signoff run --release` on that build gave SIGNOFF PASS, 30 passed. Its layout is that
-of release 1.0 (commit dd954f6). The routed databases of both builds are the same file, byte for byte,
-and their GDS files differ only in time stamps. Chip
-integration is described in the Castle-ELP integration notes.
+that commit, with the locked limits beside it so that the lock check ran (8 threads, 2 h 29 min), built
+the layout, ran two rounds of the post-route ECO, wrote the hand-off views and ended with
+`SIGNOFF PASS castle_elp: 30 passed`, with all project checks passing (run record "Release 1.0.1").
+`signoff run --release` on that build gave SIGNOFF PASS, 30 passed. Its layout is that of release 1.0
+(commit dd954f6). The routed databases of both builds are the same file, byte for byte, and their GDS
+files differ only in time stamps. Chip integration is described in the Castle-ELP integration notes.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ The figures come from the release run, which is `make signoff THREADS=8` on a cl
 | Idle regions: clock stop bound, wake, SRAM enables while stopped | Castle-ELP interface specification, Idle regions | met (36 of 40, 16 of 20, 17 of 26 cycles) | scripts/idle_regions.py, RTL |
 | Static IR drop per rail | at most 2% | 0.086% VSS (1.03 mV), 0.077% VDD | signoff ir |
 | Power on the workload | none | 72.4 mW (clock 29.7 mW) | signoff power |
-| Power in the video run | none | 45.4 mW (clock 19.8 mW; ingress, build and reverse trees 3.4 mW against 13.25 mW on the workload) | scripts/video_power.py, `+test=video +seed=2` |
+| Power in the video run | none | 45.4 mW, clock 19.8 mW. The ingress, build and reverse trees take 3.4 mW, against 13.25 mW on the workload | scripts/video_power.py, `+test=video +seed=2` |
 | Outline (locked die_area_um2) | at most 3,280,000 um2, 1.6:1 | 3,241,160 um2, 2,250.7 x 1,402.4 um core, pinned | signoff goals |
 | Utilization | 53% at the start | 53.6% at the start, 62.5% final | scripts/check_floorplan.py, flow/utilization.tcl |
 | Cells | about 32,000 | 31,895 logic cells, 36,771 with buffers and ties (synthesis) | signoff size |
@@ -52,7 +52,7 @@ The figures come from the release run, which is `make signoff THREADS=8` on a cl
 | Liberty models against the block, port slacks | within 0.05 ns | +0.013 / +0.015 / +0.016 ns (slow / typical / fast) | scripts/check_views.py |
 | LVS | clean | clean, 294,926 instances | signoff lvs |
 | DRC, main rules of the kit's deck | clean, no waiver | 590 rules, no marker | signoff drc |
-| DRC, extra rules of the kit's deck | clean, no waiver | 862 rules, no marker (layout of release 1.0, the same GDS as 1.0.1, 2 h 5 min at 8 threads) | `make drc-extra` (signoff drc with extra_rules on) |
+| DRC, extra rules of the kit's deck | clean, no waiver | 862 rules, no marker, 2 h 5 min at 8 threads (run on the layout of release 1.0, which is that of 1.0.1) | signoff drc with extra_rules on, as `make drc-extra` runs it |
 | Always-on group near the trunk root | Castle-ELP design review, finding 10 | not met: 291 of 459 flops west of the east band (open in signoff/pending) | scripts/check_floorplan.py |
 | TopMetal2 on the block, TM2.bR | none | no shape, no break | scripts/check_topmetal2.py |
 
@@ -73,12 +73,14 @@ Closed:
 - Hand-off views with Liberty models checked against the block (scripts/check_views.py) and the clock
   report of the release (runs/clock_report_release_1_0_slow.txt, _fast.txt, which release 1.0.1
   repeats line for line).
-- In release 1.0.1: a testbench check that catches the late reverse-path clear (mutant 21), so that the
-  mutant bar holds whether or not the check sets mutant 27 aside (run record "Mutant verdict"); the
-  first timer replay checked to the cycle and the NACK latency checked in the video run; the power of
-  the video run ("Power in video-only operation"); the extra DRC rules on the released layout ("Extra
-  DRC rules"); the cause of the link reset tree ("Link reset tree"); `make signoff` recording the
-  verdict word of `signoff run`.
+- In release 1.0.1:
+  - a testbench check that catches the late reverse-path clear (mutant 21), so that the mutant bar holds
+    whether or not the check sets mutant 27 aside (run record "Mutant verdict"),
+  - the first timer replay checked to the cycle, and the NACK latency checked in the video run too,
+  - the power of the video run ("Power in video-only operation"),
+  - the extra DRC rules on the released layout ("Extra DRC rules"),
+  - the cause of the link reset tree ("Link reset tree"),
+  - `make signoff` recording the verdict word of `signoff run`.
 
 Open or not checked:
 - The always-on group of link_clk is not placed near the trunk root (design review, finding 10). The
@@ -113,7 +115,7 @@ SRAM pins and region clocks, catches mutants 1, 3 and 27, which no port shows.
 | `make eco` | one round of the post-route ECO on a routed variant (ECO_SOURCE, ECO_VARIANT in flow/eco.mk) |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, netlists, SPEF and Liberty per corner (one session each), SDC of both modes |
 | `make signoff` | `make final`, two rounds of `make eco` (ECO_ROUNDS), `make views` of the result, the whole `signoff run`, and the project checks on it (clock report per corner, scan shift, four-state reset, idle regions, random start states, the views against the block, video-run power, utilization, TopMetal2); verdicts in build/signoff/own_checks.txt, where signoff_run reads PASS only for SIGNOFF PASS |
-| `make drc-extra` | after `make signoff`: the kit's extra DRC rules on the sign-off layout, which sign-off leaves out at this size (2 h 5 min at 8 threads) |
+| `make drc-extra` | after `make signoff`: the kit's extra DRC rules on the sign-off layout, which sign-off leaves out at this size. Its signoff command, run by hand on the layout of release 1.0, took 2 h 5 min at 8 threads. The target itself was only dry-run (`make -n`) |
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
