@@ -219,10 +219,14 @@ def output_net(inst):
 # CHECKS
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.rows = []
+        self.listed = listed or {}
 
     def add(self, item, status, detail):
+        if status == "FAIL" and item in self.listed:
+            status = "OPEN"
+            detail += "; listed in signoff/pending"
         self.rows.append((item, status, detail))
         print("%-12s %-24s %s" % (status, item, detail))
 
@@ -232,17 +236,13 @@ class Report:
     def failed(self):
         return [row for row in self.rows if row[1] == "FAIL"]
 
-    def apply_pending(self, listed):
-        """Turn the failures that signoff/pending lists into OPEN, and fail a row that nothing matches."""
-        items = {row[0]: at for at, row in enumerate(self.rows)}
-        for item, reason in sorted(listed.items()):
-            if item not in items:
+    def check_pending(self):
+        """Fail each row of signoff/pending that matches no item or under which the item passes."""
+        status = {row[0]: row[1] for row in self.rows}
+        for item in sorted(self.listed):
+            if item not in status:
                 self.add("pending:" + item, "FAIL", "the pending row matches no item: remove it")
-            elif self.rows[items[item]][1] == "FAIL":
-                item, _, detail = self.rows[items[item]]
-                self.rows[items[item]] = (item, "OPEN", detail)
-                print("%-12s %-24s listed in signoff/pending: %s" % ("OPEN", item, reason))
-            else:
+            elif status[item] != "OPEN":
                 self.add("pending:" + item, "FAIL", "nothing fails under the pending row: remove it")
 
 
@@ -445,8 +445,8 @@ def check_layout(facts, settings, report, scan_scripts):
         report.check("scan:chains", facts["scan_chains"] == SCAN_CHAINS,
                      "%d chains traced from scan_in to scan_out, %d wanted" % (facts["scan_chains"], SCAN_CHAINS))
     else:
-        report.add("scan:chains", "NOT CHECKED",
-                   "flow/scan_replace.tcl and flow/scan_stitch.tcl are not in the repository, so no chain exists yet")
+        report.add("scan:chains", "FAIL",
+                   "flow/scan_replace.tcl or flow/scan_stitch.tcl is missing, and no chain can be traced")
 
 
 def natural_key(name):
@@ -524,16 +524,16 @@ def self_test(config, facts):
     cases.append(("moved always-on flop fails", failed == {"always_on:east_band"}))
 
     print("-- the same layout with always_on:east_band listed as pending")
-    report = Report()
+    report = Report({"always_on:east_band": "test row"})
     check_layout(moved, settings, report, True)
-    report.apply_pending({"always_on:east_band": "test row"})
+    report.check_pending()
     cases.append(("listed miss stands as OPEN", not report.failed()
                   and ("always_on:east_band", "OPEN") in {row[:2] for row in report.rows}))
 
     print("-- layout built from the settings with always_on:east_band and sram:nowhere listed as pending")
-    report = Report()
+    report = Report({"always_on:east_band": "test row", "sram:nowhere": "test row"})
     check_layout(synthetic_facts(settings), settings, report, True)
-    report.apply_pending({"always_on:east_band": "test row", "sram:nowhere": "test row"})
+    report.check_pending()
     failed = {row[0] for row in report.failed()}
     cases.append(("stale pending rows fail", failed == {"pending:always_on:east_band", "pending:sram:nowhere"}))
 
@@ -613,18 +613,17 @@ def main():
         return self_test(args.config, facts)
 
     settings = read_settings(args.config)
-    report = Report()
+    report = Report(read_pending(args.pending))
     check_settings(settings, report)
     facts = read_facts(args.odb, args.synth_odb)
     if facts is None:
         return 1
     check_layout(facts, settings, report, scan_scripts_present())
-    report.apply_pending(read_pending(args.pending))
+    report.check_pending()
     failed = report.failed()
-    print("floorplan check: %d passed, %d failed, %d open, %d not checked" % (
+    print("floorplan check: %d passed, %d failed, %d open" % (
         sum(1 for row in report.rows if row[1] == "PASS"), len(failed),
-        sum(1 for row in report.rows if row[1] == "OPEN"),
-        sum(1 for row in report.rows if row[1] == "NOT CHECKED")))
+        sum(1 for row in report.rows if row[1] == "OPEN")))
     return 1 if failed else 0
 
 
