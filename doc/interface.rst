@@ -436,8 +436,8 @@ A frame or message cut by a reset or a path clear is counted in no status counte
   for our receiver's reset. The configuration and the link-side state are kept too. rev_rst_n must be
   released only between reverse messages (see Far end). A NACK leaves the NACK/ACK FIFO for the replay
   queue at the third link_clk edge after the rev_clk edge that writes it (the synchronizer step of the
-  NACK-to-replay budget). If rev_rst_n falls before that edge the NACK is lost, and if it falls at that
-  edge or later the NACK is replayed.
+  NACK-to-replay budget). If rev_rst_n falls before that edge the NACK is lost, and if it falls after it
+  the NACK is replayed.
 
 No page is lost or duplicated by any reset. Once traffic has stopped, the free page count in the idle
 status word returns to 64.
