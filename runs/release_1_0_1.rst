@@ -10,10 +10,11 @@ link reset tree. RTL, flow and constraints changed in comments only.
 The release run
 ---------------
 
-``make signoff THREADS=8`` ran from a clean checkout of commit 0207b0d in /work/rel_1_0_1, beside the
-locked limits, with build/ an empty folder, from 23:42 UTC on 25 December to 02:11 UTC on 26 December
-(2 h 29 min). Its exit status was 0. For its first 20 minutes a CI run of ``make test`` and a mutant
-run shared the machine with it, and the extra DRC run of release 1.0 ran beside it until 00:38. The sign-off run inside it ended with::
+``make signoff THREADS=8`` ran from a clean checkout of commit 0207b0d placed beside the locked limits,
+with build/ an empty folder, from 23:42 UTC on 25 December to 02:11 UTC on 26 December (2 h 29 min). Its
+exit status was 0. For its first 20 minutes a CI run of ``make test`` and a mutant run shared the
+machine with it, and the extra DRC run of release 1.0 ran beside it until 00:38. The sign-off run inside
+it ended with::
 
   SIGNOFF PASS castle_elp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
