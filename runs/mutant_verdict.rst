@@ -1,8 +1,9 @@
 Mutant verdict
 ==============
 
-A clean-checkout ``make signoff`` of e59a906 ended in SIGNOFF OPEN on the mutant check alone, with 25 of
-30 mutants of the full draw caught against a bar of 26, while release 1.0 had passed with 26. The
+A clean-checkout ``make signoff`` of e59a906 (8 threads, 2 h 26 min) ended in SIGNOFF OPEN on the mutant
+check alone, with 25 of 30 mutants of the full draw caught against a bar of 26, while release 1.0 had
+passed with 26. That build was not kept, and its figures here are those that its report printed. The
 survivors were mutants 1, 3, 21, 24 and 27 of the full draw and control mutant 101. The two builds differ
 only in whether mutant 27 (the ingress read enable held at 1) was set aside.
 
