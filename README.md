@@ -119,9 +119,9 @@ SRAM pins and region clocks, catches mutants 1, 3 and 27, which no port shows.
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-Pin `THREADS` (default 8), because a run repeats only at a fixed thread count. `make test` took 20.5
-minutes (1,231 s) on a clean clone at commit 0207b0d (.ci/run with an empty HOME, 8 threads), while the
-release build ran beside it. `make signoff` took 2 h 29 min on a clean checkout. Results go to `build/`,
+Pin `THREADS` (default 8), because a run repeats only at a fixed thread count. `make test` (.ci/run with an
+empty HOME, 8 threads, on a clean clone) took 20.5 minutes at commit 0207b0d with the release build
+beside it, and 24.9 minutes (1,491 s) at commit f4fa622 alone on the machine. `make signoff` took 2 h 29 min on a clean checkout. Results go to `build/`,
 which is best made a link to a folder outside the checkout.
 
 ## Layout of the repository
