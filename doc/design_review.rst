@@ -301,6 +301,68 @@ Found at integration
        marked class.
      - +test=open_list +seed=9, which failed before the fix (RTL freeze record)
 
+Clock gating of register banks
+------------------------------
+
+The bank clock gates, the tree sizing, the always-on region and the reset tree change of release 1.1 were
+reviewed against the requirements and the plan, on the change as first written, its synthesized netlist
+and the first candidate layouts. The review found no fault in the yosys gating of flops with
+synchronous resets (a reset with priority over the enable is left ungated), in the first write after a
+region wakes, in the hold of GATE and SCE, in the FIFO crossings behind bank gates or in the register
+names that sign-off pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The always-on region was not on the row and site grid. Six gate_control flops stuck 0.32 um past
+       its east edge, and detailed placement stopped with DPL-0008 and DPL-0033.
+     - serious
+     - The region's edges are rounded to whole sites and rows from the core origin.
+     - detailed placement's own region check in every run since, and the floorplan check's
+       always_on:east_band item
+   * - G2
+     - Only the always-on flops were fenced, and legalization keeps their logic outside the region. At
+       global placement the worst always-on path went from +2.23 to -0.21 ns.
+     - serious
+     - Fencing the logic that feeds only the group stopped the timing-driven placement with RSZ-2008 on a
+       reset net that crosses the region. The region keeps the flops and their bank gates alone, and the
+       paths are repaired like any other.
+     - setup slack of the release run (sign-off timing), always-on paths among them
+   * - G3
+     - Where a branch was shallower than a bank's own tree, the bank gates joined at the branch head, and
+       the bank's flops came out two stages below the branch's other flops, which the balance of branch
+       middles does not see.
+     - serious
+     - A branch gets at least as many levels as its deepest bank needs to join in its place.
+     - FLW-0903 levels per branch and the skew of the clock report (release run)
+   * - G4
+     - Nothing checked the slew at a bank gate's output. A size 1 gate driving eight buf_8 inputs
+       gives 0.42 ns at the slow corner.
+     - minor
+     - Each gate copy drives one leaf buffer, and the leaf buffers are sized down, so that the gate
+       drives one small input pin.
+     - electrical check of sign-off (slew at every pin) and clock_slew_ps at the typical corner
+   * - G5
+     - The first change left the always-on banks ungated (about 2.4 mW in the video run), and the plan
+       gave no reason for it, nor for the mac_clk banks.
+     - minor
+     - The always-on banks are gated too. The plan gives the reasons for mac_clk and rev_clk.
+     - video_power in make signoff (release run)
+   * - G6
+     - Settings given on make's command line were not in the stage hash, so a changed value could leave a
+       stage marked unchanged, and the plan's bank table missed the 72-flop bank.
+     - minor
+     - The settings that make may override are hashed into every stage (flow/flow.mk), and the table
+       lists the bank.
+     - no test
+
 Floorplan change
 ----------------
 

@@ -302,7 +302,10 @@ Idle regions
 The link_clk logic is split into an always-on group and four regions, each behind a clock gate
 (ingress, build, sched and reverse). The sched region runs whenever the link is out of reset. The other
 three stop when they have no work, so that in video-only operation only the sched region and the always-on
-group are clocked, as the camera's thermal budget requires.
+group are clocked, as the camera's thermal budget requires. Inside the regions, a register bank of 8 or
+more flops that loads on one enable has a clock gate of its own, which passes an edge only in the cycles
+in which the bank loads. The bank gates change no value seen at a port or register, and in shift mode
+they are open like the regional gates.
 
 We count from the last activity at the ports, which is the latest of these events: a rising edge of
 mac_clk with mac_rx_tvalid or mac_tx_tvalid at 1, a rising edge of rev_clk that samples rc_valid at 1, the

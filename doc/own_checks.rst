@@ -123,9 +123,10 @@ that corner's Liberty loaded (slow 1.08 V 125 C and fast 1.32 V -40 C, the SRAMs
 and reads constraints/castle_elp_func.sdc with propagated clocks.
 
 Each clock pin of an edge-triggered link_clk register (flops and SRAMs, not lockup latches) is placed
-in a region by walking its clock net back through the tree's buffers and inverters. The walk stops at
-the first clock gate (the region is named after u_clock_reset/u_gate_*) or at the root mux, which makes
-the sink always-on. Arrivals are the late rising arrivals that timing uses, derates included.
+in a region by walking its clock net back through the tree's buffers, inverters and bank gates. The
+walk stops at the first regional gate (the region is named after u_clock_reset/u_gate_*) or at the root
+mux, which makes the sink always-on. Arrivals are the late rising arrivals that timing uses, derates
+included.
 
 .. list-table:: Figures and targets, at each corner
    :header-rows: 1
@@ -151,7 +152,11 @@ the sink always-on. Arrivals are the late rising arrivals that timing uses, dera
      - at most 0.5 ns
 
 Per region the report gives the gate instance, the arrival at its CLK pin (the tap latency), and the
-count, earliest, latest and mean arrival of its flops. SRAM clock pins are not counted in skew. They are
+count, earliest, latest and mean arrival of its flops. The enable slack at GATE is listed for each
+regional gate. For the bank gates the report gives their count and flops in each region and the worst
+setup and hold slack at their GATE pins, with the gate's name. The enable figures enable_setup_slack_ns
+and enable_hold_slack_ns, whose target is 0 ns, take the worst over both kinds of gate, and lines of
+their own give the worst of each kind. SRAM clock pins are not counted in skew. They are
 listed apart, each with its offset from the mean arrival of its region's flops (from the mac_clk flops
 for port A of the ingress SRAMs). A negative offset means that the SRAM is clocked ahead of its
 registers, which the Castle-ELP implementation plan (Clock plan) asks for. The check fails if any target
@@ -162,7 +167,8 @@ The self-test first asks for a database that does not exist and expects a failur
 database at the slow corner (4_cts.odb, else 3_place.odb, so that it can run before the tree is built)
 and judges it again against targets set just past the measured figures (limits at 90% of each measured
 value, the share target 0.1 points above the measured share). Each figure must then be reported as a
-miss.
+miss. A synthetic tree with one bank gate under the build region must place the gate's flops in build,
+and a setup miss and a hold miss of 0.05 ns at that gate must each fail the report.
 
 Scan shift simulation
 ---------------------
@@ -390,10 +396,15 @@ Video-run power
 typical SPEF and report it reads. It writes the routed netlist from 6_final.odb, simulates it with the
 testbench in Verilator for +test=workload +seed=1 and +test=video +seed=2, and sets the toggle rate and
 duty of each pin in OpenROAD from the SAIF before report_power at the typical corner. It splits the
-clock network at the four regional gates and prints each region's tree and sinks. The figures and their
-check against signoff power are in the run record "Power in video-only operation". The script fails
-on a missing input, a tool that stops, or activity on a pin that the database lacks, and its
-``--self-test`` provokes the first and the last.
+clock network at the four regional gates, keeps each bank gate and its leaf buffers in the tree of the
+region above it, and prints each region's tree, sinks and bank gates. The video run must take at most
+33.0 mW. The script fails above that bound, on a missing input, a tool that stops, or activity on a pin
+that the database lacks. Its ``--self-test`` provokes the missing input and the unknown pin, and checks
+that a synthetic 33.1 mW fails and 33.0 mW passes.
+
+With ``--stage 4_cts`` (or another stage's database) it gives an estimate before routing, on placement
+parasitics from the fitted layer RC. That estimate leaves out the routes' detours and coupling, the
+hold buffers and repairs of later stages and the fill, and it has no sign-off figure to compare with.
 
 What has been run
 -----------------

@@ -221,6 +221,54 @@ That puts 94.2% of the link_clk flops behind a regional gate. The sched gate doe
 and the flops that can actually stop are the 64.9% in ingress, build and reverse. The netlist has 896 mac_clk
 and 479 rev_clk flops besides.
 
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+In the always-on group and the build and sched regions, each set of flops that loads on one enable has a
+clock gate of its own where the set has at least 8 flops. Synthesis inserts these bank gates on the
+generic flip-flops (yosys clockgate, in flow/synth.tcl), so the RTL keeps its form. A bank gate is
+sg13g2_slgcp_1. Its GATE takes the enable that the flops' multiplexers had, and its SCE is joined to
+scan_en in the floorplan step, which opens every bank gate in shift mode.
+
+The other flops keep their multiplexers. On mac_clk the MAC port budgets leave no room for a deeper
+tree, and rev_clk runs at 12.5 MHz. The regional gates of the ingress and reverse regions stop them in
+video-only operation, and the reverse region also in nine of ten workload cycles, so bank gates there
+save little. With them, the far branches of both regions came out the latest of the tree by 0.2 to
+0.3 ns (Castle-ELP run records, clock gating of register banks).
+
+A bank gate passes the clock edge of each cycle in which its enable is 1, the cycle in which the
+multiplexer would have loaded, and the flops behind it see the same values cycle for cycle. Reset is
+asynchronous and does not need the clock. A bank gate below a regional gate stops with its region. The
+smallest bank of 8 flops equals one leaf of the tree. Below that size a gate and its enable would cost
+about as much as the flops save (Castle-ELP run records, power breakdown of release 1.0.1).
+
+A bank's flops are placed where their data goes, and one video buffer entry spans up to 1.7 mm. Before
+the tree is built, each bank gate is therefore copied until each copy drives at most 8 flops within
+250 um, and the copies share the enable. Copies of one or two flops within 30 um, which can drive their
+flops without a leaf buffer, gave a tree 0.2 ns faster, but their 3,800 clock pins took about 14 mW.
+
+.. list-table:: Bank gates of the frozen RTL, flow/synth.tcl with CLOCK_GATE_MIN_BANK = 8, before copies
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Unit
+     - Gates
+     - Flops behind them
+     - Largest banks
+   * - ingress (always-on part)
+     - 10
+     - 163
+     - gate control state of 51 and 24 flops, 8 of 11
+   * - transmit
+     - 44
+     - 1,974
+     - the 28 video buffer entries of 64 flops
+   * - total
+     - 58
+     - 2,137
+     -
+
 Memories
 --------
 
@@ -434,7 +482,8 @@ north-west band of 482.9 um.
    * - east band
      - x 1,604 to 2,251
      - scheduler, PHY output registers at the east edge, video input at the north-east, rev_rx at the east
-       edge, always-on group near the trunk root
+       edge, always-on group near the trunk root in a region of 340 by 340 um that ends 80 um short of
+       the east edge
 
 The sizes follow from the macros, with the figures of release 1.0:
 
@@ -472,6 +521,21 @@ trunk (sched near the root, then build, ingress and reverse). The targets are 2.
 skew across all taps. The far end of the ingress channels is about 2.8 mm of clock route from the pin, which
 we estimate at 2.5 ns of insertion. The repeaters and wire of the trunk are therefore planned by hand and
 measured at the first clock tree.
+
+Each region is split into up to eight branches by position, and each branch has its own tree, in which
+the registers are grouped by eight within 60 um under a leaf buffer and the buffers of each level are
+grouped by eight again. A bank gate copy has one leaf buffer of its own, and it joins its branch's tree
+one level above that leaf, in the place of a buffer, so that its flops come out level with the others.
+The tree is built with buf_8 leaves and buf_16 upper levels. The buffers of the tree levels are then taken
+down to the smallest size that keeps the slew at their loads within 0.18 ns at the slow corner at register
+clock pins, and within 0.15 ns at the inputs of the next level, which keeps each stage's delay near that of
+a buf_16. Sign-off holds the register clock pins to 150 ps at the typical corner. The trunk, the region
+roots and the branch heads and repeaters drive long wires and stay buf_16, and the nets between them take
+the trunk's double width. A branch with repeaters has no head of its own, and its last repeater drives
+the top level of its tree. Before balancing, each branch whose middle arrival lies above 60% of the
+others gets its tree buffers one size larger, in up to three rounds, which lowers the latest branches
+towards the rest. The branches are then balanced with delay cells to the latest branch, and the SRAM
+branches aim 0.45 ns ahead of it.
 
 The enable register of each gate is placed beside it and clocked from an ungated branch of the same tap,
 delayed to the arrival of the flops of the region, so that it stays inside the skew window. The enable path

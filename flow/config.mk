@@ -40,6 +40,11 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ABC_AREA              = 0
 export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
+# Register banks of at least 8 flip-flops on the always-on, build and sched clocks get a clock gate
+# (Castle-ELP run records, power breakdown of release 1.0.1, and clock gating of register banks).
+export SYNTH_SCRIPT          = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MIN_BANK  ?= 8
+export CLOCK_GATE_CLOCKS    ?= clk_aon clk_build clk_sched
 
 # FLOORPLAN
 # The outline is pinned at 53% starting utilization of the frozen netlist, so that a small netlist
@@ -67,6 +72,12 @@ export SRAM_ORIENT_UPPER   = R0
 export SRAM_ORIENT_NORTH   = R0
 export EAST_BAND_MIN       = 300
 export CHANNEL_DENSITY     = 40
+# Region of the always-on group beside the trunk root: its height and its gap to the core's east edge
+# in um, the cell density that sizes its width, and the logic levels in front of its flops that join it
+export ALWAYS_ON_HEIGHT      = 340
+export ALWAYS_ON_EDGE_GAP    = 80
+export ALWAYS_ON_DENSITY     = 0.5
+export ALWAYS_ON_LOGIC_DEPTH = 0
 
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
@@ -104,6 +115,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 # The link_clk trunk and its regional taps are built by hand before the tree builder runs.
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
+# Slew at the slow corner, in ns, up to which the buffers of the tree levels are sized down, at
+# register clock pins and at the inputs of the tree's buffers and gates
+export CLOCK_LEAF_SLEW     ?= 0.18
+export CLOCK_SLEW_TARGET   ?= 0.15
+# Lead of the SRAM clock pins over the registers of their region, in ns. The SRAM inputs need 1.05 ns of
+# hold at the slow corner, and at a lead of 0.25 ns release 1.0.1 had most of its 915 hold buffers on
+# SRAM data and address inputs (Castle-ELP run records, power breakdown of release 1.0.1).
+export SRAM_CLOCK_LEAD     ?= 0.45
+# Branches above this share of the others' middle arrivals get larger tree buffers before balancing
+export CLOCK_LATE_SHARE    ?= 0.6
+# Span in um and count of the flops below one copy of a bank gate, and the levels of the copy's own
+# tree (0: the copy drives its flops)
+export BANK_GATE_SPAN      ?= 250
+export BANK_GATE_FLOPS     ?= 8
+export BANK_GATE_LEAF      ?= 1
 export HOLD_SLACK_MARGIN    = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl

@@ -17,7 +17,7 @@ FLOW_ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 # differs, to keep the later stages from rerunning after a stage that found nothing new.
 FLOW_RTL := $(shell cd $(FLOW_ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(EXTRA_VERILOG_FILES) flow/config.mk flow/synth_keep.tcl
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(EXTRA_VERILOG_FILES) flow/config.mk flow/synth_keep.tcl flow/synth.tcl
 
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_SDC) $(wildcard $(FLOW_ROOT)/constraints/*.tcl) \
   flow/config.mk flow/make_tracks.tcl flow/route_layers.tcl flow/post_floorplan.tcl \
@@ -36,11 +36,19 @@ FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/config.mk
 
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/config.mk flow/layout_image.py
 
+empty :=
+space := $(empty) $(empty)
+
+# Settings of flow/config.mk that make's command line may override, hashed into every stage
+FLOW_SETTINGS = $(foreach name,CLOCK_GATE_MIN_BANK CLOCK_GATE_CLOCKS CLOCK_LEAF_SLEW CLOCK_SLEW_TARGET SRAM_CLOCK_LEAD BANK_GATE_SPAN BANK_GATE_FLOPS BANK_GATE_LEAF CLOCK_LATE_SHARE \
+  ALWAYS_ON_HEIGHT ALWAYS_ON_EDGE_GAP ALWAYS_ON_DENSITY ALWAYS_ON_LOGIC_DEPTH,\
+  $(if $(filter command line,$(origin $(name))),$(name)=$(subst $(space),_,$($(name)))))
+
 # flow_stage NAME, INPUTS, RESULT, COMMANDS
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@cd $(FLOW_ROOT) && hash=$$( { sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(2)); \
-	  echo "$(CORE_AREA) $(EXTRA_VERILOG_FILES)"$(if $(strip $(ABC_AREA)$(PLACE_DENSITY)), "$(ABC_AREA) $(PLACE_DENSITY)"); } \
+	  echo "$(CORE_AREA) $(EXTRA_VERILOG_FILES) $(FLOW_SETTINGS)"$(if $(strip $(ABC_AREA)$(PLACE_DENSITY)), "$(ABC_AREA) $(PLACE_DENSITY)"); } \
 	  | sha256sum | cut -c1-64 ) && \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \

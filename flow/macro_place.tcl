@@ -115,3 +115,115 @@ if { $west_channel > 0 } {
   cap_density 0.0 0.0 $west_channel $west_top $::env(CHANNEL_DENSITY)
 }
 cap_density $west_east 0.0 $centre_x $stack_top $::env(CHANNEL_DENSITY)
+
+# ALWAYS-ON GROUP
+# The always-on link_clk flops (time counter, gate state, replay queue, synchronizer stages) are kept in
+# a region of the east band beside the trunk root. Legalization keeps other cells out of the region, so
+# the group also takes the logic that feeds only its flops, which would otherwise sit outside with
+# long wires to every flop. The bank gates of the always-on flops and the flops behind them join too.
+# The region leaves a strip along the east edge for the PHY registers, the root mux and the root
+# buffer. The enable registers are left out, because the clock tree hook moves them beside their gates
+# at the taps.
+set gate [$block findInst u_clock_reset/u_gate_sched.u_cell]
+set always_on {}
+set queue [list [[$gate findITerm CLK] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm getIoType] ne "INPUT" || [string match u_clock_reset/u_gate_* [$inst getName]]
+        || [string match u_clock_reset/enable_* [$inst getName]]} {
+      continue
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      lappend always_on $inst
+      lappend queue [[$inst findITerm GCLK] getNet]
+    } elseif {[$master isSequential]} {
+      lappend always_on $inst
+    }
+  }
+}
+set flops [llength $always_on]
+
+array set member {}
+foreach inst $always_on {
+  set member([$inst getName]) 1
+}
+proc feeds_group_only {inst} {
+  upvar member member
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        return 0
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![info exists member([[$load getInst] getName])]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+set front $always_on
+for {set depth 0} {$depth < $::env(ALWAYS_ON_LOGIC_DEPTH)} {incr depth} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[info exists member([$source getName])] || [$master isSequential] || [$master isBlock]
+          || [$master findMTerm GCLK] ne "NULL"} {
+        continue
+      }
+      if {[feeds_group_only $source]} {
+        set member([$source getName]) 1
+        lappend always_on $source
+        lappend next $source
+      }
+    }
+  }
+  set front $next
+}
+
+# The global placer counts the blocked share of the channels' density caps, wherever they lie, as fixed
+# area inside the region (GPL-0017 gave 56,047 um2 for regions of 67,600 and 90,000 um2), so the region
+# is sized for that area as well as for the group at ALWAYS_ON_DENSITY.
+set group_area 0.0
+foreach inst $always_on {
+  set master [$inst getMaster]
+  set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set blocked_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked_area [expr {$blocked_area + [$box getDX] * [$box getDY] / double($dbu * $dbu) *
+    (1.0 - [$blockage getMaxDensity] / 100.0)}]
+}
+set region_height $::env(ALWAYS_ON_HEIGHT)
+set region_width [expr {($group_area / $::env(ALWAYS_ON_DENSITY) + $blocked_area) / $region_height}]
+# The box lies on the row and site grid, so that no cell straddles its edge.
+set region_east [expr {round(($core_width - $::env(ALWAYS_ON_EDGE_GAP)) / 0.48) * 0.48}]
+set region_width [expr {ceil($region_width / 0.48) * 0.48}]
+set region_south [expr {round(($core_height - $region_height) / 2 / $row_height) * $row_height}]
+set region_height [expr {round($region_height / $row_height) * $row_height}]
+set region [odb::dbRegion_create $block always_on]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {[$core xMin] + round(($region_east - $region_width) * $dbu)}] [expr {[$core yMin] + round($region_south * $dbu)}] \
+  [expr {[$core xMin] + round($region_east * $dbu)}] [expr {[$core yMin] + round(($region_south + $region_height) * $dbu)}]
+set group [odb::dbGroup_create $region always_on]
+foreach inst $always_on {
+  $group addInst $inst
+}
+puts [format "Always-on group: %d flops and gates, %d logic cells, %.0f um2, blocked area %.0f um2, region %.0f x %.0f um" \
+  $flops [expr {[llength $always_on] - $flops}] $group_area $blocked_area $region_width $region_height]

@@ -72,7 +72,9 @@ proc repair_clock_loads {} {
         lappend loads [list [get_full_name [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] \
           [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
-      if {[llength $loads] < 2 || [$net getFirstOutput] eq "NULL"} {
+      # A bank gate's tree has leaves of up to BANK_GATE_SPAN by design.
+      if {[llength $loads] < 2 || [$net getFirstOutput] eq "NULL"
+          || [string match *clock_gate_bank_* [[[$net getFirstOutput] getInst] getName]]} {
         continue
       }
       set parts [split_loads $loads [expr {$leaf ? 120 : 1e9}]]
@@ -105,9 +107,97 @@ repair_clock_loads
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK BUFFER SIZES
+# The tree goes in with buf_8 leaves and buf_16 upper levels. Each buffer of the tree levels is then
+# taken down to the smallest size whose slowest load pin still meets the slew target at the slow
+# corner. A leaf, whose loads are register or SRAM clock pins, is held to CLOCK_LEAF_SLEW, because
+# sign-off holds those pins to 150 ps at the typical corner. An upper level is held to the tighter
+# CLOCK_SLEW_TARGET, which keeps its stage delay near that of the buf_16 that it replaces: sized to
+# slew alone, the upper levels came out as buf_2 and the branches 1.5 ns later. Nets are sized from the
+# leaves up, so that each level sees the input pins of the level below at their new size. The trunk,
+# the region roots, the branch heads and repeaters, which drive long wires, keep their buf_16, and the
+# tree builder's rev_clk tree is left as built.
+proc clock_net_depth {net} {
+  global clock_depth
+  set name [$net getName]
+  if {![info exists clock_depth($name)]} {
+    set depth 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![is_clock_sink $iterm]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set depth [expr {max($depth, [clock_net_depth [$output getNet]] + 1)}]
+        }
+      }
+    }
+    set clock_depth($name) $depth
+  }
+  return $clock_depth($name)
+}
+
+# A cell swap drops the estimated wire of the nets at the cell's inputs, so the nets are sized one
+# depth at a time, with the parasitics estimated again before each depth.
+proc size_clock_buffers {leaf_target upper_target} {
+  global clock_depth
+  array unset clock_depth
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  array set before {}
+  array set after {}
+  array set by_depth {}
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [lindex [split [$inst getName] /] end]
+    if {[[$inst getMaster] getName] ni $sizes || !([string match clock_*_level* $name] || [string match clock_split* $name])} {
+      continue
+    }
+    lappend by_depth([clock_net_depth $net]) $net
+  }
+  foreach depth [lsort -integer [array names by_depth]] {
+    estimate_parasitics -placement
+    foreach net $by_depth($depth) {
+      set inst [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      set loads {}
+      set target $leaf_target
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {![is_clock_sink $iterm]} {
+            set target $upper_target
+          }
+        }
+      }
+      set cell [sta::find_instance [$inst getName]]
+      incr before($master)
+      foreach size $sizes {
+        replace_cell $cell $size
+        set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $target} {
+          break
+        }
+      }
+      incr after([[$inst getMaster] getName])
+    }
+  }
+  estimate_parasitics -placement
+  foreach size $sizes {
+    utl::info FLW 909 [format "Clock buffers %s: %d before sizing, %d after." $size \
+      [expr {[info exists before($size)] ? $before($size) : 0}] [expr {[info exists after($size)] ? $after($size) : 0}]]
+  }
+}
+
+size_clock_buffers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_SLEW_TARGET)
+detailed_placement
+estimate_parasitics -placement
+
 # LINK CLOCK BALANCE
 # The delay cells on the enable registers' clock pins hang on the trunk, and their short nets copy
 # its rule, which is taken off them again.
+lower_late_branches $::env(CLOCK_LATE_SHARE)
 balance_link_clock
 foreach net [[ord::get_db_block] getNets] {
   if {[string match *clk_delay_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
@@ -115,6 +205,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 estimate_parasitics -placement
+
+# ENABLE NETS
+# The copies of a bank gate share its enable net, which then drives up to 64 gates across the video
+# buffer. repair_design buffers such nets before timing repair. It leaves the clock nets alone.
+repair_design_helper
 
 # TIMING REPAIR
 repair_timing_helper

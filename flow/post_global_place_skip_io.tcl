@@ -5,6 +5,7 @@ if { [file exists $scan_stitch] } {
 }
 
 # RESET TREES
-# The trees are built here, on the positions of the first placement, because timing-driven global
-# placement buffers the reset nets itself.
+# The trees are built here, on the positions of the first placement. Their buffers are dont-touch
+# through the timing-driven global placement, which would otherwise remove them and buffer the reset
+# nets as chains of buf_1.
 source $::env(FLOW_DIR)/reset_tree.tcl

@@ -21,6 +21,79 @@ foreach region $regions {
   }
 }
 
+proc is_bank_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [string match *clock_gate_bank_* [$inst getName]]}]
+}
+
+# Loads are halved along the longer side of their box until each part has at most 8 loads and, for
+# registers, spans at most the given distance.
+proc split_loads {loads span {count 8}} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= $count && max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+    [split_loads [lrange $sorted $half end] $span $count]]
+}
+
+# BANK GATE COPIES
+# A bank's flops lie where their data goes, and a video buffer entry spans 1.7 mm. Each bank gate is
+# copied until each copy drives one group of at most 8 flops within BANK_GATE_SPAN, placed at the
+# group's centre, so that no gated clock net runs across the region. The copies share the enable. At
+# the leaf span of 60 um the video buffer gave 2,476 copies of one or two flops each, whose clock pins
+# cost more than their flops save. A copy of an always-on gate joins the always-on group.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![is_bank_gate $inst]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set index 0
+  foreach part [split_loads $loads $::env(BANK_GATE_SPAN) $::env(BANK_GATE_FLOPS)] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set copy $inst
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach load $part {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+      }
+      incr copies
+    }
+    $copy setLocation [expr {round($sum_x / [llength $part] * $dbu)}] [expr {round($sum_y / [llength $part] * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::info FLW 911 "$copies bank gate copies."
+
 set root_net [[$gate(sched) findITerm CLK] getNet]
 set root_mux [[$root_net getFirstOutput] getInst]
 set root_pin [[$block findBTerm link_clk] getBBox]
@@ -53,6 +126,9 @@ set trunk_y [expr {($stack_top + 30 * $dbu) / double($dbu)}]
 set root_x [expr {([$root_pin xMin] - 20 * $dbu) / double($dbu)}]
 set root_y [expr {([$root_pin yMin] + [$root_pin yMax]) / 2.0 / $dbu}]
 place_inst -name [$root_mux getName] -location [list $root_x $root_y] -status PLACED
+# The root mux is the clock wrapper's mux2_1. Its size 2 twin has the same function and takes 0.06 ns
+# less to drive the root buffer.
+replace_cell [sta::find_instance [$root_mux getName]] sg13g2_mux2_2
 
 # TAPS
 # Each tap sits on the trunk at the mean x of its region's clock sinks.
@@ -164,42 +240,54 @@ foreach net $trunk_nets {
 }
 utl::info FLW 907 "Trunk rule on [llength $trunk_nets] nets."
 
-# Loads are halved along the longer side of their box until each part has at most 8 loads and, for
-# registers, spans at most the given distance.
-proc split_loads {loads span} {
-  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] <= 8 && max($width, $height) <= $span} {
-    return [list $loads]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_loads [lrange $sorted $half end] $span]]
-}
-
 # BRANCH TREE LEVELS
 # The tree builder's H-tree halves a region at each level. A branch of 700 registers came out
 # 6 buffers deep and took 1.1 ns from its head. Here the registers are grouped by halving until
 # each group has at most 8 loads within 60 um, and the buffers of each level are grouped again
-# until the head drives at most the given number.
-proc build_tree {net name top} {
+# until the head drives at most the given number. A bank gate gets a tree of its own first, and it
+# joins the levels of its branch one level above its own tree, so that its gate takes the place of
+# a buffer and its flops come out level with the others. A gate's own tree has at least one level,
+# because the gate is a size 1 cell and cannot drive its flops' clock pins within the slew limit.
+
+proc build_tree {net name top {min_levels 0} {leaf_span 60}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set loads {}
+  set later [dict create]
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list [pin_name $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
     }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set load [list [pin_name $iterm] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[is_bank_gate $inst]} {
+      set bank [string map {/ _} [$inst getName]]
+      set depth [build_tree [[$inst findITerm GCLK] getNet] $bank 8 $::env(BANK_GATE_LEAF) $::env(BANK_GATE_SPAN)]
+      dict lappend later [expr {$depth + 1}] $load
+      continue
+    }
+    lappend loads $load
+  }
+  # The plain loads get at least as many levels as the deepest bank needs to join in its place.
+  foreach depth [dict keys $later] {
+    set min_levels [expr {max($min_levels, $depth)}]
   }
   set level 0
-  while {[llength $loads] > $top} {
+  while {1} {
+    if {[dict exists $later $level]} {
+      lappend loads {*}[dict get $later $level]
+      dict unset later $level
+    }
+    if {[llength $loads] <= $top && $level >= $min_levels} {
+      break
+    }
+    if {[llength $loads] == 0} {
+      incr level
+      continue
+    }
     set next {}
-    foreach part [split_loads $loads [expr {$level == 0 ? 60 : 1e9}]] {
+    foreach part [split_loads $loads [expr {$level == 0 ? $leaf_span : 1e9}]] {
       set sum_x 0
       set sum_y 0
       foreach load $part {
@@ -217,6 +305,21 @@ proc build_tree {net name top} {
     incr level
   }
   return $level
+}
+
+# Clock pins of the registers that a branch load clocks, through bank gates
+proc clock_sink_pins {iterm} {
+  set inst [$iterm getInst]
+  if {![is_bank_gate $inst]} {
+    return [list [pin_name $iterm]]
+  }
+  set pins {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend pins {*}[clock_sink_pins $load]
+    }
+  }
+  return $pins
 }
 
 # BRANCHES
@@ -249,6 +352,7 @@ proc branch_row {y cuts} {
   return $row
 }
 set ::clock_tree_nets {}
+set ::clock_long_nets {}
 array unset ::clock_branch_sinks
 array unset ::clock_branch_input
 
@@ -329,11 +433,12 @@ foreach region [concat $regions always_on] {
     }
     set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
     set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    set ::clock_branch_sinks($name) [concat {*}[lmap iterm $iterms {clock_sink_pins $iterm}]]
     set head [add_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_$name -net_name clk_$name]
     set levels [build_tree [[$head findITerm X] getNet] $name 8]
-    set ::clock_branch_sinks($name) [lmap iterm $iterms {pin_name $iterm}]
 
     # Repeaters are added from the branch end back to the region root, along x first.
+    set branch_head $head
     set length [expr {abs($x - $tap($region)) + abs($y - $trunk_y)}]
     set steps [expr {int(ceil($length / $::repeater_distance))}]
     for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
@@ -346,6 +451,23 @@ foreach region [concat $regions always_on] {
       }
       set head [add_buffer -load_pins [list [sta::find_pin [pin_name [$head findITerm A]]]] -location $point \
         -buffer_name clock_${name}_repeater -net_name clk_${name}_repeater]
+      lappend ::clock_long_nets [[$head findITerm X] getNet]
+    }
+
+    # A branch with repeaters loses its head, and the last repeater drives the top level of the tree.
+    # The branches far from their tap were the latest of the tree by up to 0.3 ns, and the head was a
+    # stage that the repeater makes redundant.
+    if {$steps > 1 && $levels > 0} {
+      set input [[$branch_head findITerm A] getNet]
+      set output [[$branch_head findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $branch_head
+      odb::dbNet_destroy $output
     }
     set ::clock_branch_input($name) [pin_name [$head findITerm A]]
     set ::clock_branch_region($name) $region
@@ -356,6 +478,17 @@ foreach region [concat $regions always_on] {
 foreach region $regions {
   set ::clock_enable_clock($region) [pin_name [$enable($region) findITerm CLK]]
 }
+
+# LONG BRANCH NETS
+# The nets from each region root to its branches and between branch repeaters run for up to 900 um.
+# They take the trunk's rule, which halves their wire resistance.
+foreach region [concat $regions always_on] {
+  lappend ::clock_long_nets $region_net($region)
+}
+foreach net $::clock_long_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+utl::info FLW 913 "Trunk rule on [llength $::clock_long_nets] branch nets."
 
 # OTHER CLOCK ROOTS
 # The placer pulls each root mux towards the scan clock buffer in the middle of the die. The muxes of
@@ -405,23 +538,129 @@ foreach port {mac_clk rev_clk} {
   }
 }
 
+# ALWAYS-ON REGION
+# Legalization keeps cells outside a group out of its region, so the tree buffers that stand inside
+# the always-on region join its group.
+set group [$block findGroup always_on]
+if {$group ne "NULL"} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set joined 0
+  set queue [list $region_net(always_on)]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_bank_gate $inst]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+      lappend queue [[$inst getFirstOutput] getNet]
+    }
+  }
+  utl::info FLW 910 "$joined clock buffers join the always-on group."
+}
+
 detailed_placement
 
 # REV_CLK TREE
 # Only the rev_clk root is left to the tree builder to keep the link_clk and mac_clk trees as built.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]]
 
+# LATE BRANCHES
+# The branches are sized for power first. The latest then set the target that every other branch is
+# raised to with delay cells. Each branch whose middle arrival lies above the given share of the others
+# gets its tree buffers one size larger, in up to three rounds, which lowers it towards the rest.
+proc branch_middle {name} {
+  set arrivals [lsort -real [lmap pin $::clock_branch_sinks($name) {get_property [sta::find_pin $pin] arrival_max_rise}]]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+proc branch_buffers {name} {
+  set block [ord::get_db_block]
+  set start [[sta::sta_to_db_pin [sta::find_pin $::clock_branch_input($name)]] getInst]
+  set buffers {}
+  set queue [list [[$start getFirstOutput] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
+        continue
+      }
+      if {[string match clock_*_level* [lindex [split [$inst getName] /] end]]} {
+        lappend buffers $inst
+      }
+      if {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc lower_late_branches {share} {
+  set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set names [lmap name [lsort [array names ::clock_branch_sinks]] {
+    if {[string match *_sram $name]} {
+      continue
+    }
+    set name
+  }]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set middles [lsort -real [lmap name $names {branch_middle $name}]]
+    set limit [lindex $middles [expr {int($share * ([llength $middles] - 1))}]]
+    set late {}
+    foreach name $names {
+      set middle [branch_middle $name]
+      if {$middle > $limit + 0.02} {
+        lappend late $name
+        utl::info FLW 912 [format "Late branch %s: middle %.3f ns against %.3f ns, round %d." $name $middle \
+          $limit $round]
+      }
+    }
+    set raised 0
+    foreach name $late {
+      foreach inst [branch_buffers $name] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $larger $master]} {
+          replace_cell [sta::find_instance [$inst getName]] [dict get $larger $master]
+          incr raised
+        }
+      }
+    }
+    if {$raised == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # BALANCE AFTER THE TREE
 # The branches are built independently, and the post-tree hook calls this once the clocks are
 # propagated. Delay cells go in front of each branch until the middle of its register arrivals
-# meets that of the latest branch before balancing. The SRAM branches aim 0.25 ns ahead of it,
+# meets that of the latest branch before balancing. The SRAM branches aim SRAM_CLOCK_LEAD ahead of it,
 # inside their 0.5 ns lead, and each enable register is delayed to the mean of its region. The
 # arrivals are measured again each round because the cell delays are nominal.
 proc balance_link_clock {} {
   set delays {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42} {sg13g2_dlygate4sd1_1 0.30}
     {sg13g2_buf_2 0.10}}
   set tolerance 0.04
-  set sram_lead 0.25
+  set sram_lead $::env(SRAM_CLOCK_LEAD)
 
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement

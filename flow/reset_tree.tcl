@@ -2,7 +2,8 @@
 # A synchronized reset reaches up to 3,200 flops. repair_design builds such a net from buf_1 stages
 # sized on placement parasitics, which missed recovery by 0.5 ns once extracted. Each large reset net
 # gets a placed tree first, with groups of at most eight sinks (the Liberty fanout limit) each driven
-# by a buffer at its centroid, up to the synchronizer. repair_design and repair_timing size it later.
+# by a buffer at its centroid, up to the synchronizer. repair_design and repair_timing size it at the
+# resize step, which releases the dont-touch.
 set ::reset_tree_min_sinks 64
 set ::reset_tree_group 8
 
@@ -76,3 +77,15 @@ foreach entry $reset_nets {
   reset_tree_level $net $points sg13g2_buf_16 $level
   puts "Reset tree [get_full_name $net]: $driven flops, [expr {$level + 1}] levels"
 }
+
+# The timing-driven global placement starts with remove_buffers, which would take the trees out. Their
+# buffers stay dont-touch until the resize step. They are marked once all trees are built, because
+# insert_buffer refuses a load pin on a dont-touch cell.
+set marked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *reset_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr marked
+  }
+}
+puts "Reset trees: $marked buffers dont-touch until the resize step"

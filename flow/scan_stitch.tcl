@@ -3,7 +3,8 @@ namespace eval scan_stitch {
 }
 
 # The clock root and region of a clock net, traced up through buffers, clock gates and the
-# root muxes (functional input) to a clock port. The region is the nearest clock gate.
+# root muxes (functional input) to a clock port. The region is the nearest regional gate, and a bank
+# gate belongs to the region above it.
 proc scan_stitch::trace {net} {
   variable roots
   set key [$net getName]
@@ -18,7 +19,9 @@ proc scan_stitch::trace {net} {
     if {$found ne {} || ![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master findMTerm GCLK] ne "NULL"} {
+    if {[$master findMTerm GCLK] ne "NULL" && [string match *clock_gate_bank_* [$inst getName]]} {
+      set found [trace [[$inst findITerm CLK] getNet]]
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
       set found [list [lindex [trace [[$inst findITerm CLK] getNet]] 0] [$inst getName]]
     } elseif {[$master findMTerm A0] ne "NULL"} {
       set found [trace [[$inst findITerm A0] getNet]]

@@ -177,8 +177,9 @@ def next_stage(net, end, visited):
 
 
 def always_on_flops(block, dbu):
-    # Every link_clk flop reached from the root mux without a regional gate is always on. The enable
-    # registers are left out, because the clock tree hook moves them beside their gates at the taps.
+    # Every link_clk flop reached from the root mux without a regional gate is always on, also behind a
+    # bank gate. The enable registers are left out, because the clock tree hook moves them beside their
+    # gates at the taps.
     gate = next((inst for inst in block.getInsts() if inst.getName().startswith("u_clock_reset/u_gate_")
                  and inst.findITerm("GCLK") is not None), None)
     if gate is None or gate.findITerm("CLK").getNet() is None:
@@ -199,7 +200,11 @@ def always_on_flops(block, dbu):
             master = inst.getMaster().getName()
             if name.startswith(("u_clock_reset/u_gate_", "u_clock_reset/enable_")):
                 continue
-            if iterm.getMTerm().getName() == "A" and re.search(r"_(buf|inv|dlygate)", master):
+            if "clock_gate_bank_" in name and inst.findITerm("GCLK") is not None:
+                following = inst.findITerm("GCLK").getNet()
+                if following is not None:
+                    queue.append(following)
+            elif iterm.getMTerm().getName() == "A" and re.search(r"_(buf|inv|dlygate)", master):
                 following = output_net(inst)
                 if following is not None:
                     queue.append(following)

@@ -77,7 +77,9 @@ def spread(values):
 def summarize(lines):
     taps = {}
     enables = {}
+    banks = {}
     flops = {}
+    banked = {}
     srams = []
     mac = []
     parasitics = "unknown"
@@ -88,6 +90,9 @@ def summarize(lines):
             taps[fields[2]] = float(fields[3])
         elif fields[1] == "enable":
             enables[fields[2]] = (float(fields[3]), float(fields[4]))
+        elif fields[1] == "bank":
+            banks[fields[2]] = {"region": fields[3], "tap": float(fields[4]), "setup": float(fields[5]),
+                                "hold": float(fields[6])}
         elif fields[1] == "sink":
             clock, kind, key, arrival, pin = fields[2], fields[3], fields[4], float(fields[5]), fields[6]
             if kind == "sram":
@@ -96,6 +101,8 @@ def summarize(lines):
                 mac.append(arrival)
             else:
                 flops.setdefault(key, []).append(arrival)
+                if fields[7] != "-":
+                    banked[key] = banked.get(key, 0) + 1
 
     regions = {key: spread(values) for key, values in flops.items()}
     link = [arrival for values in flops.values() for arrival in values]
@@ -107,11 +114,21 @@ def summarize(lines):
     if mac:
         figures["mac_insertion_ns"] = max(mac)
         figures["mac_skew_ns"] = max(mac) - min(mac)
-    if enables:
-        figures["enable_setup_slack_ns"] = min(setup for setup, _ in enables.values())
-        figures["enable_hold_slack_ns"] = min(hold for _, hold in enables.values())
-    return {"taps": taps, "enables": enables, "regions": regions, "srams": srams,
-            "mac": spread(mac) if mac else None, "figures": figures, "parasitics": parasitics}
+    bank_slacks = {key: (bank["setup"], bank["hold"]) for key, bank in banks.items()}
+    slacks = list(enables.values()) + list(bank_slacks.values())
+    if slacks:
+        figures["enable_setup_slack_ns"] = min(setup for setup, _ in slacks)
+        figures["enable_hold_slack_ns"] = min(hold for _, hold in slacks)
+
+    # Worst enable of each kind of gate, listed beside the targets but not judged on their own
+    kinds = {}
+    for kind, gates in (("regional", enables), ("bank", bank_slacks)):
+        for index, check in enumerate(("setup", "hold")):
+            worst = min(gates, key=lambda key: gates[key][index], default=None)
+            kinds[f"{kind}_enable_{check}_slack_ns"] = (gates[worst][index] if worst else None, worst)
+    return {"taps": taps, "enables": enables, "banks": banks, "banked": banked, "kinds": kinds,
+            "regions": regions, "srams": srams, "mac": spread(mac) if mac else None, "figures": figures,
+            "parasitics": parasitics}
 
 
 def judge(corner, summary, targets):
@@ -154,6 +171,23 @@ def show(corner, summary):
     for key, (setup, hold) in sorted(summary["enables"].items()):
         print(f"{key.split(':', 1)[1] + '/GATE':<48} {setup:9.3f} {hold:9.3f}")
 
+    banks = summary["banks"]
+    print(f"\n{'bank clock gates':<20} {'gates':>6} {'flops':>6} {'setup ns':>9} {'hold ns':>9}")
+    for key in sorted(set(summary["taps"]) | {bank["region"] for bank in banks.values()}, key=region_name):
+        below = [bank for bank in banks.values() if bank["region"] == key]
+        flops = summary["banked"].get(key, 0)
+        if below:
+            print(f"{region_name(key):<20} {len(below):6d} {flops:6d} "
+                  f"{min(bank['setup'] for bank in below):9.3f} {min(bank['hold'] for bank in below):9.3f}")
+        else:
+            print(f"{region_name(key):<20} {0:6d} {flops:6d} {'-':>9} {'-':>9}")
+    for check in ("setup", "hold"):
+        value, key = summary["kinds"][f"bank_enable_{check}_slack_ns"]
+        if key:
+            print(f"worst bank gate {check + ':':<6} {value:9.3f} ns at {key.split(':', 1)[1]}/GATE")
+        else:
+            print(f"worst bank gate {check + ':':<6} none, no bank gates")
+
     if summary["srams"]:
         print(f"\n{'SRAM clock pin':<58} {'region':<10} {'arrival ns':>10} {'offset ns':>10}")
     for clock, key, arrival, pin in sorted(summary["srams"], key=lambda item: item[3]):
@@ -167,6 +201,9 @@ def show(corner, summary):
     print()
     for name, value in summary["figures"].items():
         print(f"{name:<22} {value:8.3f}   target {'>=' if name in AT_LEAST else '<='} {TARGETS[name]}")
+    for name, (value, _) in summary["kinds"].items():
+        print(f"{name:<31} {value:8.3f}" if value is not None else f"{name:<31} {'-':>8}")
+    print(f"{'bank_gate_count':<31} {len(summary['banks']):8d}")
 
 
 def report(odb, sdc, spef, corners, work, threads, targets):
@@ -188,12 +225,54 @@ def report(odb, sdc, spef, corners, work, threads, targets):
 
 # SELF-TEST
 # The database is judged once more against targets set just beyond its measured figures, and each
-# of them must then be reported as missed. A missing database must fail as well.
+# of them must then be reported as missed. A missing database must fail as well, and so must a bank
+# gate's enable miss in a synthetic tree, which the release databases cannot show.
+def synthetic_lines(bank_setup, bank_hold):
+    build = "gate:u_clock_reset/u_gate_build.u_cell"
+    bank = "gate:u_transmit/clock_gate_bank_12"
+    lines = ["CLOCK_REPORT parasitics synthetic tree"]
+    for region in REGIONS:
+        key = f"gate:u_clock_reset/u_gate_{region}.u_cell"
+        lines += [f"CLOCK_REPORT tap {key} 0.5", f"CLOCK_REPORT enable {key} 3.0 2.0"]
+        lines += [f"CLOCK_REPORT sink link_clk flop {key} 2.3 u_{region}/data_reg_{index}/CLK -"
+                  for index in range(4)]
+    lines.append(f"CLOCK_REPORT bank {bank} {build} 0.9 {bank_setup} {bank_hold}")
+    lines += [f"CLOCK_REPORT sink link_clk flop {build} 2.4 u_transmit/bank_reg_{index}/CLK {bank}"
+              for index in range(4)]
+    lines += ["CLOCK_REPORT sink link_clk flop aon 2.3 u_clock_reset/enable_reg/CLK -",
+              "CLOCK_REPORT sink mac_clk flop mac 1.1 u_mac_rx/data_reg/CLK -", "CLOCK_REPORT end"]
+    return [line.split() for line in lines]
+
+
+def synthetic_test():
+    failures = []
+    summary = summarize(synthetic_lines(1.0, 1.0))
+    build = "gate:u_clock_reset/u_gate_build.u_cell"
+    misses = judge("synthetic", summary, TARGETS)
+    if misses:
+        failures.append("the synthetic tree with a bank gate failed: " + "; ".join(misses))
+    if summary["regions"][build]["count"] != 8 or summary["banked"].get(build) != 4:
+        failures.append("the bank gate's flops were not counted in the build region")
+
+    for check, slacks in (("setup", (-0.05, 1.0)), ("hold", (1.0, -0.05))):
+        summary = summarize(synthetic_lines(*slacks))
+        if check == "setup":
+            show("synthetic", summary)
+        misses = judge("synthetic", summary, TARGETS)
+        print(f"synthetic bank gate with {check} slack -0.050 ns: clock_report "
+              + ("FAIL (" + "; ".join(misses) + ")" if misses else "PASS"))
+        if not any(f" enable_{check}_slack_ns " in miss for miss in misses):
+            failures.append(f"a bank gate's negative {check} slack did not fail the report")
+    return failures
+
+
 def self_test(args, work):
     failures = []
     misses, _ = report(work / "no_such.odb", args.sdc, None, ["slow"], work, args.threads, TARGETS)
     if not misses:
         failures.append("a missing database did not fail")
+
+    failures += synthetic_test()
 
     misses, summaries = report(args.odb, args.sdc, args.spef, ["slow"], work, args.threads, TARGETS)
     summary = summaries.get("slow")
@@ -212,7 +291,8 @@ def self_test(args, work):
 
     for failure in failures:
         print(failure)
-    print("clock_report self-test: " + ("FAIL" if failures else "PASS (every tightened target was caught)"))
+    print("clock_report self-test: " + ("FAIL" if failures else "PASS (every tightened target and the "
+                                        "bank gate's enable misses were caught)"))
     return 1 if failures else 0
 
 

@@ -18,14 +18,19 @@ if {$::env(CLOCK_REPORT_SPEF) ne ""} {
 }
 
 # CLOCK NETWORK WALK
-# A sink belongs to the first clock gate met on the way back to the root. The walk follows the one
-# input of the tree's buffers and inverters and stops at a gate, at the root mux or at a port. The
-# answer of each net is kept for the sinks that share it.
+# A sink belongs to the regional clock gate met on the way back to the root. The walk follows the one
+# input of the tree's buffers and inverters, passes through a bank gate from its CLK pin, and stops at
+# a regional gate, at the root mux or at a port. Each net keeps its answer, the region's key and the
+# nearest bank gate, for the sinks that share it.
 set block [ord::get_db_block]
 array set net_region {}
 
 proc is_clock_gate {master} {
   return [expr {[string match "sg13g2_slgcp*" $master] || [string match "sg13g2_lgcp*" $master]}]
+}
+
+proc is_bank_gate {inst} {
+  return [expr {[is_clock_gate [[$inst getMaster] getName]] && [string match *clock_gate_bank_* [$inst getName]]}]
 }
 
 proc driver_region {net} {
@@ -34,14 +39,19 @@ proc driver_region {net} {
   if {[info exists net_region($name)]} {
     return $net_region($name)
   }
-  set region "aon"
+  set region {aon -}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} {
       continue
     }
     set inst [$iterm getInst]
+    if {[is_bank_gate $inst]} {
+      set above [driver_region [[$inst findITerm CLK] getNet]]
+      set region [list [lindex $above 0] "gate:[$inst getName]"]
+      continue
+    }
     if {[is_clock_gate [[$inst getMaster] getName]]} {
-      set region "gate:[$inst getName]"
+      set region [list "gate:[$inst getName]" -]
       continue
     }
     set inputs {}
@@ -82,17 +92,17 @@ foreach clock {link_clk mac_clk} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set kind [expr {[string match "RM_IHPSG13_*" [[$inst getMaster] getName]] ? "sram" : "flop"}]
-    set region "mac"
+    lassign {mac -} region bank
     if {$clock eq "link_clk"} {
-      set region [driver_region [$iterm getNet]]
+      lassign [driver_region [$iterm getNet]] region bank
     }
-    puts "CLOCK_REPORT sink $clock $kind $region [arrival $pin] [$inst getName]/[[$iterm getMTerm] getName]"
+    puts "CLOCK_REPORT sink $clock $kind $region [arrival $pin] [$inst getName]/[[$iterm getMTerm] getName] $bank"
   }
 }
 
 # TAPS
 foreach inst [$block getInsts] {
-  if {[is_clock_gate [[$inst getMaster] getName]]} {
+  if {[is_clock_gate [[$inst getMaster] getName]] && ![is_bank_gate $inst]} {
     set pin [sta::find_pin "[$inst getName]/CLK"]
     puts "CLOCK_REPORT tap gate:[$inst getName] [arrival $pin]"
   }
@@ -100,9 +110,20 @@ foreach inst [$block getInsts] {
 
 # GATE ENABLES
 foreach inst [$block getInsts] {
-  if {[is_clock_gate [[$inst getMaster] getName]]} {
+  if {[is_clock_gate [[$inst getMaster] getName]] && ![is_bank_gate $inst]} {
     set pin [sta::find_pin "[$inst getName]/GATE"]
     puts "CLOCK_REPORT enable gate:[$inst getName] [get_property $pin slack_max] [get_property $pin slack_min]"
+  }
+}
+
+# BANK GATES
+foreach inst [$block getInsts] {
+  if {[is_bank_gate $inst]} {
+    set region [lindex [driver_region [[$inst findITerm CLK] getNet]] 0]
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    set enable_pin [sta::find_pin "[$inst getName]/GATE"]
+    set slacks "[get_property $enable_pin slack_max] [get_property $enable_pin slack_min]"
+    puts "CLOCK_REPORT bank gate:[$inst getName] $region [arrival $clock_pin] $slacks"
   }
 }
 

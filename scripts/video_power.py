@@ -19,6 +19,7 @@ SIGNOFF_RUN = "workload"
 SCOPE = ("video_power_top", "bench", "dut")
 REGIONS = ("trunk", "ingress", "build", "sched", "reverse", "mac_clk", "rev_clk")
 STOPPED = ("ingress", "build", "reverse")
+VIDEO_LIMIT_MW = 33.0
 BUILD_TIMEOUT_S = 1800
 RUN_TIMEOUT_S = 600
 POWER_TIMEOUT_S = 1800
@@ -85,12 +86,15 @@ def inputs(args):
     results = checkout / "build/flow/results/ihp-sg13g2/castle_elp" / args.variant
     signoff = checkout / args.signoff
     design = json.loads((checkout / "design.json").read_text())
+    # A stage before routing has no extraction and no sign-off report. Its power is an estimate on
+    # placement parasitics, which leave out the routes' detours and coupling.
+    final = args.stage == "6_final"
     found = {
         "checkout": checkout,
-        "odb": results / "6_final.odb",
-        "sdc": results / "6_final.sdc",
-        "spef": signoff / "parasitics" / f"{CORNER}.spef",
-        "report": signoff / "report.json",
+        "odb": results / f"{args.stage}.odb",
+        "sdc": results / f"{args.stage}.sdc",
+        "spef": signoff / "parasitics" / f"{CORNER}.spef" if final else None,
+        "report": signoff / "report.json" if final else None,
         "cells": platform / f"sg13g2_stdcell_{CORNER}.lib",
         "srams": [platform / f"RM_IHPSG13_1P_256x64_c2_bm_bist_{CORNER}.lib",
                   kit / "lib" / f"RM_IHPSG13_2P_256x32_c2_bm_bist_{CORNER}.lib"],
@@ -99,8 +103,8 @@ def inputs(args):
            kit / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"],
         "bench": [checkout / name for name in design["bench"]["files"]],
     }
-    require(found["odb"], found["sdc"], found["spef"], found["report"], found["cells"], *found["srams"],
-            *found["sram_models"], *found["bench"], POWER_TCL)
+    require(found["odb"], found["sdc"], *([found["spef"], found["report"]] if final else [ROOT / "flow" / "layer_rc.tcl"]),
+            found["cells"], *found["srams"], *found["sram_models"], *found["bench"], POWER_TCL)
     return found
 
 
@@ -226,7 +230,8 @@ def saif_activity(saif, pins, inputs, activity):
 def power(found, activity, name, work):
     environment = dict(os.environ,
                        POWER_LIBERTY=" ".join(str(path) for path in [found["cells"], *found["srams"]]),
-                       POWER_ODB=str(found["odb"]), POWER_SPEF=str(found["spef"]), POWER_SDC=str(found["sdc"]),
+                       POWER_ODB=str(found["odb"]), POWER_SPEF=str(found["spef"] or ""), POWER_SDC=str(found["sdc"]),
+                       POWER_RC=str(ROOT / "flow" / "layer_rc.tcl"),
                        POWER_ACTIVITY=str(activity))
     output = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", POWER_TCL],
                       work / f"{name}.power.log", POWER_TIMEOUT_S, cwd=work, env=environment)
@@ -246,6 +251,11 @@ def power(found, activity, name, work):
             if len(values) != 4:
                 raise Failure(f"cannot read the line '{line}'")
             figures[fields[1]] = values
+        elif line.startswith("BANK GATES "):
+            found_numbers = re.match(r"BANK GATES (\S+) (\d+)$", line)
+            if not found_numbers:
+                raise Failure(f"cannot read the line '{line}'")
+            figures[f"banks/{found_numbers.group(1)}"] = int(found_numbers.group(2))
         elif line.startswith("ANNOTATED "):
             found_numbers = re.match(r"ANNOTATED (\d+) MISSING (\d+)$", line)
             if not found_numbers:
@@ -266,7 +276,7 @@ def power(found, activity, name, work):
             except (IndexError, ValueError):
                 raise Failure(f"cannot read the line '{line}'")
     needed = ["total", "report_total", "sequential", "combinational", "clock", "macro", "missing", "unannotated"]
-    needed += [f"tree/{region}" for region in REGIONS]
+    needed += [f"tree/{region}" for region in REGIONS] + [f"banks/{region}" for region in REGIONS]
     absent = [key for key in needed if key not in figures]
     if absent:
         raise Failure(f"no figure {', '.join(absent)} in {work / f'{name}.power.log'}")
@@ -313,8 +323,14 @@ def table(results, signoff_mw):
     for region in ("ingress", "build", "sched", "reverse"):
         lines.append(f"{'clocked % ' + region:<16}" + "".join(f"{results[name]['clocked'][region]:>12.1f}"
                                                               for name in names))
+    for region in REGIONS:
+        lines.append(f"{'banks ' + region:<16}" + "".join(f"{results[name][f'banks/{region}']:>12d}"
+                                                          for name in names))
     lines.append("* from the SRAM Liberty alone, an estimate")
-    if SIGNOFF_RUN in results:
+    lines.append("banks: bank clock gates in each tree")
+    if SIGNOFF_RUN in results and signoff_mw is None:
+        lines.append("estimate on placement parasitics, before routing: no sign-off power to compare")
+    elif SIGNOFF_RUN in results:
         ours = results[SIGNOFF_RUN]["total"][3]
         lines.append(f"signoff power on {RUNS[SIGNOFF_RUN]}: {signoff_mw:.4f} mW, this script "
                      f"{ours:.4f} mW ({100 * (ours - signoff_mw) / signoff_mw:+.2f} %)")
@@ -338,13 +354,21 @@ def table(results, signoff_mw):
     return lines
 
 
+def video_verdict(figures):
+    total = figures["total"][3]
+    if total > VIDEO_LIMIT_MW:
+        raise Failure(f"the video run takes {total:.4f} mW, above its bound of {VIDEO_LIMIT_MW:.1f} mW")
+    return f"the video run takes {total:.4f} mW, within its bound of {VIDEO_LIMIT_MW:.1f} mW"
+
+
 def self_test(args, work):
-    # A missing database and an activity pin that the layout lacks must each stop the script.
-    caught = []
+    # A missing database, an activity pin that the layout lacks and a video figure above its bound must
+    # each stop the script. A figure exactly at the bound must pass.
+    checks = []
     try:
         inputs(argparse.Namespace(**{**vars(args), "variant": "no_such_variant"}))
     except Failure as error:
-        caught.append(f"missing input caught ({error})")
+        checks.append(f"missing input caught ({error})")
     found = inputs(args)
     source = work / f"{SIGNOFF_RUN}.activity.tsv"
     require(source)
@@ -353,23 +377,32 @@ def self_test(args, work):
     try:
         power(found, broken, "self_test", work)
     except Failure as error:
-        caught.append(f"unknown pin caught ({error})")
-    for line in caught:
+        checks.append(f"unknown pin caught ({error})")
+    try:
+        video_verdict({"total": [0.0, 0.0, 0.0, VIDEO_LIMIT_MW + 0.1]})
+    except Failure as error:
+        checks.append(f"video power above the bound caught on a synthetic figure ({error})")
+    accepted = video_verdict({"total": [0.0, 0.0, 0.0, VIDEO_LIMIT_MW]})
+    checks.append(f"synthetic figure at the bound accepted ({accepted})")
+    for line in checks:
         print(f"video_power self-test: {line}")
-    return len(caught) == 2
+    return len(checks) == 4
 
 
 def main():
     parser = argparse.ArgumentParser(description="Power of video-only operation on the final layout")
     parser.add_argument("--checkout", default=str(ROOT), help="checkout with its build (default: this one)")
     parser.add_argument("--variant", default="base_eco2")
+    parser.add_argument("--stage", default="6_final",
+                        help="database of the variant, such as 4_cts for an estimate on placement parasitics")
     parser.add_argument("--signoff", default="build/signoff/full", help="sign-off folder in the checkout")
     parser.add_argument("--work", default=str(ROOT / "build" / "scripts" / "video_power"))
     parser.add_argument("--runs", default="workload,video")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="keep a bench that is already built")
     parser.add_argument("--self-test", action="store_true",
-                        help="after a run: expect a failure on a missing input and on an unknown pin")
+                        help="after a run: expect a failure on a missing input, on an unknown pin and on "
+                        "a video figure above its bound")
     args = parser.parse_args()
     start = time.monotonic()
     work = Path(args.work)
@@ -388,7 +421,7 @@ def main():
         if set(names) - set(RUNS):
             raise Failure(f"unknown run in {args.runs}")
         found = inputs(args)
-        signoff_mw = json.loads(found["report"].read_text())["figures"]["power_mw"]
+        signoff_mw = json.loads(found["report"].read_text())["figures"]["power_mw"] if found["report"] else None
         work.mkdir(parents=True, exist_ok=True)
         netlist = write_netlist(found, work)
         pins, masters, ports = netlist_pins(netlist)
@@ -413,6 +446,13 @@ def main():
 
     for line in table(results, signoff_mw):
         print(line)
+    try:
+        if "video" not in results:
+            raise Failure(f"no video run, so its bound of {VIDEO_LIMIT_MW:.1f} mW is unchecked")
+        print(f"video_power: {video_verdict(results['video'])}")
+    except Failure as error:
+        print(f"video_power: FAIL ({error})")
+        return 1
     print(f"video_power: done, {time.monotonic() - start:.0f} s")
     return 0
 

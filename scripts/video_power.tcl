@@ -6,10 +6,15 @@ read_db $::env(POWER_ODB)
 
 # The flat netlist's names hold '/', so the SPEF divider stands in for the path divider while it is read.
 set spef $::env(POWER_SPEF)
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+if {$spef eq ""} {
+    source $::env(POWER_RC)
+    estimate_parasitics -placement
+} else {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+}
 report_parasitic_annotation -report_unannotated
 
 # The final SDC gives the port loads and drivers. The activity set below takes precedence over its clocks,
@@ -46,10 +51,12 @@ report_activity_annotation -report_unannotated
 
 # CLOCK TREES
 # Walk from each clock port through buffers, muxes and gates to the clock pins of registers and SRAMs.
-# A regional gate starts the tree of its region.
+# A regional gate starts the tree of its region. A bank gate and its leaf buffers stay in the tree of
+# the region above it.
 set block [ord::get_db_block]
 set tree_cells [dict create]
 set sink_cells [dict create]
+set bank_gates [dict create]
 set visited [dict create]
 foreach root {link_clk mac_clk rev_clk} {
     set region [expr {$root eq "link_clk" ? "trunk" : $root}]
@@ -68,7 +75,10 @@ foreach root {link_clk mac_clk rev_clk} {
             dict set visited $name 1
             set master [$inst getMaster]
             set next $region
-            if {[string match *lgcp* [$master getName]]} {
+            if {[string match *lgcp* [$master getName]] && [string match *clock_gate_bank_* $name]} {
+                dict lappend bank_gates $region $name
+                puts "GATE $name $region bank"
+            } elseif {[string match *lgcp* [$master getName]]} {
                 if {![regexp {u_gate_([a-z]+)} $name -> next]} {
                     error "clock gate $name belongs to no region"
                 }
@@ -88,7 +98,7 @@ foreach root {link_clk mac_clk rev_clk} {
 }
 
 set listing [open regions.tsv w]
-foreach {kind cells} [list tree $tree_cells sink $sink_cells] {
+foreach {kind cells} [list tree $tree_cells sink $sink_cells bank $bank_gates] {
     dict for {region names} $cells {
         foreach name $names {
             puts $listing "$region\t$kind\t$name"
@@ -127,6 +137,10 @@ puts "POWER total [join $all { }]"
 foreach region [lsort [dict keys $tree_cells]] {
     set cells [dict get $tree_cells $region]
     puts "POWER tree/$region [join [power_sum $cells] { }] [llength $cells]"
+}
+foreach region [lsort [dict keys $tree_cells]] {
+    set count [expr {[dict exists $bank_gates $region] ? [llength [dict get $bank_gates $region]] : 0}]
+    puts "BANK GATES $region $count"
 }
 foreach region [lsort [dict keys $sink_cells]] {
     set cells [dict get $sink_cells $region]

@@ -16,6 +16,13 @@ synth = "build/flow/results/ihp-sg13g2/castle_elp/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/castle_elp/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/castle_elp/$variant/6_final.gds"
 
+# POWER
+# Release 1.1 cuts the workload's power from 72.4 mW by clock gating of register banks and a tree sized
+# to its loads. The video run is held to 33.0 mW by scripts/video_power.py in make signoff.
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 # MODES
 [[mode]]
 name = "func"
