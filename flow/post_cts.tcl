@@ -208,8 +208,14 @@ estimate_parasitics -placement
 
 # ENABLE NETS
 # The copies of a bank gate share its enable net, which then drives up to 64 gates across the video
-# buffer. repair_design buffers such nets before timing repair. It leaves the clock nets alone.
+# buffer, and their test enables join the scan_en net of the gate that they copy. repair_design buffers
+# such nets before timing repair, and it leaves the clock nets alone. scan_en and test_mode are under
+# case analysis, which repair_design would take for a reason to leave them unbuffered, so the analysis is
+# lifted for the repair. Without it the release run's first layout had 3.15 ns of slew at the copies'
+# SCE pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 repair_timing_helper

@@ -146,6 +146,37 @@ def judge(corner, summary, targets):
     return misses
 
 
+# PENDING ROWS
+# A miss listed in signoff/pending as clock_report.CORNER.FIGURE, with its reason, is reported as OPEN
+# and does not fail the report. A listed row under which nothing misses fails it.
+def read_pending(path):
+    listed = {}
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("clock_report."):
+                listed[key[len("clock_report."):]] = reason.strip()
+    return listed
+
+
+def apply_pending(misses, corners, listed):
+    failed = []
+    opened = []
+    seen = set()
+    for miss in misses:
+        found = re.match(r"(\w+): (\w+) ", miss)
+        key = f"{found.group(1)}.{found.group(2)}" if found else None
+        if key in listed:
+            opened.append(f"{miss} (pending: {listed[key]})")
+            seen.add(key)
+        else:
+            failed.append(miss)
+    for key in sorted(listed):
+        if key.split(".")[0] in corners and key not in seen:
+            failed.append(f"pending row clock_report.{key}: nothing misses under it, remove it")
+    return failed, opened
+
+
 def show(corner, summary):
     print(f"\n{corner} corner, parasitics from {summary['parasitics']}")
     print(f"{'region':<10} {'tap':<40} {'tap ns':>7} {'flops':>6} {'min ns':>7} {'max ns':>7} "
@@ -274,6 +305,16 @@ def self_test(args, work):
 
     failures += synthetic_test()
 
+    # A listed miss stands as OPEN, and a listed row with nothing under it fails.
+    miss = "slow: link_insertion_ns 2.800 against 2.700"
+    failed, opened = apply_pending([miss], ["slow"], {"slow.link_insertion_ns": "test row"})
+    if failed or len(opened) != 1:
+        failures.append("a listed miss did not stand as OPEN")
+    failed, _ = apply_pending([], ["slow"], {"slow.link_skew_ns": "test row"})
+    if len(failed) != 1:
+        failures.append("a pending row with nothing under it did not fail")
+    print("pending rows: a listed miss stands as OPEN, and a stale row fails")
+
     misses, summaries = report(args.odb, args.sdc, args.spef, ["slow"], work, args.threads, TARGETS)
     summary = summaries.get("slow")
     if summary is None:
@@ -291,8 +332,8 @@ def self_test(args, work):
 
     for failure in failures:
         print(failure)
-    print("clock_report self-test: " + ("FAIL" if failures else "PASS (every tightened target and the "
-                                        "bank gate's enable misses were caught)"))
+    print("clock_report self-test: " + ("FAIL" if failures else "PASS (every tightened target, the bank "
+                                        "gate's enable misses and the pending rows were caught)"))
     return 1 if failures else 0
 
 
@@ -306,6 +347,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "scripts" / "clock_report")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--self-test", action="store_true",
                         help="judge the database against targets tightened past its own figures")
     args = parser.parse_args()
@@ -324,9 +366,12 @@ def main():
 
     print(f"database {args.odb}")
     misses, _ = report(args.odb, args.sdc, args.spef, args.corners, args.work, args.threads, TARGETS)
+    misses, opened = apply_pending(misses, args.corners, read_pending(args.pending))
+    for miss in opened:
+        print(f"OPEN {miss}")
     for miss in misses:
         print(f"MISS {miss}")
-    print("clock_report: " + ("FAIL" if misses else "PASS"))
+    print("clock_report: " + ("FAIL" if misses else "OPEN" if opened else "PASS"))
     return 1 if misses else 0
 
 
