@@ -170,6 +170,10 @@ value, the share target 0.1 points above the measured share). Each figure must t
 miss. A synthetic tree with one bank gate under the build region must place the gate's flops in build,
 and a setup miss and a hold miss of 0.05 ns at that gate must each fail the report.
 
+A miss listed in signoff/pending as clock_report.CORNER.FIGURE, with its reason, is reported as OPEN and
+does not fail the report. A listed row of the corner being judged, under which nothing misses, fails
+it. The self-test checks both on synthetic misses.
+
 Scan shift simulation
 ---------------------
 

@@ -119,5 +119,57 @@ What we read from the runs:
   ten workload cycles, so their bank gates save little, while their copies made their far branches the
   latest. cgO and cgP gate the always-on group and the build and sched regions only.
 
-The flow of release 1.1 is that of cgP. Its release run, record "Release 1.1", gives the routed
-figures.
+After routing
+-------------
+
+Two of the candidates were routed, cgO in the working build and cgP as the first release run of commit
+296bbc1 (6 threads), which was stopped in its second ECO round. Clock figures come from
+scripts/clock_report.py on a fresh extraction (flow/extract.tcl), before the ECO rounds, which do not
+touch the clock nets.
+
+.. list-table:: Routed clock figures, slow corner
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Layout
+     - link insertion (ns)
+     - link skew (ns)
+     - mac skew (ns)
+     - Typical clock-pin slew (ps)
+     - Latest sinks
+   * - release 1.0.1
+     - 2.676
+     - 0.563
+     - 0.272
+     - 51.9
+     - replay macro_out flops of build_3_1
+   * - cgO
+     - 3.386
+     - 1.224
+     - 0.542
+     - 138.8
+     - 443 build flops above 2.8 ns, in the replay channels
+   * - cgP (first release run)
+     - 2.869
+     - 0.815
+     - 0.554
+     - -
+     - build region, same branch
+
+The fast corner of cgP met every target (insertion 1.357 ns, skew 0.483 ns, mac_clk skew 0.216 ns).
+
+The latest routed branch is build_3_1 in the replay channels, as in release 1.0.1. Its level nets route
+with about three times the capacitance that placement estimates (0.085 pF estimated, 0.244 pF routed on
+one level-1 net of release 1.0.1), and the balance at the tree gave it delay cells for arrivals that
+routing then moves 0.6 ns later. With buf_16 levels release 1.0.1 took that with 24 ps to spare. The
+sized-down levels of cgO (buf_4 and buf_8 on those nets, 0.51 ns for one stage) did not. A global-route
+estimate of cgO read 2.592 ns and 0.775 ns, so the gap opens only in detailed routing and extraction.
+
+The first release run also showed that the copies of each bank gate joined the scan_en net of the gate
+that they copy, after its buffering. Its first ECO round read 221 slew misses at the slow corner, 217 of
+them at copies' SCE pins (3.15 ns against 2.51 ns) and the rest on the scan_en buffers above them.
+Since commit e0c0d60 the flow lifts the case analysis of scan_en and test_mode around repair_design
+after the tree, so that these nets are buffered.
+
+The flow of release 1.1 is that of cgP with that repair. Its release run, record "Release 1.1", gives the
+final figures. The link_clk insertion and skew at the slow corner stay open in signoff/pending.

@@ -30,3 +30,10 @@ release_1_0_first,make signoff at commit 29e0934 (SIGNOFF FAIL: mutants and reco
 release_1_0,make signoff on a clean checkout of commit dd954f6 (variant base_eco2; SIGNOFF PASS),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0.rst
 release_1_0_1,make signoff on a clean checkout of commit 0207b0d beside the locked limits (variant base_eco2; SIGNOFF PASS; same routed database as release_1_0),49769,1973606,62.5,0.416,0.0,0.050,0,0,release_1_0_1.rst
 drc_extra_release_1_0,signoff drc with the extra rules on the layout of release_1_0 (862 rules; PASS; 2 h 5 min at 8 cores),,,,,,,,0,drc_extra_rules.rst
+cgC,clock tree (placement parasitics; bank gates on the always-on group and four regions; 730 gate copies),,,,0.564,,0.191,,,clock_gating.rst
+cgE,clock tree (placement parasitics; cgC with late-branch upsizing),,,,-0.471,,0.143,,,clock_gating.rst
+cgK,clock tree (placement parasitics; 3817 gate copies that drive their flops),,,,-1.805,,0.219,,,clock_gating.rst
+cgP,clock tree (placement parasitics; bank gates on the always-on group and the build and sched regions; branches with repeaters without a head),,,,0.360,,0.266,,,clock_gating.rst
+cgO,global route (bank gates on the always-on group and the build and sched regions),,,,,,,0,,clock_gating.rst
+cgO,detailed route (no router violation; link_clk insertion 3.386 ns and skew 1.224 ns at the slow corner),,,,,,,,0,clock_gating.rst
+release_1_1_first,make signoff on a clean checkout of commit 296bbc1 (6 threads; stopped in the second ECO round; 221 slew misses on the scan_en net after the first round),,,,0.284,0.0,0.056,,,clock_gating.rst
