@@ -104,7 +104,8 @@ flow's own report gives this path 2.65 ns of recovery slack on base and 0.99 ns 
 Fix for the next layout change
 ------------------------------
 
-The flow of release 1.0 is frozen, so nothing below is in this release.
+The flow of release 1.0 is frozen, so nothing below is in release 1.0 or 1.0.1. Release 1.1 carries it
+out (section Release 1.1 below).
 
 * flow/reset_tree.tcl marks each tree buffer dont-touch as it inserts it, so that remove_buffers at
   the start of the timing-driven placement passes it over. In a scratch session on base
@@ -133,3 +134,49 @@ Not checked
 * The fast corner, shift mode and removal checks were not examined for this net.
 * That the ECO's fanout repair split net22395 is read from the names of the new buffers and the 13 pins
   of the net, not from a repair log that names the net.
+
+Release 1.1
+-----------
+
+flow/reset_tree.tcl marks the tree buffers dont-touch once all three trees are built, since insert_buffer
+refuses a load pin on a dont-touch cell and stopped the first try with RSZ-3006. flow/pre_resize.tcl
+releases them at the resize step. The timing-driven global placement then reported::
+
+   [INFO RSZ-0026] Removed 0 buffers.
+
+The tree of link_rst_n_q was traced from the test mux in the databases of the first release run of
+release 1.1 (commit 296bbc1, whose flow up to the clock tree is that of e0c0d60):
+
+.. list-table:: Reset tree of link_rst_n_q, first release run of release 1.1
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Database
+     - Buffers below the mux
+     - Levels
+     - reset_tree cells in the design
+   * - base 3_place
+     - reset_tree_3_0 (buf_16), then buf_8 and buf_4 levels
+     - 338 (1 buf_16, 42 buf_8, 295 buf_4)
+     - 4
+     - 446
+   * - base 6_final (routed, before the ECO rounds)
+     - as 3_place
+     - 338 (1 buf_16, 42 buf_8, 295 buf_4)
+     - 4
+     - 446
+
+Every one of the 2,353 RESET_B pins sits exactly four buffers below the mux, as built. After the first
+ECO round of that run the worst recovery slack of the layout was +1.610 ns at the slow corner (release
+1.0.1: +0.653 ns) and +5.025 ns at the fast corner, and the worst removal slack +1.024 ns slow and
++0.349 ns fast (6_eco_timing_slow.rpt and _fast.rpt of base_eco1). The paths of the release run of
+e0c0d60 after both ECO rounds were not read when this was written.
+
+The other synchronized resets reach fewer flops. Counted on the floorplan of release 1.1, the reset nets
+with 8 or more RESET_B loads are link_rst_n_q (2,353), egress_clr_link_n (552), egress_clr_mac_n (179),
+revpath_clr_rev_n (51) and revpath_clr_link_n (25). The first three get a tree. The last two lie below
+the hook's threshold of 64 sinks, and repair_design buffers them like any net. The synchronized mac_rst_n
+(mac_rst_q_n) reaches three RESET_B pins, and the synchronized rev_rst_n has no net left after synthesis.
+The MAC and reverse paths are cleared through egress_clr_mac_n and revpath_clr_rev_n, whose synchronizers
+take both resets of each path.
+
