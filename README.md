@@ -23,21 +23,22 @@ described in the Castle-ELP integration notes.
 ## Targets and results
 
 Release 1.0.1 is signed off, and its figures are in the run record "Release 1.0.1". For release 1.1 the
-figures so far come from the runs named in each row (run record "Clock gating of register banks"):
-the estimate at the clock tree of cgO and cgP, and the first release run of commit 296bbc1, which has
-the layout of release 1.1 but for the buffering of the bank gates' test enables, before its ECO rounds.
+figures so far come from the runs named in each row: the estimate at the clock tree of run cgO (run
+record "Clock gating of register banks"), and the release run of e0c0d60 (run record "Release 1.1"),
+routed before its ECO rounds for the clock figures and after its first ECO round for the timing.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 so far | Source |
 |---|---|---|---|---|
 | Power on the workload | at most 60.0 mW | 72.4 mW | 53.1 mW, clock network 18.9 mW (cgO at the tree; release 1.0.1 read 72.0 mW there) | scripts/video_power.py --stage 4_cts |
 | Power in the video run | at most 33.0 mW | 45.4 mW | 26.9 mW, clock network 11.0 mW (cgO at the tree) | scripts/video_power.py --stage 4_cts |
-| link_clk insertion and skew, slow | at most 2.7 ns and 0.6 ns | 2.676 and 0.563 ns | 2.869 and 0.815 ns, missed (first release run, routed) | scripts/clock_report.py |
-| link_clk insertion and skew, fast | at most 2.7 ns and 0.6 ns | 1.313 and 0.393 ns | 1.357 and 0.483 ns (first release run, routed) | scripts/clock_report.py |
-| mac_clk insertion and skew, slow / fast | at most 2.7 ns and 0.5 ns | 1.300 and 0.272 / 0.624 and 0.181 ns | 1.648 and 0.554 ns, skew missed / 0.662 and 0.216 ns (first release run, routed) | scripts/clock_report.py |
+| link_clk insertion and skew, slow | at most 2.7 ns and 0.6 ns | 2.676 and 0.563 ns | 2.774 and 0.741 ns, missed (release run, routed) | scripts/clock_report.py |
+| link_clk insertion and skew, fast | at most 2.7 ns and 0.6 ns | 1.313 and 0.393 ns | 1.313 and 0.427 ns (release run, routed) | scripts/clock_report.py |
+| mac_clk insertion and skew, slow / fast | at most 2.7 ns and 0.5 ns | 1.300 and 0.272 / 0.624 and 0.181 ns | 1.678 and 0.576 ns, skew missed / 0.681 and 0.219 ns (release run, routed) | scripts/clock_report.py |
 | link_clk flops behind a regional gate | at least 85% | 94.3% | 94.3% | scripts/clock_report.py |
-| Gate enables, setup and hold | met, no exception | +2.528 / +0.935 ns worst | +0.180 / +0.238 ns worst, a bank gate (first release run, routed) | scripts/clock_report.py |
-| Setup / hold, func, after the first ECO round | 0 ns | +0.416 / +0.050 ns | +0.284 ns slow / +0.056 ns fast (first release run) | flow's ECO report |
-| Recovery / removal | 0 ns | +0.653 / +0.231 ns | +1.610 ns slow / +0.349 ns fast (first release run, first ECO round) | flow's ECO report |
+| Gate enables, setup and hold | met, no exception | +2.528 / +0.935 ns worst | +0.115 ns slow / +0.287 ns fast worst, bank gates (release run, routed) | scripts/clock_report.py |
+| Setup / hold, func, after the first ECO round | 0 ns | +0.416 / +0.050 ns | +0.071 ns slow / +0.058 ns fast (release run) | flow's ECO report |
+| Recovery / removal | 0 ns | +0.653 / +0.231 ns | +2.126 ns slow / +0.344 ns fast (release run, first ECO round) | flow's ECO report |
+| Hold buffers, tree buffers, balancing delay cells | none | 915, 2,181, 118 | 701, 2,190 (59,391 to 51,507 um2), 82 (release run, first ECO round) | run record "Release 1.1" |
 | Clock-pin slew, typical | at most 150 ps | 51.9 ps | 138.8 ps (cgO, routed) | own measurement on the SPEF |
 | Always-on group near the trunk root | Castle-ELP design review, finding 10 | not met | met: 459 flops, mean x 1,961 um, none west of the east band | scripts/check_floorplan.py, CI dry run of e0c0d60 |
 | Utilization at the start | 53% +- 1.5 | 53.6% | 52.3% | scripts/check_floorplan.py |
@@ -67,13 +68,14 @@ Closed:
   - the placed reset tree of link_rst_n_q in the final layout ("Link reset tree", section Release 1.1).
 
 Open or not checked:
-- link_clk insertion and skew at the slow corner miss their targets: 2.869 and 0.815 ns on the first
-  release run, against 2.7 and 0.6 ns. The bank gates add a stage to every path, and the routed clock nets in the replay channels
+- link_clk insertion and skew at the slow corner miss their targets: 2.774 and 0.741 ns on the release
+  run, against 2.7 and 0.6 ns. The bank gates add a stage to every path, and the routed clock nets in the replay channels
   take up to three times the capacitance that placement estimates, so the branch balanced at the tree
   comes out late after routing. Four attempts are recorded in "Clock gating of register banks". The
   misses stand in signoff/pending, which the clock report reads. The fast corner meets both.
-- mac_clk skew at the slow corner read 0.554 ns on the first release run, against 0.5 ns. It is not
-  listed in signoff/pending, because the release run decides it.
+- mac_clk skew at the slow corner reads 0.576 ns on the release run, against 0.5 ns. It is not listed
+  in signoff/pending, so the clock report of make signoff fails on it. The mac_clk tree levels were
+  sized down like those of link_clk, and release 1.0.1 read 0.272 ns with buf_16 levels.
 - The release run of e0c0d60 had not ended when this was written, so its sign-off verdict, its project
   checks and the final figures are not in this file.
 - The kit's extra DRC rules were not run on the layout of release 1.1.
