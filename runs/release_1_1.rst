@@ -29,15 +29,27 @@ base_eco1, a fresh extraction, one corner a session)::
    fast removal  WNS    0.344 TNS     0.000 failing 0
    fast slew misses 0, capacitance misses 0
 
-The second ECO round, the views, the sign-off run and the project checks had not ended when this was
-written.
+The second ECO round ended at 10:00 with the sign-off layout (variant base_eco2), on which the flow's
+report read::
+
+   slow setup    WNS    0.117 TNS     0.000 failing 0
+   slow recovery WNS    2.127 TNS     0.000 failing 0
+   slow hold     WNS    0.266 TNS     0.000 failing 0
+   slow removal  WNS    1.015 TNS     0.000 failing 0
+   slow slew misses 0, capacitance misses 0
+   fast setup    WNS    2.611 TNS     0.000 failing 0
+   fast hold     WNS    0.057 TNS     0.000 failing 0
+   fast removal  WNS    0.344 TNS     0.000 failing 0
+   fast slew misses 0, capacitance misses 0
+
+The views, the sign-off run and the project checks had not ended when this was written.
 
 Release 1.0.1 against release 1.1
 ---------------------------------
 
 Clock figures are from scripts/clock_report.py on a fresh extraction of the routed database of the
 release run before its ECO rounds (base 6_final.odb), which do not touch the clock nets. Counts are read
-from base_eco1 6_final.odb. Power is the estimate at the clock tree of run cgO, whose flow differs from
+from the sign-off layout (base_eco2 6_final.odb). Power is the estimate at the clock tree of run cgO, whose flow differs from
 the release only in the heads of repeated branches and the buffering of scan_en, unless the row says
 otherwise.
 
@@ -60,12 +72,12 @@ otherwise.
    * - Registers (sequential), workload and video run
      - 34.1 and 22.9 mW
      - 26.0 and 13.2 mW (cgO at the tree)
-   * - Setup, slow / hold, fast (after the first ECO round of 1.1)
+   * - Setup, slow / hold, fast (flow's report of the sign-off layout of 1.1)
      - +0.416 / +0.050 ns
-     - +0.071 / +0.058 ns
+     - +0.117 / +0.057 ns
    * - Recovery, slow / removal, fast
      - +0.653 / +0.231 ns
-     - +2.126 / +0.344 ns
+     - +2.127 / +0.344 ns
    * - link_clk insertion and skew, slow
      - 2.676 and 0.563 ns
      - 2.774 and 0.741 ns (missed, listed in signoff/pending)
@@ -104,8 +116,8 @@ chains (six of 1,365 link_clk flops, 900 mac_clk, 503 rev_clk flops) with four l
 flops in all.
 
 The reset tree of link_rst_n_q is in the placed and the routed databases as built, 338 buffers in four
-levels (record "Link reset tree", section Release 1.1). The first ECO round added one buf_8 and one
-buf_1 below it, so that the deepest RESET_B pins are six buffers below the mux.
+levels (record "Link reset tree", section Release 1.1). The ECO rounds added one buf_8 and one buf_1
+below it, so that in the sign-off layout the deepest RESET_B pins are six buffers below the mux.
 
 What was not run or is open
 ---------------------------

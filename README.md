@@ -25,7 +25,7 @@ described in the Castle-ELP integration notes.
 Release 1.0.1 is signed off, and its figures are in the run record "Release 1.0.1". For release 1.1 the
 figures so far come from the runs named in each row: the estimate at the clock tree of run cgO (run
 record "Clock gating of register banks"), and the release run of e0c0d60 (run record "Release 1.1"),
-routed before its ECO rounds for the clock figures and after its first ECO round for the timing.
+routed before its ECO rounds for the clock figures and after both ECO rounds for the timing.
 
 | Target | Limit | Release 1.0.1 | Release 1.1 so far | Source |
 |---|---|---|---|---|
@@ -36,9 +36,9 @@ routed before its ECO rounds for the clock figures and after its first ECO round
 | mac_clk insertion and skew, slow / fast | at most 2.7 ns and 0.5 ns | 1.300 and 0.272 / 0.624 and 0.181 ns | 1.678 and 0.576 ns, skew missed / 0.681 and 0.219 ns (release run, routed) | scripts/clock_report.py |
 | link_clk flops behind a regional gate | at least 85% | 94.3% | 94.3% | scripts/clock_report.py |
 | Gate enables, setup and hold | met, no exception | +2.528 / +0.935 ns worst | +0.115 ns slow / +0.287 ns fast worst, bank gates (release run, routed) | scripts/clock_report.py |
-| Setup / hold, func, after the first ECO round | 0 ns | +0.416 / +0.050 ns | +0.071 ns slow / +0.058 ns fast (release run) | flow's ECO report |
-| Recovery / removal | 0 ns | +0.653 / +0.231 ns | +2.126 ns slow / +0.344 ns fast (release run, first ECO round) | flow's ECO report |
-| Hold buffers, tree buffers, balancing delay cells | none | 915, 2,181, 118 | 701, 2,190 (59,391 to 51,507 um2), 82 (release run, first ECO round) | run record "Release 1.1" |
+| Setup / hold, func, sign-off layout | 0 ns | +0.416 / +0.050 ns | +0.117 ns slow / +0.057 ns fast (release run, flow's report after both ECO rounds) | flow's ECO report |
+| Recovery / removal | 0 ns | +0.653 / +0.231 ns | +2.127 ns slow / +0.344 ns fast (same report) | flow's ECO report |
+| Hold buffers, tree buffers, balancing delay cells | none | 915, 2,181, 118 | 701, 2,190 (59,391 to 51,507 um2), 82 (release run, sign-off layout) | run record "Release 1.1" |
 | Clock-pin slew, typical | at most 150 ps | 51.9 ps | 138.8 ps (cgO, routed) | own measurement on the SPEF |
 | Always-on group near the trunk root | Castle-ELP design review, finding 10 | not met | met: 459 flops, mean x 1,961 um, none west of the east band | scripts/check_floorplan.py, CI dry run of e0c0d60 |
 | Utilization at the start | 53% +- 1.5 | 53.6% | 52.3% | scripts/check_floorplan.py |
