@@ -10,12 +10,13 @@ power breakdown before the change in "Power breakdown of the released layout".
 The release run
 ---------------
 
-``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` started from a clean checkout of commit e0c0d60
-placed beside the locked limits, with build/ an empty folder, at 08:23 UTC on 26 December. A first run of
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit e0c0d60 placed
+beside the locked limits, with build/ an empty folder, from 08:23 to 10:37 UTC on 26 December (2 h 13 min).
+Its exit status was 2, because the clock report at the slow corner failed (below). A first run of
 commit 296bbc1 at 6 threads, started at 06:16, was stopped in its second ECO round, because its first
 round left 221 slew misses on the scan_en net (record "Clock gating of register banks").
 
-The flow stages took 1 h 0 min (synthesis to GDS at 09:17), and the first ECO round ended at 09:40 with
+The flow stages took 54 min (synthesis to GDS at 09:17), and the first ECO round ended at 09:40 with
 the figures below, read from the flow's ECO timing reports (6_eco_timing_slow.rpt and _fast.rpt of
 base_eco1, a fresh extraction, one corner a session)::
 
@@ -42,16 +43,51 @@ report read::
    fast removal  WNS    0.344 TNS     0.000 failing 0
    fast slew misses 0, capacitance misses 0
 
-The views, the sign-off run and the project checks had not ended when this was written.
+The sign-off run inside make signoff ended at 10:26 with::
+
+  SIGNOFF PASS castle_elp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed, among them equiv (the bank gates proven as enables), electrical (no slew,
+capacitance or fanout miss at any corner or mode), clocks (clock-pin slew 119.8 ps at the typical corner,
+port-register skew 0.332 ns), power (54.52 mW against the goal of 60.0 mW, clock 19.71 mW), mutants
+(90.0% and 95%), drc and lvs. The run wrote its figures to runs/signoff.csv (``--record``), so the record
+check compared nothing.
+
+The project checks of make signoff (build/signoff/own_checks.txt) read:
+
+::
+
+  views              PASS
+  signoff_run        PASS
+  clock_report_slow  FAIL (exit 1)
+  clock_report_fast  PASS
+  scan_shift         PASS
+  four_state_reset   PASS
+  idle_regions       PASS
+  views_check        PASS
+  random_start       PASS
+  video_power        PASS
+  utilization        PASS
+  topmetal2          PASS
+
+The clock report at the slow corner read link_clk insertion 2.627 ns, skew 0.605 ns, mac_clk insertion
+1.691 ns and skew 0.589 ns. The skew of link_clk stood OPEN under its pending row. mac_clk skew was not
+listed, and the row for link_clk insertion had nothing under it, so the step failed::
+
+  OPEN slow: link_skew_ns 0.605 against 0.600 (pending: ...)
+  MISS slow: mac_skew_ns 0.589 against 0.500
+  MISS pending row clock_report.slow.link_insertion_ns: nothing misses under it, remove it
+
+These figures come from the extraction of the views (make views), on the layout after both ECO rounds.
+The extraction of the routed database before the ECO rounds with flow/extract.tcl had read 2.774 ns and
+0.741 ns, so the two differ by 0.15 ns on this tree. After the run, signoff/pending drops the insertion
+row and lists the mac_clk skew. No make signoff ran on that listing.
 
 Release 1.0.1 against release 1.1
 ---------------------------------
 
-Clock figures are from scripts/clock_report.py on a fresh extraction of the routed database of the
-release run before its ECO rounds (base 6_final.odb), which do not touch the clock nets. Counts are read
-from the sign-off layout (base_eco2 6_final.odb). Power is the estimate at the clock tree of run cgO, whose flow differs from
-the release only in the heads of repeated branches and the buffering of scan_en, unless the row says
-otherwise.
+Figures are those of make signoff (signoff run, the clock report on the views' extraction and
+scripts/video_power.py), and counts are read from the sign-off layout (base_eco2 6_final.odb).
 
 .. list-table::
    :header-rows: 1
@@ -62,16 +98,19 @@ otherwise.
      - Release 1.1
    * - Workload power, total and clock network
      - 72.4 and 29.7 mW
-     - 53.1 and 18.9 mW (cgO at the tree)
+     - 54.5 and 19.7 mW
    * - Video-run power, total and clock network
      - 45.4 and 19.8 mW
-     - 26.9 and 11.0 mW (cgO at the tree)
+     - 27.4 and 11.4 mW
    * - Clock trees of ingress, build, sched and reverse, workload
      - 8.62, 3.46, 10.69 and 1.17 mW
-     - 7.47, 2.32, 4.95 and 1.45 mW (cgO at the tree)
+     - 7.75, 2.39, 5.69 and 1.16 mW
+   * - Clock trees of ingress, build, sched and reverse, video run
+     - 1.34, 0.51, 10.69 and 1.55 mW
+     - 1.21, 0.35, 5.59 and 1.54 mW
    * - Registers (sequential), workload and video run
      - 34.1 and 22.9 mW
-     - 26.0 and 13.2 mW (cgO at the tree)
+     - 26.0 and 13.2 mW
    * - Setup, slow / hold, fast (flow's report of the sign-off layout of 1.1)
      - +0.416 / +0.050 ns
      - +0.117 / +0.057 ns
@@ -80,16 +119,16 @@ otherwise.
      - +2.127 / +0.344 ns
    * - link_clk insertion and skew, slow
      - 2.676 and 0.563 ns
-     - 2.774 and 0.741 ns (missed, listed in signoff/pending)
+     - 2.627 and 0.605 ns (skew missed)
    * - link_clk insertion and skew, fast
      - 1.313 and 0.393 ns
-     - 1.313 and 0.427 ns
+     - 1.265 and 0.381 ns
    * - mac_clk insertion and skew, slow / fast
      - 1.300 and 0.272 / 0.624 and 0.181 ns
-     - 1.678 and 0.576 ns (skew missed, not listed) / 0.681 and 0.219 ns
+     - 1.691 and 0.589 ns (skew missed) / 0.687 and 0.224 ns
    * - Worst gate enable, setup slow / hold fast
      - +2.528 / +0.935 ns (regional gates)
-     - +0.115 / +0.287 ns (bank gates; regional gates met too)
+     - regional +2.221 / +1.079 ns, bank +0.117 / +0.339 ns
    * - Hold buffers (hold*)
      - 915, 14,942 um2
      - 701, 11,447 um2
@@ -103,8 +142,8 @@ otherwise.
      - 4 regional
      - 4 regional, 58 bank gates in 423 copies
    * - Cells and utilization
-     - 36,771 synthesized, 62.5% final
-     - not read (the release run had not reached the size check)
+     - 36,771 synthesized (31,895 logic), 62.5% final
+     - 34,112 synthesized (29,781 logic), 61.7% final
 
 Bank gates, scan and the reset tree
 -----------------------------------
@@ -113,7 +152,8 @@ The 58 bank gates of synthesis became 423 gates after copying, 36 on the always-
 region and 367 in the sched region, in front of 227, 94 and 1,812 flops (clock report, slow corner).
 Every copy's test enable is on scan_en. The scan stitch gave the chains of release 1.0.1 again: eight
 chains (six of 1,365 link_clk flops, 900 mac_clk, 503 rev_clk flops) with four lockup latches, 9,593
-flops in all.
+flops in all. The scan shift simulation of make signoff shifted through all eight chains with no wrong
+or unknown bit.
 
 The reset tree of link_rst_n_q is in the placed and the routed databases as built, 338 buffers in four
 levels (record "Link reset tree", section Release 1.1). The ECO rounds added one buf_8 and one buf_1
@@ -122,12 +162,11 @@ below it, so that in the sign-off layout the deepest RESET_B pins are six buffer
 What was not run or is open
 ---------------------------
 
-* link_clk insertion and skew at the slow corner miss 2.7 and 0.6 ns, and mac_clk skew at the slow corner
-  misses 0.5 ns. The first two are listed in signoff/pending. mac_clk skew is not, and the clock report
-  of make signoff fails on it.
+* link_clk skew (0.605 ns) and mac_clk skew (0.589 ns) at the slow corner miss 0.6 and 0.5 ns. Both are
+  now listed in signoff/pending. The tree levels of both clocks were sized down to their loads, and the
+  routed nets of the replay channels and the MAC band come out later than the estimate at the tree.
+* The make signoff target of this run failed on its clock report at the slow corner, as above.
 * The kit's extra DRC rules were not run on this layout. At 8 threads they took 2 h 5 min on release
   1.0.1, which did not fit this session.
-* signoff run --release was not run on this build.
-* The power figures of the table are estimates at the clock tree, since the release run had not reached
-  its power step when this was written. On release 1.0.1 the same estimate read 72.02 mW against
-  72.44 mW from sign-off.
+* signoff run --release was started on this build after make signoff and had not ended when this was
+  written.
