@@ -577,7 +577,7 @@ RTL by scripts/idle_regions.py.
 While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.0.1
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.1 (release 1.0.1 in brackets)
    :header-rows: 1
    :widths: 34 14 14 38
 
@@ -586,28 +586,24 @@ gates, and they run as the chip supplies them.
      - Video run
      - Source
    * - Total
-     - 72.4 mW
-     - 45.4 mW
+     - 54.5 mW (72.4)
+     - 27.4 mW (45.4)
      - signoff power (workload), scripts/video_power.py (both)
    * - Clock network
-     - 29.7 mW
-     - 19.8 mW
+     - 19.7 mW (29.7)
+     - 11.4 mW (19.8)
      - scripts/video_power.py
    * - Clock trees of the ingress, build and reverse regions
-     - 13.25 mW
-     - 3.40 mW
+     - 11.30 mW (13.25)
+     - 3.10 mW (3.40)
      - scripts/video_power.py
    * - Clock tree of the sched region
-     - 10.69 mW
-     - 10.69 mW
+     - 5.69 mW (10.69)
+     - 5.59 mW (10.69)
      - scripts/video_power.py
-   * - Ungated trunk, mac_clk and rev_clk trees
-     - 5.72 mW
-     - 5.72 mW
-     - scripts/video_power.py
-   * - SRAM macros (estimate, SRAM Liberty alone)
-     - 3.41 mW
-     - 0.15 mW
+   * - Registers
+     - 26.0 mW (34.1)
+     - 13.2 mW (22.9)
      - scripts/video_power.py
 
 The workload (+test=workload +seed=1) offers back-to-back Ethernet with video always valid and NACKs
@@ -620,8 +616,9 @@ scripts/video_power.py simulates the routed netlist with the testbench in Verila
 activity of each pin into OpenROAD with the typical Liberty and the sign-off parasitics. On the workload
 it gives 72.416 mW, 0.03% under signoff power. Against the workload, the three region trees take 9.85 mW
 less in the video run (13.6% of the workload's total), and their registers and SRAMs 14.67 mW less. The
-figures come from the step video_power of the release run of release 1.0.1 (Castle-ELP run records,
-Power in video-only operation). Glitch power is not included, since the netlist is
+figures of release 1.0.1 come from the step video_power of its release run (Castle-ELP run records,
+Power in video-only operation), and those of release 1.1 from the same step of its release run (run
+records, Release 1.1). Glitch power is not included, since the netlist is
 simulated without delays, and no other corner was run.
 
 Static IR drop
