@@ -246,7 +246,8 @@ about as much as the flops save (Castle-ELP run records, power breakdown of rele
 A bank's flops are placed where their data goes, and one video buffer entry spans up to 1.7 mm. Before
 the tree is built, each bank gate is therefore copied until each copy drives at most 8 flops within
 250 um, and the copies share the enable. Copies of one or two flops within 30 um, which can drive their
-flops without a leaf buffer, gave a tree 0.2 ns faster, but their 3,800 clock pins took about 14 mW.
+flops without a leaf buffer, gave a tree 0.2 ns faster, but their 3,800 clock pins raised the estimate
+at the tree to 55.3 mW on the workload and 33.5 mW in the video run.
 
 .. list-table:: Bank gates of the frozen RTL, flow/synth.tcl with CLOCK_GATE_MIN_BANK = 8, before copies
    :header-rows: 1
