@@ -168,5 +168,6 @@ What was not run or is open
 * The make signoff target of this run failed on its clock report at the slow corner, as above.
 * The kit's extra DRC rules were not run on this layout. At 8 threads they took 2 h 5 min on release
   1.0.1, which did not fit this session.
-* signoff run --release was started on this build after make signoff and had not ended when this was
-  written.
+* signoff run --release on this build, after make signoff (8 threads, 10:27 to 10:53), ended with
+  ``SIGNOFF PASS castle_elp: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Its record check
+  compared the 18 items of the runs/signoff.csv that make signoff had written.

@@ -15,7 +15,8 @@ OpenROAD-flow-scripts: about 32,000 cells and nine SRAMs.
 clock gates on register banks and a clock tree sized to its loads, on the same RTL, outline and targets,
 and it places the always-on group at the trunk root and keeps the placed reset tree. One
 `make signoff THREADS=14` on a clean checkout of that commit, beside the locked limits so that the lock
-check ran, ended its sign-off run with `SIGNOFF PASS castle_elp: 29 passed` (run record "Release 1.1").
+check ran, ended its sign-off run with `SIGNOFF PASS castle_elp: 29 passed` (run record "Release 1.1"),
+and `signoff run --release` on that build gave SIGNOFF PASS, 30 passed.
 The target still failed, because the project's clock report at the slow corner missed two figures:
 link_clk skew by 5 ps, listed in signoff/pending, and mac_clk skew (0.589 against 0.5 ns), which was not
 listed. Its row for link_clk insertion was stale, since insertion met 2.7 ns at 2.627 ns. The checkout now
