@@ -525,7 +525,8 @@ measured at the first clock tree.
 
 Each region is split into up to eight branches by position, and each branch has its own tree, in which
 the registers are grouped by eight within 60 um under a leaf buffer and the buffers of each level are
-grouped by eight again. A bank gate copy has one leaf buffer of its own, and it joins its branch's tree
+grouped by eight again. A group that has loads on both sides of an SRAM is first cut at the SRAM, so
+that no net of the tree levels or of a bank gate copy runs round an SRAM to reach its loads. A bank gate copy has one leaf buffer of its own, and it joins its branch's tree
 one level above that leaf, in the place of a buffer, so that its flops come out level with the others.
 The tree is built with buf_8 leaves and buf_16 upper levels. The buffers of the tree levels are then taken
 down to the smallest size that keeps the slew at their loads within 0.18 ns at the slow corner at register
@@ -536,7 +537,11 @@ the trunk's double width. A branch with repeaters has no head of its own, and it
 the top level of its tree. Before balancing, each branch whose middle arrival lies above 60% of the
 others gets its tree buffers one size larger, in up to three rounds, which lowers the latest branches
 towards the rest. The branches are then balanced with delay cells to the latest branch, and the SRAM
-branches aim 0.45 ns ahead of it.
+branches aim 0.45 ns ahead of it. The balance works on placement estimates, and the routes of the build
+region's root net into the channels of the replay stack come out slower than estimated. Each round
+of the post-route repair therefore measures each branch on the extraction: a branch whose latest flop
+lies above 2.5 ns at the slow corner gets faster delay cells, and then loses delay cells from the end of
+its chain, down to the first.
 
 The enable register of each gate is placed beside it and clocked from an ungated branch of the same tap,
 delayed to the arrival of the flops of the region, so that it stays inside the skew window. The enable path

@@ -92,9 +92,16 @@ report_corners before
 # CLOCK BRANCHES
 # The tree's delay cells balance the branches on placement estimates. Where the extraction finds a
 # branch's latest sink later than clock_target, its delay cells are swapped for faster ones, one step
-# at a time from the first, until the branch meets the target or has no slower cell left. This runs
-# on the extraction alone, ahead of the incremental global route, which stops on a clock cell resized
-# inside it (EST-0104).
+# at a time from the first, until the branch meets the target or has no slower cell left. A branch
+# that still misses then loses its delay cells from the last, down to the first, which stays so that
+# the region root's net keeps its pins and its routes. The build region root drives branches inside
+# the channels of the replay stack, whose routes run round the SRAMs. In the routed candidate with
+# cuts at the SRAMs (run record "Clock gating of register banks", cgR), the first delay cells of those
+# branches saw up to 0.75 ns of slew, against 0.22 ns estimated at the tree, and the branches came out
+# 0.2 to 0.5 ns later than the tree had balanced them, with every delay cell at buf_2 already. The
+# enable registers' chains keep their cells, since they set the enable timing of the regional gates.
+# This runs on the extraction alone, ahead of the incremental global route, which stops on a clock
+# cell resized inside it (EST-0104).
 set clock_target 2.5
 set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
@@ -130,7 +137,12 @@ proc latest_arrival {sinks} {
   return $latest
 }
 
-foreach inst [$block getInsts] {
+# By name, since a removed cell's handle is no longer valid
+foreach name [lmap inst [$block getInsts] {$inst getName}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {![string match *clock_delay_* [$inst getName]] || [lsearch $delay_steps $master] < 0} {
     continue
@@ -172,8 +184,34 @@ foreach inst [$block getInsts] {
       set latest [latest_arrival $sinks]
     }
   }
+  set removed 0
+  set enable_chain [string match *clock_delay_enable_* $name]
+  while {$latest > $clock_target && !$enable_chain && [llength $chain] > 1} {
+    set cell [lindex $chain end]
+    if {[[$cell getMaster] getName] ne [lindex $delay_steps end]} {
+      break
+    }
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    set chain [lrange $chain 0 end-1]
+    incr removed
+    set latest [latest_arrival $sinks]
+  }
   if {$latest != $before} {
-    puts [format "clock branch after [$inst getName]: latest sink %.3f ns, was %.3f ns" $latest $before]
+    puts [format "clock branch after $name: latest sink %.3f ns, was %.3f ns, %d delay cells removed" \
+      $latest $before $removed]
   }
 }
 

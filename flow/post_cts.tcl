@@ -77,7 +77,9 @@ proc repair_clock_loads {} {
           || [string match *clock_gate_bank_* [[[$net getFirstOutput] getInst] getName]]} {
         continue
       }
-      set parts [split_loads $loads [expr {$leaf ? 120 : 1e9}]]
+      # The region roots, trunk and repeaters drive loads across the SRAMs by design, so this repair
+      # does not cut at them. The tree levels below were cut there when they were built.
+      set parts [split_loads $loads [expr {$leaf ? 120 : 1e9}] 8 0]
       if {[llength $parts] < 2} {
         continue
       }

@@ -25,9 +25,59 @@ proc is_bank_gate {inst} {
   return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [string match *clock_gate_bank_* [$inst getName]]}]
 }
 
-# Loads are halved along the longer side of their box until each part has at most 8 loads and, for
-# registers, spans at most the given distance.
-proc split_loads {loads span {count 8}} {
+# SRAM OUTLINES
+# In um, for the split of loads below. The routes of a net cannot cross an SRAM below Metal5.
+set ::clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::clock_macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}}]
+  }
+}
+
+# A part of the loads that has loads on both sides of an SRAM, across its outline, is cut at the
+# SRAM's middle. Release 1.1 had level buffers in the channel above an SRAM that drove leaves below
+# it: the router took those nets round the SRAM's end, 2.9 to 3.3 times the length that placement
+# estimated, and the branches came out up to 0.5 ns later than at the tree. Returns the coordinate's
+# index in a load and the cut, or nothing.
+proc macro_cut {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set min_x [tcl::mathfunc::min {*}$xs]
+  set max_x [tcl::mathfunc::max {*}$xs]
+  set min_y [tcl::mathfunc::min {*}$ys]
+  set max_y [tcl::mathfunc::max {*}$ys]
+  foreach box $::clock_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$min_x < $x1 && $max_x > $x0 && $min_y < $y0 && $max_y > $y1} {
+      return [list 2 [expr {($y0 + $y1) / 2.0}]]
+    }
+    if {$min_y < $y1 && $max_y > $y0 && $min_x < $x0 && $max_x > $x1} {
+      return [list 1 [expr {($x0 + $x1) / 2.0}]]
+    }
+  }
+  return {}
+}
+
+# Loads are cut at an SRAM that they lie across, unless cut_macros is 0, then halved along the longer
+# side of their box until each part has at most 8 loads and, for registers, spans at most the given
+# distance.
+proc split_loads {loads span {count 8} {cut_macros 1}} {
+  set cut [expr {$cut_macros ? [macro_cut $loads] : ""}]
+  if {$cut ne ""} {
+    lassign $cut index middle
+    set low {}
+    set high {}
+    foreach load $loads {
+      if {[lindex $load $index] < $middle} {
+        lappend low $load
+      } else {
+        lappend high $load
+      }
+    }
+    return [concat [split_loads $low $span $count] [split_loads $high $span $count]]
+  }
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
   set ys [lsort -real [lmap load $loads {lindex $load 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -38,8 +88,8 @@ proc split_loads {loads span {count 8}} {
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
-    [split_loads [lrange $sorted $half end] $span $count]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span $count $cut_macros] \
+    [split_loads [lrange $sorted $half end] $span $count $cut_macros]]
 }
 
 # BANK GATE COPIES
