@@ -94,6 +94,13 @@ coupling, the hold buffers and repairs after the tree and the fill.
      - 0.435
      - +0.360
      - -
+   * - cgR
+     - cgP, and tree levels and bank gate copies cut at an SRAM that their loads lie across (325 copies)
+     - 2.150
+     - 2.418
+     - 0.454
+     - -
+     - 52.1 / 26.2
 
 What we read from the runs:
 
@@ -155,6 +162,18 @@ touch the clock nets.
      - 0.554
      - -
      - build region, same branch
+   * - cgR, before the ECO rounds
+     - 2.608
+     - 0.600
+     - 0.407
+     - -
+     - build_4_0 and build_3_0, in the replay channels
+   * - cgR, after the first ECO round
+     - 2.509
+     - 0.501
+     - 0.411
+     - -
+     - build_4_0, whose chain is down to one delay cell
 
 The fast corner of cgP met every target (insertion 1.357 ns, skew 0.483 ns, mac_clk skew 0.216 ns).
 
@@ -171,5 +190,81 @@ them at copies' SCE pins (3.15 ns against 2.51 ns) and the rest on the scan_en b
 Since commit e0c0d60 the flow lifts the case analysis of scan_en and test_mode around repair_design
 after the tree, so that these nets are buffered.
 
-The flow of release 1.1 is that of cgP with that repair. Its release run, record "Release 1.1", gives the
-final figures. The link_clk insertion and skew at the slow corner stay open in signoff/pending.
+The first release run of release 1.1 used the flow of cgP with that repair, and missed link_clk skew
+(0.605 ns) and mac_clk skew (0.589 ns) at the slow corner (record "Release 1.1", first run).
+
+Cuts at the SRAMs (cgR)
+-----------------------
+
+The routed layout of that release run (commit e0c0d60) was read net by net on the latest and earliest
+sinks of both clocks, against its 4_cts.odb on placement parasitics. The nets that routing made slow
+were tree nets whose driver stood on the other side of an SRAM from its loads:
+
+* ``u_ingress/clk_mac_level124145``, the mac_clk level-1 net above the latest mac_clk flops, is driven
+  by a buf_4 at (406, 832) um in the channel above ingress SRAM 3 and loads leaves at y = 631 um below
+  it. Placement estimated 0.069 pF. The route runs east round the SRAM's end at x = 773 um and back, and
+  the extraction reads 0.227 pF. The stage took 0.48 ns instead of 0.28 ns.
+* ``u_transmit/clk_build_3_1_level122789``, the level-1 net of the latest link_clk branch, read 0.078 pF
+  estimated and 0.225 pF extracted, for the same reason in the replay stack.
+
+The grouping of a tree halves the loads along the longer side of their box, and only a leaf is held to
+a span, so an upper group could take loads from both sides of an SRAM, and its buffer, placed at their
+centre, was legalized into the channel beside the SRAM. The global route of the mac_clk net above
+already took it round the SRAM (route.guide of that run); the placement estimate, on which the tree is
+sized and balanced, crosses it. Since commit
+bd03e15 a group whose loads lie on both sides of an SRAM, across its outline, is cut at the SRAM's middle
+before it is halved (split_loads in flow/pre_cts.tcl). This applies to the tree levels and to the bank
+gate copies, and not to the repair of the region roots, trunk and repeaters after the tree, which drive
+loads across the SRAMs by design (a first try that cut those nets too added 115 buffers to the region
+roots and raised the balance target to 3.003 ns; it was stopped at the tree).
+
+cgR ran from the placement of the first release run at 14 threads. At the tree it needed 325 bank gate
+copies instead of 365 and gave a balance target of 2.150 ns; the estimate of power was 52.1 mW on the
+workload and 26.2 mW in the video run (scripts/video_power.py ``--stage 4_cts``). After routing, mac_clk
+skew fell to 0.407 ns at the slow corner. link_clk skew read 0.600 ns, and the latest branches were all
+in the build region:
+
+.. list-table:: Middle arrival of the link_clk branches, slow corner, cgR before the ECO rounds
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Branches
+     - At the tree (ns)
+     - Extracted (ns)
+     - Shift (ns)
+   * - build, seven branches
+     - 2.06 to 2.15
+     - 2.31 to 2.55
+     - +0.20 to +0.49
+   * - sched_1_0 (two repeaters)
+     - 2.064
+     - 2.359
+     - +0.295
+   * - all others
+     - 2.03 to 2.24
+     - 2.09 to 2.33
+     - +0.02 to +0.16
+
+The whole build region moved, so the cause lies above its branches. The build region root drives branch
+inputs in the channels of the replay stack, and its net routes round the SRAMs on Metal2 and Metal3 for
+3,016 um. The extraction gave it 0.620 pF against 0.443 pF estimated, and the slew at the first delay
+cells of its branches read 0.41 to 0.75 ns against 0.21 to 0.22 ns at the tree. The tree had balanced
+those branches with two buf_2 delay cells each, which the extraction then found 0.65 ns slow for the
+first of them.
+
+The post-route repair (flow/eco.tcl) already swapped a late branch's delay cells for faster ones. Every
+cell of the late build chains was buf_2 already, so nothing was left to swap. Since commit bd03e15 a
+branch that still misses 2.5 ns at the slow corner then loses its delay cells from the end of its chain,
+down to the first, which stays so that the region root's net keeps its pins and routes. In the first ECO
+round of cgR this took one buf_2 off each of build_3_0 (2.597 to 2.499 ns), build_4_0 (2.609 to
+2.508 ns) and build_4_1 (2.582 to 2.483 ns), and the swap lowered build_3_1 from 2.556 to 2.418 ns. On a
+fresh extraction after that round, link_clk read 2.509 ns of insertion and 0.501 ns of skew, and mac_clk
+1.354 ns and 0.411 ns, at the slow corner; the fast corner read 1.191 and 0.352 ns, and 0.575 and
+0.172 ns. The second round found no branch to change.
+
+Not done: the region root of build still drives its channel branches over one long net. Repeaters at
+the mouths of the replay channels, or a tree estimate on global routes, would keep the balance of the
+tree from depending on the repair after routing.
+
+Release 1.1 is built with this flow (commit bd03e15). Its release run, record "Release 1.1", gives the
+final figures.

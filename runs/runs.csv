@@ -37,3 +37,7 @@ cgP,clock tree (placement parasitics; bank gates on the always-on group and the 
 cgO,global route (bank gates on the always-on group and the build and sched regions),,,,,,,0,,clock_gating.rst
 cgO,detailed route (no router violation; link_clk insertion 3.386 ns and skew 1.224 ns at the slow corner),,,,,,,,0,clock_gating.rst
 release_1_1_first,make signoff on a clean checkout of commit 296bbc1 (6 threads; stopped in the second ECO round; 221 slew misses on the scan_en net after the first round),,,,0.284,0.0,0.056,,,clock_gating.rst
+cgR,clock tree (placement parasitics; tree levels and bank gate copies cut at an SRAM that their loads lie across; link_clk skew 0.454 ns estimated),,,,,,,,,clock_gating.rst
+cgR,global route,,,,,,,0,,clock_gating.rst
+cgR,detailed route before the ECO rounds (extraction; link_clk skew 0.600 ns and mac_clk skew 0.407 ns at the slow corner),,,,-0.472,-0.472,-0.006,,0,clock_gating.rst
+cgR_eco1,first ECO round (extraction; three delay cells taken off late build branches; link_clk skew 0.501 ns and mac_clk skew 0.411 ns at the slow corner),,,,0.045,0.0,0.069,,0,clock_gating.rst
