@@ -586,20 +586,20 @@ gates, and they run as the chip supplies them.
      - Video run
      - Source
    * - Total
-     - 54.5 mW (72.4)
-     - 27.4 mW (45.4)
+     - 52.7 mW (72.4)
+     - 26.4 mW (45.4)
      - signoff power (workload), scripts/video_power.py (both)
    * - Clock network
-     - 19.7 mW (29.7)
-     - 11.4 mW (19.8)
+     - 18.0 mW (29.7)
+     - 10.4 mW (19.8)
      - scripts/video_power.py
    * - Clock trees of the ingress, build and reverse regions
-     - 11.30 mW (13.25)
-     - 3.10 mW (3.40)
+     - 10.39 mW (13.25)
+     - 2.92 mW (3.40)
      - scripts/video_power.py
    * - Clock tree of the sched region
-     - 5.69 mW (10.69)
-     - 5.59 mW (10.69)
+     - 4.88 mW (10.69)
+     - 4.79 mW (10.69)
      - scripts/video_power.py
    * - Registers
      - 26.0 mW (34.1)
@@ -614,12 +614,14 @@ therefore an upper bound for video alone, which no bench run gives.
 
 scripts/video_power.py simulates the routed netlist with the testbench in Verilator and reads the
 activity of each pin into OpenROAD with the typical Liberty and the sign-off parasitics. On the workload
-it gives 72.416 mW, 0.03% under signoff power. Against the workload, the three region trees take 9.85 mW
-less in the video run (13.6% of the workload's total), and their registers and SRAMs 14.67 mW less. The
-figures of release 1.0.1 come from the step video_power of its release run (Castle-ELP run records,
-Power in video-only operation), and those of release 1.1 from the same step of its release run (run
-records, Release 1.1). Glitch power is not included, since the netlist is
-simulated without delays, and no other corner was run.
+of release 1.0.1 it gives 72.416 mW, 0.03% under signoff power. Against the workload, the three region
+trees take 9.85 mW less in the video run (13.6% of the workload's total), and their registers and SRAMs
+14.67 mW less. The figures of release 1.0.1 come from the step video_power of its release run (Castle-ELP
+run records, Power in video-only operation), and those of release 1.1 from the same step of its release
+run (run records, Release 1.1, commit bd03e15). On release 1.1 the script gives 52.69 mW for the
+workload, 0.05% under signoff power, and the three region trees take 7.47 mW less in the video run than
+on the workload (14.2% of the workload's total), their registers and SRAMs 14.27 mW less. Glitch power is
+not included, since the netlist is simulated without delays, and no other corner was run.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -92,6 +92,13 @@ Release 1.0.1 has the same layout: its build at commit 0207b0d gave the same rou
 release 1.0, byte for byte, and a GDS that differs only in time stamps (run record "Release 1.0.1"), so
 this result stands for it.
 
+Release 1.1
+-----------
+
+``make drc-extra`` itself ran on the layout of release 1.1 (commit bd03e15): 862 rules, no marker, in
+2 h 0 min at 6 threads, in the build of candidate cgR, whose databases equal those of the release build
+byte for byte. The run is in the record "Release 1.1", section Extra DRC rules.
+
 Not checked
 -----------
 

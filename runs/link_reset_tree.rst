@@ -169,8 +169,36 @@ release 1.1 (commit 296bbc1, whose flow up to the clock tree is that of e0c0d60)
 Every one of the 2,353 RESET_B pins sits exactly four buffers below the mux, as built. After the first
 ECO round of that run the worst recovery slack of the layout was +1.610 ns at the slow corner (release
 1.0.1: +0.653 ns) and +5.025 ns at the fast corner, and the worst removal slack +1.024 ns slow and
-+0.349 ns fast (6_eco_timing_slow.rpt and _fast.rpt of base_eco1). The paths of the release run of
-e0c0d60 after both ECO rounds were not read when this was written.
++0.349 ns fast (6_eco_timing_slow.rpt and _fast.rpt of base_eco1).
+
+The release run of release 1.1 (make signoff of commit bd03e15, record "Release 1.1") was traced with
+runs/release_counts.tcl, which follows each RESET_B pin back through buffers to the test mux
+u_clock_reset/_41_:
+
+.. list-table:: Reset tree of link_rst_n_q, release run of release 1.1 (commit bd03e15)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Database
+     - Buffers below the mux
+     - Buffers above each of the 2,353 RESET_B pins
+   * - base 3_place
+     - 338 (1 buf_16, 42 buf_8, 295 buf_4)
+     - four for all
+   * - base 6_final (routed, before the ECO rounds)
+     - 338, as 3_place
+     - four for all
+   * - base_eco2 6_final (sign-off layout)
+     - 340 (the ECO rounds added a buf_8 and a buf_1)
+     - four for 2,345, five for 3, six for 5
+
+The design holds 446 reset_tree cells in all three databases. The paths through the tree on the
+sign-off layout, with the SPEF of the views and one corner a session (runs/reset_paths.tcl), are in
+runs/release_1_1_reset_paths.txt. Recovery reads +3.203 ns at the slow corner and +5.483 ns at the fast
+corner (u_link_rst.stage2 to u_ingress/u_page_manager.owned[14]), and removal +1.412 ns slow (to
+u_reverse/u_reverse_path.u_config.cfg_gcl[939]) and +0.432 ns fast (to u_transmit/u_builder.free_page[5]).
+The worst recovery and removal paths of the layout start at other synchronizers (ingress_clr_link, +2.287
+and +5.212 ns; mac_rst_n, +1.028 and +0.333 ns).
 
 The other synchronized resets reach fewer flops. Counted on the floorplan of release 1.1, the reset nets
 with 8 or more RESET_B loads are link_rst_n_q (2,353), egress_clr_link_n (552), egress_clr_mac_n (179),

@@ -41,3 +41,5 @@ cgR,clock tree (placement parasitics; tree levels and bank gate copies cut at an
 cgR,global route,,,,,,,0,,clock_gating.rst
 cgR,detailed route before the ECO rounds (extraction; link_clk skew 0.600 ns and mac_clk skew 0.407 ns at the slow corner),,,,-0.472,-0.472,-0.006,,0,clock_gating.rst
 cgR_eco1,first ECO round (extraction; three delay cells taken off late build branches; link_clk skew 0.501 ns and mac_clk skew 0.411 ns at the slow corner),,,,0.045,0.0,0.069,,0,clock_gating.rst
+release_1_1_e0c0d60,make signoff on a clean checkout of commit e0c0d60 beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; clock report missed link_clk skew 0.605 ns and mac_clk skew 0.589 ns at the slow corner),48304,1947353,61.7,0.117,0.0,0.057,0,0,release_1_1.rst
+release_1_1,make signoff on a clean checkout of commit bd03e15 beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; every project check passed; link_clk skew 0.509 ns and mac_clk skew 0.411 ns at the slow corner),48164,1941150,61.5,0.117,0.0,0.069,0,0,release_1_1.rst
