@@ -175,8 +175,13 @@ checked. Density is left to the chip (integration notes, Metal fill and density)
 signoff run --release
 ---------------------
 
-``signoff run --release`` on this build (6 threads) started at 15:21 UTC, after make signoff, and had
-not ended when this record was written.
+``signoff run signoff/castle_elp.toml --release -D variant=base_eco2 -j 6`` ran on this build after make
+signoff, from 15:21 to 16:06 UTC, beside the dry run of CI, and ended with::
+
+  SIGNOFF PASS castle_elp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check compared the 18 items of the runs/signoff.csv that make signoff had written (18 of 18
+items passed), and that file is the one in runs/.
 
 Release 1.0.1 against release 1.1
 ----------------------------------

@@ -16,7 +16,8 @@ clock gates on register banks and a clock tree sized to its loads, on the same R
 and it places the always-on group at the trunk root and keeps the placed reset tree. One
 `make signoff THREADS=14` on a clean checkout of that commit, beside the locked limits so that the lock
 check ran, ended its sign-off run with `SIGNOFF PASS castle_elp: 29 passed`, and every project check
-passed, the clock report at both corners included (run record "Release 1.1").
+passed, the clock report at both corners included (run record "Release 1.1"). `signoff run --release`
+on that build gave SIGNOFF PASS, 30 passed.
 A first release run of commit e0c0d60 missed link_clk and mac_clk skew at the slow corner; the tree of
 bd03e15 cuts its groups at the SRAMs, and its post-route repair takes delay cells off late branches
 (run record "Clock gating of register banks", cgR). Chip integration is described in the Castle-ELP
