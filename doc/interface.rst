@@ -8,8 +8,9 @@ kept for replay when the far end reports a loss. In the other direction the bloc
 which carries acknowledgments, configuration writes and 32-byte downstream containers, and returns the
 downstream frames to the MAC in order.
 
-We describe the block here as it is seen at its ports and in its configuration registers. It is built
-with NUM_CLASSES = 4 traffic classes, numbered 0 to 3, and the rules are written for that value.
+We describe the block here as it is seen at its ports and in its configuration registers. The parameter
+NUM_CLASSES accepts 4 to 8 traffic classes. The block is built and tested with NUM_CLASSES = 4, classes 0
+to 3, and the rules are written for that value.
 
 Ports
 -----
@@ -416,7 +417,9 @@ No port accepts a transfer while the logic behind it is cleared:
 Transfers cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame or message cut by a reset or a path clear is counted in no status counter.
+A frame or message cut by a reset or a path clear is counted in no status counter. A frame that mac_rx has
+already dropped (more than 1536 bytes or no free page) when mac_rst_n cuts it may or may not be counted in
+frames_dropped_mac.
 
 * link_rst_n alone. All link-side state returns to its reset value. Our sequence numbers and the
   reorder window restart at 0, and the far end must restart its sequence numbers while link_rst_n is
@@ -636,7 +639,8 @@ cycle to a time counter value.
      - 31:24
      - free pages
      - 64 less the pages of frames whose descriptor has reached the link side and that are not freed
-       yet (64 whenever traffic has stopped)
+       yet (64 whenever traffic has stopped). Frames dropped in mac_rx send a descriptor too and count
+       until their pages are back in the pool.
    * - 4
      - 63:32
      - time
@@ -722,7 +726,8 @@ and bits 7:4 are ignored) and a duration in link cycles. Note that a BASE_TIME i
 only after the counter wraps, 2^32 cycles (30.7 s) later. The gates of entry 0 open four cycles after the
 match, at time BASE_TIME+4, and entry 0 still ends at BASE_TIME plus its duration. These four cycles
 therefore read closed. Clearing GATE_ENABLE stops the list and opens all gates at once. Setting it again starts the
-list from entry 0 at the next match with BASE_TIME.
+list from entry 0 at the next match with BASE_TIME. A CTRL write that keeps GATE_ENABLE at 1 does not
+restart the list.
 
 For a class c and the list in force we define:
 
@@ -798,6 +803,7 @@ eligible nor dropped wait at the head of their queue.
 The block guarantees that every word of a class-c Ethernet frame leaves the PHY port while gate c is open,
 taking the gate state at the time counter value of that cycle. This holds for frames committed after the
 last gate-list write took effect, while phy_link_up stays 1 and NACKs arrive at least 160 ns apart.
+The promise covers each container's first transmission. Replays are sent at any gate state.
 
 Gate-list writes
 ~~~~~~~~~~~~~~~~
@@ -822,10 +828,11 @@ were received. The FIFO is read in each cycle in which it is not empty, one mess
 * A NACK with sequence number q is put into the replay queue if q is in [ack_seq, next_seq) and the queue
   holds fewer than four entries. Otherwise it is counted in nacks_dropped.
 
-The FIFO does not wait for the replay queue, and an ACK is not held behind a NACK. A NACK dropped on a
-full queue is recovered by the replay timer. With phy_link_up = 1 and NACKs at least 160 ns apart the
-queue holds at most two entries. A NACK is therefore dropped this way only when NACKs come faster or the
-link is down.
+An ACK is written into the FIFO at the rev_clk edge after the one that samples it, and leaves the FIFO at the
+third link_clk edge after that write, as a NACK does. The FIFO does not wait for the replay queue, and an ACK
+is not held behind a NACK. A NACK dropped on a full queue is recovered by the replay timer. With
+phy_link_up = 1 and NACKs at least 160 ns apart the queue holds at most two entries. A NACK is therefore
+dropped this way only when NACKs come faster or the link is down.
 
 Each accepted NACK gives one replay, even when the same number is already queued. A replay of container q
 sends its stored header fields and payload again with replay = 1, the same sequence number, the current
@@ -835,10 +842,10 @@ rows of q stay intact. Cancelling a stale entry would let a new container q+64 t
 second entry for q would then send the header fields and payload of the new container under sequence
 number q.
 
-The replay timer counts link cycles while the window is not empty. It restarts at 0 when ack_seq moves,
-when the window is empty and when it fires. After REPLAY_TIMEOUT = 1024 cycles it requests a timer replay,
-which waits while the replay queue holds a NACK. At most one timer replay is pending, and an expiry while
-one is pending is merged with it. The timer also runs while phy_link_up = 0.
+The replay timer counts link cycles while the window is not empty. It restarts at 0 when ack_seq moves, when
+the window is empty and when it fires. It requests a timer replay at the 1024th link_clk edge after it
+restarts (REPLAY_TIMEOUT), and the replay waits while the replay queue holds a NACK. At most one timer replay
+is pending, and an expiry while one is pending is merged with it. The timer also runs while phy_link_up = 0.
 
 A timer replay names no fixed container. It sends container ack_seq as it stands at the decision that
 grants it, which is always in the window. A pending timer replay is withdrawn when the window empties.
@@ -930,7 +937,8 @@ message is counted in config_writes. Bits that the table does not list are ignor
    * - 0x001
      - CLASS_MAP
      - [3p+2:3p] class for PCP p
-     - 0x006D_2240 (class p/2 for PCP p)
+     - class p × NUM_CLASSES / 8, rounded down, for PCP p: 0x006D_2240 with 4 classes (class p/2),
+       0x008D_A240 with 5, 0x00B1_B440 with 6, 0x00D6_3440 with 7 and 0x00FA_C688 with 8 (class p)
    * - 0x002
      - UNTAGGED_PCP
      - [2:0] PCP for frames without a VLAN tag
@@ -998,7 +1006,8 @@ expected advances by k+1. Containers at the head that cannot form a frame are dr
 rev_containers_dropped, freeing its slot and advancing expected:
 
 * a container at expected that is not first,
-* the containers from expected up to a later first that comes before any last,
+* the containers from expected up to a later first that comes before any last, when every slot up to it
+  is held,
 * 48 containers from expected with first at expected and no last among them, since a frame has at most 48
   containers (1536 bytes).
 
@@ -1017,9 +1026,10 @@ Video
 -----
 
 Video words are accepted on vid_tdata when vid_tvalid and vid_tready are both 1. The video buffer holds 28
-words (two containers). vid_tready is 1 while the buffer has a free word and the link is out of reset, and
-vid_tvalid may fall in any cycle. A video slot starts only when 14 words are held, and a gap in
-vid_tvalid therefore does not split a container. Video words leave in the order they were accepted.
+words (two containers). vid_tready is 1 while the link is out of reset and two or more words are free, and in
+every other cycle while one word is free. vid_tvalid may fall in any cycle. A video slot starts only when 14
+words are held, and a gap in vid_tvalid therefore does not split a container. Video words leave in the order
+they were accepted.
 
 Throughput and latency
 ----------------------
@@ -1027,7 +1037,9 @@ Throughput and latency
 The PHY port carries one container in each slot of 16 link_clk cycles. An Ethernet slot carries up to
 112 payload bytes, which is 7.84 Gb/s against the 2.5 Gb/s that the MAC port can deliver at one word per
 mac_clk cycle. Ethernet therefore needs at most 62% of the slots (113-byte frames), and video takes the
-rest.
+rest. This holds for frames of 57 bytes or more, which covers every Ethernet frame of minimum size. Shorter
+frames back to back can need more slots, and a frame that then finds no free page is dropped and counted in
+frames_dropped_mac.
 
 The NACK latency is measured from the rev_clk edge that launches a NACK's first word on rc_data to the
 link_clk edge after which phy_tx_data carries word 0 of the replay. It is at most the specification's
@@ -1077,8 +1089,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - Case
      - Outcome
    * - replay, Ethernet and video ready at one decision
-     - the order of Slot sources (replay, Ethernet, video). Video waits, and vid_tready falls once 28 words
-       are held.
+     - the order of Slot sources (replay, Ethernet, video). Video waits, and vid_tready stays 0 while
+       28 words are held (see Video).
    * - ACK and NACK in one cycle
      - cannot happen at the link side, because both come through one FIFO, one message per cycle. They act
        in the order in which they were received on rc_data.
