@@ -45,6 +45,8 @@ own-checks: four-state
 	python3 scripts/random_start.py
 	python3 scripts/random_start.py --self-test
 	python3 scripts/check_views.py --self-test
+	python3 scripts/reset_assertion.py --self-test
+	python3 scripts/reset_assertion.py
 
 four-state:
 	python3 scripts/four_state_reset.py

@@ -4,6 +4,7 @@
     "rtl/castle_elp_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/path_clear.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/async_fifo.sv",

@@ -78,12 +78,13 @@ therefore timed against that clock.
 Resets
 ~~~~~~
 
-link_rst_n, mac_rst_n and rev_rst_n are asserted asynchronously and released through a two-stage
-reset synchronizer in each domain that they clear. In functional mode the raw pins reach only
-those synchronizers (directly or through the AND of two pins for a path clear). Each pin has
+link_rst_n, mac_rst_n and rev_rst_n are sampled by a two-stage reset synchronizer in each domain
+that they clear, and every clear is driven by a flop of the clock of the logic it clears. In
+functional mode the raw pins reach only the first stages of those synchronizers. Each pin has
 ``set_max_delay 7.142 -ignore_clock_latency`` and no hold check. The bound is one period of the
-fastest clock that any of the three pins clears (link_clk). It keeps the release at each
-synchronizer of a path clear within one link cycle of the others.
+fastest clock that any of the three pins clears (link_clk). It keeps the edge at which each
+synchronizer samples a pin within one link cycle of the others. The clears themselves are timed as
+recovery and removal paths from their flops.
 
 Clock crossings
 ~~~~~~~~~~~~~~~

@@ -400,17 +400,22 @@ The block meets these budgets at all corners in both modes.
 Resets
 ~~~~~~
 
-* link_rst_n, mac_rst_n and rev_rst_n are active low and asynchronous at assertion. Each is released
-  through a two-stage synchronizer in each domain that it clears. The chip drives the pins directly,
-  with no further synchronizer, and must keep them free of glitches.
+* link_rst_n, mac_rst_n and rev_rst_n are active low. Each is sampled by a two-stage synchronizer in
+  each domain that it clears, so every clear asserts and releases at an edge of its own clock. The chip
+  drives the pins directly, with no further synchronizer, and must keep them free of glitches.
 * Each reset must be held low for at least 320 ns (four rev_clk cycles), as the Castle-ELP interface
   specification (Resets) requires. That covers the slowest clock and the two pointer synchronizer stages
-  of each FIFO that a reset clears. The clocks must run during the reset, and a domain leaves reset two
-  or three cycles of its clock after the pin rises.
+  of each FIFO that a reset clears. Every clock must run during the reset, rev_clk included, since a path
+  is cleared on each side at edges of that side's clock. The specification (Resets, When each clear takes
+  effect) gives the edge at which each clear asserts and releases. Until each clock has run two or three
+  edges with its reset low, the outputs of its domain are unknown.
 * The resets may be asserted and released in any order and may overlap. A path between two domains is
   cleared on both sides while either of its resets is low, which allows any domain to be reset alone.
-* Inside the block the reset pins meet only the synchronizers, bounded to one link_clk period from the pin.
-  The chip reset nets end at the pins.
+* Inside the block the reset pins meet only the synchronizers, bounded to one link_clk period from the pin,
+  and the test_mode bypass of each clear. The chip reset nets end at the pins.
+* A link reset can withdraw a word that mac_tx offers while the MAC holds mac_tx_tready at 0, because
+  mac_tx_tvalid is 0 while the egress path is cleared. The MAC must accept that a cleared egress path drops
+  tvalid without a handshake. A withdrawn word was not taken, so it needs no null word.
 
 A reset of one domain alone does the following. The Castle-ELP interface specification (Resets) gives the
 full rules, including the first access after each reset.

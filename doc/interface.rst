@@ -357,15 +357,62 @@ and no word is lost.
 Resets
 ------
 
-The three resets are active low and asynchronous at assertion. Each is released through a two-stage
-synchronizer in its domain, and the logic leaves reset two or three cycles of its clock after the pin
-rises. Each reset must be held low for at least 320 ns (four rev_clk cycles), which covers the slowest
-clock and the two pointer synchronizer stages of each FIFO that the reset clears. Resets may be asserted
-and released in any order and may overlap. With test_mode = 1 the synchronizers are bypassed, and each
-reset pin acts directly on its logic in shift mode.
+The three resets are active low. Each pin is sampled by a two-stage synchronizer in every clock domain
+that it clears, so logic enters and leaves reset just after an edge of its own clock. Every clock must run
+while a reset is asserted. Each reset must be held low for at least 320 ns (four rev_clk cycles), which
+covers the slowest clock, the order of the path clears below and the two pointer synchronizer stages of
+each FIFO that the reset clears. Resets may be asserted and released in any order and may overlap. With
+test_mode = 1 the synchronizers are bypassed, and each reset pin acts directly on its logic in shift mode.
 
 A path that crosses between two domains is cleared on both sides while either of its resets is low. A
-reset of one domain therefore cannot leave half a transfer in a crossing.
+reset of one domain therefore cannot leave half a transfer in a crossing. Each side of a path is cleared
+at an edge of its own clock, and the read end of each FIFO is cleared before its write end, so that no
+reader sees a write pointer return to zero. Logic that a clear leaves running, and the MAC at its port,
+therefore see every clear at a clock edge.
+
+.. list-table:: When each clear takes effect
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Clear
+     - Clock
+     - Asserted after edge, counted from the first pin that falls
+     - Released after edge, counted from the last pin that rises
+   * - link-side state of link_rst_n
+     - link_clk
+     - 2
+     - 2
+   * - in-frame flags of mac_rx and mac_tx (mac_rst_n)
+     - mac_clk
+     - 2
+     - 2
+   * - ingress and egress paths, link side
+     - link_clk
+     - 3
+     - 11
+   * - free-page and egress FIFO write ends
+     - link_clk
+     - 10
+     - 10
+   * - ingress and egress paths, MAC side (mac_rx_tready and mac_tx_tvalid fall)
+     - mac_clk
+     - 3
+     - 5
+   * - descriptor FIFO write end
+     - mac_clk
+     - 4
+     - 4
+   * - reverse input path, link side
+     - link_clk
+     - 3
+     - 3
+   * - reverse input path, rev_clk side (rev_rx)
+     - rev_clk
+     - 3
+     - 3
+
+Edge n is the nth rising edge of that clock after the pin changes. Where the first stage of a synchronizer
+samples the pin just as it changes, the count can start one edge later.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -393,7 +440,9 @@ reset of one domain therefore cannot leave half a transfer in a crossing.
      - kept
      - cleared
 
-The in-frame flag of mac_rx is cleared by mac_rst_n only (see below).
+The in-frame flags of mac_rx and mac_tx are cleared by mac_rst_n only (see below). The page links that
+mac_rx writes, like the ingress buffer itself, are cleared by no reset, because the builder still reads the
+links of a committed frame after a mac_rst_n clear.
 
 No port accepts a transfer while the logic behind it is cleared:
 
@@ -423,8 +472,10 @@ frames_dropped_mac.
 
 * link_rst_n alone. All link-side state returns to its reset value. Our sequence numbers and the
   reorder window restart at 0, and the far end must restart its sequence numbers while link_rst_n is
-  asserted (see Far end). Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it accepts the rest of
-  that frame after the clear ends (tready stays 1) and discards it through tlast. If mac_tx was inside a
+  asserted (see Far end). Frames queued in the ingress buffer are lost. If mac_rx was inside a frame, it
+  accepts the rest of that frame after the clear ends and discards it through tlast. Until the pool has
+  delivered its first page, tready is 0 in the cycle after each word of that tail is taken, and after the
+  tail's tlast it stays 0 until that page arrives. Once the page has arrived tready stays 1. If mac_tx was inside a
   frame, that is the MAC had accepted at least one of its words but not its tlast word, the first word it
   offers after the clear ends is one null word (tlast = 1, tkeep = 4'b0000, tdata = 0), which closes the
   truncated frame. A reverse message in progress is lost.
@@ -442,8 +493,10 @@ frames_dropped_mac.
   for our receiver's reset. The configuration and the link-side state are kept too. rev_rst_n must be
   released only between reverse messages (see Far end). A NACK leaves the NACK/ACK FIFO for the replay
   queue at the third link_clk edge after the rev_clk edge that writes it (the synchronizer step of the
-  NACK-to-replay budget). If rev_rst_n falls before that edge the NACK is lost, and if it falls after it
-  the NACK is replayed.
+  NACK-to-replay budget). The NACK is lost if the third link_clk edge after rev_rst_n falls, which clears
+  the link side of the reverse input path, comes before that edge, and replayed otherwise. Because either
+  count can start one edge later (see the note under the table above), a NACK within one link_clk edge of
+  the boundary may go either way.
 
 No page is lost or duplicated by any reset. Once traffic has stopped, the free page count in the idle
 status word returns to 64.
@@ -451,11 +504,11 @@ status word returns to 64.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* mac_rx_tready rises when the ingress path leaves its clear and the page pool has filled the free-page
-  FIFO. The first word accepted is the first word of a frame, except in the discard case above.
+* mac_rx_tready rises when the ingress path leaves its clear and the pool has delivered its first page.
+  The first word accepted is the first word of a frame, except in the discard case above.
 * The first word mac_tx offers after a clear is either the null word or the first word of a frame.
 * vid_tready rises after the link reset, and the first word accepted is word 1 of a video container.
-* An rc word is taken if it is sampled at the fourth or a later rev_clk rising edge after both rev_rst_n
+* An rc word is taken if it is sampled at the fifth or a later rev_clk rising edge after both rev_rst_n
   and link_rst_n are high. Earlier words may be lost. The first word taken is parsed as the start of a
   message, and the far end must restart at a message boundary.
 * The first phy_tx_start comes within 32 link_clk cycles after link_rst_n is released.
@@ -684,7 +737,8 @@ The ingress buffer holds 64 pages of 64 bytes. A frame takes ceil(length / 64) p
 them from the descriptor's arrival until the link side has read each page for the last time. mac_rx_tready
 is 1 whenever the ingress path is out of reset and mac_rx has a page with room, a free page to take, or is
 discarding. Right after the ingress path leaves a clear, tready stays 0 until the pool has delivered its first
-page, so that frames offered while the pool starts are not dropped. A frame is dropped in these cases, and its
+page, so that frames offered while the pool starts are not dropped. The tail of a frame cut by a link
+reset is the one exception (see Transfers cut by a reset). A frame is dropped in these cases, and its
 pages go back to the pool:
 
 .. list-table::
@@ -912,8 +966,9 @@ The protocol is safe only if the far end keeps these rules.
 * The far end restarts its sequence numbers in both directions, to 0, while link_rst_n is asserted, and no
   reverse word that it sent before its restart may arrive after link_rst_n is released. Otherwise an old
   ACK could free a new container.
-* rev_rst_n is released only between reverse messages, and after either reset the first word the far end
-  presents is the first word of a message.
+* rev_rst_n is released only between reverse messages. After either reset the far end presents no word
+  before the fifth rev_clk edge after both resets are high (see First access after a reset), and its first
+  word from then on is the first word of a message.
 
 Configuration registers
 -----------------------
@@ -1167,5 +1222,5 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - releases wait, and containers are still stored. The reverse channel is not held back.
 
    * - a reset during any transfer
-     - as in Transfers cut by a reset. A link reset cuts the container on the PHY port at once, because
-       phy_tx_data is 0 from the assertion.
+     - as in Transfers cut by a reset. A link reset cuts the container on the PHY port, because
+       phy_tx_data is 0 from the second (or third) link_clk edge after link_rst_n falls.

@@ -141,8 +141,10 @@ Clocks, modes and regional clock gating
 ---------------------------------------
 
 The clocks, their periods and the two modes are given in the interface specification. Each domain root has
-a clock mux (clock_mux) that selects scan_clk when test_mode is 1. The reset synchronizers pass the raw pin
-in test_mode, so that scan controls all resets.
+a clock mux (clock_mux) that selects scan_clk when test_mode is 1. Each reset pin is sampled by a
+two-stage synchronizer in every domain that it clears, and the path clears are registers of the clock of
+the logic they clear (path_clear), which assert the read end of each FIFO before its write end. The reset
+synchronizers and path clears pass the raw pins in test_mode, so that scan controls all resets.
 
 The link_clk flops are split into an always-on group and four regions, each behind one regional clock gate
 (sg13g2_slgcp_1, with SCE driven by scan_en).

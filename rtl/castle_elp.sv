@@ -47,6 +47,8 @@ module castle_elp #(
   logic link_rst_n_q;
   logic ingress_clr_link_n;
   logic ingress_clr_mac_n;
+  logic ingress_wr_clr_link_n;
+  logic ingress_wr_clr_mac_n;
   logic mac_rst_q_n;
   logic revpath_clr_rev_n;
   logic revpath_clr_link_n;
@@ -85,6 +87,8 @@ module castle_elp #(
   logic [5:0] np_query;
   logic       commit_valid;
   logic [2:0] commit_class;
+  logic [5:0] commit_first_page;
+  logic [4:0] commit_pages;
   logic       free_valid;
   logic [5:0] free_page;
   logic [2:0] free_class;
@@ -119,39 +123,41 @@ module castle_elp #(
   assign scan_out = 8'd0;
 
   clock_reset u_clock_reset (
-    .link_clk             (link_clk),
-    .mac_clk              (mac_clk),
-    .rev_clk              (rev_clk),
-    .scan_clk             (scan_clk),
-    .test_mode            (test_mode),
-    .scan_en              (scan_en),
-    .link_rst_n           (link_rst_n),
-    .mac_rst_n            (mac_rst_n),
-    .rev_rst_n            (rev_rst_n),
-    .wake_ingress         (wake_ingress),
-    .desc_fifo_nonempty   (desc_fifo_nonempty),
-    .free_fifo_wants_page (free_fifo_wants_page),
-    .eth_candidate        (eth_candidate),
-    .wake_build           (wake_build),
-    .wake_sched           (wake_sched),
-    .wake_reverse         (wake_reverse),
-    .rev_fifo_nonempty    (rev_fifo_nonempty),
-    .clk_aon              (clk_aon),
-    .clk_ingress          (clk_ingress),
-    .clk_build            (clk_build),
-    .clk_sched            (clk_sched),
-    .clk_reverse          (clk_reverse),
-    .clk_mac              (clk_mac),
-    .clk_rev              (clk_rev),
-    .link_rst_n_q         (link_rst_n_q),
-    .ingress_clr_link_n   (ingress_clr_link_n),
-    .ingress_clr_mac_n    (ingress_clr_mac_n),
-    .mac_rst_q_n          (mac_rst_q_n),
-    .revpath_clr_rev_n    (revpath_clr_rev_n),
-    .revpath_clr_link_n   (revpath_clr_link_n),
-    .egress_clr_link_n    (egress_clr_link_n),
-    .egress_clr_mac_n     (egress_clr_mac_n),
-    .rev_rst_q_n          (rev_rst_q_n)
+    .link_clk              (link_clk),
+    .mac_clk               (mac_clk),
+    .rev_clk               (rev_clk),
+    .scan_clk              (scan_clk),
+    .test_mode             (test_mode),
+    .scan_en               (scan_en),
+    .link_rst_n            (link_rst_n),
+    .mac_rst_n             (mac_rst_n),
+    .rev_rst_n             (rev_rst_n),
+    .wake_ingress          (wake_ingress),
+    .desc_fifo_nonempty    (desc_fifo_nonempty),
+    .free_fifo_wants_page  (free_fifo_wants_page),
+    .eth_candidate         (eth_candidate),
+    .wake_build            (wake_build),
+    .wake_sched            (wake_sched),
+    .wake_reverse          (wake_reverse),
+    .rev_fifo_nonempty     (rev_fifo_nonempty),
+    .clk_aon               (clk_aon),
+    .clk_ingress           (clk_ingress),
+    .clk_build             (clk_build),
+    .clk_sched             (clk_sched),
+    .clk_reverse           (clk_reverse),
+    .clk_mac               (clk_mac),
+    .clk_rev               (clk_rev),
+    .link_rst_n_q          (link_rst_n_q),
+    .ingress_clr_link_n    (ingress_clr_link_n),
+    .ingress_wr_clr_link_n (ingress_wr_clr_link_n),
+    .ingress_clr_mac_n     (ingress_clr_mac_n),
+    .ingress_wr_clr_mac_n  (ingress_wr_clr_mac_n),
+    .mac_rst_q_n           (mac_rst_q_n),
+    .revpath_clr_rev_n     (revpath_clr_rev_n),
+    .revpath_clr_link_n    (revpath_clr_link_n),
+    .egress_clr_link_n     (egress_clr_link_n),
+    .egress_clr_mac_n      (egress_clr_mac_n),
+    .rev_rst_q_n           (rev_rst_q_n)
   );
 
   ingress #(.NUM_CLASSES(NC)) u_ingress (
@@ -160,7 +166,9 @@ module castle_elp #(
     .clk_ingress                (clk_ingress),
     .link_rst_n_q               (link_rst_n_q),
     .ingress_clr_link_n         (ingress_clr_link_n),
+    .ingress_wr_clr_link_n      (ingress_wr_clr_link_n),
     .ingress_clr_mac_n          (ingress_clr_mac_n),
+    .ingress_wr_clr_mac_n       (ingress_wr_clr_mac_n),
     .mac_rst_q_n                (mac_rst_q_n),
     .mac_rx_tdata               (mac_rx_tdata),
     .mac_rx_tkeep               (mac_rx_tkeep),
@@ -176,6 +184,8 @@ module castle_elp #(
     .np_result                  (np_result),
     .commit_valid               (commit_valid),
     .commit_class               (commit_class),
+    .commit_first_page          (commit_first_page),
+    .commit_pages               (commit_pages),
     .free_valid                 (free_valid),
     .free_page                  (free_page),
     .free_class                 (free_class),
@@ -244,6 +254,8 @@ module castle_elp #(
     .np_query                    (np_query),
     .commit_valid                (commit_valid),
     .commit_class                (commit_class),
+    .commit_first_page           (commit_first_page),
+    .commit_pages                (commit_pages),
     .free_valid                  (free_valid),
     .free_page                   (free_page),
     .free_class                  (free_class),
@@ -263,6 +275,7 @@ module castle_elp #(
     .revpath_clr_link_n          (revpath_clr_link_n),
     .link_rst_n_q                (link_rst_n_q),
     .egress_clr_link_n           (egress_clr_link_n),
+    .egress_wr_clr_link_n        (ingress_wr_clr_link_n),
     .egress_clr_mac_n            (egress_clr_mac_n),
     .rc_data                     (rc_data),
     .rc_valid                    (rc_valid),

@@ -26,9 +26,6 @@ module class_queues #(
   output logic                     drop_valid,
   output logic [5:0]               drop_first_page,
   output logic [4:0]               drop_pages,
-  output logic                     commit_take,
-  output logic [5:0]               commit_first_page,
-  output logic [4:0]               commit_pages,
   output logic [NUM_CLASSES-1:0]   head_valid,
   output logic [6*NUM_CLASSES-1:0] head_first_page,
   output logic [11*NUM_CLASSES-1:0] head_length,
@@ -245,10 +242,6 @@ module class_queues #(
   assign pop_single = pop_page == tail_page[pop_index];
   assign pop_next   = next_frame[pop_page];
   assign drop_take  = pop & !pop_commit;
-
-  assign commit_take       = pop & pop_commit;
-  assign commit_first_page = pop_page;
-  assign commit_pages      = head_pages[pop_index];
 
   assign drop_valid      = drop_take | (stage3_take & stage3_walk);
   assign drop_first_page = drop_take ? pop_page : stage3_first;

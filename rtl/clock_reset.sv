@@ -26,7 +26,9 @@ module clock_reset (
   output logic clk_rev,
   output logic link_rst_n_q,
   output logic ingress_clr_link_n,
+  output logic ingress_wr_clr_link_n,
   output logic ingress_clr_mac_n,
+  output logic ingress_wr_clr_mac_n,
   output logic mac_rst_q_n,
   output logic revpath_clr_rev_n,
   output logic revpath_clr_link_n,
@@ -37,6 +39,14 @@ module clock_reset (
 
   logic link_mac_rst_n;
   logic link_rev_rst_n;
+  logic link_mac_sync_n;
+  logic link_rev_sync_n;
+  logic mac_link_sync_n;
+  logic rev_link_sync_n;
+  logic link_mac_resets_n;
+  logic link_rev_resets_n;
+  logic mac_resets_n;
+  logic rev_resets_n;
   logic enable_ingress;
   logic enable_build;
   logic enable_sched;
@@ -65,15 +75,28 @@ module clock_reset (
   );
 
   // RESET SYNCHRONIZERS
-  // A shared path is held clear on both sides while either of its two resets is asserted.
-  assign link_mac_rst_n = link_rst_n & mac_rst_n;
-  assign link_rev_rst_n = link_rst_n & rev_rst_n;
-
+  // Each pin is sampled in every domain that it clears, so each clear asserts and releases at an edge of
+  // the clock of the logic it clears. Logic that a clear leaves running reads the cleared state only at
+  // its edges.
   reset_sync u_link_rst (
     .clk       (clk_aon),
     .rst_n_in  (link_rst_n),
     .test_mode (test_mode),
     .rst_n_out (link_rst_n_q)
+  );
+
+  reset_sync u_link_mac_rst (
+    .clk       (clk_aon),
+    .rst_n_in  (mac_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_mac_sync_n)
+  );
+
+  reset_sync u_link_rev_rst (
+    .clk       (clk_aon),
+    .rst_n_in  (rev_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_rev_sync_n)
   );
 
   reset_sync u_mac_rst (
@@ -83,6 +106,13 @@ module clock_reset (
     .rst_n_out (mac_rst_q_n)
   );
 
+  reset_sync u_mac_link_rst (
+    .clk       (clk_mac),
+    .rst_n_in  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mac_link_sync_n)
+  );
+
   reset_sync u_rev_rst (
     .clk       (clk_rev),
     .rst_n_in  (rev_rst_n),
@@ -90,32 +120,58 @@ module clock_reset (
     .rst_n_out (rev_rst_q_n)
   );
 
-  reset_sync u_ingress_clr_link (
-    .clk       (clk_aon),
-    .rst_n_in  (link_mac_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ingress_clr_link_n)
-  );
-
-  reset_sync u_ingress_clr_mac (
-    .clk       (clk_mac),
-    .rst_n_in  (link_mac_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ingress_clr_mac_n)
-  );
-
-  reset_sync u_revpath_clr_rev (
+  reset_sync u_rev_link_rst (
     .clk       (clk_rev),
-    .rst_n_in  (link_rev_rst_n),
+    .rst_n_in  (link_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (revpath_clr_rev_n)
+    .rst_n_out (rev_link_sync_n)
   );
 
-  reset_sync u_revpath_clr_link (
-    .clk       (clk_aon),
-    .rst_n_in  (link_rev_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (revpath_clr_link_n)
+  // PATH CLEARS
+  // A shared path is held clear on both sides while either of its two resets is asserted. Each FIFO's
+  // read end clears before its write end: the link side clears its logic at edge 3 and its write ends at
+  // edge 10, the MAC side at edges 3 and 4 of its slower clock, and the reverse side at edge 3 of rev_clk.
+  assign link_mac_rst_n    = link_rst_n & mac_rst_n;
+  assign link_rev_rst_n    = link_rst_n & rev_rst_n;
+  assign link_mac_resets_n = link_rst_n_q & link_mac_sync_n;
+  assign link_rev_resets_n = link_rst_n_q & link_rev_sync_n;
+  assign mac_resets_n      = mac_link_sync_n & mac_rst_q_n;
+  assign rev_resets_n      = rev_link_sync_n & rev_rst_q_n;
+
+  path_clear #(.WRITE_DELAY(8)) u_ingress_clr_link (
+    .clk           (clk_aon),
+    .test_mode     (test_mode),
+    .resets_n      (link_mac_resets_n),
+    .pins_n        (link_mac_rst_n),
+    .clear_n       (ingress_clr_link_n),
+    .write_clear_n (ingress_wr_clr_link_n)
+  );
+
+  path_clear #(.WRITE_DELAY(2)) u_ingress_clr_mac (
+    .clk           (clk_mac),
+    .test_mode     (test_mode),
+    .resets_n      (mac_resets_n),
+    .pins_n        (link_mac_rst_n),
+    .clear_n       (ingress_clr_mac_n),
+    .write_clear_n (ingress_wr_clr_mac_n)
+  );
+
+  path_clear #(.WRITE_DELAY(0)) u_revpath_clr_link (
+    .clk           (clk_aon),
+    .test_mode     (test_mode),
+    .resets_n      (link_rev_resets_n),
+    .pins_n        (link_rev_rst_n),
+    .clear_n       (revpath_clr_link_n),
+    .write_clear_n ()
+  );
+
+  path_clear #(.WRITE_DELAY(0)) u_revpath_clr_rev (
+    .clk           (clk_rev),
+    .test_mode     (test_mode),
+    .resets_n      (rev_resets_n),
+    .pins_n        (link_rev_rst_n),
+    .clear_n       (revpath_clr_rev_n),
+    .write_clear_n ()
   );
 
   // The egress FIFO and mac_tx are cleared by the same pair of resets as the ingress path.

@@ -20,6 +20,8 @@ module container_builder #(
   output logic [5:0]               np_query,
   output logic                     commit_valid,
   output logic [2:0]               commit_class,
+  output logic [5:0]               commit_first_page,
+  output logic [4:0]               commit_pages,
   output logic                     free_valid,
   output logic [5:0]               free_page,
   output logic [2:0]               free_class,
@@ -69,6 +71,8 @@ module container_builder #(
   logic        commit_now;
   logic [2:0]  pick_class;
   logic        pick_found;
+  logic [10:0] pick_length;
+  logic [4:0]  pick_pages;
 
   always_comb begin
     pick_class = '0;
@@ -82,6 +86,11 @@ module container_builder #(
   end
 
   assign commit_now = (slot == SLOT_COMMIT) && !have_frame && eth_enable && pick_found;
+
+  // The page pool starts its ownership walk from the committed first page and page count, so a path
+  // clear just after the commit edge cannot lose the walk.
+  assign pick_length = head_length[11*pick_class +: 11];
+  assign pick_pages  = 5'((pick_length + 11'd63) >> 6);
 
   // CONTAINER HEADER
   assign last_container  = containers_left == 4'd1;
@@ -106,28 +115,32 @@ module container_builder #(
   // FRAME AND CONTAINER CURSOR
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have_frame      <= 1'b0;
-      frame_class     <= '0;
-      first_container <= 1'b0;
-      containers_left <= '0;
-      bytes_left      <= '0;
-      start_page      <= '0;
-      start_word      <= '0;
-      commit_valid    <= 1'b0;
-      commit_class    <= '0;
-      frames_sent     <= '0;
+      have_frame        <= 1'b0;
+      frame_class       <= '0;
+      first_container   <= 1'b0;
+      containers_left   <= '0;
+      bytes_left        <= '0;
+      start_page        <= '0;
+      start_word        <= '0;
+      commit_valid      <= 1'b0;
+      commit_class      <= '0;
+      commit_first_page <= '0;
+      commit_pages      <= '0;
+      frames_sent       <= '0;
     end else begin
       commit_valid <= commit_now;
 
       if (commit_now) begin
-        have_frame      <= 1'b1;
-        frame_class     <= pick_class;
-        commit_class    <= pick_class;
-        first_container <= 1'b1;
-        containers_left <= head_n[4*pick_class +: 4];
-        bytes_left      <= head_length[11*pick_class +: 11];
-        start_page      <= head_first_page[6*pick_class +: 6];
-        start_word      <= 3'd0;
+        have_frame        <= 1'b1;
+        frame_class       <= pick_class;
+        commit_class      <= pick_class;
+        commit_first_page <= head_first_page[6*pick_class +: 6];
+        commit_pages      <= pick_pages;
+        first_container   <= 1'b1;
+        containers_left   <= head_n[4*pick_class +: 4];
+        bytes_left        <= pick_length;
+        start_page        <= head_first_page[6*pick_class +: 6];
+        start_word        <= 3'd0;
       end else begin
         if (slot == SLOT_GRANTED && grant_eth && have_frame) begin
           first_container <= 1'b0;

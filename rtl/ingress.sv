@@ -7,7 +7,9 @@ module ingress #(
   input  logic                      clk_ingress,
   input  logic                      link_rst_n_q,
   input  logic                      ingress_clr_link_n,
+  input  logic                      ingress_wr_clr_link_n,
   input  logic                      ingress_clr_mac_n,
+  input  logic                      ingress_wr_clr_mac_n,
   input  logic                      mac_rst_q_n,
   input  logic [31:0]               mac_rx_tdata,
   input  logic [3:0]                mac_rx_tkeep,
@@ -23,6 +25,8 @@ module ingress #(
   output logic [5:0]                np_result,
   input  logic                      commit_valid,
   input  logic [2:0]                commit_class,
+  input  logic [5:0]                commit_first_page,
+  input  logic [4:0]                commit_pages,
   input  logic                      free_valid,
   input  logic [5:0]                free_page,
   input  logic [2:0]                free_class,
@@ -82,9 +86,6 @@ module ingress #(
   logic [5:0]            drop_first_page;
   logic [4:0]            drop_pages;
   logic                  drop_ready;
-  logic                  commit_take;
-  logic [5:0]            commit_first_page;
-  logic [4:0]            commit_pages;
   logic [NC-1:0]         head_stable;
   logic [NC-1:0]         drop_request;
   logic                  queues_busy;
@@ -131,7 +132,7 @@ module ingress #(
   async_fifo #(.WIDTH(23), .DEPTH_LOG2(3)) u_desc_fifo (
     .wr_clk      (clk_mac),
     .wr_sync_clk (clk_mac),
-    .wr_rst_n    (ingress_clr_mac_n),
+    .wr_rst_n    (ingress_wr_clr_mac_n),
     .wr_en       (desc_write),
     .wr_data     ({desc_wr_reason, desc_wr_first_page, desc_wr_tagged, desc_wr_pcp, desc_wr_length}),
     .wr_full     (desc_full),
@@ -147,7 +148,7 @@ module ingress #(
   async_fifo #(.WIDTH(6), .DEPTH_LOG2(3)) u_free_fifo (
     .wr_clk      (clk_ingress),
     .wr_sync_clk (clk_aon),
-    .wr_rst_n    (ingress_clr_link_n),
+    .wr_rst_n    (ingress_wr_clr_link_n),
     .wr_en       (feed_write),
     .wr_data     (feed_page),
     .wr_full     (feed_full),
@@ -220,7 +221,7 @@ module ingress #(
     .drop_first_page   (drop_first_page),
     .drop_pages        (drop_pages),
     .drop_ready        (drop_ready),
-    .commit_valid      (commit_take),
+    .commit_valid      (commit_valid),
     .commit_first_page (commit_first_page),
     .commit_pages      (commit_pages),
     .free_valid        (free_valid),
@@ -256,9 +257,6 @@ module ingress #(
     .drop_valid                 (drop_valid),
     .drop_first_page            (drop_first_page),
     .drop_pages                 (drop_pages),
-    .commit_take                (commit_take),
-    .commit_first_page          (commit_first_page),
-    .commit_pages               (commit_pages),
     .head_valid                 (head_valid),
     .head_first_page            (head_first_page),
     .head_length                (head_length),

@@ -49,6 +49,7 @@ module mac_rx (
   logic [5:0]            page;
   logic                  page_valid_next;
   logic                  pool_started;
+  logic                  tail_ready;
   logic                  frame_start;
   logic                  frame_continue;
   logic [8:0]            word_index;
@@ -286,11 +287,16 @@ module mac_rx (
   // READY
   // A frame that starts without a page is discarded, not held back. After a clear the port waits for the
   // pool's first page, to avoid dropping frames while the pool starts up.
+  // The tail of a frame cut by a link-side clear can arrive before that page. Each of its beats then drops
+  // tready for one cycle, because tlast is known only once the beat is registered, and the word after the
+  // tail must not be taken without a page.
+  assign tail_ready = in_frame_next & !(mac_rx_tvalid & mac_rx_tready);
+
   always_ff @(posedge clk_mac or negedge clear_n) begin
     if (!clear_n) begin
       mac_rx_tready <= 1'b0;
     end else begin
-      mac_rx_tready <= queue_empty_next & (in_frame_next | page_valid_next | pool_started);
+      mac_rx_tready <= queue_empty_next & (tail_ready | page_valid_next | pool_started);
     end
   end
 

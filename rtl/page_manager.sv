@@ -65,7 +65,7 @@ module page_manager (
 
   // FREE MAP
   // A page is free when the MAC side does not hold it and transmit does not own it. Ownership survives an
-  // ingress clear. A frame that transmit has started keeps its pages through a MAC reset.
+  // ingress clear. A frame that the builder has committed keeps its pages through a MAC reset.
   assign free_map = ~allocated & ~owned;
   assign any_free = |free_map;
 
@@ -140,7 +140,9 @@ module page_manager (
 
   // OWNERSHIP WALK
   // Each page of a committed frame moves from the MAC side to transmit. A second commit that arrives
-  // during a walk waits in the pending register.
+  // during a walk waits in the pending register. The commit comes straight from the builder's registers,
+  // and the walk is reset by link_rst_n only, so an ingress clear in any cycle after the commit edge still
+  // marks every page of the frame owned. Selection resumes only after the walk.
   assign own_busy  = own_active | own_pending;
   assign own_step  = own_active;
   assign own_start = !own_active | (own_left == 5'd1);

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and a two-stage release.
+// Reset synchronizer that samples the pin, so the reset asserts and releases at an edge of its clock.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -9,14 +9,9 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Scan controls the reset straight from the pin.

@@ -13,6 +13,7 @@ module reverse #(
   input  logic           revpath_clr_link_n,
   input  logic           link_rst_n_q,
   input  logic           egress_clr_link_n,
+  input  logic           egress_wr_clr_link_n,
   input  logic           egress_clr_mac_n,
   input  logic           mac_rst_q_n,
   input  logic [15:0]    rc_data,
@@ -128,7 +129,7 @@ module reverse #(
   async_fifo #(.WIDTH(68), .DEPTH_LOG2(3)) u_egress_fifo (
     .wr_clk      (clk_reverse),
     .wr_sync_clk (clk_aon),
-    .wr_rst_n    (egress_clr_link_n),
+    .wr_rst_n    (egress_wr_clr_link_n),
     .wr_en       (egress_wr_en),
     .wr_data     (egress_wr_data),
     .wr_full     (egress_wr_full),

@@ -70,7 +70,7 @@ reason = "lockup latches hold the shifted bit for half a cycle where a chain pas
 scheme = "reset"
 from = ["link_rst_n", "mac_rst_n", "rev_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a two-stage reset synchronizer in every domain that it clears"
+reason = "each reset pin is sampled by a two-stage reset synchronizer in every domain that it clears, and the clears are driven by flops of the cleared logic's clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,6 +101,11 @@ reason = "a reverse status counter saturates only after 65535 events, far beyond
 [[coverage.exclude]]
 module = "reset_sync"
 text = ["assign rst_n_out = test_mode ? rst_n_in : stage2;"]
+reason = "test_mode selects the pin reset in shift mode only, and the function bench holds test_mode at 0"
+
+[[coverage.exclude]]
+module = "path_clear"
+text = ["assign clear_n       = test_mode ? pins_n : clear_q_n;", "assign write_clear_n = test_mode ? pins_n : late_n;"]
 reason = "test_mode selects the pin reset in shift mode only, and the function bench holds test_mode at 0"
 
 [[coverage.exclude]]
