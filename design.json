@@ -90,7 +90,10 @@
       "+test=ingress +seed=6",
       "+test=resets +seed=7",
       "+test=crossings +seed=8",
-      "+test=open_list +seed=9"
+      "+test=open_list +seed=9",
+      "+test=commit_reset +seed=10",
+      "+test=tail_reset +seed=11",
+      "+test=route_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -401,3 +401,109 @@ and kept the 117 um gap.
      - RO stays at x 0 and ends 35 um short of the centre column. The plan and the floorplan check's
        settings give the new positions.
      - scripts/check_floorplan.py (macro positions, make test)
+
+Resets of one domain
+--------------------
+
+Release 1.1 kept four faults in the reset paths, each shown by a reset of one domain during traffic. The
+fixed design was reviewed in turn against the requirements, the plan and the specification, by working
+each reset alone and together, at the minimum length, across every FIFO crossing and MAC handshake, with
+one extra synchronizer edge wherever a pin is sampled as it changes. That review found no fault in the
+order of the path clears: every read end clears before its write end (16.97 ns the smallest margin, at
+the descriptor FIFO), no reader is released before the zero pointer reaches it, and the release order
+needs no rule. Rows R5 to R12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - mac_rst_n falls one or two link cycles after the builder commits a long frame. The commit reached
+       the page pool through the class queues two edges later, the clear emptied them first, and the pool
+       gave the frame's pages to the frames that followed the clear, which overwrote its payload.
+     - serious
+     - The builder's registered commit (first page and page count) starts the ownership walk, which only
+       link_rst_n resets.
+     - +test=commit_reset +seed=10, which fails on release 1.1
+   * - R2
+     - A link reset cuts a frame one word before its end. mac_rx raised tready to discard the tail before
+       the pool's first page, took the tlast word and, one edge later, the first word of the next frame
+       with no page, and dropped that frame.
+     - moderate
+     - Before the pool's first page, tready is 0 in the cycle after each tail word is taken, so tlast is
+       registered before tready can rise again.
+     - +test=tail_reset +seed=11, which fails on release 1.1
+   * - R3
+     - The path clears asserted asynchronously into link logic that only link_rst_n resets. A clear within
+       the settling time before an edge let ack_seq take a mix of two values (the replay window then stops
+       Ethernet until a link reset), the reverse path take a stale CONFIG entry, or the builder commit a
+       cleared queue head.
+     - serious
+     - Every reset pin is sampled by a two-stage synchronizer in each domain it clears, and every clear is
+       a flop of the clock of the logic it clears, so readers see each clear at an edge.
+     - scripts/reset_assertion.py (make own-checks), which fails on the netlist of release 1.1 with 3,357
+       flops. No zero-delay simulation can show the fault itself.
+   * - R4
+     - link_rst_n falls late in a mac_clk cycle. mac_rx_tready fell at the pin about 8 ns after the edge,
+       the MAC sampled it through its route as 1 and counted a word that mac_rx never took, and the frame
+       was sent without its first word. mac_tx_tvalid had the same fault.
+     - serious
+     - The MAC-side clears are flops of mac_clk, so tready and tvalid change only just after an edge.
+     - +test=route_reset +seed=12 (MAC model sampling through 8.3 ns of route), which fails on release 1.1
+   * - R5
+     - rev_rst_n is released between messages, and the far end starts a message at once. Its first words
+       fall before rev_rx leaves its clear, and a payload word is parsed as an ACK or a CONFIG write.
+     - serious
+     - The far end presents no word before the fifth rev_clk edge after both resets are high, and then
+       starts at a message boundary (specification, Far end). The same rule held with the fourth edge before.
+     - no test, a rule for the far end
+   * - R6
+     - A frame offered right after a one-word discarded tail had no stated outcome, taken or dropped.
+     - moderate
+     - After the tail's tlast, tready stays 0 until the pool's first page (fix of R2), stated in the
+       specification.
+     - +test=tail_reset +seed=11
+   * - R7
+     - The table of what each reset clears put mac_rx, and so its page links, under mac_rst_n, while the
+       builder still reads the links of a committed frame.
+     - moderate
+     - The specification states that no reset clears the page links or the ingress buffer.
+     - +test=commit_reset +seed=10 (payload of the committed frame)
+   * - R8
+     - A clock that stops during a reset leaves its side of each path uncleared, and the other side later
+       reads stale words.
+     - moderate
+     - Every clock must run during a reset, rev_clk included (integration notes, Resets). No handshake
+       between the two sides of a clear was added.
+     - no test
+   * - R9
+     - A NACK written near the rev_rst_n boundary can go either way once a synchronizer samples as its input
+       changes, which the boundary rule did not allow for.
+     - minor
+     - The specification allows either outcome within one link_clk edge of the boundary.
+     - +test=crossings +seed=8 (zero-delay, exact boundary only)
+   * - R10
+     - The note on synchronizer uncertainty could be read as one more edge on every figure, which would take
+       the reverse FIFOs past the 320 ns minimum.
+     - minor
+     - The note now says that the count can start one edge later only where the first stage samples the pin
+       as it changes.
+     - no test
+   * - R11
+     - Wording left from asynchronous assertion: a container cut "at once", domains that enter reset within
+       three edges, pins that meet only the synchronizers.
+     - minor
+     - The specification and the integration notes give the edges of the table.
+     - no test
+   * - R12
+     - A link reset withdraws a word that mac_tx offers while the MAC holds tready at 0, and the port outputs
+       are unknown at power-up until each clock has run with its reset low.
+     - minor
+     - Both are stated in the integration notes (Resets). The withdrawn word was never taken and needs no
+       null word.
+     - no test

@@ -79,6 +79,27 @@ module castle_elp_tb;
   initial forever #(mac_period / 2.0) mac_clk = ~mac_clk;
   initial forever #(rev_period / 2.0) rev_clk = ~rev_clk;
 
+  // MAC VIEW OF THE PORT
+  // With a route delay the MAC model sees, at each mac_clk edge, the block's outputs as they were that
+  // long before the edge. Every handshake of the MAC models is judged from this view.
+  real mac_route_delay = 0.0;
+  logic mac_rx_tready_late = 1'b0;
+  logic [37:0] mac_tx_late = '0;
+
+  always @(posedge mac_clk) begin
+    if (mac_route_delay > 0.0) begin
+      #(mac_period - mac_route_delay);
+      mac_rx_tready_late = mac_rx_tready;
+      mac_tx_late = {mac_tx_tvalid, mac_tx_tlast, mac_tx_tkeep, mac_tx_tdata};
+    end
+  end
+
+  wire        mac_rx_tready_seen = (mac_route_delay > 0.0) ? mac_rx_tready_late : mac_rx_tready;
+  wire        mac_tx_tvalid_seen = (mac_route_delay > 0.0) ? mac_tx_late[37] : mac_tx_tvalid;
+  wire        mac_tx_tlast_seen  = (mac_route_delay > 0.0) ? mac_tx_late[36] : mac_tx_tlast;
+  wire [3:0]  mac_tx_tkeep_seen  = (mac_route_delay > 0.0) ? mac_tx_late[35:32] : mac_tx_tkeep;
+  wire [31:0] mac_tx_tdata_seen  = (mac_route_delay > 0.0) ? mac_tx_late[31:0] : mac_tx_tdata;
+
   // ERRORS
   int errors = 0;
   bit verbose = 1'b0;
@@ -360,6 +381,7 @@ module castle_elp_tb;
 
   // link-up tracking, in link cycles
   longint link_low_since = -1;
+  bit link_up_at[32];  // by link cycle
 
   // A container decided before phy_link_up fell may still leave, so only later ones are judged.
   function automatic bit link_was_down();
@@ -381,16 +403,19 @@ module castle_elp_tb;
   longint reset_release_cycle = 0;
   realtime container_launch = 0;
 
-  bit link_clear_previous = 1'b0;
+  // The link reset acts at the second or third link_clk edge after the pin falls, so the values launched
+  // by the third edge on are those of the reset.
+  int link_low_edges = 0;
 
   always @(posedge link_clk) begin
-    if (!link_rst_n && link_clear_previous) begin
+    link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+    if (link_low_edges >= 4) begin
       if (phy_tx_start !== 1'b0 || phy_tx_data !== 64'd0)
         error("phy_tx_start or phy_tx_data not 0 in link reset");
       if (vid_tready !== 1'b0)
         error("vid_tready not 0 in link reset");
     end
-    link_clear_previous = !link_rst_n;
+    link_up_at[link_cycle % 32] = phy_link_up === 1'b1;
     if (phy_link_up !== 1'b1 && link_low_since < 0)
       link_low_since = link_cycle;
     else if (phy_link_up === 1'b1)
@@ -487,7 +512,9 @@ module castle_elp_tb;
     endcase
     replay_run = replay_run_next;
 
-    if (open_frame != null && kind != 4'd1 && !(kind == 4'd0 && link_low_since >= 0))
+    // An idle container decided while the link was down may arrive after it has come up again. The
+    // decision D, 5 cycles before word 0 is seen, reads phy_link_up as sampled one edge earlier.
+    if (open_frame != null && kind != 4'd1 && !(kind == 4'd0 && !link_up_at[(container_cycle[0] - 6) % 32]))
       error($sformatf("type %0d container inside an Ethernet frame", kind));
   endfunction
 
@@ -765,8 +792,12 @@ module castle_elp_tb;
   int mac_gap_percent = 0;
   int mac_frame_gap = 0;
   int mac_gap_count = 0;
-  bit mac_discard_current = 1'b0;
+  eth_frame mac_frame_cut = null;
+  bit mac_clear_window = 1'b0;
+  int mac_hold_beat = -1;
   int mac_wait_cycles = 0;
+  realtime mac_first_word_time = 0;
+  realtime mac_tlast_time = 0;
 
   function automatic void mac_present();
     int beats;
@@ -784,10 +815,13 @@ module castle_elp_tb;
   endfunction
 
   function automatic void mac_frame_accepted(eth_frame frame);
-    if (mac_discard_current) begin
-      mac_discard_current = 1'b0;
+    if (frame == mac_frame_cut) begin
+      mac_frame_cut = null;
       return;
     end
+    // taken after a link reset fell but before its clear acted
+    if (mac_clear_window)
+      frame.optional = 1'b1;
     if (frame.tuser || frame.data.size() > 1536)
       return;
     frame.cls = frame_class(frame.data);
@@ -805,19 +839,23 @@ module castle_elp_tb;
     end else begin
       if (measuring && mac_rx_tvalid) begin
         measure_mac_valid_cycles++;
-        if (mac_rx_tready === 1'b1)
+        if (mac_rx_tready_seen === 1'b1)
           measure_mac_words++;
       end
-      if (link_rst_n && mac_rx_tvalid && mac_rx_tready === 1'b1) begin
-        if (mac_rx_tlast)
+      if (mac_rx_tvalid && mac_rx_tready_seen === 1'b1) begin
+        if (mac_beat == 0)
+          mac_first_word_time = $realtime;
+        if (mac_rx_tlast) begin
+          mac_tlast_time = $realtime;
           mac_frame_accepted(mac_frame);
+        end
         mac_beat++;
         if (mac_rx_tlast) begin
           mac_frame = null;
           mac_gap_count = mac_frame_gap;
         end
       end
-      if (mac_frame != null && mac_rx_tvalid && !(link_rst_n && mac_rx_tready === 1'b1)) begin
+      if (mac_frame != null && mac_rx_tvalid && mac_rx_tready_seen !== 1'b1) begin
         mac_wait_cycles++;
         if (mac_wait_cycles == 4000)
           error($sformatf("mac_rx_tready low for 4000 cycles with frame %0d word %0d on offer", mac_frame.id,
@@ -832,7 +870,7 @@ module castle_elp_tb;
             mac_frame = mac_pending.pop_front();
             mac_beat = 0;
           end
-          if (mac_frame == null || chance(mac_gap_percent))
+          if (mac_frame == null || chance(mac_gap_percent) || mac_beat == mac_hold_beat)
             mac_rx_tvalid <= 1'b0;
           else
             mac_present();
@@ -841,17 +879,17 @@ module castle_elp_tb;
     end
   end
 
-  // one edge of grace after a pin falls
-  bit mac_clear_previous = 1'b0;
+  // The MAC-side clear acts at the third or fourth mac_clk edge after a pin falls.
+  int mac_low_edges = 0;
 
   always @(posedge mac_clk) begin
-    if ((!mac_rst_n || !link_rst_n) && mac_clear_previous) begin
+    mac_low_edges = (mac_rst_n && link_rst_n) ? 0 : mac_low_edges + 1;
+    if (mac_low_edges >= 5) begin
       if (mac_rx_tready !== 1'b0)
         error("mac_rx_tready not 0 while the ingress path is cleared");
       if (mac_tx_tvalid !== 1'b0)
         error("mac_tx_tvalid not 0 while the egress path is cleared");
     end
-    mac_clear_previous = !mac_rst_n || !link_rst_n;
   end
 
   // MAC TRANSMIT MONITOR
@@ -899,17 +937,19 @@ module castle_elp_tb;
     end
   endfunction
 
+  // Words taken after link_rst_n falls and before its clear acts still count, so only the MAC's own
+  // reset stops the monitor.
   always @(posedge mac_clk) begin
     logic [36:0] beat;
-    beat = {mac_tx_tlast, mac_tx_tkeep, mac_tx_tdata};
-    if (!mac_rst_n || !link_rst_n) begin
+    beat = {mac_tx_tlast_seen, mac_tx_tkeep_seen, mac_tx_tdata_seen};
+    if (!mac_rst_n) begin
       egress_stalled = 1'b0;
     end else begin
-      if (egress_stalled && (mac_tx_tvalid !== 1'b1 || beat !== egress_previous))
+      if (link_rst_n && egress_stalled && (mac_tx_tvalid_seen !== 1'b1 || beat !== egress_previous))
         error("mac_tx word changed while it waited for tready");
-      if (egress_in_frame && mac_tx_tvalid !== 1'b1)
+      if (link_rst_n && egress_in_frame && mac_tx_tvalid_seen !== 1'b1)
         error("mac_tx_tvalid gap inside a frame");
-      if (mac_tx_tvalid === 1'b1 && mac_tx_tready) begin
+      if (mac_tx_tvalid_seen === 1'b1 && mac_tx_tready) begin
         if ($isunknown(beat))
           error("mac_tx word unknown");
         if (verbose)
@@ -921,10 +961,10 @@ module castle_elp_tb;
           if (egress_null_expected)
             error("no null word after a frame cut by link reset");
           egress_null_expected = 1'b0;
-          if (!mac_tx_tlast && mac_tx_tkeep != 4'hF)
-            error($sformatf("tkeep %h before tlast", mac_tx_tkeep));
-          if (mac_tx_tlast && !(mac_tx_tkeep inside {4'h1, 4'h3, 4'h7, 4'hF}))
-            error($sformatf("tkeep %h on tlast", mac_tx_tkeep));
+          if (!mac_tx_tlast_seen && mac_tx_tkeep_seen != 4'hF)
+            error($sformatf("tkeep %h before tlast", mac_tx_tkeep_seen));
+          if (mac_tx_tlast_seen && !(mac_tx_tkeep_seen inside {4'h1, 4'h3, 4'h7, 4'hF}))
+            error($sformatf("tkeep %h on tlast", mac_tx_tkeep_seen));
           if (!egress_in_frame)
             while (egress_head_optional() && egress_queue[0][36:0] != beat)
               egress_drop_frame();
@@ -936,12 +976,12 @@ module castle_elp_tb;
             if (beat != expected)
               error($sformatf("mac_tx word %010h, expected %010h", beat, expected));
           end
-          egress_in_frame = !mac_tx_tlast;
-          if (mac_tx_tlast)
+          egress_in_frame = !mac_tx_tlast_seen;
+          if (mac_tx_tlast_seen)
             egress_frames_seen++;
         end
       end
-      egress_stalled = (mac_tx_tvalid === 1'b1) && !mac_tx_tready;
+      egress_stalled = link_rst_n && (mac_tx_tvalid_seen === 1'b1) && !mac_tx_tready;
       egress_previous = beat;
     end
     mac_tx_tready <= chance(mac_ready_percent);
@@ -1294,6 +1334,7 @@ module castle_elp_tb;
     link_rst_n <= 1'b0;
     link_reset_state();
     #(length);
+    link_clear_state();
     link_rst_n <= 1'b1;
     wait_link_cycles(4);
     link_in_reset = 1'b0;
@@ -1304,10 +1345,7 @@ module castle_elp_tb;
     for (int c = 0; c < 8; c++)
       foreach (class_queue[c][i])
         class_queue[c][i].optional = 1'b1;
-    if (mac_frame != null && mac_beat > 0 && mac_rst_n)
-      mac_discard_current = 1'b1;
-    else if (mac_frame != null)
-      mac_frame.optional = 1'b1;
+    mac_clear_window = 1'b1;
     open_frame = null;
     next_rx = 8'd0;
     last_ack_sent = 8'd0;
@@ -1325,6 +1363,15 @@ module castle_elp_tb;
       down_sent[q] = null;
     drop_queued_messages();
     config_model_reset();
+  endfunction
+
+  // The MAC side of a link reset is judged while the pin is still low, once the clear has acted. A frame
+  // that the MAC had started by then is discarded to its tlast, and an open transmit frame is closed by
+  // the null word.
+  function automatic void link_clear_state();
+    if (mac_frame != null && mac_beat > 0 && mac_rst_n)
+      mac_frame_cut = mac_frame;
+    mac_clear_window = 1'b0;
     if (egress_in_frame && mac_rst_n)
       egress_null_expected = 1'b1;
     egress_in_frame = 1'b0;
@@ -1835,6 +1882,7 @@ module castle_elp_tb;
     link_reset_state();
     send_urgent(raw_message({4'h2, 4'h0, 8'd1}, ~{4'h2, 4'h0, 8'd1}, 2));
     #320.0;
+    link_clear_state();
     link_rst_n <= 1'b1;
     wait_link_cycles(4);
     link_in_reset = 1'b0;
@@ -2320,7 +2368,7 @@ module castle_elp_tb;
     for (int c = 0; c < 8; c++)
       foreach (class_queue[c][i])
         class_queue[c][i].optional = 1'b1;
-    mac_discard_current = 1'b0;
+    mac_frame_cut = null;
     if (egress_in_frame)
       egress_drop_frame();
     egress_in_frame = 1'b0;
@@ -2370,6 +2418,8 @@ module castle_elp_tb;
     if (link && !rev)
       replay_any_until = 0;
     #(length);
+    if (link)
+      link_clear_state();
     link_rst_n <= 1'b1;
     mac_rst_n <= 1'b1;
     rev_rst_n <= 1'b1;
@@ -2477,33 +2527,41 @@ module castle_elp_tb;
   endtask
 
   // NACK AT A REVERSE RESET
-  // The NACK is written at the rev_clk edge that samples its second word, and the third link_clk edge
-  // after that reads it into the replay queue. rev_rst_n falling before that edge loses the NACK.
+  // The NACK is written at the rev_clk edge W that samples its second word, and the third link_clk edge
+  // after W reads it into the replay queue. The link-side clear acts at the third link_clk edge after
+  // rev_rst_n falls, so only a fall before the last link_clk edge ahead of W loses the NACK. An offset
+  // counts the link_clk edges from that edge to the fall.
   localparam int NACK_READ_EDGE = 3;
+  localparam int REVPATH_CLEAR_EDGE = 3;
 
   task automatic nack_at_reverse_reset();
     ack_auto = 1'b0;
     replay_any_until = 0;
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = -2; offset < 4; offset++) begin
       rev_message message;
       logic [7:0] seq;
       int replays_before;
       int expected;
+      realtime written;
+      realtime fall;
       ack_everything();
       offer(make_frame(200, 2));
       wait_mac_idle();
       wait_received(2);
       seq = last_ack_sent;
-      expected = (offset >= NACK_READ_EDGE) ? 1 : 0;
+      expected = (offset + REVPATH_CLEAR_EDGE >= NACK_READ_EDGE) ? 1 : 0;
       nack_pending[seq] = expected;
       replays_before = eth_containers_replay;
       message = nack_message(seq);
+      message.gaps = 1'b0;
       send_urgent(message);
-      wait_sent(message);
+      wait_started(message);
 
-      #(message.last_word_time + rev_period - $realtime);
-      wait_link_cycles(offset);
-      #0.5;
+      written = nack_launch[seq][nack_launch[seq].size() - 1] + 2.0 * rev_period;
+      fall = written + 0.5;
+      if (offset != 0)
+        fall = next_edge(written, link_edge_time, link_period) + (offset - 1) * link_period + 0.5;
+      #(fall - $realtime);
       rev_pause = 1'b1;
       rev_rst_n <= 1'b0;
       #320.0;
@@ -2542,6 +2600,219 @@ module castle_elp_tb;
     @(posedge mac_clk);
   endtask
 
+  // MAC RESET AFTER A COMMIT
+  // A short frame held in the builder while phy_link_up is 0 fixes the commit edge C of the long frame
+  // behind it. C comes 11 edges after the decision for the short frame's container, that is 6 edges after
+  // the edge that samples its word 0. After the long frame's first container the link goes down again,
+  // so that the frames written after the clear reach the ingress buffer before its pages are read.
+  int commit_offsets[$] = '{0, 1, -1, 2, 1, 0, 3};
+  real commit_fall_ns[$] = '{0.5, 3.25, 6.0, 0.5, 6.0, 3.25, 0.5};
+
+  task automatic wait_first_container(output longint start_edge, input int limit);
+    start_edge = -1;
+    for (int waited = 0; waited < limit; waited++) begin
+      @(posedge link_clk);
+      if (phy_tx_start === 1'b1 && phy_tx_data[63:60] == 4'd1 && phy_tx_data[59:58] == 2'b01) begin
+        start_edge = link_cycle;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_commit_reset();
+    int hits[int];
+    start_up();
+    ack_auto = 1'b1;
+    ack_interval = 100;
+    mac_frame_gap = 0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      config_write(12'h010 + 12'(c), 32'd64);
+
+    foreach (commit_offsets[trial]) begin
+      eth_frame held;
+      eth_frame frame;
+      longint held_start;
+      longint frame_start;
+      longint fall_edge;
+      int offset;
+      offset = commit_offsets[trial];
+      @(posedge link_clk);
+      phy_link_up <= 1'b0;
+      held = make_frame(64, 7);
+      frame = make_frame((trial == 4) ? 1536 : random_range(700, 900), 7);
+      offer(held);
+      offer(frame);
+      wait_mac_idle();
+      wait_link_cycles(40);
+      phy_link_up <= 1'b1;
+      wait_first_container(held_start, 40);
+      if (held_start < 0) begin
+        error("the held frame did not leave after phy_link_up rose");
+        continue;
+      end
+
+      // mac_rst_n falls 0.5 to 6 ns after edge C + offset
+      repeat (6 + offset) @(posedge link_clk);
+      fall_edge = link_cycle;
+      #(commit_fall_ns[trial] - 0.5);
+      fork
+        pulse_resets(1'b0, 1'b1, 1'b0, 320.0);
+      join_none
+      #1.0;
+      frame.optional = offset < 0;
+      offer(make_frame(random_range(64, 700), int'($urandom % 8)));
+      offer(make_frame((trial == 1) ? 1536 : random_range(64, 700), int'($urandom % 8)));
+
+      wait_first_container(frame_start, 24);
+      if (frame_start >= 0) begin
+        phy_link_up <= 1'b0;
+        hits[int'(fall_edge - (frame_start - 10))]++;
+        if (verbose)
+          $display("%0.1f commit_reset: mac_rst_n fell %0d cycles after edge C", $realtime,
+                   fall_edge - (frame_start - 10));
+        wait_link_cycles(250);
+        phy_link_up <= 1'b1;
+      end else if (offset >= 0) begin
+        error($sformatf("frame %0d committed before mac_rst_n fell was not sent", frame.id));
+      end
+      wait_mac_idle();
+      wait_ethernet_drained(4000);
+    end
+
+    for (int offset = 0; offset < 2; offset++)
+      if (!hits.exists(offset))
+        error($sformatf("no run with mac_rst_n falling after edge C+%0d", offset));
+    ack_everything();
+    check_quiet_status();
+    check_field("frames_dropped_quota", status[1][47:32], 0);
+    $display("commit_reset: %0d frames delivered, %0d skipped, %0d commit offsets hit", frames_delivered,
+             frames_skipped, hits.num());
+  endtask
+
+  // LINK RESET ON THE LAST WORD
+  // The MAC holds back the tlast word of a 64-byte frame, and offers it only once link_rst_n is low. The
+  // next frame follows the tail back to back. The runs step the rise of link_rst_n through a grid of its
+  // distances to the next mac_clk edge and to the next link_clk edge.
+  function automatic realtime next_edge(realtime after, realtime anchor, real period);
+    return anchor + period * $ceil((after - anchor) / period);
+  endfunction
+
+  task automatic test_tail_reset();
+    int back_to_back;
+    string delays;
+    realtime mac_edge;
+    start_up();
+    ack_auto = 1'b1;
+    ack_interval = 100;
+    mac_frame_gap = 0;
+    mac_gap_percent = 0;
+    back_to_back = 0;
+    delays = "";
+    for (int trial = 0; trial < 30; trial++) begin
+      eth_frame first;
+      eth_frame second;
+      realtime rise;
+      real delay;
+      real mac_lead;
+      real link_lead;
+      first = make_frame(64, int'($urandom % 8));
+      second = make_frame(5, -1);
+      mac_hold_beat = 15;
+      offer(first);
+      offer(second);
+      while (!(mac_frame == first && mac_beat == 15))
+        @(posedge mac_clk);
+      mac_edge = $realtime;
+
+      // rise mac_lead before a mac_clk edge and within 0.4 ns of link_lead before a link_clk edge
+      mac_lead = 0.5 + (mac_period / 5.0) * (trial % 5);
+      link_lead = (link_period / 6.0) * (0.5 + trial / 5);
+      rise = next_edge($realtime + 330.0, mac_edge, mac_period) - mac_lead;
+      while (next_edge(rise, link_edge_time, link_period) - rise - link_lead > 0.4 ||
+             next_edge(rise, link_edge_time, link_period) - rise - link_lead < -0.4)
+        rise += mac_period;
+      #(rise - 320.5 - $realtime);
+      fork
+        begin
+          repeat (6) @(posedge mac_clk);
+          mac_hold_beat = -1;
+        end
+      join_none
+      pulse_resets(1'b1, 1'b0, 1'b0, 320.0);
+      wait_mac_idle();
+      delay = (mac_first_word_time - rise) / link_period;
+      delays = {delays, $sformatf(" %0.1f", delay)};
+      if (mac_first_word_time - mac_tlast_time < mac_period + 0.1)
+        back_to_back++;
+      wait_ethernet_drained(1000);
+      wait_status();
+      check_field("frames_dropped_mac after a cut tail", status[1][31:16], 0);
+    end
+    if (back_to_back == 0)
+      error("the second frame never followed the tail back to back");
+    ack_everything();
+    check_quiet_status();
+    $display("tail_reset: second frame taken%s link cycles after link_rst_n rose, %0d back to back", delays,
+             back_to_back);
+  endtask
+
+  // MAC ROUTE DELAY
+  // The MAC models see the outputs 8.3 ns late. link_rst_n falls 7 to 9.5 ns after a mac_clk edge at which
+  // the first or the last word of a frame is on offer, first on receive and then on transmit.
+  task automatic test_route_reset();
+    mac_route_delay = 8.3;
+    start_up();
+    ack_auto = 1'b1;
+    ack_interval = 100;
+    mac_frame_gap = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit last_word;
+      last_word = trial % 2;
+      forever begin
+        while (mac_pending.size() < 4)
+          offer(make_frame(random_range(5, 40), int'($urandom % 8)));
+        @(posedge mac_clk);
+        #1.0;
+        if (mac_frame != null && mac_rx_tvalid && mac_rx_tready === 1'b1 &&
+            (last_word ? (mac_rx_tlast && mac_beat > 0) : (mac_beat == 0 && !mac_rx_tlast)))
+          break;
+      end
+      #(5.5 + 0.35 * trial);
+      pulse_resets(1'b1, 1'b0, 1'b0, 320.0);
+      wait_link_cycles(150);
+    end
+    wait_mac_idle();
+    wait_ethernet_drained(4000);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      bit last_word;
+      last_word = trial % 2;
+      mac_ready_percent = 0;
+      queue_down_frame(last_word ? random_range(5, 12) : random_range(5, 60));
+      for (int waited = 0; waited < 8000; waited++) begin
+        @(posedge mac_clk);
+        #1.0;
+        if (mac_tx_tvalid === 1'b1) begin
+          if (last_word ? mac_tx_tlast : !egress_in_frame)
+            break;
+          mac_tx_tready = 1'b1;
+        end
+      end
+      if (mac_tx_tvalid !== 1'b1)
+        error("no downstream word on offer for the transmit reset");
+      mac_tx_tready = 1'b1;
+      mac_ready_percent = 100;
+      #(6.0 + 0.5 * trial);
+      pulse_resets(1'b1, 1'b0, 1'b0, 320.0);
+      queue_down_frame(random_range(1, 60));
+      wait_egress_drained(8000);
+    end
+    ack_everything();
+    check_quiet_status();
+    $display("route_reset: %0d frames delivered, %0d skipped, %0d downstream frames, %0d null words",
+             frames_delivered, frames_skipped, egress_frames_seen, egress_null_words);
+  endtask
+
   // WATCHDOG
   initial begin
     realtime limit;
@@ -2572,6 +2843,9 @@ module castle_elp_tb;
       "ingress": test_ingress();
       "resets": test_resets();
       "crossings": test_crossings();
+      "commit_reset": test_commit_reset();
+      "tail_reset": test_tail_reset();
+      "route_reset": test_route_reset();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_link_cycles(20);
