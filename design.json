@@ -92,8 +92,7 @@
       "+test=crossings +seed=8",
       "+test=open_list +seed=9",
       "+test=commit_reset +seed=10",
-      "+test=tail_reset +seed=11",
-      "+test=route_reset +seed=12"
+      "+test=reset_cuts +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

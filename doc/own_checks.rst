@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The signoff command judges function, timing, layout and the decks. A few targets of the block are outside
-its reach, and we check them with eight short scripts in scripts/. A ninth, video_power.py, measures
+its reach, and we check them with nine short scripts in scripts/. A ninth, video_power.py, measures
 the power of the video run, which signoff power does not. Each prints a table, ends with a line
 ``NAME: PASS`` or ``NAME: FAIL`` and exits nonzero on a failure. A check that cannot run (a missing
 database, a tool that stops, a time-out) fails in the same way. Each script also has a ``--self-test``
@@ -21,6 +21,10 @@ mode that feeds it a bad input and passes only if the check catches it. Work fil
    * - four_state_reset.py
      - no control output is X or Z after reset
      - design.json, the RTL, the PDK's cell and SRAM models
+   * - reset_assertion.py
+     - every asynchronous clear asserts at an edge of the clock of the flop it clears
+     - 1_2_yosys.v of the flow (make test) or the final netlist of the views (make signoff), the kit's
+       Liberty
    * - clock_report.py
      - link_clk and mac_clk insertion, skew and gated-flop share
      - 4_cts.odb or 6_final.odb of the flow, the functional SDC
@@ -367,6 +371,29 @@ passes only if the clean RTL passes all runs and the copy fails at least one.
      - resets and crossings fail (an untagged frame starts in class 1)
    * - ones
      - resets and crossings fail (an untagged frame starts in class 3)
+
+Reset assertion
+---------------
+
+A clear that asserts in the middle of a cycle lets logic that it leaves running capture a mix of old and
+cleared values at the next edge, which no zero-delay simulation shows. ``python3 scripts/reset_assertion.py``
+therefore checks the structure that rules it out, on the synthesized netlist (``--netlist``, by default
+1_2_yosys.v of the flow). It reads the cells of the netlist from the kit's slow Liberty, flattens the netlist
+with yosys, sets test_mode to 0 and propagates constants. Each flop whose RESET_B or SET_B still moves is
+traced back through cells with one live input (buffers, inverters and the test_mode muxes) to the driver of
+its clear. The flop passes only if that driver is a flop with no clear or set of its own, clocked from the
+same clock port and edge. Clock pins are traced the same way and through the clock gates.
+
+The check fails on a reset pin or other port that reaches a clear, a gate that joins two signals on a
+clear, a driver with a clear of its own or on another clock or edge, an undriven net, a loop, an SRAM
+output on a clear, a clock that reaches no clock port, an unknown cell type anywhere in the netlist, and a
+netlist with no cleared flop. It prints the cleared flops per clock, the distinct drivers and each failing
+flop, grouped by driver and reason at the end.
+
+The self-test builds seven small netlists. The one with a two-stage synchronizer, a test_mode mux and two
+inverters on the clear must pass, and each of these must fail for its own reason: a reset pin straight
+into a clear, a synchronizer that asserts asynchronously, a clear from a flop of another clock, an
+undriven clear, a loop and an unknown cell.
 
 Hand-off views
 --------------

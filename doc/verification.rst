@@ -78,8 +78,12 @@ Ethernet:
 * With the gate list on, each word of a frame of class c leaves while gate c is open. The time counter of
   each PHY cycle is found from word 4 of the last idle container. Class 3 frames must leave once a list
   write has opened class 3.
-* The ingress handshake and mac_tx_tvalid stay low while their path is cleared, and mac_rx_tready does not
+* mac_rx_tready and mac_tx_tvalid are 0 from the fifth mac_clk edge after link_rst_n or mac_rst_n falls,
+  and phy_tx_start, phy_tx_data and vid_tready from the fourth link_clk edge after link_rst_n falls, one
+  edge later than the specification's table (Resets) to allow for a synchronizer. mac_rx_tready does not
   hold a frame back for 4000 cycles.
+* The MAC models judge each handshake from the MAC's view of the port, behind a route delay where a run
+  sets one, and a word taken after a reset pin falls but before its clear acts counts as taken.
 
 Reverse channel and MAC transmit:
 
@@ -168,9 +172,28 @@ Runs
      - Resets of 320 ns in each link cycle after a NACK's second word is sampled, after a downstream
        container's last word is sampled, in each mac_clk cycle after a frame's tlast and in each mac_clk
        cycle after a downstream frame's first word, alternating the reset that hits. Last, rev_rst_n alone
-       falls 0 to 5 link edges after the edge that writes a NACK into the NACK/ACK FIFO. The NACK must be
-       replayed when the reset falls at or after the third edge, which reads it into the replay queue, and
-       lost before it.
+       falls from two link edges before to three after the edge that writes a NACK into the NACK/ACK FIFO.
+       The NACK must be lost when the reverse path's link-side clear, at the third link edge after the
+       fall, comes before the third edge after the write, which reads the NACK into the replay queue, and
+       replayed otherwise.
+   * - +test=commit_reset +seed=10
+     - QUOTA 64 for every class and the gates open. A PCP 7 frame of 700 to 900 bytes (one of 1536) is
+       committed behind a short frame held while phy_link_up is 0, and mac_rst_n falls for 320 ns from
+       one cycle before to three cycles after its commit edge. Frames of 64 to 700 bytes (one of 1536)
+       follow back to back, and the link goes down for 250 cycles after the first container, so that the
+       new frames are written before the committed frame's pages are read. The committed frame must arrive
+       whole (unless the reset came before its commit), and the run fails unless resets 0 and 1 cycle
+       after the commit edge were hit.
+   * - +test=tail_reset +seed=11
+     - A 64-byte frame is cut by a link reset of 320 ns with its tlast word still to come, and a 5-byte
+       frame follows the tail back to back. The release steps through 30 phases against the mac_clk and
+       link_clk edges. The short frame must be delivered and frames_dropped_mac must stay 0.
+   * - +test=route_reset +seed=12
+     - The MAC model sees the MAC port outputs 8.3 ns late, as through the route that the requirements
+       allow, and link_rst_n falls 7 to 9.5 ns after a mac_clk edge at which a frame's first or last word is
+       on offer, eight times on receive and four on transmit. Frames are judged as the MAC model sees them:
+       none may be shortened or joined, and each transmit frame cut after a word was taken must be closed by
+       the null word.
 
 Protocol model cases
 ~~~~~~~~~~~~~~~~~~~~

@@ -558,7 +558,7 @@ def report(netlist, top=None):
         print(f"  failures: {len(failures)} flops, {len(by_reason)} distinct drivers and reasons")
         for (driver, reason), count in by_reason.most_common():
             print(f"    {count:6d}  {driver}: {reason}")
-    print("FAIL" if failures else "PASS")
+    print("  result: FAIL" if failures else "  result: PASS")
     return failures
 
 
@@ -639,6 +639,7 @@ def self_test():
                 failed += 1
                 print(f"--- {case}: expectation not met")
     print(f"self-test: {len(SELF_TEST_CASES) - failed} of {len(SELF_TEST_CASES)} cases as expected")
+    print(f"reset_assertion self-test: {'FAIL' if failed else 'PASS'}")
     return failed == 0
 
 
@@ -652,13 +653,14 @@ def main():
     if arguments.self_test:
         return 0 if self_test() else 1
     if not os.path.isfile(arguments.netlist):
-        print(f"netlist {arguments.netlist} not found\nFAIL")
+        print(f"netlist {arguments.netlist} not found\nreset_assertion: FAIL")
         return 1
     try:
         failures = report(arguments.netlist, arguments.top)
     except Undecided as error:
-        print(f"cannot decide: {error}\nFAIL")
+        print(f"cannot decide: {error}\nreset_assertion: FAIL")
         return 1
+    print(f"reset_assertion: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

@@ -2846,6 +2846,10 @@ module castle_elp_tb;
       "commit_reset": test_commit_reset();
       "tail_reset": test_tail_reset();
       "route_reset": test_route_reset();
+      "reset_cuts": begin
+        test_tail_reset();
+        test_route_reset();
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_link_cycles(20);
