@@ -437,7 +437,7 @@ needs no rule. Rows R5 to R12 are its findings.
      - moderate
      - Before the pool's first page, tready is 0 in the cycle after each tail word is taken, so tlast is
        registered before tready can rise again.
-     - +test=tail_reset +seed=11, which fails on release 1.1
+     - +test=reset_cuts +seed=11 (first part), which fails on release 1.1
    * - R3
      - The path clears asserted asynchronously into link logic that only link_rst_n resets. A clear within
        the settling time before an edge let ack_seq take a mix of two values (the replay window then stops
@@ -454,7 +454,7 @@ needs no rule. Rows R5 to R12 are its findings.
        was sent without its first word. mac_tx_tvalid had the same fault.
      - serious
      - The MAC-side clears are flops of mac_clk, so tready and tvalid change only just after an edge.
-     - +test=route_reset +seed=12 (MAC model sampling through 8.3 ns of route), which fails on release 1.1
+     - +test=reset_cuts +seed=11 (second part, a MAC model sampling through 8.3 ns of route), which fails on release 1.1
    * - R5
      - rev_rst_n is released between messages, and the far end starts a message at once. Its first words
        fall before rev_rx leaves its clear, and a payload word is parsed as an ACK or a CONFIG write.
@@ -467,7 +467,7 @@ needs no rule. Rows R5 to R12 are its findings.
      - moderate
      - After the tail's tlast, tready stays 0 until the pool's first page (fix of R2), stated in the
        specification.
-     - +test=tail_reset +seed=11
+     - +test=reset_cuts +seed=11
    * - R7
      - The table of what each reset clears put mac_rx, and so its page links, under mac_rst_n, while the
        builder still reads the links of a committed frame.
