@@ -145,6 +145,7 @@ signoff-layout:
 	$(call signoff_step,scan_shift,python3 scripts/scan_shift.py --netlist $(VIEWS_DIR)/castle_elp.v \
 	  --chains $(FLOW_REPORTS)/scan_chains.txt --work $(SIGNOFF_OWN)/scan_shift)
 	$(call signoff_step,four_state_reset,python3 scripts/four_state_reset.py --work $(SIGNOFF_OWN)/four_state)
+	$(call signoff_step,reset_assertion,python3 scripts/reset_assertion.py --netlist $(VIEWS_DIR)/castle_elp.v)
 	$(call signoff_step,idle_regions,python3 scripts/idle_regions.py --work $(SIGNOFF_OWN)/idle_regions)
 	$(call signoff_step,views_check,python3 scripts/check_views.py --views $(VIEWS_DIR) --odb $(VIEWS_ODB) \
 	  --libs "$(VIEWS_LIBS_slow)" "$(VIEWS_LIBS_typ)" "$(VIEWS_LIBS_fast)" --threads $(THREADS) --work $(SIGNOFF_OWN)/views)

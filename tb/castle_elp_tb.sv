@@ -34,6 +34,8 @@ module castle_elp_tb;
   logic [63:0] vid_tdata = '0;
   logic        vid_tvalid = 1'b0;
   logic        vid_tready;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [7:0]  scan_out;
 
   castle_elp dut (
@@ -44,8 +46,8 @@ module castle_elp_tb;
     .rev_clk       (rev_clk),
     .rev_rst_n     (rev_rst_n),
     .scan_clk      (scan_clk),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .mac_rx_tdata  (mac_rx_tdata),
@@ -69,15 +71,26 @@ module castle_elp_tb;
     .vid_tready    (vid_tready)
   );
 
+  // The functional clocks stop low while the test mode run clocks every domain from scan_clk.
+  bit functional_clocks_on = 1'b1;
+  bit scan_clock_on = 1'b0;
+  real scan_period = 40.0;
+
   initial begin
     real requested;
     if ($value$plusargs("period_ns=%f", requested))
       link_period = requested;
-    forever #(link_period / 2.0) link_clk = ~link_clk;
+    forever #(link_period / 2.0) link_clk = ~link_clk & functional_clocks_on;
   end
 
-  initial forever #(mac_period / 2.0) mac_clk = ~mac_clk;
-  initial forever #(rev_period / 2.0) rev_clk = ~rev_clk;
+  initial forever #(mac_period / 2.0) mac_clk = ~mac_clk & functional_clocks_on;
+  initial forever #(rev_period / 2.0) rev_clk = ~rev_clk & functional_clocks_on;
+
+  initial forever begin
+    wait (scan_clock_on);
+    #(scan_period / 2.0) scan_clk = 1'b1;
+    #(scan_period / 2.0) scan_clk = 1'b0;
+  end
 
   // MAC VIEW OF THE PORT
   // With a route delay the MAC model sees, at each mac_clk edge, the block's outputs as they were that
@@ -2813,6 +2826,174 @@ module castle_elp_tb;
              frames_delivered, frames_skipped, egress_frames_seen, egress_null_words);
   endtask
 
+  // TEST MODE
+  // Every domain runs from scan_clk and every reset pin acts on its logic with no synchronizer. The bench
+  // monitors follow the functional clocks, which are stopped, so the checks here are made at the falling
+  // edge of scan_clk, half a cycle away from the edges that launch the outputs.
+  int scan_starts = 0;
+
+  always @(negedge scan_clk)
+    if (test_mode && phy_tx_start === 1'b1)
+      scan_starts++;
+
+  function automatic void check_scan_clear(string pin);
+    if (mac_rx_tready !== 1'b0)
+      error($sformatf("mac_rx_tready not 0 with %s low in test mode", pin));
+    if (mac_tx_tvalid !== 1'b0)
+      error($sformatf("mac_tx_tvalid not 0 with %s low in test mode", pin));
+    if (pin == "link_rst_n" && (phy_tx_start !== 1'b0 || phy_tx_data !== 64'd0 || vid_tready !== 1'b0))
+      error("phy_tx_start, phy_tx_data or vid_tready not 0 with link_rst_n low in test mode");
+  endfunction
+
+  task automatic wait_scan_ready(string after);
+    for (int waited = 0; waited < 200 && mac_rx_tready !== 1'b1; waited++)
+      @(negedge scan_clk);
+    if (mac_rx_tready !== 1'b1)
+      error($sformatf("mac_rx_tready not 1 within 200 scan_clk cycles after %s rose in test mode", after));
+  endtask
+
+  // The pin falls 10 ns ahead of a scan_clk edge, so a clear that waited for that edge would be seen.
+  task automatic scan_pulse(string pin, int cycles);
+    @(negedge scan_clk);
+    #10.0;
+    case (pin)
+      "link_rst_n": link_rst_n = 1'b0;
+      "mac_rst_n": mac_rst_n = 1'b0;
+      default: rev_rst_n = 1'b0;
+    endcase
+    #1.0;
+    if (pin == "rev_rst_n") begin
+      if (mac_rx_tready !== 1'b1)
+        error("mac_rx_tready fell with rev_rst_n in test mode");
+    end else begin
+      check_scan_clear(pin);
+    end
+    repeat (cycles) begin
+      @(negedge scan_clk);
+      if (pin == "rev_rst_n") begin
+        if (mac_rx_tready !== 1'b1)
+          error("mac_rx_tready fell while rev_rst_n was low in test mode");
+      end else begin
+        check_scan_clear(pin);
+      end
+    end
+    link_rst_n = 1'b1;
+    mac_rst_n = 1'b1;
+    rev_rst_n = 1'b1;
+  endtask
+
+  // one downstream container, sequence 0 after the link reset
+  task automatic scan_downstream();
+    byte unsigned payload[$];
+    rev_message message;
+    logic [36:0] expected[$];
+    int taken;
+    for (int i = 0; i < 10; i++)
+      payload.push_back(8'($urandom));
+    message = container_message(8'd0, 1'b1, 1'b1, payload, 1'b0);
+    for (int i = 0; i < payload.size(); i += 4) begin
+      logic [31:0] data;
+      int valid;
+      valid = (payload.size() - i >= 4) ? 4 : payload.size() - i;
+      data = '0;
+      for (int b = 0; b < valid; b++)
+        data[8*b +: 8] = payload[i + b];
+      expected.push_back({i + 4 >= payload.size(), 4'((1 << valid) - 1), data});
+    end
+
+    foreach (message.words[i]) begin
+      @(negedge scan_clk);
+      rc_data = message.words[i];
+      rc_valid = 1'b1;
+    end
+    @(negedge scan_clk);
+    rc_valid = 1'b0;
+
+    taken = 0;
+    for (int waited = 0; waited < 400 && taken < expected.size(); waited++) begin
+      @(negedge scan_clk);
+      if (mac_tx_tvalid === 1'b1) begin
+        if ({mac_tx_tlast, mac_tx_tkeep, mac_tx_tdata} !== expected[taken])
+          error($sformatf("mac_tx word %010h in test mode, expected %010h", {mac_tx_tlast, mac_tx_tkeep,
+                                                                             mac_tx_tdata}, expected[taken]));
+        taken++;
+      end
+    end
+    if (taken < expected.size())
+      error($sformatf("downstream frame in test mode gave %0d of %0d words", taken, expected.size()));
+  endtask
+
+  task automatic test_scan_mode();
+    int delivered_before;
+
+    // quiet ports, stop the functional clocks
+    rev_pause = 1'b1;
+    video_valid_percent = 0;
+    repeat (2) @(posedge rev_clk);
+    functional_clocks_on = 1'b0;
+    #(rev_period);
+    mac_rx_tvalid = 1'b0;
+    mac_tx_tready = 1'b1;
+    vid_tvalid = 1'b0;
+    rc_valid = 1'b0;
+    link_rst_n = 1'b0;
+    mac_rst_n = 1'b0;
+    rev_rst_n = 1'b0;
+    link_reset_state();
+    mac_reset_state();
+
+    // all resets, then the ingress path starts
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_clock_on = 1'b1;
+    repeat (10) @(negedge scan_clk);
+    link_rst_n = 1'b1;
+    mac_rst_n = 1'b1;
+    rev_rst_n = 1'b1;
+    repeat (200) @(negedge scan_clk);
+    if (mac_rx_tready !== 1'b1 || mac_rx_tvalid !== 1'b0)
+      error("mac_rx_tready not 1 200 scan_clk cycles after the resets rose in test mode");
+
+    // each pin alone
+    scan_pulse("mac_rst_n", 9);
+    wait_scan_ready("mac_rst_n");
+    scan_pulse("link_rst_n", 9);
+    scan_starts = 0;
+    wait_scan_ready("link_rst_n");
+    repeat (40) @(negedge scan_clk);
+    if (scan_starts == 0)
+      error("no phy_tx_start after link_rst_n rose in test mode");
+    scan_starts = 0;
+    scan_pulse("rev_rst_n", 20);
+    if (scan_starts == 0)
+      error("no phy_tx_start while rev_rst_n was low in test mode");
+    repeat (20) @(negedge scan_clk);
+    if (mac_rx_tready !== 1'b1)
+      error("mac_rx_tready not 1 after a rev_rst_n pulse in test mode");
+    scan_downstream();
+
+    // back to func mode
+    link_rst_n = 1'b0;
+    mac_rst_n = 1'b0;
+    rev_rst_n = 1'b0;
+    link_reset_state();
+    mac_reset_state();
+    scan_clock_on = 1'b0;
+    #(scan_period + 1.0);
+    test_mode = 1'b0;
+    functional_clocks_on = 1'b1;
+    start_up();
+    rev_pause = 1'b0;
+
+    delivered_before = frames_delivered;
+    offer(make_frame(random_range(64, 400), int'($urandom % 8)));
+    wait_mac_idle();
+    wait_ethernet_drained(4000);
+    ack_everything();
+    check_quiet_status();
+    $display("test_mode: %0d frame delivered after the return to func mode", frames_delivered - delivered_before);
+  endtask
+
   // WATCHDOG
   initial begin
     realtime limit;
@@ -2841,7 +3022,11 @@ module castle_elp_tb;
       "gates": test_gates();
       "open_list": test_open_list();
       "ingress": test_ingress();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_scan_mode();
+      end
+      "test_mode": test_scan_mode();
       "crossings": test_crossings();
       "commit_reset": test_commit_reset();
       "tail_reset": test_tail_reset();
