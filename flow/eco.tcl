@@ -231,6 +231,7 @@ foreach line [split $report \n] {
   }
 }
 set upsized {}
+set macro_pins {}
 foreach name [lsort -unique $violators] {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -245,6 +246,10 @@ foreach name [lsort -unique $violators] {
   set sta_inst [$pin instance]
   set inst [sta::sta_to_db_inst $sta_inst]
   set master [[$inst getMaster] getName]
+  if {[$inst isBlock]} {
+    lappend macro_pins $pin
+    continue
+  }
   if {$inst in $upsized || ![regexp {^(.*_)(\d+)$} $master -> family drive]} {
     continue
   }
@@ -257,6 +262,19 @@ foreach name [lsort -unique $violators] {
     }
   }
 }
+
+# An SRAM output cannot be sized up. One that still misses its capacitance limit, such as a replay SRAM
+# bit whose register was placed 200 um away, gets a buffer at the SRAM pin to take the long wire.
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [lsort -unique $macro_pins] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  puts "buffer [get_full_name $pin] for [llength $loads] loads"
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_macro_out \
+    -net_name eco_macro_out
+}
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -end_incremental
