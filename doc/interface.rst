@@ -363,6 +363,7 @@ while a reset is asserted. Each reset must be held low for at least 320 ns (four
 covers the slowest clock, the order of the path clears below and the two pointer synchronizer stages of
 each FIFO that the reset clears. Resets may be asserted and released in any order and may overlap. With
 test_mode = 1 the synchronizers are bypassed, and each reset pin acts directly on its logic in shift mode.
+test_mode changes only while all three resets are asserted.
 
 A path that crosses between two domains is cleared on both sides while either of its resets is low. A
 reset of one domain therefore cannot leave half a transfer in a crossing. Each side of a path is cleared

@@ -333,9 +333,20 @@ idle-region probe sees (see Idle regions), and no run of the testbench can catch
      - not visible in zero-delay simulation
    * - ingress read enable held high outside the builder's requests
      - the extra reads go to the read port of the buffer only, and their data is not used
+   * - rev_rst_n copy of the link domain inverted in its test_mode bypass (release 1.2)
+     - in test mode that copy feeds only the register of the reverse path's link-side clear, whose output
+       the bypass does not select. The register takes its value again at the first link_clk edge after
+       test_mode falls, and test_mode changes only while the resets are asserted (specification, Resets)
    * - replay timer count not reset (control)
      - the count loads 0 on each link edge while the window is empty, and a link reset empties the
        window, so the count is 0 when the window opens again
+
+In release 1.2 the draw changed with the reset logic. The function check of commit cb5887c caught 26 of
+30 and 19 of 20 (the bars are 26 and 14). Its survivors were the wake term of the ingress clock gate, the
+replay SRAM enable, the ingress SRAM 3 write clock, the inverted rev_rst_n copy in the bypass and the
+replay timer count (control). The ingress read enable mutant was not drawn, and one mutant was set aside
+by rule. The path clear held in the clear state in test mode,
+which that draw also made, is caught by the test mode part of the resets run.
 
 The replay SRAM mutant holds the enable of macro 3 only. Its visible effect is the busy flag, which keeps
 the build clock gate open. It is therefore a power mutant like the first one.
