@@ -2411,6 +2411,18 @@ module castle_elp_tb;
 
   // The pins fall half a nanosecond after the calling edge, so every monitor has taken that edge's
   // transfers before the models follow the reset.
+  // mac_rst_n alone for the minimum length, as pulse_resets gives it. A forked call of pulse_resets
+  // stops Verilator 5.046 with an internal error (V3Localize) when the bench is built with --trace-saif.
+  task automatic pulse_mac_reset();
+    #0.5;
+    mac_rst_n <= 1'b0;
+    mac_reset_state();
+    #320.0;
+    mac_rst_n <= 1'b1;
+    wait_link_cycles(4);
+    mac_in_reset = 1'b0;
+  endtask
+
   task automatic pulse_resets(bit link, bit mac, bit rev, realtime length);
     #0.5;
     if (link || rev)
@@ -2669,7 +2681,7 @@ module castle_elp_tb;
       fall_edge = link_cycle;
       #(commit_fall_ns[trial] - 0.5);
       fork
-        pulse_resets(1'b0, 1'b1, 1'b0, 320.0);
+        pulse_mac_reset();
       join_none
       #1.0;
       frame.optional = offset < 0;
