@@ -582,7 +582,7 @@ RTL by scripts/idle_regions.py.
 While a region is stopped, all enable pins of its SRAMs are 0. mac_clk and rev_clk have no regional
 gates, and they run as the chip supplies them.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.1 (release 1.0.1 in brackets)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.2 (release 1.1 in brackets)
    :header-rows: 1
    :widths: 34 14 14 38
 
@@ -591,24 +591,24 @@ gates, and they run as the chip supplies them.
      - Video run
      - Source
    * - Total
-     - 52.7 mW (72.4)
-     - 26.4 mW (45.4)
-     - signoff power (workload), scripts/video_power.py (both)
+     - 56.2 mW (52.7)
+     - 26.8 mW (26.4)
+     - signoff power (workload), scripts/video_power.py (video run)
    * - Clock network
-     - 18.0 mW (29.7)
-     - 10.4 mW (19.8)
+     - 22.1 mW (18.0)
+     - 10.6 mW (10.4)
      - scripts/video_power.py
    * - Clock trees of the ingress, build and reverse regions
-     - 10.39 mW (13.25)
-     - 2.92 mW (3.40)
+     - 15.06 mW (10.39)
+     - 3.63 mW (2.92)
      - scripts/video_power.py
    * - Clock tree of the sched region
-     - 4.88 mW (10.69)
-     - 4.79 mW (10.69)
+     - 4.31 mW (4.88)
+     - 4.25 mW (4.79)
      - scripts/video_power.py
    * - Registers
-     - 26.0 mW (34.1)
-     - 13.2 mW (22.9)
+     - 27.0 mW (26.0)
+     - 13.3 mW (13.2)
      - scripts/video_power.py
 
 The workload (+test=workload +seed=1) offers back-to-back Ethernet with video always valid and NACKs
@@ -625,7 +625,12 @@ trees take 9.85 mW less in the video run (13.6% of the workload's total), and th
 run records, Power in video-only operation), and those of release 1.1 from the same step of its release
 run (run records, Release 1.1, commit bd03e15). On release 1.1 the script gives 52.69 mW for the
 workload, 0.05% under signoff power, and the three region trees take 7.47 mW less in the video run than
-on the workload (14.2% of the workload's total), their registers and SRAMs 14.27 mW less. Glitch power is
+on the workload (14.2% of the workload's total), their registers and SRAMs 14.27 mW less. The figures of
+release 1.2 come from the same step of its release run (run records, Release 1.2, commit 66b1efe). There the script gives 57.28 mW for the workload, 1.84% over
+signoff power, and the three region trees take 11.44 mW less in the video run (20.0% of the workload's
+total), their registers and SRAMs 15.20 mW less. The clock tree of release 1.2 has 2,176 buffers of
+53,643 um2 against 2,082 of 46,605 um2, and its three region trees take 45% more on the workload and 24%
+more in the video run. That rise was not traced further. Glitch power is
 not included, since the netlist is simulated without delays, and no other corner was run.
 
 Static IR drop

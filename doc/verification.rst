@@ -309,6 +309,14 @@ runs with Verilator 5.046. They took 1.0 s of simulation together, without the b
 The eight other tests passed with seeds 1 to 12 on the RTL before the gate_control fix, and that sweep
 was not repeated after it.
 
+In the release run of release 1.2 (``make signoff`` at commit 66b1efe) all twelve runs passed, with the
+same workload figures (16.000 link cycles per container, 1.0000 ingress cycles per word, 323.9 ns NACK
+to replay). On the RTL of release 1.1 with this testbench, commit_reset fails with 25 errors, reset_cuts
+with 31 and crossings with 3 (the NACK boundary of rev_rst_n), and the other runs pass. commit_reset,
+tail_reset and route_reset (the two parts of reset_cuts, each run alone) also fail on release 1.1 with
+seeds 1 to 5, and resets and crossings pass on the RTL of release 1.2
+with seeds 1, 2, 3 and 21.
+
 The mutant check draws 30 mutants over all modules (the bar is 26, which is 85%) and 20 in control logic
 (the bar is 14). With the testbench of release 1.0.1 it caught 26 of 30 and 19 of 20 in the release run,
 and 26 or 27 of 30 and 19 of 20 in four other runs (Castle-ELP run records, Mutant verdict, and
@@ -341,8 +349,8 @@ idle-region probe sees (see Idle regions), and no run of the testbench can catch
      - the count loads 0 on each link edge while the window is empty, and a link reset empties the
        window, so the count is 0 when the window opens again
 
-In release 1.2 the draw changed with the reset logic. The function check of commit cb5887c caught 26 of
-30 and 19 of 20 (the bars are 26 and 14). Its survivors were the wake term of the ingress clock gate, the
+In release 1.2 the draw changed with the reset logic. The function check of commit cb5887c and the
+release run of commit 66b1efe each caught 26 of 30 and 19 of 20 (the bars are 26 and 14). Its survivors were the wake term of the ingress clock gate, the
 replay SRAM enable, the ingress SRAM 3 write clock, the inverted rev_rst_n copy in the bypass and the
 replay timer count (control). The ingress read enable mutant was not drawn, and one mutant was set aside
 by rule. The path clear held in the clear state in test mode,

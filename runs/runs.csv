@@ -43,3 +43,6 @@ cgR,detailed route before the ECO rounds (extraction; link_clk skew 0.600 ns and
 cgR_eco1,first ECO round (extraction; three delay cells taken off late build branches; link_clk skew 0.501 ns and mac_clk skew 0.411 ns at the slow corner),,,,0.045,0.0,0.069,,0,clock_gating.rst
 release_1_1_e0c0d60,make signoff on a clean checkout of commit e0c0d60 beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; clock report missed link_clk skew 0.605 ns and mac_clk skew 0.589 ns at the slow corner),48304,1947353,61.7,0.117,0.0,0.057,0,0,release_1_1.rst
 release_1_1,make signoff on a clean checkout of commit bd03e15 beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; every project check passed; link_clk skew 0.509 ns and mac_clk skew 0.411 ns at the slow corner),48164,1941150,61.5,0.117,0.0,0.069,0,0,release_1_1.rst
+release_1_2_ce5e265,make signoff on a clean checkout of commit ce5e265 beside the locked limits (14 threads; variant base_eco2; SIGNOFF FAIL: testbench of release 1.1 against the new clear timing and one SRAM output at 65.39 fF against 64 fF),48850,1955962,62.0,0.179,0.0,0.011,0,0,release_1_2.rst
+release_1_2_candidate,ECO rounds views and sign-off again in the same build at commit 1c0ad5d (14 threads; variant base_eco2; buffer at the SRAM output; SIGNOFF PASS),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
+release_1_2,make signoff on a clean checkout of commit 66b1efe beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; every project check passed; link_clk skew 0.552 ns and mac_clk skew 0.389 ns at the slow corner),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
