@@ -9,8 +9,9 @@ which carries acknowledgments, configuration writes and 32-byte downstream conta
 downstream frames to the MAC in order.
 
 We describe the block here as it is seen at its ports and in its configuration registers. The parameter
-NUM_CLASSES accepts 4 to 8 traffic classes. The block is built and tested with NUM_CLASSES = 4, classes 0
-to 3, and the rules are written for that value.
+NUM_CLASSES is 4 or 8 traffic classes: it must be a power of two, since a written CLASS_MAP field keeps
+only its low bits. The block is built and tested with NUM_CLASSES = 4, classes 0 to 3, and the rules are
+written for that value.
 
 Ports
 -----
@@ -993,8 +994,7 @@ message is counted in config_writes. Bits that the table does not list are ignor
    * - 0x001
      - CLASS_MAP
      - [3p+2:3p] class for PCP p
-     - class p × NUM_CLASSES / 8, rounded down, for PCP p: 0x006D_2240 with 4 classes (class p/2),
-       0x008D_A240 with 5, 0x00B1_B440 with 6, 0x00D6_3440 with 7 and 0x00FA_C688 with 8 (class p)
+     - 0x006D_2240 with 4 classes (class p/2 for PCP p), 0x00FA_C688 with 8 (class p)
    * - 0x002
      - UNTAGGED_PCP
      - [2:0] PCP for frames without a VLAN tag

@@ -19,8 +19,8 @@ Units and regions
 
 The RTL has three subsystems below the top (ingress, transmit and reverse), a clock and reset unit, and the
 wrapper library through which all SRAMs, clock gates, clock muxes and synchronizers are instantiated.
-NUM_CLASSES is the sizing parameter. The plan was made for 8, with 4 to 8 accepted after trial synthesis,
-and the first synthesis set it to 4 (see Sizing).
+NUM_CLASSES is the sizing parameter, 4 or 8 (Castle-ELP interface specification, introduction). The plan
+was made for 8, and the first synthesis set it to 4 (see Sizing).
 
 .. list-table::
    :header-rows: 1

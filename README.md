@@ -83,9 +83,9 @@ Closed:
     `+test=reset_cuts +seed=11`), a test-mode part of the resets run, and scripts/reset_assertion.py,
     which fails on the netlist of release 1.1 for R3,
   - a buffer at any SRAM output that still misses its capacitance limit after the ECO's repair,
-  - the interface specification corrected in nine places (vid_tready, CLASS_MAP reset with 4 to 8
-    classes, the 62% slot figure, replays outside the gate promise, ACK and timer timing, head drops,
-    frames dropped before a mac_rst_n cut, free pages of dropped frames, CTRL writes while the list runs),
+  - the interface specification corrected in nine places (vid_tready, CLASS_MAP reset values, the 62% slot
+    figure, replays outside the gate promise, ACK and timer timing, head drops, frames dropped before a
+    mac_rst_n cut, free pages of dropped frames, CTRL writes while the list runs),
   - the locked cells setting of 32,000, which the size check meets with 29,963 logic cells.
 
 Open or not checked:
