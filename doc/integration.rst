@@ -630,7 +630,9 @@ release 1.2 come from the same step of its release run (run records, Release 1.2
 signoff power, and the three region trees take 11.44 mW less in the video run (20.0% of the workload's
 total), their registers and SRAMs 15.20 mW less. The clock tree of release 1.2 has 2,176 buffers of
 53,643 um2 against 2,082 of 46,605 um2, and its three region trees take 45% more on the workload and 24%
-more in the video run. That rise was not traced further. Glitch power is
+more in the video run. The regions are clocked as often as in release 1.1. The rise comes from the
+tree's late-branch step, which made more level buffers of the ingress and build regions buf_8 and buf_16
+(run records, Release 1.2, Clock power of the region trees). Glitch power is
 not included, since the netlist is simulated without delays, and no other corner was run.
 
 Static IR drop

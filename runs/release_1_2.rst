@@ -266,10 +266,119 @@ with runs/release_counts.tcl.
 
 The workload power rose by 3.5 mW, 3.0 mW of it in the clock network. The new placement gave a larger
 tree, and scripts/video_power.py puts 15.06 mW in the trees of the ingress, build and reverse regions on
-the workload, against 10.39 mW in release 1.1. That rise was not traced further. The reset trees of the
-release layout, traced from the RESET_B pins: link_rst_n_q reaches 2,364 pins through 342 buffers below
+the workload, against 10.39 mW in release 1.1 (see Clock power of the region trees). The reset trees of
+the release layout, traced from the RESET_B pins: link_rst_n_q reaches 2,364 pins through 342 buffers below
 the gate of its test_mode bypass, four buffers deep for 2,349 of them, and the clear of the ingress path's
 link side reaches 536 pins through 82 buffers.
+
+Clock power of the region trees
+-------------------------------
+
+The rise comes from the late-branch step of the clock tree (flow/pre_cts.tcl, LATE BRANCHES), and not
+from the activity of the regions. The step first sizes every tree buffer for power. It then takes each
+branch whose middle arrival lies more than 20 ps above the 60% point of all branches and makes every
+level buffer of that branch one size larger, in up to three rounds, so that a branch raised three times
+goes from buf_2 to buf_16 throughout.
+
+The activity is unchanged. runs/region_duty.py counts the link_clk edges that reach each region while
+link_rst_n is high, in an RTL run of the bench (Verilator, the probe runs/region_duty_probe.sv). It ran on
+27 December on the RTL of both releases:
+
+.. list-table:: Link clock edges that reach each region, RTL
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - ingress
+     - build
+     - reverse
+     - sched
+   * - +test=workload +seed=1, release 1.1
+     - 6,163 of 7,004 (88.0%)
+     - 6,008 (85.8%)
+     - 650 (9.3%)
+     - 7,004 (100%)
+   * - +test=workload +seed=1, release 1.2
+     - 6,171 of 7,004 (88.1%)
+     - 6,008 (85.8%)
+     - 650 (9.3%)
+     - 7,004 (100%)
+   * - +test=video +seed=2, release 1.1
+     - 2,939 of 21,772 (13.5%)
+     - 2,717 (12.5%)
+     - 2,805 (12.9%)
+     - 21,772 (100%)
+   * - +test=video +seed=2, release 1.2
+     - 2,834 of 21,740 (13.0%)
+     - 2,634 (12.1%)
+     - 2,800 (12.9%)
+     - 21,740 (100%)
+
+The tree is not. The build of release 1.1 was not kept, so ``make cts THREADS=14`` ran again in a clean
+checkout of commit bd03e15 (06:54 to 07:14 UTC on 27 December). It gave the tree of release 1.1 exactly:
+2,082 buffers of 46,605 um2 with 606 buf_16, 252 buf_8, 380 buf_4 and 844 buf_2 (runs/release_counts.tcl
+on its 4_cts.odb). Its step log and that of the release run of release 1.2 (4_1_cts.log, FLW-0912), with
+runs/clock_branch_sizes.tcl on both 4_cts.odb files, give:
+
+.. list-table:: Branches raised by the late-branch step, and their level buffers
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Region
+     - Raised, release 1.1
+     - buf_8 / buf_16 in them
+     - Raised, release 1.2
+     - buf_8 / buf_16 in them
+   * - ingress
+     - 4 of 7 (1,426 of 1,940 sinks)
+     - 51 / 146
+     - 4 of 7 (1,552 of 1,956 sinks)
+     - 241 / 151
+   * - build
+     - 1 of 7 (133 of 752)
+     - 22 / 3
+     - 4 of 7 (513 of 763)
+     - 3 / 95
+   * - reverse
+     - 5 of 7 (2,199 of 2,746)
+     - 97 / 219
+     - 7 of 7 (2,746 of 2,746)
+     - 56 / 311
+   * - sched
+     - 2 of 8 (1,039 of 2,292)
+     - 3 / 38
+     - 2 of 8 (888 of 2,292)
+     - 30 / 11
+
+The ingress and build regions are clocked in 86 to 88% of the workload's cycles, so their raised branches
+cost most. runs/clock_branch_power.py adds up the workload power of each branch's level buffers from the
+video_power step of the release run (typical corner)::
+
+  branch           rounds  sinks buffers      mW  uW/sink
+  ingress_5_0           3    517     126   3.267     6.32
+  ingress_3_2           2    584     160   2.459     4.21
+  build_4_0             3    252      67   1.670     6.63
+  ...
+  ingress_3_1           0    128      32   0.236     1.84
+  ingress_3_3           0    128      18   0.181     1.41
+  raised: 17 branches, 5699 sinks, 13.958 mW, 2.45 uW per sink
+  not raised: 16 branches, 2528 sinks, 3.487 mW, 1.38 uW per sink
+
+Before the step, the latest branch of release 1.2 lay 137 ps later than that of release 1.1 (ingress_5_0
+at 2.351 ns against reverse_4_3 at 2.214 ns, slow corner, placement parasitics). Three rounds, which made
+all 126 of its level buffers buf_16, brought it down by 173 ps::
+
+  [INFO FLW-0912] Late branch ingress_5_0: middle 2.351 ns against 1.978 ns, round 0.
+  [INFO FLW-0912] Late branch ingress_5_0: middle 2.230 ns against 1.938 ns, round 1.
+  [INFO FLW-0912] Late branch ingress_5_0: middle 2.178 ns against 1.903 ns, round 2.
+
+The balance target was still the latest raised branch (2.215 ns, against 2.150 ns in release 1.1), and
+the delay cells raised every other branch to it. Why the new placement made those branches later was not
+traced. At the per-sink power of the unraised branches beside them, the raised branches of the ingress
+and build regions would take about 6.8 mW less on the workload. That figure is an estimate, and without
+the step link_clk insertion (2.605 ns at the slow corner, limit 2.7 ns) would rise, so a remedy must lower
+the late branches another way, for example by raising only their upper levels or splitting them. The
+flow was not changed in this release.
 
 Not run or not checked
 ----------------------

@@ -46,3 +46,4 @@ release_1_1,make signoff on a clean checkout of commit bd03e15 beside the locked
 release_1_2_ce5e265,make signoff on a clean checkout of commit ce5e265 beside the locked limits (14 threads; variant base_eco2; SIGNOFF FAIL: testbench of release 1.1 against the new clear timing and one SRAM output at 65.39 fF against 64 fF),48850,1955962,62.0,0.179,0.0,0.011,0,0,release_1_2.rst
 release_1_2_candidate,ECO rounds views and sign-off again in the same build at commit 1c0ad5d (14 threads; variant base_eco2; buffer at the SRAM output; SIGNOFF PASS),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
 release_1_2,make signoff on a clean checkout of commit 66b1efe beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; every project check passed; link_clk skew 0.552 ns and mac_clk skew 0.389 ns at the slow corner),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
+release_1_1_cts,clock tree again from a clean checkout of commit bd03e15 (14 threads; the tree of release 1.1 exactly with 2082 buffers of 46605 um2; late-branch step raised 13 of 33 branches; tree-step report before the post-tree repair),46250,1928640,61.1,,,,,,release_1_2.rst

@@ -92,7 +92,10 @@ Open or not checked:
 - `make drc-extra` ran in the build of the candidate, whose databases are byte for byte those of the
   release build and whose GDS KLayout finds equal, and not in the release checkout.
 - Power on the workload rose from 52.7 to 56.2 mW with the new placement, most of it in the clock
-  tree (53,643 um2 of tree buffers against 46,605 um2), and still meets the 60.0 mW goal.
+  tree (53,643 um2 of tree buffers against 46,605 um2), and still meets the 60.0 mW goal. The cause is
+  the tree's late-branch step, which raises every level buffer of a late branch: it raised 17 of 33
+  branches (13 in release 1.1), and the raised branches take 13.96 of the 17.45 mW of the branches on the
+  workload. The flow was not changed (run record "Release 1.2", Clock power of the region trees).
 - Hold at the fast corner passes with 11 ps to spare, and link_clk skew at the slow corner with
   48 ps (0.552 ns against 0.6 ns), and the bank gate enables at the slow corner with 77 ps.
 - A clock that stops during a reset leaves its side of a path uncleared (design review, R8). The
