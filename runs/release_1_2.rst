@@ -208,6 +208,14 @@ Its deck item reads "ran 862 KLayout rules", its gds items found no shape or cel
 from the GDS, and no part of the deck wrote a marker (extra0 4,854 s, extra4 4,635 s, the other parts 366
 to 903 s). The SRAMs are black boxes, not checked inside, and density was not checked.
 
+The same target ran again at 3 threads from 06:19 to 07:36 UTC on 27 December in a checkout of commit
+66b1efe on the build of the release run, whose base_eco2 6_final.odb has the md5 of the candidate's
+(827f4f...). It gave the same verdict, 862 rules and no marker in any part::
+
+  PASS  drc          3 of 3 items passed, 4623 s
+
+extra0 took 4,431 s and extra4 4,102 s, the other parts 451 to 816 s.
+
 signoff run --release
 ---------------------
 
@@ -219,6 +227,13 @@ had written, from 03:36 to 04:31 UTC, and ended with::
 
 Its record check compared 18 items (18 of 18 passed). The release run then wrote the same runs/signoff.csv,
 line for line, and that file is the one in runs/.
+
+The command ran again with -j 8 from 06:19 to 06:43 UTC on 27 December in a checkout of commit 66b1efe
+on the build of the release run, with runs/signoff.csv as the release run had written it (the file in
+runs/), beside the extra DRC rules above. It ended with the same line, and its record check passed 18 of
+18 items. Its mutant draw left five survivors, those named in the verification notes (the wake term of
+the ingress gate, the replay SRAM enable, the inverted rev_rst_n copy in the bypass, the ingress SRAM 3
+write clock and the replay timer count).
 
 Release 1.1 against release 1.2
 -------------------------------

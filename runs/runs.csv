@@ -47,3 +47,5 @@ release_1_2_ce5e265,make signoff on a clean checkout of commit ce5e265 beside th
 release_1_2_candidate,ECO rounds views and sign-off again in the same build at commit 1c0ad5d (14 threads; variant base_eco2; buffer at the SRAM output; SIGNOFF PASS),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
 release_1_2,make signoff on a clean checkout of commit 66b1efe beside the locked limits (14 threads; variant base_eco2; SIGNOFF PASS; every project check passed; link_clk skew 0.552 ns and mac_clk skew 0.389 ns at the slow corner),48855,1956013,62.0,0.077,0.0,0.011,0,0,release_1_2.rst
 release_1_1_cts,clock tree again from a clean checkout of commit bd03e15 (14 threads; the tree of release 1.1 exactly with 2082 buffers of 46605 um2; late-branch step raised 13 of 33 branches; tree-step report before the post-tree repair),46250,1928640,61.1,,,,,,release_1_2.rst
+drc_extra_release_1_2,signoff drc with the extra rules in a checkout of commit 66b1efe on the build of the release run (862 rules; PASS; 1 h 17 min at 3 threads),,,,,,,,0,release_1_2.rst
+release_1_2_release_flag,signoff run --release -j 8 in a checkout of commit 66b1efe on the build of the release run (SIGNOFF PASS; 30 passed; record 18 of 18),,,,0.077,0.0,0.011,,,release_1_2.rst

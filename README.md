@@ -21,10 +21,10 @@ longer hand the committed frame's pages to new frames, and mac_rx no longer take
 tail without a page. The interface specification (Resets) gives the edge at which each clear takes effect.
 One `make signoff THREADS=14` on a clean checkout of that commit, beside the locked limits so that the
 lock check ran, ended its sign-off run with `SIGNOFF PASS castle_elp: 29 passed`, and every project check
-passed (run record "Release 1.2"). `signoff run --release` on the build of the candidate before it, whose
-sign-off layout is byte for byte the release layout, gave SIGNOFF PASS, 30 passed. The design review table
-lists the four faults and the review of the new reset scheme (Resets of one domain). Chip integration is
-described in the Castle-ELP integration notes.
+passed (run record "Release 1.2"). `signoff run --release` in a checkout of that commit on the build of
+the release run gave SIGNOFF PASS, 30 passed, as it had on the candidate build before it. The design
+review table lists the four faults and the review of the new reset scheme (Resets of one domain). Chip
+integration is described in the Castle-ELP integration notes.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Release 1.1's figure (commit bd03e15) is given beside it.
 | Line and branch coverage | 90% each | 98.9% and 99.2% | 99.2% and 99.5% | signoff coverage |
 | Mutants caught, all and control | 85% and 70% | 90.0% and 95% | 86.7% and 95% | signoff mutants |
 | LVS, DRC main rules | clean, no waiver | clean | clean | signoff lvs, drc |
-| DRC, extra rules of the kit's deck | clean, no waiver | 862 rules, no marker | 862 rules, no marker (`make drc-extra` in the build of the candidate, whose layout equals the release layout) | `make drc-extra` |
+| DRC, extra rules of the kit's deck | clean, no waiver | 862 rules, no marker | 862 rules, no marker (`make drc-extra` in a checkout of 66b1efe on the build of the release run) | `make drc-extra` |
 | Scan chains | shift through every chain | 8 chains, 4 lockup latches | 8 chains, 4 lockup latches, no wrong or unknown bit | scripts/scan_shift.py |
 
 ## Status
@@ -89,8 +89,6 @@ Closed:
   - the locked cells setting of 32,000, which the size check meets with 29,963 logic cells.
 
 Open or not checked:
-- `make drc-extra` ran in the build of the candidate, whose databases are byte for byte those of the
-  release build and whose GDS KLayout finds equal, and not in the release checkout.
 - Power on the workload rose from 52.7 to 56.2 mW with the new placement, most of it in the clock
   tree (53,643 um2 of tree buffers against 46,605 um2), and still meets the 60.0 mW goal. The cause is
   the tree's late-branch step, which raises every level buffer of a late branch: it raised 17 of 33
@@ -131,13 +129,14 @@ ingress read enable, which no port shows.
 | `make eco` | one round of the post-route ECO on a routed variant (ECO_SOURCE, ECO_VARIANT in flow/eco.mk) |
 | `make views` | the hand-off views in build/views: GDS, abstract LEF, netlists, SPEF and Liberty per corner (one session each), SDC of both modes |
 | `make signoff` | `make final`, two rounds of `make eco` (ECO_ROUNDS), `make views` of the result, the whole `signoff run`, and the project checks on it (clock report per corner, scan shift, four-state reset, reset assertion on the final netlist, idle regions, random start states, the views against the block, video-run power, utilization, TopMetal2); verdicts in build/signoff/own_checks.txt, where signoff_run reads PASS only for SIGNOFF PASS |
-| `make drc-extra` | after `make signoff`: the kit's extra DRC rules on the sign-off layout, which sign-off leaves out at this size. At 3 threads it took 1 h 25 min on the layout of release 1.2 (run record "Release 1.2"); its longest part runs on one thread for 1 h 21 min, which bounds it at any thread count |
+| `make drc-extra` | after `make signoff`: the kit's extra DRC rules on the sign-off layout, which sign-off leaves out at this size. At 3 threads it took 1 h 17 min on the build of the release run of release 1.2 (run record "Release 1.2"); its longest part runs on one thread for 1 h 14 min, which bounds it at any thread count |
 | `make model` | the two Murphi models |
 | `make four-state` | the four-state reset simulation in Icarus |
 
 Pin `THREADS` (default 8), because a run repeats only at a fixed thread count. `make test` (.ci/run with an
 empty HOME, 8 threads, on a clean clone) took 22.9 minutes (1,375 s) at commit 66b1efe, the release
-commit, beside the first hour of the release run and `make drc-extra`. `make signoff` took 1 h 51 min on a
+commit, beside the first hour of the release run and `make drc-extra`, and 15.6 minutes (936 s) at commit
+0fb2239 beside `make drc-extra`. `make signoff` took 1 h 51 min on a
 clean checkout of release 1.2 at 14 threads, beside `make drc-extra` and `signoff run --release` of the
 candidate build, and 2 h 16 min on release 1.1. Results go to `build/`,
 which is best made a link to a folder outside the checkout.
